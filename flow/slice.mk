@@ -4,13 +4,14 @@ endif
 
 # PARTITION VIEWS
 # The slice reads each partition as a LEF abstract and one Liberty view a corner, written from a copy of the
-# placed partition so that a partition run in progress never changes the views under the slice. Each corner
+# routed partition (with its extracted parasitics) so that a partition run in progress never changes the views under the slice. Each corner
 # is written in a session of its own, because with both corners loaded the fast view takes the slow
 # clock-to-output. The copied constraints keep the clocks, loads and exceptions only: write_timing_model counts
 # a driving cell into every arc and subtracts each port's budget from its arcs, and the top applies its own
 # uncertainty and derates to the views.
 SLICE_PARTS = $(BUILD_DIR)/slice_parts
-PARTITION_STAGE ?= 3_place
+# The routed partitions give the views by default; CI, which stops at placement, asks for 3_place.
+PARTITION_STAGE ?= 6_final
 
 define PART_RULES
 slice-part-$(1): SOURCE = $(BUILD_DIR)/dir_$(1)/results/asap7/dir_$(1)/base
@@ -19,6 +20,9 @@ slice-part-$(1):
 	@test -f $$(SOURCE)/$(PARTITION_STAGE).odb || { echo "no placed dir_$(1) at $$(SOURCE)"; exit 1; }
 	mkdir -p $$(TARGET)
 	cp $$(SOURCE)/$(PARTITION_STAGE).odb $$(TARGET)/
+	for view in spef gds v; do \
+	    if [ -f $$(SOURCE)/$(PARTITION_STAGE).$$$$view ]; then cp $$(SOURCE)/$(PARTITION_STAGE).$$$$view $$(TARGET)/; fi; \
+	done
 	grep -v -E '^(set_driving_cell|set_input_delay|set_output_delay|set_clock_uncertainty|set_timing_derate) ' \
 	    $$(SOURCE)/$(PARTITION_STAGE).sdc > $$(TARGET)/$(PARTITION_STAGE).sdc
 	for corner in slow typical fast; do \

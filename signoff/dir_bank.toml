@@ -1,6 +1,12 @@
 include = "signoff/dir_bank.limits.toml"
 design = "designs/dir_bank.json"
 
+# FILES
+[files]
+synth = "build/dir_bank/results/asap7/dir_bank/base/1_2_yosys.v"
+odb = "build/dir_bank/results/asap7/dir_bank/base/6_final.odb"
+gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
+
 # BOTH SRAMS
 # The partition is tested where it stands, so the other partition's SRAM is simulated too.
 [[macro]]

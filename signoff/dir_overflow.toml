@@ -1,6 +1,12 @@
 include = "signoff/dir_overflow.limits.toml"
 design = "designs/dir_overflow.json"
 
+# FILES
+[files]
+synth = "build/dir_overflow/results/asap7/dir_overflow/base/1_2_yosys.v"
+odb = "build/dir_overflow/results/asap7/dir_overflow/base/6_final.odb"
+gds = "build/dir_overflow/results/asap7/dir_overflow/base/6_final.gds"
+
 # BOTH SRAMS
 # The partition is tested where it stands, so the other partition's SRAM is simulated too.
 [[macro]]

@@ -1,6 +1,12 @@
 include = "signoff/dir_slice.limits.toml"
 design = "design.json"
 
+# FILES
+[files]
+synth = "build/dir_slice/results/asap7/dir_slice/base/1_2_yosys.v"
+odb = "build/dir_slice/results/asap7/dir_slice/base/6_final.odb"
+gds = "build/dir_slice/results/asap7/dir_slice/base/6_final.gds"
+
 # SRAMS
 [[macro]]
 name = "fakeram_256x128"
@@ -9,17 +15,17 @@ name = "fakeram_256x128"
 name = "fakeram_256x64"
 
 # PARTITIONS
-# Abstracts and per-corner timing views of the placed partitions (make slice-parts).
+# Abstracts, per-corner timing views and layouts of the routed partitions (make slice-parts).
 [[macro]]
 name = "dir_bank"
 lef = "build/slice_parts/dir_bank/results/asap7/dir_bank/base/dir_bank.lef"
-gds = "build/dir_bank/results/asap7/dir_bank/base/6_final.gds"
+gds = "build/slice_parts/dir_bank/results/asap7/dir_bank/base/6_final.gds"
 lib = { slow = "build/slice_parts/dir_bank/results/asap7/dir_bank/base/dir_bank_slow.lib", typical = "build/slice_parts/dir_bank/results/asap7/dir_bank/base/dir_bank_typical.lib", fast = "build/slice_parts/dir_bank/results/asap7/dir_bank/base/dir_bank_fast.lib" }
 
 [[macro]]
 name = "dir_overflow"
 lef = "build/slice_parts/dir_overflow/results/asap7/dir_overflow/base/dir_overflow.lef"
-gds = "build/dir_overflow/results/asap7/dir_overflow/base/6_final.gds"
+gds = "build/slice_parts/dir_overflow/results/asap7/dir_overflow/base/6_final.gds"
 lib = { slow = "build/slice_parts/dir_overflow/results/asap7/dir_overflow/base/dir_overflow_slow.lib", typical = "build/slice_parts/dir_overflow/results/asap7/dir_overflow/base/dir_overflow_typical.lib", fast = "build/slice_parts/dir_overflow/results/asap7/dir_overflow/base/dir_overflow_fast.lib" }
 
 # MODES

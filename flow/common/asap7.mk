@@ -47,7 +47,8 @@ export POST_DETAIL_PLACE_TCL = $(COMMON)/place_checks.tcl
 export PRE_CTS_TCL = $(COMMON)/cts_pre.tcl
 export POST_CTS_TCL = $(COMMON)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# SLVT clock buffers took about 40 ps off the partitions' insertion at the slow corner.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10

@@ -11,3 +11,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 941 "[llength $::sram_clocks] SRAM clock pins held back from the tree"
+
+# CLOCK GATES
+# The synthesized ICGx2 drives a gated branch of up to 256 flops through its own buffers, and added about
+# 50 ps to those branches at the slow corner. The gates are upsized to the strongest plain ICG in SLVT.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+utl::info FLW 944 "$gates clock gates upsized to ICGx5_ASAP7_75t_SL"

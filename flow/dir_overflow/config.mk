@@ -21,10 +21,11 @@ export DIE_AREA = 0 0 54.864 201.96
 # vias that would come near the M5 pins on the north edge, which left the top rail with an eighth of them.
 export CORE_AREA = 0 0.27 54.864 201.42
 export SRAM_COLUMN_GAP = 0.3
-# The SRAMs stand near the ports on the north edge. A band of 16 rows above them takes the registers of the
-# pins that lie over the SRAM columns.
-export SRAM_EDGE = north
-export SRAM_EDGE_GAP = 4.32
+# The SRAMs stand on the south edge, so the crossbar and port logic sit under the north pins. With the SRAMs
+# at the north edge every port wire ran past them to logic in the south half, and global routing overflowed on
+# the vertical layers (M3 2,670 and M5 2,410 after the first pass).
+export SRAM_EDGE = south
+export SRAM_EDGE_GAP = 0
 # The keep-out along the SRAM pin edges leaves the router room to reach every pin.
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16

@@ -21,6 +21,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
 export LAYER_PARASITICS_FILE = $(SLICE)/slice_wire_rc.tcl
+# The assembled layout takes each partition's routed GDS from the same copy as its views.
+export ADDITIONAL_GDS = $(foreach level,dir_bank dir_overflow,$(PARTITION_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 
 # FLOORPLAN
 # Four banks of 106.704 um and the overflow of 54.864 um, all 201.96 um high, in one row with 6.048 um channels
