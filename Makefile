@@ -10,6 +10,7 @@ all: ci
 
 include flow/flow.mk
 include flow/slice.mk
+include flow/checks.mk
 -include model/model.mk
 
 # FUNCTION
@@ -39,7 +40,7 @@ early:
 ci-flow:
 	$(MAKE) -j1 bank-place overflow-place
 	$(MAKE) -j1 bank-check overflow-check
-	$(MAKE) -j1 slice-parts slice-synth
+	$(MAKE) -j1 slice-parts slice-synth PARTITION_STAGE=3_place
 	$(MAKE) -j1 early
 
 ci:
