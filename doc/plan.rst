@@ -127,7 +127,8 @@ pointers for up to three, the delta mask for more if they fit one window, otherw
 Pipeline
 --------
 
-Edges are numbered from E0, the rising edge at which ``req_valid`` is sampled high.
+Edges are numbered from E0, the rising edge at which the top registers a request's in-flight compare. The request was
+sampled at the port (``req_valid`` high) one edge earlier, at E-1.
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +136,15 @@ Edges are numbered from E0, the rising edge at which ``req_valid`` is sampled hi
    * - Edge
      - Unit
      - Step
-   * - E0
+   * - E-1
      - top
      - Request captured at the port
+   * - E0
+     - top
+     - Bank select and set hash, in-flight and replay queue compare registered
    * - E1
      - top
-     - In-flight match, bank select and set hash, dispatch register
+     - Dispatch decision on the registered compare, dispatch register
    * - E2
      - bank
      - Bank input register
@@ -163,9 +167,13 @@ Edges are numbered from E0, the rising edge at which ``req_valid`` is sampled hi
      - mesh
      - ``resp_valid`` or ``snoop_valid`` sampled by the mesh stop
 
-The uncontended latency is therefore 8 cycles against the limit of 9. A lookup that needs its vector issues a vector read at
-E5, gets the data back at the bank four edges later (E9), and produces its result at E10, so the response is sampled at E12
-against the limit of 13. A grow issues its allocation at E5 and has the slot back by E9, within the limit of 9 cycles.
+The uncontended latency is therefore 9 cycles (E-1 to E8), the limit. A lookup that needs its vector issues a vector read
+at E5, gets the data back at the bank four edges later (E9), and produces its result at E10, so the response is sampled at
+E12, 13 cycles after the request, the limit. A grow issues its allocation at E5 and has the slot back by E9, within the
+limit of 9 cycles.
+
+The in-flight compare has its own cycle because the table spreads over about 100 um of the strip, and a compare and a
+dispatch decision in one cycle crossed the strip twice.
 
 Top (dir_slice)
 ---------------
@@ -178,9 +186,17 @@ Request path
   bank has an input queue credit, its bank's result queue has a free place (reserved at dispatch), and the in-flight table
   has a free entry. The request behind the head may pass it when it is for another set, no stored notice is for its set,
   and its bank has a credit and a result place, while the head waits for a bank credit, for a notice, or (with both
-  output channels holding credits) for a result place. To keep the table compare off the head's readiness, the request
-  behind the head is the one checked against the table in a cycle after one in which the head could not go, so a head
-  that has just become ready can lose one cycle.
+  output channels holding credits) for a result place.
+
+Registered compare
+  A request is compared against the in-flight table and the replay queue in the cycle before it is decided, so the
+  decision reads only registers. The compare sees the table and the replay queue as the edge between the two cycles
+  leaves them, with the entry allocated to a request sent in the same cycle, the results that end a pipeline state or
+  make a line busy, and the replay queue's push and pop. A victim tag written into the table, and a DownDone or
+  BackInvAck applied for the same set, are not in that compare, so the compare is void and is made again in the next
+  cycle. The next request to be decided is picked as if the current one leaves: a ready replay head first, else the
+  request that follows the current one in the buffer. If the head does not leave, that request is the one behind the
+  head, and it is decided only when the head could not go for one of the reasons above.
 
 In-flight table
   32 entries. A request's line enters the table when the request is dispatched. The entry leaves the pipeline state when
@@ -210,8 +226,11 @@ Notices
 Output
   Each bank has a 6-entry result queue. A place holds the core, transaction and table entry of its request, the response
   fields and the snoop fields, but no line. Each queue keeps the table entry of its next snoop as a registered one-hot
-  select, so the line is read from the table by an AND-OR after the snoop arbiter's four-way bank select. The response arbiter and the snoop arbiter each take the oldest part of one queue in round-robin order, and PutAcks
-  share the snoop arbiter. The response arbiter serves full result queues, and a full retry queue, first. A result whose queue is empty and whose channel is free goes straight to the output register.
+  select, so the line is read from the table by an AND-OR after the snoop arbiter's four-way bank select. The state of
+  its next response and its full flag are registers too, so the response arbiter and the dispatch decision start from
+  flip-flops. The response arbiter and the snoop arbiter each take the oldest part of one queue in round-robin order,
+  and PutAcks share the snoop arbiter. The response arbiter serves full result queues, and a full retry queue, first. A
+  result whose queue is empty and whose channel is free goes straight to the output register.
 
 Register ring node and configuration
   The node, its registers and the ring side of the configuration update are in the ``ring_clk`` domain. ``CONTROL`` and

@@ -90,6 +90,8 @@ var
   resultCount: 0..RESULT_DEPTH;
   reserved: 0..RESULT_DEPTH;
   topRetry: boolean;               -- one place in the top response queue
+  requestProbed: boolean;          -- the request buffer head was compared with the table in the cycle before
+  replayProbed: boolean;           -- the same for the replay queue head, with its line out of the pipeline
 
   -- bank
   queue: array[0..QUEUE_DEPTH-1] of Stage;
@@ -438,16 +440,23 @@ begin
 end;
 
 -- E1, on the table as it was before this edge. Of the replay queue head, the request buffer head and the notice
--- buffer head, the oldest that can go is dispatched.
+-- buffer head, the oldest that can go is dispatched. A request is decided only in the cycle after the one in which
+-- it was compared with the table (E0), so a request from the port goes at the second edge after its acceptance at
+-- the earliest, and a replay queue head at the second edge after its line left the pipeline.
 procedure TopDispatch();
 var
   replayHead: boolean;
   requestHead: boolean;
   noticeHead: boolean;
+  replayOut: boolean;
+  replayPopped: boolean;
   i: Item;
 begin
-  replayHead := replayCount > 0 & Ready(replay[0]);
-  requestHead := requestCount > 0 & !InReplayQueue(items[requestBuffer[0]].line) & Ready(requestBuffer[0]);
+  replayOut := replayCount > 0 & !InPipeline(items[replay[0]].line);
+  replayPopped := false;
+  replayHead := replayCount > 0 & replayProbed & Ready(replay[0]);
+  requestHead := requestCount > 0 & requestProbed & !InReplayQueue(items[requestBuffer[0]].line)
+               & Ready(requestBuffer[0]);
   noticeHead := noticeCount > 0 & items[noticeBuffer[0]].kind != Done & CanDispatch();
 
   if replayHead then
@@ -468,19 +477,21 @@ begin
   end;
 
   -- replay queue head
-  if replayCount > 0 then
+  if replayCount > 0 & replayProbed then
     i := replay[0];
     if replayHead then
       PopReplay();
+      replayPopped := true;
       DispatchRequest(i);
     elsif !InPipeline(items[i].line) & BusyEntry(items[i].line) & !topRetry then
       PopReplay();
+      replayPopped := true;
       RetryAtTop(i);
     end;
   end;
 
   -- request buffer head
-  if requestCount > 0 then
+  if requestCount > 0 & requestProbed then
     i := requestBuffer[0];
     if requestHead then
       PopRequest();
@@ -515,6 +526,10 @@ begin
       items[i].place := InBank;
     end;
   end;
+
+  -- compared with the table in this cycle, for the next
+  requestProbed := requestCount > 0;
+  replayProbed := replayOut & !replayPopped;
 end;
 
 -- E7: result into the table and the result queue.
@@ -767,7 +782,7 @@ begin
 
 end;
 
--- E0: the port
+-- E-1: the port
 function FreeItem(): Item;
 begin
   for j: Item do
@@ -873,7 +888,7 @@ ruleset drain: boolean; answer: boolean; full: boolean do
   var
     cooperative: boolean;
     before: array[Item] of boolean;
-    counts: array[0..7] of 0..31;
+    counts: array[0..8] of 0..31;
   begin
     -- An edge that drains the outputs and takes the overflow's answer must move something while the slice holds a
     -- request or notice, otherwise nothing ever will.
@@ -889,6 +904,7 @@ ruleset drain: boolean; answer: boolean; full: boolean do
     counts[5] := writeCount;
     counts[6] := (e2.valid ? 1 : 0) + (e3.valid ? 2 : 0) + (e4.valid ? 4 : 0) + (e5.valid ? 8 : 0);
     counts[7] := (dispatch.valid ? 1 : 0) + (e6.valid ? 2 : 0) + (protect.valid ? 4 * protect.count : 0) + (topRetry ? 16 : 0);
+    counts[8] := (requestProbed ? 1 : 0) + (replayProbed ? 2 : 0);
 
     Edge(drain, answer, full);
 
@@ -898,6 +914,7 @@ ruleset drain: boolean; answer: boolean; full: boolean do
              | counts[3] != queueCount | counts[4] != resultCount | counts[5] != writeCount
              | counts[6] != (e2.valid ? 1 : 0) + (e3.valid ? 2 : 0) + (e4.valid ? 4 : 0) + (e5.valid ? 8 : 0)
              | counts[7] != (dispatch.valid ? 1 : 0) + (e6.valid ? 2 : 0) + (protect.valid ? 4 * protect.count : 0) + (topRetry ? 16 : 0)
+             | counts[8] != (requestProbed ? 1 : 0) + (replayProbed ? 2 : 0)
              "a request or notice stays in the slice with nothing left to move it";
     end;
   end;
@@ -957,6 +974,8 @@ begin
   resultCount := 0;
   reserved := 0;
   topRetry := false;
+  requestProbed := false;
+  replayProbed := false;
   for k: 0..QUEUE_DEPTH-1 do
     ClearStage(queue[k]);
   end;

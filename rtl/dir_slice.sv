@@ -383,11 +383,14 @@ module dir_slice (
     );
 
     // INPUT BUFFERS
+    logic        request_present;
     logic        request_valid;
     logic [2:0]  request_opcode;
     logic [5:0]  request_core;
     logic [8:0]  request_transaction;
     logic [39:0] request_key;
+    logic        arrival;
+    logic [39:0] arrival_key;
     logic        second_present;
     logic        second_valid;
     logic [2:0]  second_opcode;
@@ -408,12 +411,15 @@ module dir_slice (
         .req_data            (req_data),
         .evict_valid         (evict_valid),
         .evict_data          (evict_data),
+        .request_present     (request_present),
         .request_valid       (request_valid),
         .request_opcode      (request_opcode),
         .request_core        (request_core),
         .request_transaction (request_transaction),
         .request_key         (request_key),
         .request_take        (request_take),
+        .arrival             (arrival),
+        .arrival_key         (arrival_key),
         .second_present      (second_present),
         .second_valid        (second_valid),
         .second_opcode       (second_opcode),
@@ -430,12 +436,16 @@ module dir_slice (
 
     // IN-FLIGHT TABLE
     logic [39:0]       probe_key;
-    logic [5:0]        probe_core;
-    logic [8:0]        probe_transaction;
-    logic [1:0]        probe_opcode;
-    logic [31:0]       probe_pipeline;
+    logic              probe_wait;
+    logic [4:0]        probe_wait_entry;
     logic              probe_busy;
+    logic              probe_void;
+    logic [39:0]       candidate_key;
+    logic [5:0]        candidate_core;
+    logic [8:0]        candidate_transaction;
+    logic [1:0]        candidate_opcode;
     logic              allocate;
+    logic              allocate_probed;
     logic              free_valid;
     logic [4:0]        free_index;
     logic [31:0]       free_select;
@@ -449,10 +459,13 @@ module dir_slice (
         .rst               (core_rst),
         .scan_en           (scan_en),
         .probe_key         (probe_key),
-        .probe_pipeline    (probe_pipeline),
+        .probe_wait        (probe_wait),
+        .probe_wait_entry  (probe_wait_entry),
         .probe_busy        (probe_busy),
+        .probe_void        (probe_void),
         .allocate          (allocate),
-        .allocate_key      (probe_key),
+        .allocate_key      (candidate_key),
+        .allocate_probed   (allocate_probed),
         .free_valid        (free_valid),
         .free_index        (free_index),
         .free_select       (free_select),
@@ -486,17 +499,18 @@ module dir_slice (
         .rst              (core_rst),
         .scan_en          (scan_en),
         .push             (replay_push),
-        .push_opcode      (probe_opcode),
-        .push_core        (probe_core),
-        .push_transaction (probe_transaction),
-        .push_key         (probe_key),
-        .push_wait        (probe_pipeline),
+        .push_opcode      (candidate_opcode),
+        .push_core        (candidate_core),
+        .push_transaction (candidate_transaction),
+        .push_key         (candidate_key),
+        .push_waiting     (probe_wait),
+        .push_entry       (probe_wait_entry),
         .pop              (replay_pop),
         .rewait           (replay_rewait),
         .result_valid     (result_valid),
         .result_entry     (result_entry),
-        .request_key      (probe_key),
-        .request_queued   (replay_queued),
+        .probe_key        (probe_key),
+        .probe_queued     (replay_queued),
         .head_ready       (replay_ready),
         .head_opcode      (replay_opcode),
         .head_core        (replay_core),
@@ -513,59 +527,65 @@ module dir_slice (
     logic       retry_push;
 
     dir_slice_dispatch u_dispatch (
-        .clk                 (core_clk),
-        .rst                 (core_rst),
-        .scan_en             (scan_en),
-        .request_valid       (request_valid),
-        .request_opcode      (request_opcode),
-        .request_core        (request_core),
-        .request_transaction (request_transaction),
-        .request_key         (request_key),
-        .request_take        (request_take),
-        .second_present      (second_present),
-        .second_valid        (second_valid),
-        .second_opcode       (second_opcode),
-        .second_core         (second_core),
-        .second_transaction  (second_transaction),
-        .second_key          (second_key),
-        .second_take         (second_take),
-        .replay_ready        (replay_ready),
-        .replay_opcode       (replay_opcode),
-        .replay_core         (replay_core),
-        .replay_transaction  (replay_transaction),
-        .replay_key          (replay_key),
-        .replay_full         (replay_full),
-        .replay_queued       (replay_queued),
-        .replay_push         (replay_push),
-        .replay_pop          (replay_pop),
-        .replay_rewait       (replay_rewait),
-        .probe_key           (probe_key),
-        .probe_core          (probe_core),
-        .probe_transaction   (probe_transaction),
-        .probe_opcode        (probe_opcode),
-        .probe_pipeline      (probe_pipeline),
-        .probe_busy          (probe_busy),
-        .free_valid          (free_valid),
-        .free_index          (free_index),
-        .allocate            (allocate),
-        .result_space        (result_space),
-        .output_moving       (output_moving),
-        .result_allocate     (result_allocate),
-        .retry_space         (retry_space),
-        .retry_push          (retry_push),
-        .notice_valid        (notice_valid),
-        .notice_kind         (notice_kind),
-        .notice_core         (notice_core),
-        .notice_key          (notice_key),
-        .notice_take         (notice_take),
-        .notice_apply        (notice_apply),
-        .lookup_credit       (lookup_credit),
-        .lookup_valid        (lookup_valid),
-        .lookup_kind         (lookup_kind),
-        .lookup_core         (lookup_core),
-        .lookup_entry        (lookup_entry),
-        .lookup_set          (lookup_set),
-        .lookup_tag          (lookup_tag)
+        .clk                   (core_clk),
+        .rst                   (core_rst),
+        .scan_en               (scan_en),
+        .request_present       (request_present),
+        .request_valid         (request_valid),
+        .request_opcode        (request_opcode),
+        .request_core          (request_core),
+        .request_transaction   (request_transaction),
+        .request_key           (request_key),
+        .request_take          (request_take),
+        .arrival               (arrival),
+        .arrival_key           (arrival_key),
+        .second_present        (second_present),
+        .second_valid          (second_valid),
+        .second_opcode         (second_opcode),
+        .second_core           (second_core),
+        .second_transaction    (second_transaction),
+        .second_key            (second_key),
+        .second_take           (second_take),
+        .replay_ready          (replay_ready),
+        .replay_opcode         (replay_opcode),
+        .replay_core           (replay_core),
+        .replay_transaction    (replay_transaction),
+        .replay_key            (replay_key),
+        .replay_full           (replay_full),
+        .replay_queued         (replay_queued),
+        .replay_push           (replay_push),
+        .replay_pop            (replay_pop),
+        .replay_rewait         (replay_rewait),
+        .probe_key             (probe_key),
+        .probe_wait            (probe_wait),
+        .probe_busy            (probe_busy),
+        .probe_void            (probe_void),
+        .candidate_key         (candidate_key),
+        .candidate_core        (candidate_core),
+        .candidate_transaction (candidate_transaction),
+        .candidate_opcode      (candidate_opcode),
+        .free_valid            (free_valid),
+        .free_index            (free_index),
+        .allocate              (allocate),
+        .allocate_probed       (allocate_probed),
+        .result_space          (result_space),
+        .output_moving         (output_moving),
+        .result_allocate       (result_allocate),
+        .retry_space           (retry_space),
+        .retry_push            (retry_push),
+        .notice_valid          (notice_valid),
+        .notice_kind           (notice_kind),
+        .notice_core           (notice_core),
+        .notice_key            (notice_key),
+        .notice_take           (notice_take),
+        .notice_apply          (notice_apply),
+        .lookup_credit         (lookup_credit),
+        .lookup_valid          (lookup_valid),
+        .lookup_kind           (lookup_kind),
+        .lookup_core           (lookup_core),
+        .lookup_entry          (lookup_entry),
+        .lookup_set            (lookup_set),
+        .lookup_tag            (lookup_tag)
     );
 
     // RESULT QUEUES
@@ -588,8 +608,8 @@ module dir_slice (
             .rst                    (core_rst),
             .scan_en                (scan_en),
             .allocate               (result_allocate[b]),
-            .allocate_core          (probe_core),
-            .allocate_transaction   (probe_transaction),
+            .allocate_core          (candidate_core),
+            .allocate_transaction   (candidate_transaction),
             .allocate_entry         (free_index),
             .allocate_select        (free_select),
             .space                  (result_space[b]),
@@ -658,8 +678,8 @@ module dir_slice (
         .bank_snoop_grant     (bank_snoop_grant),
         .entry_key            (entry_key),
         .retry_push         (retry_push),
-        .retry_core         (probe_core),
-        .retry_transaction  (probe_transaction),
+        .retry_core         (candidate_core),
+        .retry_transaction  (candidate_transaction),
         .retry_space        (retry_space),
         .output_moving      (output_moving),
         .putack_valid       (putack_valid),

@@ -5,12 +5,15 @@ module dir_slice_dispatch (
     input  logic             scan_en,
 
     // Request buffer head
+    input  logic             request_present,
     input  logic             request_valid,
     input  logic [2:0]       request_opcode,
     input  logic [5:0]       request_core,
     input  logic [8:0]       request_transaction,
     input  logic [39:0]      request_key,
     output logic             request_take,
+    input  logic             arrival,
+    input  logic [39:0]      arrival_key,
 
     // Oldest request behind the head
     input  logic             second_present,
@@ -28,21 +31,24 @@ module dir_slice_dispatch (
     input  logic [8:0]       replay_transaction,
     input  logic [39:0]      replay_key,
     input  logic             replay_full,
-    input  logic             replay_queued,
+    input  logic             replay_queued,  // the probed line waits there
     output logic             replay_push,
     output logic             replay_pop,
     output logic             replay_rewait,
 
     // In-flight table
     output logic [39:0]      probe_key,
-    output logic [5:0]       probe_core,
-    output logic [8:0]       probe_transaction,
-    output logic [1:0]       probe_opcode,
-    input  logic [31:0]      probe_pipeline,
+    input  logic             probe_wait,
     input  logic             probe_busy,
+    input  logic             probe_void,
+    output logic [39:0]      candidate_key,
+    output logic [5:0]       candidate_core,
+    output logic [8:0]       candidate_transaction,
+    output logic [1:0]       candidate_opcode,
     input  logic             free_valid,
     input  logic [4:0]       free_index,
     output logic             allocate,
+    output logic             allocate_probed,
 
     // Result queues and top retries
     input  logic [3:0]       result_space,
@@ -86,31 +92,94 @@ module dir_slice_dispatch (
         end
     end
 
-    // PROBE SELECT
-    // A ready replay head is older than anything in the request buffer, so it takes the probe. The request
-    // behind the head takes it when the head's bank has no credit and its own bank has a credit and a result
-    // place. A full result queue also lets it pass, but only while both output channels hold credits, because
-    // passing gains nothing while the mesh stop holds back an output.
-    // The request behind the head is probed when the head could not go in the last cycle, so that the choice
-    // does not wait for the head's notice check. A head that has just become ready loses one cycle, and a
-    // request behind it that does not fit leaves the cycle unused.
-    logic       use_replay;
-    logic       second_probe;
+    // CANDIDATE
+    // The request decided in a cycle was picked and compared against the in-flight table in the cycle before,
+    // so that the table compare and the decision fall in different cycles. It is the replay queue's head, the
+    // request buffer's head or the request behind the head, and it is still there, because only a decision
+    // takes a request out. The request behind the head may pass it only when it fits (another set, no
+    // stored notice for its set, a bank credit and a result place).
+    logic       candidate_replay;
+    logic       candidate_head;
+    logic       candidate_second;
+    logic       candidate_queued;  // its line waits in the replay queue
+    logic       candidate_valid;
     logic       head_reserved;
     logic       head_stuck;
     logic       head_waited;
     logic       second_fits;
-    logic       probe_valid;
     logic       reserved;
-    logic [1:0] probe_bank;
+    logic [1:0] candidate_bank;
     logic [3:0] bank_ready;
 
     assign bank_ready = credit_ready & result_space;
     assign head_reserved = (request_opcode > 3'd2) | (request_core > 6'd47);
-    assign head_stuck = ~request_valid
-        | (~head_reserved & ~(credit_ready[request_key[1:0]] & (result_space[request_key[1:0]] | ~output_moving)));
     assign second_fits = second_valid & (second_opcode <= 3'd2) & (second_core <= 6'd47)
         & bank_ready[second_key[1:0]];
+
+    assign candidate_valid = ~probe_void
+        & (candidate_replay | (candidate_second & second_fits) | (candidate_head & request_valid));
+
+    always_comb begin
+        if (candidate_replay) begin
+            candidate_key = replay_key;
+            candidate_core = replay_core;
+            candidate_transaction = replay_transaction;
+            candidate_opcode = replay_opcode;
+        end else if (candidate_second) begin
+            candidate_key = second_key;
+            candidate_core = second_core;
+            candidate_transaction = second_transaction;
+            candidate_opcode = second_opcode[1:0];
+        end else begin
+            candidate_key = request_key;
+            candidate_core = request_core;
+            candidate_transaction = request_transaction;
+            candidate_opcode = request_opcode[1:0];
+        end
+    end
+
+    assign reserved = candidate_head & head_reserved;
+    assign candidate_bank = candidate_key[1:0];
+
+    // REQUEST DECISION
+    // A request for a busy line is answered Retry with no table entry, result place or bank port.
+    logic       resources;
+    logic       line_wait;
+    logic       retry;
+    logic       send;
+
+    assign resources = bank_ready[candidate_bank] & free_valid;
+    assign line_wait = probe_wait | (~candidate_replay & candidate_queued);
+    assign retry = candidate_valid & (reserved | probe_busy) & retry_space;
+    assign send = candidate_valid & ~reserved & ~probe_busy & ~line_wait & resources;
+
+    assign retry_push = retry;
+    assign replay_push = ~candidate_replay & candidate_valid & ~reserved & ~probe_busy & line_wait & ~replay_full;
+    assign replay_rewait = candidate_replay & candidate_valid & ~probe_busy & probe_wait;
+    assign replay_pop = candidate_replay & (retry | send);
+    assign request_take = candidate_head & (retry | send | replay_push);
+    assign second_take = candidate_second & (retry | send | replay_push);
+    assign allocate = send;
+
+    for (genvar b = 0; b < 4; b++) begin : g_allocate
+        assign result_allocate[b] = send & (candidate_bank == 2'(b));
+    end
+
+    // NEXT CANDIDATE
+    // Picked as if this cycle's candidate leaves, so after the head comes the request behind it. A ready
+    // replay head goes first. The request behind the head is tried after a cycle in which the head could not
+    // go for a bank credit, a notice for its set, or a full result queue while both output channels hold
+    // credits. A void probe is made again.
+    logic next_keep;
+    logic next_replay;
+    logic next_after_head;
+    logic next_second;
+    logic next_head;
+    logic next_present;
+    logic same_line;
+
+    assign head_stuck = ~request_valid
+        | (~head_reserved & ~(credit_ready[request_key[1:0]] & (result_space[request_key[1:0]] | ~output_moving)));
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -120,45 +189,35 @@ module dir_slice_dispatch (
         end
     end
 
-    assign use_replay = replay_ready;
-    assign second_probe = ~replay_ready & head_waited & second_present;
-    assign probe_valid = use_replay | (second_probe ? second_fits : request_valid);
+    assign next_keep = probe_void & (candidate_replay | candidate_head | candidate_second);
+    assign next_replay = next_keep ? candidate_replay : (replay_ready & ~candidate_replay);
+    assign next_after_head = ~next_keep & ~next_replay & candidate_head;
+    assign next_second = next_keep ? candidate_second
+        : (~next_replay & ~candidate_head & ~candidate_second & head_waited & second_present);
+    assign next_head = next_keep ? candidate_head : (~next_replay & ~next_after_head & ~next_second);
+    assign next_present = second_present | arrival;
 
-    always_comb begin
-        if (use_replay) begin
-            probe_key = replay_key;
-            probe_core = replay_core;
-            probe_transaction = replay_transaction;
-            probe_opcode = replay_opcode;
-        end else if (second_probe) begin
-            probe_key = second_key;
-            probe_core = second_core;
-            probe_transaction = second_transaction;
-            probe_opcode = second_opcode[1:0];
+    assign probe_key = ({40{next_replay}} & replay_key)
+        | ({40{(next_after_head & second_present) | next_second}} & second_key)
+        | ({40{next_after_head & ~second_present}} & arrival_key)
+        | ({40{next_head}} & request_key);
+
+    // A line sent or put in the replay queue in this cycle is seen by the next candidate of the same line.
+    assign same_line = (probe_key == candidate_key);
+    assign allocate_probed = send & same_line;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            candidate_replay <= 1'b0;
+            candidate_head <= 1'b0;
+            candidate_second <= 1'b0;
+            candidate_queued <= 1'b0;
         end else begin
-            probe_key = request_key;
-            probe_core = request_core;
-            probe_transaction = request_transaction;
-            probe_opcode = request_opcode[1:0];
+            candidate_replay <= next_replay;
+            candidate_head <= (next_after_head & next_present & request_take) | (next_head & request_present);
+            candidate_second <= (next_after_head & next_present & ~request_take & head_stuck) | next_second;
+            candidate_queued <= replay_queued | (replay_push & same_line);
         end
-    end
-
-    assign reserved = ~use_replay & ~second_probe & head_reserved;
-    assign probe_bank = probe_key[1:0];
-
-    // REQUEST DECISION
-    // A request for a busy line is answered Retry with no table entry, result place or bank port.
-    logic       resources;
-    logic [3:0] request_claim;
-    logic       line_wait;
-    logic       retry;
-    logic       send;
-
-    assign resources = bank_ready[probe_bank] & free_valid;
-
-    // The bank port is claimed before the table check, so that the notice side does not wait for it
-    for (genvar b = 0; b < 4; b++) begin : g_claim
-        assign request_claim[b] = probe_valid & ~reserved & resources & (probe_bank == 2'(b));
     end
 
     // NOTICE DECISION
@@ -173,37 +232,17 @@ module dir_slice_dispatch (
     assign notice_put = ~notice_kind[1];
     assign notice_bank = notice_key[1:0];
     assign notice_send = notice_valid & ~notice_drop & notice_put & credit_ready[notice_bank]
-        & ~request_claim[notice_bank];
+        & ~result_allocate[notice_bank];
     assign notice_apply = notice_valid & ~notice_drop & ~notice_put;
     assign notice_take = notice_send | notice_apply | (notice_valid & notice_drop);
 
-    assign line_wait = (probe_pipeline != 32'd0) | (~use_replay & replay_queued);
-    assign retry = probe_valid & (reserved | probe_busy) & retry_space;
-    assign send = probe_valid & ~reserved & ~probe_busy & ~line_wait & resources;
-
-    assign retry_push = retry;
-    assign replay_push = ~use_replay & probe_valid & ~reserved & ~probe_busy & line_wait & ~replay_full;
-    assign replay_rewait = use_replay & ~probe_busy & line_wait;
-    assign replay_pop = use_replay & (retry | send);
-    assign request_take = ~use_replay & ~second_probe & (retry | send | replay_push);
-    assign second_take = second_probe & (retry | send | replay_push);
-    assign allocate = send;
-
-    for (genvar b = 0; b < 4; b++) begin : g_allocate
-        assign result_allocate[b] = send & (probe_bank == 2'(b));
-    end
-
     // DISPATCH REGISTERS
-    // The data is picked by the bank claim, which stands for the request whenever the register is loaded, so
-    // that the table check reaches only the clock gate.
     for (genvar b = 0; b < 4; b++) begin : g_dispatch
-        logic request_here;
         logic notice_here;
         logic gated_clk;
 
-        assign request_here = send & (probe_bank == 2'(b));
         assign notice_here = notice_send & (notice_bank == 2'(b));
-        assign bank_send[b] = request_here | notice_here;
+        assign bank_send[b] = result_allocate[b] | notice_here;
 
         dir_clock_gate u_gate (
             .clk         (clk),
@@ -219,12 +258,12 @@ module dir_slice_dispatch (
         logic [29:0] tag;
 
         always_ff @(posedge gated_clk) begin
-            if (request_claim[b]) begin
-                kind <= {1'b0, probe_opcode};
-                core <= probe_core;
+            if (result_allocate[b]) begin
+                kind <= {1'b0, candidate_opcode};
+                core <= candidate_core;
                 entry <= free_index;
-                set <= probe_key[9:2];
-                tag <= probe_key[39:10];
+                set <= candidate_key[9:2];
+                tag <= candidate_key[39:10];
             end else begin
                 kind <= {1'b0, notice_kind} + 3'd3;
                 core <= notice_core;

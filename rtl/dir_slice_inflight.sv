@@ -4,12 +4,15 @@ module dir_slice_inflight (
     input  logic             rst,
     input  logic             scan_en,
 
-    input  logic [39:0]      probe_key,  // {tag, set, bank}
-    output logic [31:0]      probe_pipeline,
+    input  logic [39:0]      probe_key,  // {tag, set, bank}, decided in the next cycle
+    output logic             probe_wait,
+    output logic [4:0]       probe_wait_entry,
     output logic             probe_busy,
+    output logic             probe_void,
 
     input  logic             allocate,
     input  logic [39:0]      allocate_key,
+    input  logic             allocate_probed,  // the allocated line is the probed line
     output logic             free_valid,
     output logic [4:0]       free_index,
     output logic [31:0]      free_select,  // free_index, one-hot
@@ -64,27 +67,70 @@ module dir_slice_inflight (
         assign pop_hit[b] = (pop[b] ? 32'd1 : 32'd0) << pop_entry[b];
     end
 
-    // PROBE AND NOTICE MATCH
+    // NOTICE MATCH
     // A victim line that is busy already gets a second busy entry. A notice takes one count from the
     // lowest-numbered of them, so the line stays busy until every notice has come.
-    logic [31:0] probe_match;
     logic [31:0] notice_match;
     logic [31:0] notice_first;
 
-    for (genvar e = 0; e < ENTRIES; e++) begin : g_match
-        assign probe_match[e] = (entry_key[e] == probe_key);
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_notice
         assign notice_match[e] = busy[e] & (entry_key[e] == notice_key);
     end
 
     assign notice_first = notice_apply ? (notice_match & (~notice_match + 32'd1)) : 32'd0;
-    assign probe_pipeline = probe_match & pipeline;
-    assign probe_busy = ((probe_match & busy) != 32'd0);
+
+    // PROBE
+    // The line to be decided in the next cycle is compared now, against the table as this edge leaves it, so
+    // that the compare stays off the dispatch decision. A victim tag written at this edge and a notice applied
+    // at it are not in the compare, so a probe in the victim's bank or in the notice's set is void and is made
+    // again.
+    logic [31:0] probe_match;
+    logic [31:0] wait_next;
+    logic [31:0] busy_result;  // busy after this edge's results
+    logic [31:0] result_here;
+    logic [4:0]  wait_entry_next;
+    logic        void_next;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_probe
+        assign probe_match[e] = (entry_key[e] == probe_key);
+        assign wait_next[e] = probe_match[e] & pipeline[e] & ~result_here[e];
+    end
+
+    always_comb begin
+        wait_entry_next = {5{allocate_probed}} & free_index;
+        for (int e = 0; e < ENTRIES; e++) begin
+            wait_entry_next = wait_entry_next | ({5{wait_next[e]}} & 5'(e));
+        end
+    end
+
+    always_comb begin
+        void_next = notice_apply & (notice_key[9:0] == probe_key[9:0]);
+        for (int b = 0; b < 4; b++) begin
+            void_next = void_next
+                | (result_valid[b] & result_victim[b] & result_busy_valid[b] & (probe_key[1:0] == 2'(b)));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            probe_wait <= 1'b0;
+            probe_busy <= 1'b0;
+            probe_void <= 1'b0;
+        end else begin
+            probe_wait <= (wait_next != 32'd0) | allocate_probed;
+            probe_busy <= ((probe_match & busy_result) != 32'd0);
+            probe_void <= void_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        probe_wait_entry <= wait_entry_next;
+    end
 
     // ENTRY UPDATE
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         logic        allocate_here;
         logic [3:0]  hit_bank;
-        logic        result_here;
         logic        busy_here;
         logic [5:0]  count_here;
         logic        victim_here;
@@ -97,7 +143,7 @@ module dir_slice_inflight (
 
         assign allocate_here = allocate & free_first[e];
         assign hit_bank = {result_hit[3][e], result_hit[2][e], result_hit[1][e], result_hit[0][e]};
-        assign result_here = pipeline[e] & (hit_bank != 4'd0);
+        assign result_here[e] = pipeline[e] & (hit_bank != 4'd0);
         assign release_here = (pop_hit[0][e] | pop_hit[1][e] | pop_hit[2][e] | pop_hit[3][e]);
 
         // One bank at most reports an entry, so its fields are picked by AND-OR
@@ -118,7 +164,7 @@ module dir_slice_inflight (
         // entry has no result, so the free bit picks the data and the table check reaches only the gate.
         dir_clock_gate u_tag_gate (
             .clk         (clk),
-            .enable      (allocate_here | (result_here & victim_here)),
+            .enable      (allocate_here | (result_here[e] & victim_here)),
             .test_enable (scan_en),
             .gated_clk   (tag_clk)
         );
@@ -147,20 +193,28 @@ module dir_slice_inflight (
                 pipeline[e] <= 1'b0;
                 hold[e] <= 1'b0;
             end else begin
-                pipeline[e] <= allocate_here | (pipeline[e] & ~result_here);
+                pipeline[e] <= allocate_here | (pipeline[e] & ~result_here[e]);
                 hold[e] <= allocate_here | (hold[e] & ~release_here);
+            end
+        end
+
+        // A result and a notice never meet in one entry, since one needs it in the pipeline and the other busy
+        assign busy_result[e] = result_here[e] ? busy_here : busy[e];
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                busy[e] <= 1'b0;
+            end else begin
+                busy[e] <= notice_first[e] ? (count[e] != 6'd1) : busy_result[e];
             end
         end
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                busy[e] <= 1'b0;
                 count[e] <= 6'd0;
-            end else if (result_here) begin
-                busy[e] <= busy_here;
+            end else if (result_here[e]) begin
                 count[e] <= count_here;
             end else if (notice_first[e]) begin
-                busy[e] <= (count[e] != 6'd1);
                 count[e] <= count[e] - 6'd1;
             end
         end

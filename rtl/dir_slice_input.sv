@@ -10,12 +10,15 @@ module dir_slice_input (
     input  logic        evict_valid,
     input  logic [47:0] evict_data,
 
+    output logic        request_present,  // at the head or arriving, blocked or not
     output logic        request_valid,
     output logic [2:0]  request_opcode,
     output logic [5:0]  request_core,
     output logic [8:0]  request_transaction,
     output logic [39:0] request_key,  // {tag, set, bank}
     input  logic        request_take,
+    output logic        arrival,
+    output logic [39:0] arrival_key,
 
     // Oldest stored request behind the head, offered when it may pass the head
     output logic        second_present,  // stored, whether or not it may pass
@@ -129,7 +132,10 @@ module dir_slice_input (
         assign request_blocked[i] = notice_used[i] & (notice_place[i].key[9:0] == request_key[9:0]);
     end
 
-    assign request_valid = (request_head_valid | req_arrival) & (request_blocked == 8'd0);
+    assign request_present = request_head_valid | req_arrival;
+    assign request_valid = request_present & (request_blocked == 8'd0);
+    assign arrival = req_arrival;
+    assign arrival_key = req_port.key;
 
     // SECOND CANDIDATE
     // The request behind the head may pass it only for another set, and only when no stored notice is for its
@@ -165,7 +171,7 @@ module dir_slice_input (
 
     assign request_refill = request_take & request_head_valid & (request_used != 7'd0);
     assign request_advance = request_refill | second_take;
-    assign request_head_load = request_refill | (req_arrival & (request_head_valid ? request_take : ~request_take));
+    assign request_head_load = request_refill | (req_arrival & (~request_head_valid | request_take));
     assign request_store = req_arrival & request_head_valid & ((request_used != 7'd0) | ~request_take);
 
     for (genvar i = 0; i < PLACES; i++) begin : g_request_place
@@ -217,6 +223,8 @@ module dir_slice_input (
             end
             assert (!(request_store & request_used[request_write]))
                 else $error("request buffer overflow");
+            assert (!(request_take & ~request_head_valid))
+                else $error("request taken before it reached the head register");
         end
     end
 

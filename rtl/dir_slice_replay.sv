@@ -9,7 +9,8 @@ module dir_slice_replay (
     input  logic [5:0]  push_core,
     input  logic [8:0]  push_transaction,
     input  logic [39:0] push_key,
-    input  logic [31:0] push_wait,  // table entry that holds the line, one-hot
+    input  logic        push_waiting,  // the line is in a bank pipeline
+    input  logic [4:0]  push_entry,  // table entry that holds it
 
     input  logic        pop,
     input  logic        rewait,
@@ -17,8 +18,8 @@ module dir_slice_replay (
     input  logic [3:0]      result_valid,
     input  logic [3:0][4:0] result_entry,
 
-    input  logic [39:0] request_key,
-    output logic        request_queued,  // the line already waits here
+    input  logic [39:0] probe_key,
+    output logic        probe_queued,  // the line waits here after this edge's pop
 
     output logic        head_ready,
     output logic [1:0]  head_opcode,
@@ -46,20 +47,8 @@ module dir_slice_replay (
 
     assign full = (valid == 4'hf);
 
-    // WAITED ENTRY
+    // RELEASE
     // Only one table entry holds a line in the pipeline, and it leaves with its bank result.
-    logic [4:0] push_entry;
-    logic       push_waiting;
-
-    always_comb begin
-        push_entry = 5'd0;
-        for (int e = 0; e < 32; e++) begin
-            push_entry = push_entry | ({5{push_wait[e]}} & 5'(e));
-        end
-    end
-
-    assign push_waiting = (push_wait != 32'd0);
-
     function automatic logic released(input logic [4:0] table_entry);
         logic hit;
         hit = 1'b0;
@@ -80,14 +69,14 @@ module dir_slice_replay (
     logic [3:0] queued;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_check
-        assign queued[i] = valid[i] & (entry[i].key == request_key);
+        assign queued[i] = valid[i] & (entry[i].key == probe_key) & ~(pop & (head == 2'(i)));
     end
 
-    assign request_queued = (queued != 4'd0);
+    assign probe_queued = (queued != 4'd0);
 
     // QUEUE UPDATE
-    // The places are used in a ring. Only one of push, pop and rewait happens in a cycle: the head and a new
-    // request never probe together.
+    // The places are used in a ring. Only one of push, pop and rewait happens in a cycle, because one request
+    // is decided a cycle.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic       here;
         logic       leave;

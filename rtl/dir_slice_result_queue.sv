@@ -83,13 +83,18 @@ module dir_slice_result_queue #(
     logic [3:0] head_pointer;
     logic       snoop_skip;
     logic       snoop_advance;
+    logic [3:0] alloc_following;
+    logic [3:0] fill_next;
+    logic [3:0] head_next;
 
-    assign space = (alloc_pointer != {~head_pointer[3], head_pointer[2:0]});
     assign pop = (head_pointer != resp_pointer) & (head_pointer != snoop_pointer);
     assign pop_entry = entry_table[head_pointer[2:0]];
     assign head = head_pointer;
     assign fill_mark = step(fill_pointer, result_valid);
     assign snoop_advance = snoop_grant | snoop_skip;
+    assign alloc_following = step(alloc_pointer, 1'b1);
+    assign fill_next = step(fill_pointer, result_valid);
+    assign head_next = step(head_pointer, pop);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -163,16 +168,53 @@ module dir_slice_result_queue #(
         assign entry_result[i] = result;
     end
 
+    // RESPONSE CANDIDATE STATE AND SPACE
+    // Kept in registers, with the next values prepared for both outcomes of the grant and the allocation, so
+    // that the response arbiter and the dispatch decision start from flip-flops.
+    logic       resp_allocated;  // resp_pointer != alloc_pointer
+    logic       resp_stored;  // resp_pointer != fill_pointer
+    logic [3:0] resp_following;
+    logic       resp_allocated_stay;
+    logic       resp_allocated_step;
+    logic       full;
+    logic       full_stay;
+    logic       full_step;
+
+    assign resp_following = step(resp_pointer, 1'b1);
+    assign resp_allocated_stay = allocate ? (resp_pointer != alloc_following) : resp_allocated;
+    assign resp_allocated_step = allocate ? (resp_following != alloc_following) : (resp_following != alloc_pointer);
+    assign full_stay = (alloc_pointer == {~head_next[3], head_next[2:0]});
+    assign full_step = (alloc_following == {~head_next[3], head_next[2:0]});
+    assign space = ~full;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            resp_allocated <= 1'b0;
+            resp_stored <= 1'b0;
+            full <= 1'b0;
+        end else begin
+            resp_allocated <= resp_grant ? resp_allocated_step : resp_allocated_stay;
+            resp_stored <= resp_grant ? (resp_following != fill_next) : (resp_pointer != fill_next);
+            full <= allocate ? full_step : full_stay;
+        end
+        if (!rst) begin
+            assert (resp_allocated == (resp_pointer != alloc_pointer))
+                else $error("response candidate allocation flag out of step");
+            assert (resp_stored == (resp_pointer != fill_pointer))
+                else $error("response candidate fill flag out of step");
+            assert (full == (alloc_pointer == {~head_pointer[3], head_pointer[2:0]}))
+                else $error("result queue full flag out of step");
+        end
+    end
+
     // RESPONSE CANDIDATE
     // A result that arrives for the oldest unsent response goes out from the bank's pins directly.
-    logic       resp_stored;
     logic [1:0] resp_op;
     logic [5:0] resp_acks;
     logic       resp_owner_valid;
     logic [5:0] resp_owner;
 
-    assign resp_stored = (resp_pointer != fill_pointer);
-    assign resp_valid = (resp_pointer != alloc_pointer) & (resp_stored | result_valid);
+    assign resp_valid = resp_allocated & (resp_stored | result_valid);
 
     always_comb begin
         if (resp_stored) begin
@@ -233,8 +275,6 @@ module dir_slice_result_queue #(
     // SNOOP CANDIDATE STATE
     // Both outcomes of the arbitration and of the dispatch are prepared, so that the grant and the allocation
     // only pick one at the register.
-    logic [3:0]  alloc_following;
-    logic [3:0]  fill_next;
     logic [3:0]  snoop_following;
     logic [2:0]  following_place;
     logic [31:0] following_select;
@@ -247,8 +287,6 @@ module dir_slice_result_queue #(
     logic        step_wanted;
     logic [31:0] step_select;
 
-    assign alloc_following = step(alloc_pointer, 1'b1);
-    assign fill_next = step(fill_pointer, result_valid);
     assign snoop_following = step(snoop_pointer, 1'b1);
     assign following_place = snoop_following[2:0];
     assign following_select = 32'd1 << entry_table[following_place];
