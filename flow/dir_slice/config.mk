@@ -64,3 +64,9 @@ export MAX_ROUTING_LAYER = M7
 # density of one half leaves room for the tree, repair buffers and the buses between the partitions.
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(SLICE)/slice_scan.tcl
+
+# CLOCK TREE
+# The partitions hang on a trunk of their own, and the top's register tree behind a delay chain that lines it up
+# with the partitions' registers.
+export PRE_CTS_TCL = $(SLICE)/slice_cts_pre.tcl
+export POST_CTS_TCL = $(SLICE)/slice_cts_post.tcl
