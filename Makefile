@@ -11,6 +11,7 @@ all: ci
 include flow/flow.mk
 include flow/slice.mk
 include flow/checks.mk
+include flow/checks_cells.mk
 -include model/model.mk
 
 # FUNCTION

@@ -46,6 +46,8 @@ set pin_pitch [expr {2 * 0.048}]
 # SLICE TARGETS
 set ratio_low 1.9
 set ratio_high 2.1
+
+# Plain channel width at both levels
 set channel_limit 12.0
 
 # The loads that a net reaches through buffers and inverters: output port names as port:NAME, and input pins
@@ -146,8 +148,30 @@ proc trace_chain {block chain scan_enable on_chain_name} {
     }
 }
 
+# The highest routing level that a detailed route reaches, through its paths and the top layers of its vias
+proc wire_top_level {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+    set top 0
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in $paths} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            continue
+        }
+        set top [tcl::mathfunc::max $top [$layer getRoutingLevel]]
+    }
+    $decoder -delete
+    return $top
+}
+
 proc partition_checks {block macros cells} {
-    global utilization_target utilization_below utilization_above width_step pin_pitch
+    global utilization_target utilization_below utilization_above width_step pin_pitch channel_limit
     lassign [box [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
     lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
     set die_centre [expr {($die_x0 + $die_x1) / 2}]
@@ -235,6 +259,80 @@ proc partition_checks {block macros cells} {
         result [expr {![llength $intruders]}] "keep-out $name" \
             "[llength $intruders] cells within [microns $halo_x] x [microns $halo_y] um [lrange $intruders 0 4]"
     }
+
+    # CHANNELS
+    # Each side of an SRAM faces the next SRAM or the die edge across a gap. A gap wider than the limit must
+    # hold logic, since otherwise it is a plain channel.
+    set gaps [dict create]
+    foreach macro $macros {
+        lassign [box [$macro getBBox]] x0 y0 x1 y1
+        set west [list $die_x0 $y0 $x0 $y1]
+        set east [list $x1 $y0 $die_x1 $y1]
+        set south [list $x0 $die_y0 $x1 $y0]
+        set north [list $x0 $y1 $x1 $die_y1]
+        foreach other $macros {
+            lassign [box [$other getBBox]] other_x0 other_y0 other_x1 other_y1
+            if {$other_y0 < $y1 && $y0 < $other_y1} {
+                if {$other_x1 <= $x0 && $other_x1 > [lindex $west 0]} {
+                    lset west 0 $other_x1
+                }
+                if {$other_x0 >= $x1 && $other_x0 < [lindex $east 2]} {
+                    lset east 2 $other_x0
+                }
+            }
+            if {$other_x0 < $x1 && $x0 < $other_x1} {
+                if {$other_y1 <= $y0 && $other_y1 > [lindex $south 1]} {
+                    lset south 1 $other_y1
+                }
+                if {$other_y0 >= $y1 && $other_y0 < [lindex $north 3]} {
+                    lset north 3 $other_y0
+                }
+            }
+        }
+        foreach gap [list $west $east] {
+            dict set gaps $gap [expr {[lindex $gap 2] - [lindex $gap 0]}]
+        }
+        foreach gap [list $south $north] {
+            dict set gaps $gap [expr {[lindex $gap 3] - [lindex $gap 1]}]
+        }
+    }
+    set logic {}
+    foreach inst $cells {
+        if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+            lappend logic [box [$inst getBBox]]
+        }
+    }
+    set plain {}
+    set with_logic {}
+    set too_wide {}
+    dict for {gap width} $gaps {
+        if {$width <= 0} {
+            continue
+        }
+        set width [microns $width]
+        if {$width <= $channel_limit} {
+            lappend plain $width
+            continue
+        }
+        set holds_logic 0
+        foreach cell $logic {
+            if {[overlaps $gap $cell]} {
+                set holds_logic 1
+                break
+            }
+        }
+        if {$holds_logic} {
+            lappend with_logic $width
+        } else {
+            lappend too_wide $width
+        }
+    }
+    set detail "[join [lsort -real -unique $plain] {, }] um at the SRAMs (at most $channel_limit um), wider gaps of\
+        [join [lsort -real -unique $with_logic] {, }] um hold logic"
+    if {[llength $too_wide]} {
+        append detail ", [join [lsort -real -unique $too_wide] {, }] um hold none"
+    }
+    result [expr {![llength $too_wide]}] channels $detail
 
     # PINS
     set off_north {}
@@ -612,6 +710,7 @@ proc run_checks {} {
     result [expr {[$max_layer getRoutingLevel] <= $::top_level}] "routing layers" \
         "flow routes $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), limit $::top_layer"
     set high_wires {}
+    set routed 0
     foreach net [$block getNets] {
         set limit [expr {[$net isSpecial] ? $supply_level : $::top_level}]
         foreach swire [$net getSWires] {
@@ -623,16 +722,16 @@ proc run_checks {} {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-                    lappend high_wires [$net getName]
-                }
+            incr routed
+            if {[wire_top_level $wire] > $limit} {
+                lappend high_wires [$net getName]
             }
         }
     }
     set high_wires [lsort -unique $high_wires]
     result [expr {![llength $high_wires]}] "wire layers" \
-        "[llength $high_wires] nets above $::top_layer (supply $top_supply_layer) [lrange $high_wires 0 4]"
+        "[llength $high_wires] nets above $::top_layer (supply $top_supply_layer), $routed nets with routed wires\
+        [lrange $high_wires 0 4]"
 
     # FLOW SETTINGS
     set dont_use [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : ""}]
