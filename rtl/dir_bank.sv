@@ -514,6 +514,24 @@ module dir_bank (
     assign current_full   = answer_now ? answer_full : s5_full;
     assign current_slot   = answer_now ? answer_slot : s5_slot;
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (rst) begin
             s5_valid <= 1'b0;
@@ -527,7 +545,7 @@ module dir_bank (
             end
         end
         if (!rst) begin
-            assert (!answer_valid || s5_wait)
+            assert (!checking || (!answer_valid || s5_wait))
             else $error("vector answer without a waiting lookup");
         end
     end

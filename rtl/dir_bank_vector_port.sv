@@ -19,6 +19,24 @@ module dir_bank_vector_port (
     output logic [47:0] req_data
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam logic [1:0] VECTOR_ALLOC = 2'd0;
 
     logic [61:0] queue [4];
@@ -115,7 +133,7 @@ module dir_bank_vector_port (
             end
         end
         if (!rst && allocate_open && answer_valid) begin
-            assert (allocate_age <= 4'd9)
+            assert (!checking || (allocate_age <= 4'd9))
             else $error("vector allocation answered %0d cycles after its request", allocate_age);
         end
     end

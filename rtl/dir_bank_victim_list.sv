@@ -15,6 +15,24 @@ module dir_bank_victim_list #(
     output logic        check_hit
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     logic [ENTRIES-1:0] valid;
     logic [7:0]         set       [ENTRIES];
     logic [29:0]        tag       [ENTRIES];
@@ -58,7 +76,7 @@ module dir_bank_victim_list #(
                 end
             end
             if (create) begin
-                assert (free != '0)
+                assert (!checking || (free != '0))
                 else $error("victim list overflow");
             end
         end

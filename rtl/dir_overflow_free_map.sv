@@ -10,6 +10,24 @@ module dir_overflow_free_map (
     output logic [7:0] ready_row
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Row 0 leaves reset as the ready row, so its bit starts clear.
     localparam logic [255:0] RESET_BITS = {{255{1'b1}}, 1'b0};
 
@@ -134,7 +152,7 @@ module dir_overflow_free_map (
     // CHECKS
     always_ff @(posedge clk) begin
         if (!rst && free_valid) begin
-            assert (!free_bits[free_row] && !(ready_valid && ready_row == free_row))
+            assert (!checking || (!free_bits[free_row] && !(ready_valid && ready_row == free_row)))
             else $error("dir_overflow_free_map: row %0d freed twice", free_row);
         end
     end

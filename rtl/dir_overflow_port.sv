@@ -39,6 +39,24 @@ module dir_overflow_port #(
     output logic                   read_corrected
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam logic [1:0] ALLOC = 2'd0;
     localparam logic [1:0] READ = 2'd1;
     localparam logic [1:0] WRITE = 2'd2;
@@ -311,9 +329,9 @@ module dir_overflow_port #(
     // CHECKS
     always_ff @(posedge clk) begin
         if (!rst) begin
-            assert (!(req_valid && entry_valid[tail]))
+            assert (!checking || (!(req_valid && entry_valid[tail])))
             else $error("dir_overflow_port: request without a credit");
-            assert (!(pop && head_op == ALLOC && !entry_answered[head] && !issue[head]))
+            assert (!checking || (!(pop && head_op == ALLOC && !entry_answered[head] && !issue[head])))
             else $error("dir_overflow_port: allocation leaves the queue unanswered");
         end
     end

@@ -36,6 +36,24 @@ module dir_slice_input (
     input  logic        notice_take
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int DEPTH = 8;
 
     typedef struct packed {
@@ -221,9 +239,9 @@ module dir_slice_input (
             if (request_store) begin
                 request_write <= next_place(request_write);
             end
-            assert (!(request_store & request_used[request_write]))
+            assert (!checking || (!(request_store & request_used[request_write])))
                 else $error("request buffer overflow");
-            assert (!(request_take & ~request_head_valid))
+            assert (!checking || (!(request_take & ~request_head_valid)))
                 else $error("request taken before it reached the head register");
         end
     end
@@ -284,7 +302,7 @@ module dir_slice_input (
             if (notice_store) begin
                 notice_write <= next_place(notice_write);
             end
-            assert (!(notice_store & notice_used[notice_write]))
+            assert (!checking || (!(notice_store & notice_used[notice_write])))
                 else $error("notice buffer overflow");
         end
     end

@@ -29,6 +29,24 @@ module dir_slice_replay (
     output logic        full
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     localparam int DEPTH = 4;
 
     typedef struct packed {
@@ -131,9 +149,9 @@ module dir_slice_replay (
 
     always_ff @(posedge clk) begin
         if (!rst) begin
-            assert ({1'b0, push} + {1'b0, pop} + {1'b0, rewait} < 2'd2)
+            assert (!checking || ({1'b0, push} + {1'b0, pop} + {1'b0, rewait} < 2'd2))
                 else $error("replay queue push, pop and rewait together");
-            assert (!(push & full))
+            assert (!checking || (!(push & full)))
                 else $error("replay queue overflow");
         end
     end

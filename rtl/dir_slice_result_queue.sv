@@ -43,6 +43,24 @@ module dir_slice_result_queue #(
     output logic [3:0]   fill_mark  // position after the last result filled, this edge included
 );
 
+    // CHECK ENABLE
+    // The assertions wait for a reset of four cycles, because every register is arbitrary until then and the
+    // reset synchronizer's own two stages can show a short pulse. The counter and flag feed only assertions, so
+    // synthesis removes them.
+    logic [1:0] reset_length = 2'd0;
+    logic       checking = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            reset_length <= 2'd0;
+        end else if (reset_length != 2'd3) begin
+            reset_length <= reset_length + 2'd1;
+        end
+        if (reset_length == 2'd3) begin
+            checking <= 1'b1;
+        end
+    end
+
     typedef struct packed {
         logic [1:0]  resp_op;
         logic [5:0]  acks;
@@ -109,7 +127,7 @@ module dir_slice_result_queue #(
             resp_pointer <= step(resp_pointer, resp_grant);
             snoop_pointer <= step(snoop_pointer, snoop_advance);
             head_pointer <= step(head_pointer, pop);
-            assert (!(result_valid & (fill_pointer == alloc_pointer)))
+            assert (!checking || (!(result_valid & (fill_pointer == alloc_pointer))))
                 else $error("bank result without a reserved place");
         end
     end
@@ -198,11 +216,11 @@ module dir_slice_result_queue #(
             full <= allocate ? full_step : full_stay;
         end
         if (!rst) begin
-            assert (resp_allocated == (resp_pointer != alloc_pointer))
+            assert (!checking || (resp_allocated == (resp_pointer != alloc_pointer)))
                 else $error("response candidate allocation flag out of step");
-            assert (resp_stored == (resp_pointer != fill_pointer))
+            assert (!checking || (resp_stored == (resp_pointer != fill_pointer)))
                 else $error("response candidate fill flag out of step");
-            assert (full == (alloc_pointer == {~head_pointer[3], head_pointer[2:0]}))
+            assert (!checking || (full == (alloc_pointer == {~head_pointer[3], head_pointer[2:0]})))
                 else $error("result queue full flag out of step");
         end
     end
@@ -317,9 +335,9 @@ module dir_slice_result_queue #(
             snoop_stored_wanted <= stay_wanted;
         end
         if (!rst) begin
-            assert (snoop_allocated == (snoop_pointer != alloc_pointer))
+            assert (!checking || (snoop_allocated == (snoop_pointer != alloc_pointer)))
                 else $error("snoop candidate allocation flag out of step");
-            assert (snoop_stored == (snoop_pointer != fill_pointer))
+            assert (!checking || (snoop_stored == (snoop_pointer != fill_pointer)))
                 else $error("snoop candidate fill flag out of step");
         end
     end
