@@ -4,7 +4,7 @@ export PROJECT_ROOT
 LEVEL_NAMES = dir_bank dir_overflow dir_slice
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: all ci ci-flow function early signoff model runs-pictures clean-signoff
+.PHONY: all ci ci-flow function early signoff final-checks model runs-pictures clean-signoff
 
 all: ci
 
@@ -12,12 +12,13 @@ include flow/flow.mk
 include flow/slice.mk
 include flow/checks.mk
 include flow/checks_cells.mk
+include flow/checks_flat.mk
 -include model/model.mk
 
 # FUNCTION
 # The partitions are tested where they stand, by the slice's testbench. A check listed in signoff/pending leaves
 # the verdict open (exit 0); any other failure stops the target.
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 function:
 	@for level in $(LEVEL_NAMES); do \
@@ -48,11 +49,33 @@ ci:
 	$(MAKE) -j2 function ci-flow
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
-signoff: bank-finish overflow-finish slice-finish
-	@for level in $(LEVEL_NAMES); do \
+# Every level from a clean checkout to GDS: both partitions, their views from the routed databases, then the slice
+# and its assembled layout. The sign-off command runs at every level, and the project's own checks follow on the
+# final databases. Every check runs even when an earlier one fails, and the target fails at the end if any did.
+OWN_CHECKS = final-checks scan-sim reset-sim flat-timing flat-clocks
+
+signoff:
+	$(MAKE) bank-finish overflow-finish
+	$(MAKE) slice-parts
+	$(MAKE) slice-finish
+	@status=0; \
+	for level in $(LEVEL_NAMES); do \
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; exit $${status:-0}
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# The floorplan, scan and cell checks of every level on its routed database.
+final-checks:
+	@status=0; \
+	for level in bank overflow slice; do \
+	    odb=$(BUILD_DIR)/dir_$$level/results/asap7/dir_$$level/base/6_final.odb; \
+	    $(MAKE) $$level-check CHECK_ODB=$$odb || status=1; \
+	    $(MAKE) $$level-cells CHECK_ODB=$$odb || status=1; \
+	done; \
+	exit $$status
 
 # PICTURES
 # The layout pictures in runs/ are made from the flow's pictures by scripts/runs_pictures.sh.

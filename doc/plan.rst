@@ -423,6 +423,72 @@ Chains never cross a partition or a clock domain. ``scan_in[i]`` and ``scan_out[
 Flip-flops are swapped to scan flip-flops after synthesis and stitched by location after global placement. No chain ends on
 the first stage of a synchronizer.
 
+Scan and reset simulations
+--------------------------
+
+Sign-off does not trace the scan chains or look for unknown outputs after reset, so we check both on the gate
+netlists that the flow writes (``make scan-sim`` and ``make reset-sim``). Both read one stage of every level,
+``6_final`` unless ``CHECK_STAGE`` names another, and write their reports under ``build/checks/``.
+
+Scan shift
+  Each chain is first traced in the database from its ``scan_in`` port through buffers, inverters and scan
+  flip-flops. A partition is entered at its ``scan_in[j]`` and left at its ``scan_out[j]``, and its flip-flops
+  are counted in its own database. The trace fails on a chain that forks, loops or reaches another chain's
+  ``scan_out``, on a scan flip-flop that is on no chain, on a scan flip-flop or clock gate whose SE does not
+  come from ``scan_en``, and on any input pin without a driver.
+
+  The simulation then holds ``scan_en`` at 1 and gives every chain its own 32-bit LFSR sequence, 64 bits
+  longer than twice the longest chain of its clock. A chain's measured length is the delay after which
+  ``scan_out`` repeats ``scan_in`` to the end of the run. It must equal the number of scan flip-flops stitched
+  on the chain, and the polarity must follow the chain's count of inversions (every SDFH inverts, since it has
+  only QN). An X or Z at ``scan_out`` after the chain's length fails. ``ring_clk`` runs at 13 ns and
+  ``core_clk`` at 10 ns, so a flip-flop on the wrong clock changes its chain's length.
+
+  Cell models are written at run time from the platform's slow Liberty by Yosys. Yosys leaves out the ICG
+  cells, which get a latch model of our own, and the SRAMs, which are on no chain, get a stub. The
+  partitions run in Icarus with four states. The slice runs flat, its netlist with both partitions'
+  netlists and all 22 chains, in Verilator, because Icarus would need about an hour for it. Verilator has
+  only two states and reads an open pin as a constant, so for the slice the trace's check of undriven pins
+  stands in for the X check.
+
+Reset
+  The whole slice is simulated at gate level in Icarus with four states, using the same cell models and an
+  SRAM model whose read word is X after a cycle without a read. Every input is held at a known value, all
+  zero except ``ring_node_id`` (21). Both resets are low from time 0. Each is released between clock edges
+  after 4 rising edges of its own clock, the shortest reset that the interface allows. From the first
+  falling edge after its reset ends, every output bit of that domain is sampled at each falling edge, for
+  128 ``core_clk`` and 16 ``ring_clk`` cycles, and must be 0 or 1. The core side is ``req_credit``,
+  ``evict_credit``, ``resp_valid``, ``resp_data``, ``snoop_valid`` and ``snoop_data``, and the ring side is
+  ``ring_out_valid`` and ``ring_out_data``. The data outputs are included because the interface makes them
+  zero while their valid is low. ``scan_out`` is not checked: with ``scan_en`` low it shows the last
+  flip-flop of each chain, which need not be reset.
+
+Results on the placed databases (``3_place``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Chains or outputs
+     - Result
+     - Time
+   * - Scan, ``dir_bank`` (Icarus)
+     - 4 chains of 1,612, 1,613, 1,612 and 1,613
+     - every length and polarity as stitched, no X
+     - 4.3 minutes
+   * - Scan, ``dir_overflow`` (Icarus)
+     - 4 chains of 494, 495, 495 and 495
+     - every length and polarity as stitched, no X
+     - 0.5 minutes
+   * - Scan, ``dir_slice`` flat (Verilator)
+     - 20 partition chains as above, chain 20 of 6,206 (``core_clk``), chain 21 of 218 (``ring_clk``)
+     - every length and polarity as stitched
+     - 3 minutes, almost all of it the build
+   * - Reset, ``dir_slice`` flat (Icarus)
+     - 8 outputs, 800 samples
+     - no unknown bit from the first cycle after either reset
+     - 1.5 minutes
+
 Floorplan
 ---------
 
@@ -453,10 +519,14 @@ Sizes
     (748 rows).
   - Channels between partitions are 6.048 um (at most 12), with half a channel at each end, so slices abut in the tile
     row. Channels hold no logic.
-  - The strip is 45.09 um high. The cut between ``u_bank1`` and ``u_overflow`` carries the vector ports of two banks
-    (about 250 wires) and the lookup and result buses of the banks to the top's logic; global routing counted up to
-    1,450 nets across it. M4 and M6 give 36.4 tracks per um together, 1,640 in 45 um, and about 1,150 after straps, via
-    stacks and the router's 25% derating. A first global route of the top had no overflow.
+  - In both partitions the SRAM columns stand on the south edge with their pin edges facing the logic between them, so
+    that the port logic sits under the north pins. With the overflow's SRAMs at the north edge, every port wire ran past
+    them to logic in the south half, and global routing overflowed on M3 and M5.
+  - The strip is 54 um high, so the outline is 511.92 x 258.93 um (1.98:1). Each cut beside ``u_overflow`` carries the
+    vector ports of two banks (about 270 wires) and the lookup and result buses of two banks to the top's logic, on the
+    strip's east-west layers M2, M4 and M6. The 45.09 um strip of the first layout (2.05:1) overflowed in global
+    routing at the overflow's east edge, on M6 most (44,104 with M6 derated by only 5%), so it was made taller. M6 is
+    derated by 15% and the other layers by the platform's 25%.
 
 Pins
   - North: 246 mesh pins on M5, grouped request, eviction notice, response and snoop, each as valid, data from bit 0
@@ -478,25 +548,54 @@ Layers and power
 Clocking
 --------
 
-``core_clk`` enters on the west edge in the middle of the strip. The top carries it in a buffered trunk along the strip
-to its centre, and from there over matched branches to each partition's clock pin (the middle of its north edge) and to the
-top's own registers. Inside each partition, the SRAM clock pins hang on the register tree, not on a tree of their own,
-so that an SRAM is clocked with the registers around it.
+``core_clk`` enters on the west edge in the middle of the strip's height. The top carries it to the partitions in a
+trunk of its own: a BUFx24 at the pin, four more every 64 um along the middle of the strip to its centre, and from there
+a branch of three BUFx24 to each partition's clock pin (the middle of its north edge). The overflow's branch has extra
+BUFx12 stages for the difference between the banks' insertion and its own, so that the registers of all five
+partitions are clocked together. The top's own registers and clock gates get a tree from the clock tree tool, which
+hangs on the pin's buffer behind a chain of BUFx12 stages. The chain is sized by the flow (``slice_cts_post.tcl``) so
+that the top's registers see, on average, the mean arrival of the partitions' registers, which the flow takes from the
+clock tree paths of the partitions' timing views.
+
+Inside each partition the tree is built by the clock tree tool from SLVT buffers, with every clock gate upsized to
+ICGx5 before the tree. The SRAM clock pins are taken off the clock net for the tree and then each gets a buffer of its
+own, driven from the net one level above the nearest leaf, so that an SRAM is clocked at the depth of the registers
+around it.
+
+The budgets are set at the slow corner. Each partition's budget is the latest arrival at its registers and SRAMs,
+counted from its own clock pin, and holds for the four banks alike because they are one layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
      - Value
+     - Basis
    * - Slice clock pin to any flip-flop or SRAM clock pin
-     - at most 595 ps (the core tile's tree)
-   * - Top: slice pin to each partition clock pin, and to the top's registers
-     - 280 ps, equal for all five partitions
-   * - Partition: its clock pin to its registers and SRAMs (one budget for all four bank instances)
-     - 260 ps, leaving 55 ps of the 595 ps for on-chip variation and the corners
+     - at most 595 ps
+     - the core tile's tree
+   * - Bank: its clock pin to its registers and SRAMs
+     - 310 ps
+     - routed bank: 229 to 309 ps
+   * - Overflow: its clock pin to its registers and SRAMs
+     - 260 ps
+     - routed overflow: 160 to 255 ps
+   * - Top: slice pin to each bank's clock pin
+     - 285 ps, the rest of the 595 ps
+     - trunk of about 480 um to the farthest bank
+   * - Top: slice pin to the overflow's clock pin
+     - the banks' arrival plus 50 to 70 ps
+     - the difference of the partitions' mean insertion
    * - Skew within a partition
      - 80 ps
+     -
    * - Skew across the slice, SRAM clock pins included
      - 100 ps
+     -
+
+The budgets leave no margin inside the 595 ps. The farthest bank's clock pin is about 480 um of wire from the slice
+pin, and with placement parasitics the trunk reached the banks' pins at 288 to 330 ps, so the slice misses the
+insertion limit by a few tens of picoseconds until the trunk is made faster (wider wires on M7, or fewer and
+stronger stages). The flat clock report gives the routed figures.
 
 ``ring_clk`` reaches only the top's ring node and registers, which sit at the west end of the strip.

@@ -27,16 +27,17 @@ export ADDITIONAL_GDS = $(foreach level,dir_bank dir_overflow,$(PARTITION_BUILD)
 # FLOORPLAN
 # Four banks of 106.704 um and the overflow of 54.864 um, all 201.96 um high, in one row with 6.048 um channels
 # between them and half a channel at the west and east edges: 4 x 106.704 + 54.864 + 4 x 6.048 + 2 x 3.024 =
-# 511.92 um. Above them, 2.97 um off the south edge, the strip of 45.09 um gives 2.97 + 201.96 + 45.09 =
-# 250.02 um, an outline of 2.05:1.
-export DIE_AREA = 0 0 511.92 250.02
+# 511.92 um. Above them, 2.97 um off the south edge, the strip of 54 um gives 2.97 + 201.96 + 54 = 258.93 um,
+# an outline of 1.98:1. A strip of 45.09 um overflowed in global routing on the east-west layers between the
+# overflow and the second bank (M6 44,104 with 5% derating).
+export DIE_AREA = 0 0 511.92 258.93
 # The rows stop one row short of the north and south edges, where pdngen would drop the rail vias.
-export CORE_AREA = 0 0.27 511.92 249.75
+export CORE_AREA = 0 0.27 511.92 258.66
 export PARTITION_ORDER = u_bank0 u_bank1 u_overflow u_bank2 u_bank3
 export PARTITION_EDGE = 3.024
 export PARTITION_CHANNEL = 6.048
 export PARTITION_SOUTH = 2.97
-export STRIP_HEIGHT = 45.09
+export STRIP_HEIGHT = 54.0
 export STRIP_KEEPOUT = 1.08
 export PIN_BAND = 0.5
 export MACRO_PLACEMENT_TCL = $(SLICE)/slice_partitions.tcl
@@ -70,3 +71,10 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE)/slice_scan.tcl
 # with the partitions' registers.
 export PRE_CTS_TCL = $(SLICE)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(SLICE)/slice_cts_post.tcl
+
+# ROUTING
+export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
+# Global routing still overflows on M6 beside the overflow partition, where the vector ports of two banks and their
+# lookup and result buses meet. The route goes on with the congestion left to the detailed router, and the overflow
+# and the router's violations are recorded.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 5 -verbose -allow_congestion
