@@ -525,8 +525,11 @@ Sizes
   - The strip is 54 um high, so the outline is 511.92 x 258.93 um (1.98:1). Each cut beside ``u_overflow`` carries the
     vector ports of two banks (about 270 wires) and the lookup and result buses of two banks to the top's logic, on the
     strip's east-west layers M2, M4 and M6. The 45.09 um strip of the first layout (2.05:1) overflowed in global
-    routing at the overflow's east edge, on M6 most (44,104 with M6 derated by only 5%), so it was made taller. M6 is
-    derated by 15% and the other layers by the platform's 25%.
+    routing at the overflow's east edge, on M6 most (44,104 with M6 derated by only 5%). The taller strip overflowed
+    as much at the overflow's west edge (53,463 with M6 derated by 15%), so the height alone does not cure it: the
+    two banks' vector ports, lookup buses and result buses on each side of the overflow need more east-west tracks
+    than M2, M4 and M6 give in the strip. The next step is to let the top route east-west on M6 over the partitions,
+    which use 2% of their M6. Until then the global route leaves the overflow to the detailed router.
 
 Pins
   - North: 246 mesh pins on M5, grouped request, eviction notice, response and snoop, each as valid, data from bit 0
