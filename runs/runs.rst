@@ -2,9 +2,10 @@ Flow runs
 =========
 
 Every run is at the slow corner (ASAP7 SS) with scan flip-flops, clock gates, 5% derates and 30 ps setup uncertainty, 4
-threads unless noted. WNS and TNS are setup slack with ideal clocks unless the stage is a clock tree. Hold before the
-clock tree is shown only where it was read. DRC was not run in any of these runs. Area is standard-cell area without SRAMs
-or taps; the records give the outlines.
+threads unless noted. WNS and TNS are setup slack with ideal clocks at placement, with the built tree at a clock tree
+stage, and the sign-off command's figures for a routed level (GDS), whose hold is at FF. DRC is the sign-off command's
+count on the GDS; earlier runs did not run it. Area is standard-cell area without SRAMs or taps; the records give the
+outlines.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +163,78 @@ or taps; the records give the outlines.
      - 
      - 
 
-Runs r01 to r05 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+   * - r07a
+     - ``dir_bank``, tree study (no repair), stock LVT tree
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r07b
+     - ``dir_bank``, SLVT tree, ICGx5, SRAM clock buffers
+     - clock tree
+     - +0.61 (worst)
+     - 0
+     - +9.73
+     - 0
+     - not run
+     - 43,579
+     - 
+   * - r07c
+     - ``dir_overflow``, SRAMs on the south edge
+     - clock tree
+     - +28.39 (worst)
+     - 0
+     - +10.04
+     - 0 (north SRAMs: 5,158)
+     - not run
+     - 16,070
+     - 
+   * - r08
+     - ``dir_slice``, registered in-flight compare (two runs)
+     - placement
+     - +9.36 (worst)
+     - 0
+     - -0.44
+     - not run
+     - not run
+     - 36,677
+     - 
+   * - r09a
+     - ``dir_bank``, routed, sign-off
+     - GDS
+     - -20.2
+     - -728
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 44,324
+     - 6,353
+   * - r09b
+     - ``dir_overflow``, routed, sign-off
+     - GDS
+     - +18.5
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 16,461
+     - 2,225
+   * - r10a
+     - ``dir_slice``, 511.92 x 258.93, clock trunk
+     - clock tree
+     - -0.17 (worst)
+     - -0.17
+     - +9.83
+     - 49,843 (M6)
+     - 
+     - 
+     - 
+
+Runs r01 to r05 and r07 to r10 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and
 ``dir_slice_place.png`` are the flow's pictures of runs r06 (bank) and r04 (overflow and top), scaled by ``make runs-pictures``, which also draws the placed
 partitions into the slice's picture.
