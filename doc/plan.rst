@@ -602,3 +602,36 @@ insertion limit by a few tens of picoseconds until the trunk is made faster (wid
 stronger stages). The flat clock report gives the routed figures.
 
 ``ring_clk`` reaches only the top's ring node and registers, which sit at the west end of the strip.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 64dc68c. From here on an RTL change needs a reason from a report, a review or a failing
+test, and is recorded with it in ``runs/``. Three things are frozen with it.
+
+Mesh stop pin order
+  The 246 mesh pins stand on the north edge on M5, from west to east in this order, each bus from bit 0 upwards. The
+  pin-by-pin list is ``flow/dir_slice/pin_order.txt``, and the floorplan check holds the layout to it.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Group
+       - Pins, west to east
+     * - Request
+       - ``req_valid``, ``req_data[0]`` to ``req_data[57]``, ``req_credit``
+     * - Eviction notice
+       - ``evict_valid``, ``evict_data[0]`` to ``evict_data[47]``, ``evict_credit``
+     * - Response
+       - ``resp_valid``, ``resp_data[0]`` to ``resp_data[31]``, ``resp_credit``
+     * - Snoop
+       - ``snoop_valid``, ``snoop_data[0]`` to ``snoop_data[99]``, ``snoop_credit``
+
+Clock latency budgets
+  One budget per partition, from its clock pin to its registers and SRAMs at SS: 310 ps for the bank (all four
+  instances) and 260 ps for the overflow. The top brings ``core_clk`` to the banks' pins within 285 ps and to the
+  overflow's pin 50 to 70 ps later (Clocking).
+
+Outlines
+  The bank is 106.704 x 201.96 um, the outline that a starting utilization of 53% gives (52.8%). The overflow is
+  54.864 x 201.96 um, set by its 534 pins at 44%. The slice is 511.92 x 258.93 um (1.98:1).
