@@ -11,13 +11,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     DONT_USE_CELLS='$(DONT_USE)'
 
 LEVELS = bank overflow slice
+# The slice routes with its own global route step (slice.mk).
+OWN_STAGES_slice = route
 STAGES = synth floorplan place cts route finish
 
 define LEVEL_RULES
 $(1)-%: DESIGN_CONFIG = $(FLOW_ROOT)/flow/dir_$(1)/config.mk
 $(1)-%: WORK_HOME = $(BUILD_DIR)/dir_$(1)
 
-$(addprefix $(1)-,$(STAGES)):
+$(addprefix $(1)-,$(filter-out $(OWN_STAGES_$(1)),$(STAGES))):
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) $$(patsubst $(1)-%,%,$$@)
 
 $(1)-check:
