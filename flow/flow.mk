@@ -30,10 +30,16 @@ $(1)-ir:
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate run
 
+# The ECO stands in for the fill stage of a routed level, then the final report and the GDS are made again.
+$(1)-eco:
+	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) do-6_final.sdc do-6_report do-gds
+
 $(1)-clean:
 	rm -rf $$(WORK_HOME)/results $$(WORK_HOME)/logs $$(WORK_HOME)/reports $$(WORK_HOME)/objects
 
-.PHONY: $(addprefix $(1)-,$(STAGES) check ir clean)
+.PHONY: $(addprefix $(1)-,$(STAGES) check ir eco clean)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))

@@ -233,8 +233,18 @@ outlines.
      - 
      - 
      - 
+   * - r11
+     - ``dir_bank``, ECO on the routed database
+     - detailed route stopped (619,166 violations at 30% of its first iteration)
+     - +0.25 (repaired, before routing)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r10 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r11 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and
 ``dir_slice_place.png`` are the flow's pictures of runs r06 (bank) and r04 (overflow and top), scaled by ``make runs-pictures``, which also draws the placed
 partitions into the slice's picture.

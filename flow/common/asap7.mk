@@ -52,3 +52,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Hold inside a partition reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# ECO
+# A clock sink farther than this from its leaf driver gets a buffer of its own (eco.tcl).
+export ECO_CLOCK_REACH = 40

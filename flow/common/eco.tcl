@@ -1,0 +1,114 @@
+# ECO on the routed database, in place of the fill stage: timing and slew repair with the extracted parasitics, a
+# buffer of its own for each clock sink far from its leaf driver, and an incremental route of the nets touched.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# STARTING POINT
+# The routed wires are extracted so that repair sees the slack that sign-off sees.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+read_spef $::env(RESULTS_DIR)/eco_start.spef
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# FAR CLOCK SINKS
+# A clock sink more than ECO_CLOCK_REACH um from its leaf driver gets a buffer beside the driver, so that the long
+# wire hangs on a driver of its own and the rest of the leaf keeps a short net.
+set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $iterm
+            }
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set name "eco_clock_[incr split]"
+    set inst [odb::dbInst_create $block $clock_buffer $name]
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    $far_net setSigType CLOCK
+    $inst setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $far_net
+        }
+    }
+    foreach iterm $far {
+        $iterm connect $far_net
+    }
+    utl::info FLW 961 "[$net getName]: [llength $far] far sinks moved behind $name"
+}
+global_connect
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# The nets of every new, resized or moved instance lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 962 "[dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
