@@ -463,7 +463,9 @@ Reset
   zero while their valid is low. ``scan_out`` is not checked: with ``scan_en`` low it shows the last
   flip-flop of each chain, which need not be reset.
 
-Results on the placed databases (``3_place``):
+Results on the placed databases (``3_place``) are below. On the routed partitions, with the slice after its tree and
+global route (``5_1_grt``), all 22 chains shifted at their stitched lengths and the reset simulation again found no
+unknown bit in 800 samples.
 
 .. list-table::
    :header-rows: 1

@@ -38,8 +38,8 @@ rest on the tree with placement parasitics and are not sign-off figures.
 | Layers | partitions M1 to M6, top M7, power M8 and M9 | no partition wire above M6 | `make final-checks`, r09 sign-off |
 | Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.12%, overflow 0.13% | r09 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | both partitions: 0 violations, LVS pass | r09 sign-off |
-| Scan | every chain shifts | 8 partition chains on the routed databases, all 22 chains on the placed slice | `make scan-sim` |
-| Reset | no control output unknown after reset | 0 unknown bits in 800 samples (placed slice, gate level) | `make reset-sim` |
+| Scan | every chain shifts | all 22 chains, flat: the routed partitions with the slice after its tree and global route | `make scan-sim` |
+| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim` |
 | Size | about 120,000 cells | slice 37,191 synthesized cells against its bar of 33,000 (not met) | r10 |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level; slice 27/30 and 19/20 mutants, 99.68% lines and 98.82% branches | r08, r09 sign-off |
 | Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
