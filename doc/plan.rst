@@ -599,9 +599,9 @@ counted from its own clock pin, and holds for the four banks alike because they 
      -
 
 The budgets leave no margin inside the 595 ps. The farthest bank's clock pin is about 480 um of wire from the slice
-pin, and with placement parasitics the trunk reached the banks' pins at 288 to 330 ps, so the slice misses the
-insertion limit by a few tens of picoseconds until the trunk is made faster (wider wires on M7, or fewer and
-stronger stages). The flat clock report gives the routed figures.
+pin. In the flat clock report of run r10 (routed partitions, the top after its tree with placement parasitics) the
+trunk reached the banks' pins at 284 to 314 ps and the latest register at 646 ps, so the slice misses the insertion
+limit until the trunk is made faster (wider wires on M7, or fewer and stronger stages).
 
 ``ring_clk`` reaches only the top's ring node and registers, which sit at the west end of the strip.
 
