@@ -56,6 +56,11 @@ Global routing
   ``-allow_congestion`` and without repair after global routing, whose incremental route repeated the congestion
   iterations for over half an hour.
 
+Detailed routing
+  With the global route's congestion, setup read -124.5 ps and hold -8.3 ps on global-route parasitics, without
+  repair. The detailed route was capped at three iterations: 63,747 violations after the first (22.5 minutes on 12
+  threads) and 10,519 after the second.
+
 Placement on the 54 um strip gave -21.91 ps (one endpoint) with ideal clocks. Synthesis of this RTL gave 37,191 cells,
 of which about 3,680 are buffers, against the size bar of 33,000.
 

@@ -233,6 +233,16 @@ outlines.
      - 
      - 
      - 
+   * - r10b
+     - ``dir_slice``, global and detailed route (3 iterations)
+     - detailed route
+     - -124.5 (global route, no repair)
+     - -14,744
+     - -8.3
+     - 49,843 (M6)
+     - 10,519 after the second iteration
+     - 
+     - 
    * - r11
      - ``dir_bank``, ECO on the routed database
      - detailed route stopped (619,166 violations at 30% of its first iteration)
