@@ -58,8 +58,9 @@ Global routing
 
 Detailed routing
   With the global route's congestion, setup read -124.5 ps and hold -8.3 ps on global-route parasitics, without
-  repair. The detailed route was capped at three iterations: 63,747 violations after the first (22.5 minutes on 12
-  threads) and 10,519 after the second.
+  repair. The detailed route was capped at iteration 3 (four iterations): 63,747 violations after the first (22.5
+  minutes on 12 threads), 10,519 after the second and 8,186 after the third. The fourth was still running when the
+  session ended, so the slice has no routed database, final report, GDS or sign-off run yet.
 
 Placement on the 54 um strip gave -21.91 ps (one endpoint) with ideal clocks. Synthesis of this RTL gave 37,191 cells,
 of which about 3,680 are buffers, against the size bar of 33,000.

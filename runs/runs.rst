@@ -234,13 +234,13 @@ outlines.
      - 
      - 
    * - r10b
-     - ``dir_slice``, global and detailed route (3 iterations)
-     - detailed route
+     - ``dir_slice``, global and detailed route (iterations 0 to 3)
+     - detailed route, stopped in its last iteration by the end of the session
      - -124.5 (global route, no repair)
      - -14,744
      - -8.3
      - 49,843 (M6)
-     - 10,519 after the second iteration
+     - 8,186 after the third iteration
      - 
      - 
    * - r11

@@ -78,7 +78,7 @@ export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
 # lookup and result buses meet. The route goes on with the congestion left to the detailed router, and the overflow
 # and the router's violations are recorded.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The detailed router stops after 3 iterations, so that a run on the congested strip ends with its count of
+# The detailed router stops after its iteration 3 (four iterations), so that a run on the congested strip ends with its count of
 # violations in about an hour (its first iteration alone takes about 25 minutes on 10 threads).
 export DETAILED_ROUTE_END_ITERATION = 3
 # Repair after global routing is left out: its incremental route repeats the congestion iterations on the strip for

@@ -14,9 +14,9 @@ outlines (`make runs-pictures`).
 
 ## Targets and results
 
-Figures come from commit 25cfb67 and the runs it records; each row names its run in `runs/`. The partitions are routed
-and have been through the full `signoff run`. The slice has its clock tree and is in routing (run r10), so its rows
-rest on the tree with placement parasitics and are not sign-off figures.
+Figures come from the runs recorded up to commit 209e620; each row names its run in `runs/`. The partitions are
+routed and have been through the full `signoff run`. The slice has its clock tree and a partial detailed route
+(run r10), so its rows rest on the tree with placement parasitics and are not sign-off figures.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -64,8 +64,9 @@ Closed:
 Open:
 
 - The slice's routing: global routing overflows on M6 beside the overflow partition even with a taller strip
-  (run r10). The route goes on with the congestion left to the detailed router. The fix in view is to let the top use
-  M6 over the partitions.
+  (run r10). The route goes on with the congestion left to the detailed router, which had 8,186 violations after its
+  third iteration when the session ended; the slice has no routed database, GDS, own views or sign-off run yet. The
+  fix in view is to let the top use M6 over the partitions.
 - Clock insertion (646 ps against 595 ps) and slice skew (129 ps against 100 ps): the trunk to the farthest bank is
   about 480 um of wire from the west pin.
 - Bank: setup -20.2 ps after routing, 62 pins over the 0.32 ns slew limit, and 44 victim-list registers that the
