@@ -82,18 +82,32 @@ module dir_bank_victim_list #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
+    // ENTRY STORAGE
+    // Each entry's fields are registers of their own in a generate block, as in the write queue, so that the
+    // netlist names every register after its entry. Written as one loop over the arrays, synthesis named the
+    // second entry's registers as bits of the first.
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+        logic [7:0]  stored_set;
+        logic [29:0] stored_tag;
+        logic [3:0]  stored_remaining;
+        logic [1:0]  stored_window;
+
+        always_ff @(posedge clk) begin
             if (create && place[entry]) begin
-                set[entry]       <= create_set;
-                tag[entry]       <= create_tag;
-                remaining[entry] <= {1'b0, pending};
-                window[entry]    <= 2'd3;
+                stored_set       <= create_set;
+                stored_tag       <= create_tag;
+                stored_remaining <= {1'b0, pending};
+                stored_window    <= 2'd3;
             end else if (valid[entry]) begin
-                remaining[entry] <= remaining_next[entry];
-                window[entry]    <= window_next[entry];
+                stored_remaining <= remaining_next[entry];
+                stored_window    <= window_next[entry];
             end
         end
+
+        assign set[entry]       = stored_set;
+        assign tag[entry]       = stored_tag;
+        assign remaining[entry] = stored_remaining;
+        assign window[entry]    = stored_window;
     end
 
 endmodule
