@@ -57,6 +57,7 @@ OWN_CHECKS = final-checks scan-sim reset-sim flat-timing flat-clocks
 signoff:
 	$(MAKE) bank-finish overflow-finish
 	$(MAKE) slice-parts
+	$(MAKE) slice-route
 	$(MAKE) slice-finish
 	@status=0; \
 	for level in $(LEVEL_NAMES); do \

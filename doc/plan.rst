@@ -530,8 +530,15 @@ Sizes
     routing at the overflow's east edge, on M6 most (44,104 with M6 derated by only 5%). The taller strip overflowed
     as much at the overflow's west edge (53,463 with M6 derated by 15%), so the height alone does not cure it: the
     two banks' vector ports, lookup buses and result buses on each side of the overflow need more east-west tracks
-    than M2, M4 and M6 give in the strip. The next step is to let the top route east-west on M6 over the partitions,
-    which use 2% of their M6. Until then the global route leaves the overflow to the detailed router.
+    than M2, M4 and M6 give in the strip. Since run r12 the top may route east-west on M6 over the partitions between
+    their straps (partition abstracts with their own M6 shapes, partition signals on M2 to M5). That doubled the
+    top's M6 resources in global routing but left the overflow where it was (M6 47,922 against 49,843), since the
+    global router keeps each net near its bounding box: of the 2,232 wires that cross the strip at x = 220 um, 21 took
+    M6 over the row. 254 of those wires are the vector ports of ``u_bank0`` and ``u_bank1`` to ``u_overflow``, with
+    both ends on partition pins; the rest are the top's own logic around the centre. The next step is to put each
+    partition's vector port pins on the edge that faces the overflow (banks 2 and 3 placed mirrored), so that these
+    wires run over the row on M6 and leave the strip. Until then the global route leaves the overflow to the
+    detailed router.
 
 Pins
   - North: 246 mesh pins on M5, grouped request, eviction notice, response and snoop, each as valid, data from bit 0
@@ -542,8 +549,10 @@ Pins
     ``core_clk`` in the middle of the edge.
 
 Layers and power
-  - Partitions route on M1 to M6 and own those layers under their outlines. The top's signals use M2 to M7 in the strip
-    and cross the partitions only on M7. M8 and M9 carry power.
+  - Partitions route their signals on M2 to M5 and own M1 to M5 under their outlines; their M6 holds only their
+    supply straps. The top's signals use M2 to M7 in the strip, M6 between the partitions' straps over the row, and
+    M7 over the whole slice. M8 and M9 carry power. (Until run r12 the partitions also routed on M6, which the top
+    then could not use over them.)
   - Partition grids: M1 and M2 rails, M5 and M6 straps; the M6 straps are the partition's supply pins, which the top
     reaches from M7. The top's grid has M5 and M6 straps in the strip and M7, M8 and M9 over the whole slice, M9 being
     the slice's supply pins.

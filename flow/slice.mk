@@ -6,7 +6,8 @@ endif
 # The slice reads each partition as a LEF abstract and one Liberty view a corner, written from a copy of the
 # routed partition (with its extracted parasitics) so that a partition run in progress never changes the views under the slice. Each corner
 # is written in a session of its own, because with both corners loaded the fast view takes the slow
-# clock-to-output. The copied constraints keep the clocks, loads and exceptions only: write_timing_model counts
+# clock-to-output. The abstract obstructs M1 to M5 over the outline and shows only the partition's own M6
+# shapes (partition_abstract.tcl), so that the slice routes on M6 over the partitions. The copied constraints keep the clocks, loads and exceptions only: write_timing_model counts
 # a driving cell into every arc and subtracts each port's budget from its arcs, and the top applies its own
 # uncertainty and derates to the views.
 SLICE_PARTS = $(BUILD_DIR)/slice_parts
@@ -31,6 +32,8 @@ slice-part-$(1):
 	        do-generate_abstract || exit 1; \
 	done
 	@for corner in slow typical fast; do test -f $$(TARGET)/dir_$(1)_$$$$corner.lib || exit 1; done
+	cd $(FLOW_ROOT) && ABSTRACT_ODB=$$(TARGET)/$(PARTITION_STAGE).odb ABSTRACT_LEF=$$(TARGET)/dir_$(1).lef \
+	    openroad -no_splash -exit $(FLOW_ROOT)/flow/common/partition_abstract.tcl
 	@test -f $$(TARGET)/dir_$(1).lef
 
 .PHONY: slice-part-$(1)

@@ -507,10 +507,11 @@ proc slice_checks {block partitions cells} {
         [format "%d cells below the strip %s; the cells fill %.1f%% of the strip's rows" \
             [llength $below] [lrange $below 0 4] [expr {100.0 * $area / max($row_area, 1)}]]
 
-    # Over the partition row the top keeps off M1 to M6, except in the band of partition pins.
+    # Over the partition row the top keeps off M1 to M5, except in the band of partition pins. M6 is open to the
+    # top between the partitions' straps, which their abstracts show.
     set uncovered {}
     set needed [list $die_x0 $die_y0 $die_x1 [expr {$strip_bottom - [ord::microns_to_dbu $::env(PIN_BAND)]}]]
-    foreach layer {M1 M2 M3 M4 M5 M6} {
+    foreach layer {M1 M2 M3 M4 M5} {
         set covered 0
         foreach obstruction [$block getObstructions] {
             set shape [$obstruction getBBox]
@@ -527,7 +528,7 @@ proc slice_checks {block partitions cells} {
         }
     }
     result [expr {![llength $uncovered]}] "row obstructions" \
-        "M1 to M6 obstructed over the partition row up to the pin band: [expr {[llength $uncovered] ? "not $uncovered" : "all"}]"
+        "M1 to M5 obstructed over the partition row up to the pin band: [expr {[llength $uncovered] ? "not $uncovered" : "all"}]"
 
     # PINS
     set sides [dict create]

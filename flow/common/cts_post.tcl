@@ -40,6 +40,70 @@ proc pin_location {iterm} {
 }
 
 set block [ord::get_db_block]
+
+# FAR CLOCK SINKS
+# A flop more than ECO_CLOCK_REACH um from its leaf driver moves to a buffer of its own at the centre of the far
+# flops of that leaf, driven from the net one level above the leaf, so that it stays at the depth of its
+# neighbours. In run r09 the tree builder split a clock gate's 50 flops into four leaves by quadrant, and one
+# leaf buffer drove two flops 82 um away: 107.8 ps of clock slew at TT against 60.
+set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
+set far_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lassign [pin_location $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set source_net $net
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set source_net [$iterm getNet]
+        }
+    }
+    set name "far_clock_[incr split]"
+    set inst [odb::dbInst_create $block $far_buffer $name]
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    $far_net setSigType CLOCK
+    $inst setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $source_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $far_net
+        }
+    }
+    foreach iterm $far {
+        $iterm connect $far_net
+    }
+    utl::info FLW 945 "[$net getName]: [llength $far] far flops on $name from [$source_net getName]"
+}
+
 set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 foreach entry $::sram_clocks {
     lassign $entry pin root

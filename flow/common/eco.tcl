@@ -1,5 +1,6 @@
 # ECO on the routed database, in place of the fill stage: timing and slew repair with the extracted parasitics, a
-# buffer of its own for each clock sink far from its leaf driver, and an incremental route of the nets touched.
+# buffer of its own for each clock sink far from its leaf driver, and a new global and detailed route of every
+# signal net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -21,7 +22,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # FAR CLOCK SINKS
 # A clock sink more than ECO_CLOCK_REACH um from its leaf driver gets a buffer beside the driver, so that the long
@@ -82,7 +82,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# The nets of every new, resized or moved instance lose their wires and are routed again.
+# ROUTING
+# Every signal net loses its wires and is routed again, from a new global route of the repaired placement. In run
+# r11 only the nets of new, resized or moved instances were routed again, after an incremental global route: the
+# detailed router then took the other nets' wires as obstacles without guides, and its first iteration diverged
+# (619,166 violations at 30%). The count of touched nets is reported for the record.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -96,13 +100,18 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+utl::info FLW 962 "[dict size $touched] nets touched by the ECO"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr unrouted
     }
 }
-utl::info FLW 962 "[dict size $touched] nets routed again"
-global_route -end_incremental
+utl::info FLW 963 "$unrouted nets routed again"
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
 # FILL

@@ -30,7 +30,10 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(COMMON)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals route on M2 to M5. M6 holds only the supply straps, so that the slice's buses can cross the partition
+# on M6 between them (the partition's abstract shows the straps alone there). The routed partitions of run r09
+# used 2% of M6.
+export MAX_ROUTING_LAYER = M5
 export PIN_ORDER = scan_in* core_rst scan_en lookup_valid lookup_kind* lookup_core* lookup_entry* lookup_set* \
     lookup_tag* lookup_credit inject_* vector_enable init_done vec_req_* vec_credit vec_resp_* \
     core_clk \
@@ -40,3 +43,11 @@ export PIN_ORDER = scan_in* core_rst scan_en lookup_valid lookup_kind* lookup_co
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.25
 export SCAN_CHAINS = 4
+
+# REPAIR
+# In run r09 the placement estimate read setup 113 ps better than the global route did on the write-queue paths
+# (+0.6 ps after the tree, -112.9 ps at global route), and repair after global routing stopped at -17.4 ps. Repair
+# after the tree therefore aims 40 ps above zero.
+export SETUP_SLACK_MARGIN = 40
+# 62 pins ended at 0.337 ns of slew against the limit of 0.32 ns after routing (run r09): repair aims 15% below it.
+export SLEW_MARGIN = 15

@@ -31,7 +31,10 @@ export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(COMMON)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Signals route on M2 to M5. M6 holds only the supply straps, so that the slice's buses can cross the partition
+# on M6 between them (the partition's abstract shows the straps alone there). The routed partitions of run r09
+# used 2% of M6.
+export MAX_ROUTING_LAYER = M5
 
 # The ports of banks 0 and 1 take the west half of the edge, those of banks 2 and 3 the east half.
 export PIN_ORDER = scan_in* core_rst scan_en vec0_* vec1_* inject_single inject_double inject_position* \

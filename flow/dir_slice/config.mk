@@ -57,6 +57,7 @@ export WEST_PINS = ring_node_id* ring_in_valid ring_in_data ring_clk ring_rst_n 
 export EAST_PINS = ring_out_valid ring_out_data scan_out*
 
 export PDN_TCL = $(SLICE)/slice_pdn.tcl
+export POST_PDN_TCL = $(SLICE)/slice_pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -69,9 +69,10 @@ foreach name $::env(PARTITION_ORDER) {
 odb::dbBlockage_create $block $west $partition_bottom [$die xMax] $partition_top
 
 # ROUTING BELOW THE STRIP
-# The partitions own M1 to M6 under their outlines, and the channels and margins between them stay empty, so
-# the top crosses the whole row only on M7. The obstructions stop short of the partitions' north edge by
-# PIN_BAND, where their pins are reached from the strip. They also keep the grid's M5 and M6 straps in the strip.
+# The partitions own M1 to M5 under their outlines, and the channels and margins between them stay empty on
+# those layers. The obstructions stop short of the partitions' north edge by PIN_BAND, where their pins are
+# reached from the strip. They also keep the grid's M5 and M6 straps in the strip; the M6 obstruction is removed
+# once the grid is built (slice_pdn_post.tcl), so that the top routes on M6 between the partitions' straps.
 set tech [[ord::get_db] getTech]
 set obstruction_top [expr {$partition_top - [ord::microns_to_dbu $::env(PIN_BAND)]}]
 foreach layer {M1 M2 M3 M4 M5 M6} {
