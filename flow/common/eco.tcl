@@ -76,7 +76,10 @@ foreach net [$block getNets] {
 global_connect
 
 # REPAIR
-repair_design
+# Slew repair keeps SLEW_MARGIN percent below the limit, as the flow's repair does: after a full route the slews
+# move by a few picoseconds (run r12: one overflow pin 0.9 ps over the 0.32 ns limit after an ECO without it).
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -36,6 +36,9 @@ export MIN_ROUTING_LAYER = M2
 # used 2% of M6.
 export MAX_ROUTING_LAYER = M5
 
+# Repair keeps 15% under the slew limit of 0.32 ns: after the ECO of run r12 one pin ended 0.9 ps over it.
+export SLEW_MARGIN = 15
+
 # The ports of banks 0 and 1 take the west half of the edge, those of banks 2 and 3 the east half.
 export PIN_ORDER = scan_in* core_rst scan_en vec0_* vec1_* inject_single inject_double inject_position* \
     core_clk \
