@@ -53,3 +53,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in[20]", "scan_in[21]", "scan_out[20]", "scan_out[21]"]
 stage = "layout"
 reason = "the top's flip-flops are swapped to scan flip-flops after the floorplan and stitched after global placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.first_stage"]
+reason = "core reset pin, asynchronous to both clocks (Dubno-DIR slice interface, Clocks and resets), enters its own two-stage synchronizer; scan_mode bypasses it only in test modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.first_stage"]
+reason = "ring reset pin, asynchronous to both clocks (Dubno-DIR slice interface, Clocks and resets), enters its own two-stage synchronizer; scan_mode bypasses it only in test modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["u_ring.u_core_rst_sync.first_stage"]
+reason = "the core domain's registered reset, a level that the ring node samples to start a configuration update when it falls (Dubno-DIR slice interface, Resets of one domain)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.u_sync.q"]
+to = ["u_config.u_ring_reset_sync.first_stage"]
+reason = "the ring domain's synchronized reset, a level that the core side samples to take the default configuration as loaded (Dubno-DIR slice interface, Resets of one domain)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.update_toggle", "u_config.ack_toggle"]
+reason = "request and acknowledge toggles of the CONTROL and INJECT update; each changes once per update and holds until the other side has answered (Dubno-DIR implementation plan, Register ring node and configuration)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit.link_up", "u_config.armed"]
+reason = "status levels read through STATUS[0] and STATUS[1] (Dubno-DIR slice interface, Register ring)"
+
+# The Gray MSB equals count[15] on every cycle, so synthesis keeps one register for both in three of the counters.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_error[*].u_counter.gray", "g_error[*].u_counter.count[15]"]
+reason = "16-bit Gray error counts, one synchronizer per bit. The counter adds at most one a cycle (step is 0 or 1, the rest waits in carry) and gray is registered from count_next, so at most one bit of it changes per core_clk cycle, the wrap from 0xFFFF to 0 included. The 1250 ps maximum delay between the clocks keeps the bits within one core cycle of each other"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_vector_enable", "u_ring.hold_inject", "u_ring.hold_arm"]
+reason = "held copies of CONTROL and INJECT. The ring node changes them only when it toggles update_toggle and keeps them until the acknowledge returns, and the core side loads them only while the synchronized toggle differs from ack_toggle (Dubno-DIR implementation plan, Register ring node and configuration)"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["resp_data[2]"]
+reason = "response opcode bit 2: codes 4 to 7 are never sent (Dubno-DIR slice interface, Mesh channels, response message)"
+
+[[allow]]
+what = "constant_output"
+names = ["resp_data[31]", "snoop_data[97]", "snoop_data[98]", "snoop_data[99]"]
+reason = "reserved bits, always zero (Dubno-DIR slice interface, Mesh channels, response and snoop messages)"

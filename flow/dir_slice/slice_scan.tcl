@@ -20,10 +20,15 @@ proc chain_order {block clock column_width} {
     }
     set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
 
-    # A chain that ends on a synchronizer's first stage would let the tester sample a metastable flop.
-    set last [lindex $flops end]
-    if {[string match *first_stage* [$last getName]]} {
-        set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+    # A chain that ends on a synchronizer's first stage would let the tester sample a metastable flop, so the last
+    # flop that is not a first stage moves to the end. Swapping only the last two left chain 21 of run r12 ending on
+    # another first stage.
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $flops $index]
+        if {![string match *first_stage* [$flop getName]]} {
+            set flops [concat [lreplace $flops $index $index] [list $flop]]
+            break
+        }
     }
     return $flops
 }
