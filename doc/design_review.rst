@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, each time by reading it against the requirements and working
-concrete cases through it. Every finding below was shown by a failing case. The table gives the case, its severity, the fix
+concrete cases through it. Every finding of the reviews and of the protocol models was shown by a failing case. The table gives the case, its severity, the fix
 now in the specification (or the reason for none), and the testbench run or flow run that covers it. The runs are the
 ``+test=`` entries of the top testbench.
 
@@ -197,3 +197,33 @@ Found by the protocol models
      - minor
      - Both orders are allowed in the interface's ordering table; a request never passes an earlier notice of its set.
      - pipeline model; ``races``
+
+Found by reading the RTL for the slice's clock crossings
+--------------------------------------------------------
+
+These two were found by reading the RTL while the slice's crossings were listed for sign-off (run r12). Neither has
+been reproduced in simulation, and neither is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - A core reset of four core cycles holds the registered core reset high for about 5 ns, and the ring node samples it
+       once every 10 ns, so it can miss it. The ring then starts no configuration update, the core side never sees the
+       configuration loaded, and the slice returns no credits until a ring write or a ring reset.
+     - serious
+     - Open. Either the core reset seen by the ring is stretched to a full ring cycle or more, or the interface asks
+       for a longer core reset.
+     - none; the bench holds core reset for 6 or 8 core cycles (``core_reset``, ``ecc``)
+   * - DR-25
+     - A core reset clears a Gray error count in one cycle, so several bits change at once, and a ring read at that
+       moment can return a mix of old bits and zeros. The interface says the counters read 0 during a core reset.
+     - minor
+     - Open.
+     - none

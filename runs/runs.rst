@@ -253,8 +253,49 @@ outlines.
      - 
      - 
      - 
+   * - r12a
+     - ``dir_bank``, victim list per entry, signals M2 to M5, 40 ps setup margin, 5 threads
+     - GDS, sign-off
+     - +22.9
+     - 0
+     - -5.7 (FF, 25 outputs)
+     - 0
+     - 0
+     - 46,959
+     - 6,625
+   * - r12b
+     - ``dir_overflow``, signals M2 to M5, 3 threads
+     - GDS, sign-off
+     - +96.8
+     - 0
+     - -10.9 (FF, scan_in[3])
+     - 0
+     - 0
+     - 16,034
+     - 2,174
+   * - r12c
+     - ``dir_overflow``, ECO (hold repair, full route), then again with a 15% slew margin
+     - GDS, sign-off
+     - +93.4
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 16,034
+     - 2,178
+   * - r12d
+     - ``dir_slice``, M6 over the partitions, 7 threads
+     - GDS, sign-off; detailed route capped at iteration 3
+     - -257.5
+     - -39,006 (flow)
+     - -38.0 (FF)
+     - 47,922 (M6)
+     - 422 (routing), 37 shorts
+     - 42,709
+     - 6,271
 
-Runs r01 to r05 and r07 to r11 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
-same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and
-``dir_slice_place.png`` are the flow's pictures of runs r06 (bank) and r04 (overflow and top), scaled by ``make runs-pictures``, which also draws the placed
-partitions into the slice's picture.
+Runs r01 to r05 and r07 to r12 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
+drawn by ``scripts/layout_picture.tcl`` from the routed databases of run r12 (the bank of r12a, the overflow of r12c
+and the slice of r12d) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
+picture.

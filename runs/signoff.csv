@@ -2,30 +2,30 @@ name,figure,value
 dir_bank,bench_latency_cycles,9
 dir_bank,bench_requests_per_cycle,0.9953
 dir_bank,bench_vector_latency_cycles,13
-dir_bank,cell_area_um2,6353.44
+dir_bank,cell_area_um2,6625.21
 dir_bank,core_area_um2,21463.5
 dir_bank,die_area_um2,21549.9
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.002748
+dir_bank,hold_slack_ns,-0.005656
 dir_bank,period_ns,1.25
-dir_bank,power_mw,23.1287
-dir_bank,setup_slack_ns,-0.020164
-dir_bank,synth_cells,37445
+dir_bank,power_mw,23.1062
+dir_bank,setup_slack_ns,0.022906
+dir_bank,synth_cells,37663
 dir_bank,timed_endpoints,33872
-dir_bank,wire_length_um,318866
+dir_bank,wire_length_um,329813
 dir_overflow,bench_latency_cycles,9
 dir_overflow,bench_requests_per_cycle,0.9953
 dir_overflow,bench_vector_latency_cycles,13
-dir_overflow,cell_area_um2,2225.08
+dir_overflow,cell_area_um2,2178.78
 dir_overflow,core_area_um2,11035.9
 dir_overflow,die_area_um2,11080.3
 dir_overflow,excepted_endpoints,0
 dir_overflow,exceptions,1
-dir_overflow,hold_slack_ns,0.000504
+dir_overflow,hold_slack_ns,0.004091
 dir_overflow,period_ns,1.25
-dir_overflow,power_mw,15.0322
-dir_overflow,setup_slack_ns,0.018501
-dir_overflow,synth_cells,14553
+dir_overflow,power_mw,15.0237
+dir_overflow,setup_slack_ns,0.094746
+dir_overflow,synth_cells,14145
 dir_overflow,timed_endpoints,11069
-dir_overflow,wire_length_um,161385
+dir_overflow,wire_length_um,166193

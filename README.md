@@ -9,45 +9,48 @@ built as three levels: the top `dir_slice`, the bank partition `dir_bank` placed
 
 ![slice with its routed partitions](runs/dir_slice_place.png)
 
-The picture is the placed slice of run r10, 511.92 x 258.93 um, with the routed partitions of run r09 drawn into their
-outlines (`make runs-pictures`).
+The picture is the routed slice of run r12, 511.92 x 258.93 um, with its routed partitions drawn into their outlines
+(`runs/runs.rst` says how it is drawn). The strip's east-west buses fill M6 (light blue) above the partitions.
 
 ## Targets and results
 
-Figures come from the runs recorded up to commit 209e620; each row names its run in `runs/`. The partitions are
-routed and have been through the full `signoff run`. The slice has its clock tree and a partial detailed route
-(run r10), so its rows rest on the tree with placement parasitics and are not sign-off figures.
+Figures come from run r12 (`runs/r12_partitions_on_m5_slice_m6.rst`), made with the flow of commit 1ea5401 and, for
+the overflow's ECO, of commit 79ed641. Every level has been through routing, GDS and the full
+`signoff run`. The slice's detailed route is unfinished (422 violations), and it holds the bank of r12a and the
+overflow after its first ECO (the second, which added one slew buffer and routed every net again, is not yet in the
+slice), so its rows are first figures, not sign-off.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank -20.2 ps (127 endpoints), overflow +18.5 ps; slice -0.17 ps after its tree | r09 sign-off, r10 |
-| Hold at FF | 8 ps uncertainty | bank +2.7 ps, overflow +0.5 ps; slice +9.83 ps after its tree | r09 sign-off, r10 |
-| Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained; crossings pass at both partitions | r09 sign-off |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +22.9 ps, overflow +93 ps; slice -257.5 ps (887 endpoints, not repaired after global routing), -260.9 ps flat | r12 sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank -5.7 ps (25 outputs), overflow +0.9 ps; slice -38.0 ps (392 endpoints), -35.4 ps flat | r12 sign-off, `make flat-timing` |
+| Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained; slice crossings listed, one chain end on a synchronizer open | r12 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 646 ps (not met) | `make flat-clocks`, r10 |
-| Skew | 80 ps in a partition, 100 ps across the slice | bank 65 ps, overflow 65 ps (88 ps flat); slice 129 ps (not met) | r09 sign-off, `make flat-clocks` |
-| Partition clock budgets | one per partition | bank 310 ps (routed 229 to 309), overflow 260 ps (160 to 255) | r09, plan (RTL freeze) |
-| Hold buffers | under 10% of cell area | bank 6.08%, overflow 4.74% | `make final-checks`, r09 |
-| SLVT | at most 35% of cells | bank 14.5%, overflow 25.5% | `make final-checks`, r09 |
-| Outline | about 2:1, long edge north | 511.92 x 258.93 um (1.98:1) | r10 |
+| Clock insertion | 595 ps | 714.9 ps at SS (not met), 526.2 ps at FF | `make flat-clocks`, r12 |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 79.0 ps, overflow 51.5 ps; slice 186.9 ps (not met) | `make flat-clocks`, r12 |
+| Clock slew | 60 ps at TT | bank 29 ps, overflow 22 ps; slice 103 ps at 6 flops (not met) | r12 sign-off |
+| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 332.5 ps inside (not met) and 323 to 352 ps to its pins (not met), overflow 228.2 ps and 309.2 ps | `make flat-clocks`, r12 |
+| Hold buffers | under 10% of cell area | bank 8.11%, overflow 3.94%, slice 4.38% | `make final-checks`, r12 |
+| SLVT | at most 35% of cells | bank 13.45%, overflow 26.41%, slice 13.61% | `make final-checks`, r12 |
+| Outline | about 2:1, long edge north | 511.92 x 258.93 um (1.98:1) | `make final-checks`, r12 |
 | Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins) | r06, r04 |
-| Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks` |
-| Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r10 |
-| Layers | partitions M1 to M6, top M7, power M8 and M9 | no partition wire above M6 | `make final-checks`, r09 sign-off |
-| Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.12%, overflow 0.13% | r09 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | both partitions: 0 violations, LVS pass | r09 sign-off |
-| Scan | every chain shifts | all 22 chains, flat: the routed partitions with the slice after its tree and global route | `make scan-sim` |
+| Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r12 |
+| Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r12 |
+| Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r12 |
+| Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.11%, overflow 0.11%, slice 0.49% | r12 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | partitions: 0 violations, LVS pass; slice: 422 routing violations, 37 shorts, 45 deck markers on M4 and V4 | r12 sign-off |
+| Scan | every chain shifts | all 22 chains, flat, on the routed levels of r12 (bank r12a, overflow r12c, slice r12d) | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim` |
-| Size | about 120,000 cells | slice 37,191 synthesized cells against its bar of 33,000 (not met) | r10 |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level; slice 27/30 and 19/20 mutants, 99.68% lines and 98.82% branches | r08, r09 sign-off |
+| Size | about 120,000 cells | slice 33,505 cells, buffers and ties aside, against its bar of 33,000 (not met) | r12 sign-off |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level | r12 sign-off |
 | Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
 
 ## Status
 
-The design is not signed off. `signoff run` gives OPEN for the overflow (one listed clock slew) and FAIL for the bank;
-the slice has not reached the command yet. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `signoff run` gives OPEN for both partitions (bank: output hold; overflow: one slew)
+and FAIL for the slice. Every miss stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -55,31 +58,43 @@ Closed:
 - RTL of all three levels with a self-checking testbench of twelve runs; function checks, coverage and mutants pass at
   every level and run in CI
 - the top's placed timing (run r08: the in-flight compare in a cycle of its own, +9.36 ps)
-- both partitions through clock tree, routing, fill and GDS, and through the full `signoff run` (run r09)
+- every level through clock tree, routing, fill and GDS, and through the full `signoff run` (runs r09 and r12)
+- the partitions' hand-off views (LEF with the partitions' own M6 shapes, Liberty one corner a session, netlist, SPEF,
+  GDS) from the routed databases (`make slice-parts`), and the slice's assembled GDS
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
   simulation (`make reset-sim`), floorplan, scan, hold-buffer and SLVT checks (`make final-checks`), flat timing and
   the flat clock report (`make flat-timing`, `make flat-clocks`)
-- RTL freeze (plan, RTL freeze): the mesh stop pin order, the partitions' clock latency budgets and the outlines
+- RTL freeze (plan, RTL freeze): the mesh stop pin order, the partitions' clock latency budgets and the outlines; the
+  one change since, in the victim list, has the bank's `rtl` sign-off failure of run r09 as its reason
+- a scripted ECO stage on the routed database (`make bank-eco`, `make overflow-eco`), which routes every net again; it
+  took the overflow from -10.9 ps of hold to +0.9 ps with 0 routing violations (run r12)
 
 Open:
 
-- The slice's routing: global routing overflows on M6 beside the overflow partition even with a taller strip
-  (run r10). The route goes on with the congestion left to the detailed router, which had 8,186 violations after its
-  third iteration when the session ended; the slice has no routed database, GDS, own views or sign-off run yet. The
-  fix in view is to let the top use M6 over the partitions.
-- Clock insertion (646 ps against 595 ps) and slice skew (129 ps against 100 ps): the trunk to the farthest bank is
-  about 480 um of wire from the west pin.
-- Bank: setup -20.2 ps after routing, 62 pins over the 0.32 ns slew limit, and 44 victim-list registers that the
-  `rtl` check cannot match by name. Overflow: one gated clock branch at 107.8 ps slew against 60 ps at TT. Both want
-  an ECO on the routed database, which is not written yet.
-- Slice size: 37,191 synthesized cells against 33,000.
-- Hand-off views: the partitions' LEF, Liberty (one corner a session), netlist and SPEF are written by
-  `make slice-parts`; the slice's own views and its assembled GDS wait for its routing.
+- The slice's routing. Global routing overflows on M6 in the strip beside the overflow partition (47,922), also with
+  M6 over the partitions open to the top, since the nets that cross there stay in the strip. The detailed route, capped
+  at its iteration 3, left 422 violations and 37 shorts, and the slice was not repaired after global routing, so its
+  setup is -257.5 ps. The fix in view is to put the partitions' vector port pins on the edges that face the overflow,
+  with banks 2 and 3 mirrored, so that those wires route over the partitions (plan, Sizes).
+- Clock insertion (714.9 ps against 595 ps) and skew across the slice (186.9 ps against 100 ps) at SS, flat on the
+  routed levels of r12. The trunk reaches the bank clock pins at 323 to 352 ps against their 285 ps budget, and the
+  bank's own tree takes 332.5 ps against 310.
+- Bank: output hold -5.7 ps at 25 outputs. Overflow: one scan-out pin 3.4 ps over the slew limit. Both are ECO work.
+- Slice: scan chain 21 ends on a synchronizer's first stage (the stitching is mended, and takes effect at the slice's
+  next placement), slew at 408 pins and clock slew at 6 flops, shift-mode paths from the reset pins, and its
+  macro views differ from those it was routed with (a subset of the M6 obstructions).
+- Slice size: 33,505 cells against 33,000.
+- `make signoff` has not been run end to end from a clean checkout.
 - The ORFS stages rebuild on file dates, not on the content of their inputs; a fresh checkout rebuilds everything.
+- Weaknesses found by reading the RTL (not simulated): the ring domain samples the core reset, which may be as short as
+  four core cycles (about 5 ns), once every 10 ns, so it can miss it; the slice then never starts its configuration
+  update and returns no credits until a ring write or ring reset. A core reset clears a Gray error count in one cycle,
+  so a ring read at that moment can return a mix of old and zero bits.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them): the used-bit
-  rule of way 4, the victim list's window counter at one cycle alignment, the stored copy of an overflow answer that
-  is never used, which in-flight table entry records a victim line, and the bank's write-word and busy conditions
-  named in run r09's mutant notes. At a release the overflow's own bench alone must catch 85% of the mutants.
+  rule of way 4, the victim list's window counter at one cycle alignment and its create condition, the stored copy of
+  an overflow answer that is never used, which in-flight table entry records a victim line, and the bank's write-word
+  and busy conditions named in run r09's mutant notes. At a release the overflow's own bench alone must catch 85% of
+  the mutants.
 
 ## Documents
 
