@@ -120,10 +120,17 @@ Verdicts
   - Overflow after both ECOs, recorded: SIGNOFF OPEN, 26 passed, open only the listed slew.
   - Bank (r12a), recorded: SIGNOFF OPEN, 26 passed, open only the listed output hold. Its first run had failed on the
     stale rows of r09 (electrical and rtl now pass) and on the figures recorded in r09.
-  - Slice: SIGNOFF FAIL (structure, crossings, macros, routing, drc, lvs, slack, clocks, electrical, levels, record;
-    size open). DRC ran on 271 of 1,352 windows and found 45 markers in four rules on M4 and V4 in the congested strip.
+  - Slice: SIGNOFF FAIL in its first run (structure, crossings, macros, routing, drc, lvs, slack, clocks, electrical,
+    levels, record; size open). DRC ran on 271 of 1,352 windows and found 45 markers in four rules on M4 and V4 in the
+    congested strip. Run again with the crossing and constant-output entries and a row of ``signoff/pending`` for each
+    miss, and recorded: SIGNOFF OPEN, 19 passed, open size, crossings, macros, routing, drc, lvs, slack, clocks,
+    electrical and levels, with the same figures. The levels check read the bank's first r12 run (FAIL on its stale
+    rows) rather than its recorded run (OPEN).
 
 Not done in this run
   - The slice was not repaired after global routing, and its detailed route stopped at its cap with 422 violations.
-  - The bank's ECO for its output hold was started and had not ended its route when the results were written.
+  - The bank's ECO for its output hold (``make bank-eco``, 6 threads) repaired 606 hold endpoints with 488 buffers and
+    began its full route (19,949 violations after the first iteration), but the kernel stopped it out of memory
+    (OpenROAD at 19.7 GB) in the second iteration, while the slice's sign-off shared the machine. The bank of r12a
+    stands.
   - ``make signoff`` was not run from a clean checkout.

@@ -49,8 +49,10 @@ slice), so its rows are first figures, not sign-off.
 
 ## Status
 
-The design is not signed off. `signoff run` gives OPEN for both partitions (bank: output hold; overflow: one slew)
-and FAIL for the slice. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. `signoff run` gives OPEN at every level: the bank for its output hold, the overflow for
+one slew, and the slice for size, crossings, macros, routing, DRC, LVS, slack, clocks, electrical and levels (19
+checks pass). Every miss stands in `signoff/pending` with its figure, and each level's figures are recorded in
+`runs/signoff.csv`.
 
 Closed:
 
