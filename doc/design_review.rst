@@ -201,8 +201,8 @@ Found by the protocol models
 Found by reading the RTL for the slice's clock crossings
 --------------------------------------------------------
 
-These two were found by reading the RTL while the slice's crossings were listed for sign-off (run r12). Neither has
-been reproduced in simulation, and neither is fixed yet.
+These two were found by reading the RTL while the slice's crossings were listed for sign-off (run r12). DR-24 was then
+reproduced in simulation and fixed. DR-25 has not been reproduced and is still open.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +218,10 @@ been reproduced in simulation, and neither is fixed yet.
        once every 10 ns, so it can miss it. The ring then starts no configuration update, the core side never sees the
        configuration loaded, and the slice returns no credits until a ring write or a ring reset.
      - serious
-     - Open. Either the core reset seen by the ring is stretched to a full ring cycle or more, or the interface asks
-       for a longer core reset.
-     - none; the bench holds core reset for 6 or 8 core cycles (``core_reset``, ``ecc``)
+     - Fixed. The ring takes a registered copy of the core reset that stays high for 32 core cycles (40 ns) after
+       ``core_rst`` falls, so its synchronizer sees every core reset. The core domain's own reset is unchanged.
+     - ``short_core_reset`` (resets of exactly 4 core cycles in mid traffic, one at each core edge of a ring cycle).
+       Before the fix it failed with no ``req_credit`` within 600 cycles of the first reset.
    * - DR-25
      - A core reset clears a Gray error count in one cycle, so several bits change at once, and a ring read at that
        moment can return a mix of old bits and zeros. The interface says the counters read 0 during a core reset.

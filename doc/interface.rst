@@ -482,15 +482,16 @@ still marked done).
 Configuration
   ``CONTROL`` and ``INJECT`` are kept in the ring domain. Every write to them, and the end of either reset, starts an
   update that copies both into the core domain. An update takes at most 4 ``ring_clk`` cycles plus 4 ``core_clk``
-  cycles. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL`` write or a reset
-  arms none): the entry that the next changing request or notice in the chosen bank writes (target 0), or the next
-  vector written to an overflow SRAM (target 1), is stored with one bit (single) or two adjacent bits (double) of its
-  64-bit stored word inverted, starting at ``INJECT.position`` (the second bit is position + 1, modulo 64). An entry's
-  stored word is its code word. A vector's stored word holds the code word in bits 54:0, and an inversion of bits
-  63:55 is not seen by the code. A lookup that only rewrites used bits or corrected words takes the injection into the
-  even entry of the first SRAM word that it writes. The error is seen by the next read of that word from its SRAM. A word that is written
-  again before such a read (a lookup of the same set that merged the queued clean copy) loses the error unseen.
-  ``STATUS[1]`` is set from the update until the injection has been made.
+  cycles. After a core reset it starts 32 ``core_clk`` cycles later, because the ring sees a copy of the core reset that
+  is held that much longer. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL``
+  write or a reset arms none): the entry that the next changing request or notice in the chosen bank writes (target 0),
+  or the next vector written to an overflow SRAM (target 1), is stored with one bit (single) or two adjacent bits
+  (double) of its 64-bit stored word inverted, starting at ``INJECT.position`` (the second bit is position + 1, modulo
+  64). An entry's stored word is its code word. A vector's stored word holds the code word in bits 54:0, and an
+  inversion of bits 63:55 is not seen by the code. A lookup that only rewrites used bits or corrected words takes the
+  injection into the even entry of the first SRAM word that it writes. The error is seen by the next read of that word
+  from its SRAM. A word that is written again before such a read (a lookup of the same set that merged the queued clean
+  copy) loses the error unseen. ``STATUS[1]`` is set from the update until the injection has been made.
 
 Error counters
   The counters are kept in the core domain and read through synchronizers, so a read can lag by 4 ``ring_clk`` cycles. They

@@ -724,8 +724,12 @@ class Case:
         for register in sorted(self.model.counters):
             self.ring_poll(register, self.model.counters[register], 0xFFFF)
 
-    def core_reset(self, low_cycles=6):
-        self.records.append("X 1 %d" % low_cycles)
+    def core_reset(self, low_cycles=6, phase=None):
+        """With a phase, the testbench drives core_rst_n low at that core_clk edge after a ring_clk edge (1 to 8)."""
+        if phase is None:
+            self.records.append("X 1 %d" % low_cycles)
+        else:
+            self.records.append("X 1 %d %d" % (low_cycles, phase))
 
     def core_release(self):
         self.records.append("X 0 0")
@@ -2246,6 +2250,39 @@ def case_core_reset(seed):
     return case
 
 
+def case_short_core_reset(seed):
+    rng = random.Random(seed)
+    case = Case("short_core_reset", seed)
+    lines = spread_lines(400, rng)
+    agents = Agents(case, rng, lines, gap=20)
+    case.ring_write(REG_CONTROL, 0)
+    case.wait(200)
+
+    # Resets of 4 core_clk cycles in mid traffic, one at each core_clk edge of a ring_clk cycle. At half of them the
+    # registered core reset rises and falls between two ring_clk edges.
+    for phase in range(1, 9):
+        traffic(case, agents, 150)
+        case.core_reset(4, phase)
+        case.core_release()
+        agents.reset()
+        case.model.vector_enable = False
+        agents.send_request(GETX, phase, lines[phase], [])
+        traffic(case, agents, 150)
+    agents.drain()
+    case.sync()
+
+    # Every reset loaded the configuration again: a grow still finds vectors disabled
+    line = lines_in(1, 5, 1, start=9000)[0]
+    fill_sharers(case, line, [0, 16, 32])
+    case.sync()
+    rid, response, backinv = case.request(GETS, 47, line)
+    case.sync()
+    case.answer(backinv)
+    case.sync()
+    case.ring_read(REG_STATUS, 1, 3)
+    return case
+
+
 def case_ring_reset(seed):
     rng = random.Random(seed)
     case = Case("ring_reset", seed)
@@ -2368,6 +2405,7 @@ CASES = {
     "overflow": case_overflow,
     "ecc": case_ecc,
     "core_reset": case_core_reset,
+    "short_core_reset": case_short_core_reset,
     "ring_reset": case_ring_reset,
     "starvation": case_starvation,
     "random": case_random,

@@ -56,6 +56,24 @@ module dir_slice (
         core_rst <= core_rst_sync;
     end
 
+    // The ring node samples the core reset every 10 ns, and a reset of 4 core_clk cycles can fall between two of its
+    // edges. The copy sent to the ring stays high for 32 core_clk cycles (40 ns) after core_rst falls, so it is
+    // always seen. It comes straight from a register because it feeds a synchronizer.
+    logic [4:0] stretch_count;
+    logic       core_rst_stretched;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            stretch_count <= 5'd31;
+            core_rst_stretched <= 1'b1;
+        end else begin
+            if (stretch_count != 5'd0) begin
+                stretch_count <= stretch_count - 5'd1;
+            end
+            core_rst_stretched <= (stretch_count != 5'd0);
+        end
+    end
+
     // SCAN
     // The top's own chains (20 for core_clk, 21 for ring_clk) are stitched in layout.
     assign scan_out[21:20] = 2'd0;
@@ -749,7 +767,7 @@ module dir_slice (
         .ring_node_id       (ring_node_id),
         .ring_out_valid     (ring_out_valid),
         .ring_out_data      (ring_out_data),
-        .core_rst           (core_rst),
+        .core_rst           (core_rst_stretched),
         .core_ready         (link_up),
         .core_armed         (core_armed),
         .ack_toggle         (ack_toggle),

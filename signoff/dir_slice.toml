@@ -69,9 +69,9 @@ reason = "ring reset pin, asynchronous to both clocks (Dubno-DIR slice interface
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst"]
+from = ["core_rst_stretched"]
 to = ["u_ring.u_core_rst_sync.first_stage"]
-reason = "the core domain's registered reset, a level that the ring node samples to start a configuration update when it falls (Dubno-DIR slice interface, Resets of one domain)"
+reason = "the core domain's registered reset, held 32 core_clk cycles past the reset so that the ring node always samples it; the ring node starts a configuration update when it falls (Dubno-DIR slice interface, Resets of one domain)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -335,7 +335,14 @@ module dir_slice_tb;
           r.arg1 = b;
           r.arg2 = c;
         end
-        "X", "Z", "E": begin
+        "X": begin
+          count = $sscanf(text, "%s %d %d %d", code, a, b, c);
+          r.code = "X";
+          r.arg0 = a;
+          r.arg1 = b;
+          r.arg2 = count == 4 ? c : -1;
+        end
+        "Z", "E": begin
           count = $sscanf(text, "%s %d %d", code, a, b);
           r.code = code.getc(0);
           r.arg0 = a;
@@ -707,6 +714,7 @@ module dir_slice_tb;
   int  reset_assert      = 0;
   int  reset_release     = 0;
   int  reset_low         = 0;     // core_clk cycles that the case holds the reset low
+  int  ring_edge_cycle   = 0;     // core_clk cycle of the latest ring_clk rising edge
   bit  jitter            = 1'b0;
 
   function automatic bit ignoring_outputs();
@@ -1184,11 +1192,13 @@ module dir_slice_tb;
         if (sent_request || sent_notice)
           break;
         if (r.arg0 != 0) begin
+          if (r.arg2 >= 0 && cycle - ring_edge_cycle != r.arg2)
+            break;
           start_core_reset();
           reset_low = r.arg1;
           position++;
         end else begin
-          if (cycle - reset_assert < reset_low || ring_started)
+          if (cycle - reset_assert + 1 < reset_low || ring_started)
             break;
           end_core_reset();
           position++;
@@ -1214,6 +1224,11 @@ module dir_slice_tb;
   endfunction
 
   // CORE RESET
+  // A case can place the reset at a given core_clk edge after a ring_clk edge. The rising edges of the two clocks
+  // never meet, so this reads a settled cycle count.
+  always @(posedge ring_clk)
+    ring_edge_cycle = cycle;
+
   function automatic void start_core_reset();
     drive_core_rst_n = 1'b0;
     core_in_reset = 1'b1;

@@ -27,7 +27,7 @@ slice), so its rows are first figures, not sign-off.
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained; slice crossings listed, one chain end on a synchronizer open | r12 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
-| Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
+| Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the thirteen runs | testbench |
 | Clock insertion | 595 ps | 714.9 ps at SS (not met), 526.2 ps at FF | `make flat-clocks`, r12 |
 | Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 79.0 ps, overflow 51.5 ps; slice 186.9 ps (not met) | `make flat-clocks`, r12 |
 | Clock slew | 60 ps at TT | bank 29 ps, overflow 22 ps; slice 103 ps at 6 flops (not met) | r12 sign-off |
@@ -57,7 +57,7 @@ checks pass). Every miss stands in `signoff/pending` with its figure, and each l
 Closed:
 
 - specification (`doc/interface.rst`, `doc/plan.rst`), the review table and the two protocol models
-- RTL of all three levels with a self-checking testbench of twelve runs; function checks, coverage and mutants pass at
+- RTL of all three levels with a self-checking testbench of thirteen runs; function checks, coverage and mutants pass at
   every level and run in CI
 - the top's placed timing (run r08: the in-flight compare in a cycle of its own, +9.36 ps)
 - every level through clock tree, routing, fill and GDS, and through the full `signoff run` (runs r09 and r12)
@@ -88,10 +88,8 @@ Open:
 - Slice size: 33,505 cells against 33,000.
 - `make signoff` has not been run end to end from a clean checkout.
 - The ORFS stages rebuild on file dates, not on the content of their inputs; a fresh checkout rebuilds everything.
-- Weaknesses found by reading the RTL (not simulated): the ring domain samples the core reset, which may be as short as
-  four core cycles (about 5 ns), once every 10 ns, so it can miss it; the slice then never starts its configuration
-  update and returns no credits until a ring write or ring reset. A core reset clears a Gray error count in one cycle,
-  so a ring read at that moment can return a mix of old and zero bits.
+- A weakness found by reading the RTL (DR-25, not simulated): a core reset clears a Gray error count in one cycle, so a
+  ring read at that moment can return a mix of old and zero bits.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them): the used-bit
   rule of way 4, the victim list's window counter at one cycle alignment and its create condition, the stored copy of
   an overflow answer that is never used, which in-flight table entry records a victim line, and the bank's write-word
