@@ -27,12 +27,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# The tester drives and samples every port in the middle of the 10 ns cycle. The resets are plain inputs here.
-set ring_inputs [get_ports {ring_in_valid ring_in_data ring_node_id[*] ring_rst_n scan_in[21]}]
+# The tester drives and samples every port in the middle of the 10 ns cycle, the resets aside.
+set ring_inputs [get_ports {ring_in_valid ring_in_data ring_node_id[*] scan_in[21]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data scan_out[21]}]
 set core_inputs [all_inputs -no_clocks]
 set core_outputs [all_outputs]
-foreach port $ring_inputs {
+foreach port [concat $ring_inputs [get_ports {core_rst_n ring_rst_n}]] {
     set core_inputs [lsearch -all -inline -not -exact $core_inputs $port]
 }
 foreach port $ring_outputs {
@@ -47,6 +47,16 @@ set_input_delay {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# RESETS
+# The tester holds both resets inactive while it shifts. Past the bypass muxes they reach the other domain's
+# synchronizer and the flops' data inputs, which a shift does not capture, so they keep the functional mode's bound
+# as asynchronous inputs. Timed as a mid-cycle ring input in run r12, ring_rst_n missed the 1250 ps crossing bound
+# into the core side's synchronizer by 4.12 ns.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # As in functional mode: the two domains meet only at synchronizers, bounded to one core cycle of 1250 ps.
