@@ -49,13 +49,15 @@ ci:
 	$(MAKE) -j2 function ci-flow
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS: both partitions, their views from the routed databases, then the slice
-# and its assembled layout. The sign-off command runs at every level, and the project's own checks follow on the
-# final databases. Every check runs even when an earlier one fails, and the target fails at the end if any did.
+# Every level from a clean checkout to GDS: both partitions with their ECO stage, their views from the final
+# databases, then the slice and its assembled layout. The sign-off command runs at every level, and the project's
+# own checks follow on the final databases. Every check runs even when an earlier one fails, and the target fails
+# at the end if any did.
 OWN_CHECKS = final-checks scan-sim reset-sim flat-timing flat-clocks
 
 signoff:
 	$(MAKE) bank-finish overflow-finish
+	$(MAKE) bank-eco overflow-eco
 	$(MAKE) slice-parts
 	$(MAKE) slice-route
 	$(MAKE) slice-finish

@@ -30,16 +30,24 @@ $(1)-ir:
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate run
 
-# The ECO stands in for the fill stage of a routed level, then the final report and the GDS are made again.
+# The ECO stands in for the fill stage of a routed level: repair and a new route (eco.tcl), then slew repair by
+# threshold voltage on the routed wires (eco_vt.tcl). The final report and the GDS are made again.
 $(1)-eco:
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+	$$(MAKE) -f $(FLOW_ROOT)/Makefile $(1)-eco-vt
+
+$(1)-eco-vt:
+	cd $(FLOW_ROOT) && ECO_VT_PASS=1 $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt_find run
+	cd $(FLOW_ROOT) && ECO_VT_PASS=2 $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco_vt_apply run
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) do-6_final.sdc do-6_report do-gds
 
 $(1)-clean:
 	rm -rf $$(WORK_HOME)/results $$(WORK_HOME)/logs $$(WORK_HOME)/reports $$(WORK_HOME)/objects
 
-.PHONY: $(addprefix $(1)-,$(STAGES) check ir eco clean)
+.PHONY: $(addprefix $(1)-,$(STAGES) check ir eco eco-vt clean)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))
