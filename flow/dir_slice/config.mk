@@ -72,16 +72,16 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE)/slice_scan.tcl
 # with the partitions' registers.
 export PRE_CTS_TCL = $(SLICE)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(SLICE)/slice_cts_post.tcl
+# A branch stage of up to 80 um gives the banks' branches three stages after their first, as in run r12, without
+# its slew.
+export BRANCH_STAGE_LENGTH = 80
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
-# Global routing still overflows on M6 beside the overflow partition, where the vector ports of two banks and their
-# lookup and result buses meet. The route goes on with the congestion left to the detailed router, and the overflow
-# and the router's violations are recorded.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 2 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The detailed router stops after its iteration 3 (four iterations), so that a run on the congested strip ends with its count of
-# violations in about an hour (its first iteration alone takes about 25 minutes on 10 threads).
-export DETAILED_ROUTE_END_ITERATION = 3
-# Repair after global routing is left out: its incremental route repeats the congestion iterations on the strip for
-# over an hour. The slack after the tree (-0.17 ps) stands until the ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The strip is crowded beside the overflow partition, where the vector ports of two banks and the lookup and result
+# buses meet. Run r12 stopped after 2 congestion iterations with an overflow of 47,922 on M6, and its database still
+# overflowed after 50 (41,958). Run r13, placed on the partitions' abstracts of r12, had no overflow after the first
+# pass. The iterations stay for a placement that needs them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
+# Repair after global routing keeps 15% under the slew limit, as in the partitions.
+export SLEW_MARGIN = 15

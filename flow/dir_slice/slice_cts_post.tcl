@@ -1,6 +1,6 @@
 # PARTITION TRUNK
 # core_clk runs from the west pin along the middle of the strip to its centre, and from there over branches of
-# three buffers each to the partition clock pins. The tree of the top's own registers hangs on the same root
+# buffers to the partition clock pins. The tree of the top's own registers hangs on the same root
 # buffer behind a delay chain, so that the top's registers are clocked with the partitions' registers.
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
@@ -60,40 +60,67 @@ foreach iterm $register_loads {
 }
 
 set trunk_net $root_net
-set trunk_stages 4
-for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
-    set x [expr {$port_x + 1.0 + ($centre_x - $port_x - 1.0) * $stage / $trunk_stages}]
+# The trunk's stages stand a quarter of the way apart, and the branches' first stages take the place of a fourth.
+for {set stage 1} {$stage <= 3} {incr stage} {
+    set x [expr {$port_x + 1.0 + ($centre_x - $port_x - 1.0) * $stage / 4.0}]
     set trunk_net [clock_buffer clock_trunk_$stage $trunk_master $trunk_net $x $trunk_y]
 }
 
 # BRANCHES
-# Every branch has three stages. The overflow's branch gets further stages for the difference between the
-# banks' insertion and its own, so that the registers of all five partitions are clocked together.
+# Each partition's branch starts at a buffer of its own at the centre, so that the trunk ends on five loads side by
+# side. In run r12 a fourth trunk stage drove the first stage of all five branches, up to 67 um away (64 fF), and its
+# wire to u_bank0's branch had 47.7 ps of delay and 147 ps of slew after routing. A branch then has one stage for
+# every BRANCH_STAGE_LENGTH um of its path to the partition's clock pin.
 set latencies {}
 foreach pin $::partition_clocks {
     lappend latencies [view_latency [[[$pin getInst] getMaster] getName]]
 }
-set longest 0.0
-foreach latency $latencies {
-    set longest [expr {max($longest, [tcl::mathop::+ {*}$latency] / 2.0)}]
-}
 
+set branch_nets {}
+set offset 0
 foreach pin $::partition_clocks latency $latencies {
     set name [[$pin getInst] getName]
     lassign [microns_xy $pin] pin_x pin_y
     set branch_y [expr {$pin_y + 2.0}]
-    set padding [expr {round(($longest - [tcl::mathop::+ {*}$latency] / 2.0) / $stage_delay)}]
-    set net $trunk_net
-    for {set stage 1} {$stage <= 3} {incr stage} {
-        set x [expr {$centre_x + ($pin_x - $centre_x) * $stage / 3.0}]
-        set y [expr {$trunk_y + ($branch_y - $trunk_y) * $stage / 3.0}]
+    set head_x [expr {$centre_x + 1.0 + [incr offset]}]
+    set net [clock_buffer clock_${name}_head $trunk_master $trunk_net $head_x $trunk_y]
+    set length [expr {abs($pin_x - $head_x) + abs($trunk_y - $branch_y)}]
+    set stages [expr {max(1, int(ceil($length / $::env(BRANCH_STAGE_LENGTH))))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$head_x + ($pin_x - $head_x) * $stage / double($stages)}]
+        set y [expr {$trunk_y + ($branch_y - $trunk_y) * $stage / double($stages)}]
         set net [clock_buffer clock_${name}_$stage $trunk_master $net $x $y]
     }
+    $pin connect $net
+    lappend branch_nets $net
+    utl::info FLW 953 "$name clocked over [expr {$stages + 1}] branch stages, view insertion $latency ps"
+}
+
+# BRANCH BALANCE
+# The branches differ in length and the partitions in insertion. Each partition's registers are clocked at its
+# pin's arrival plus the mean of its view's insertion, and the earlier ones get delay stages ahead of the pin up
+# to the latest.
+detailed_placement
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin $::partition_clocks latency $latencies {
+    set pin_arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
+    lappend register_arrivals [expr {$pin_arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
+}
+set latest [tcl::mathfunc::max {*}$register_arrivals]
+foreach pin $::partition_clocks arrival $register_arrivals net $branch_nets {
+    set name [[$pin getInst] getName]
+    lassign [microns_xy $pin] pin_x pin_y
+    set padding [expr {round(($latest - $arrival) / $stage_delay)}]
+    if {$padding == 0} {
+        continue
+    }
+    $pin disconnect
     for {set stage 1} {$stage <= $padding} {incr stage} {
-        set net [clock_buffer clock_${name}_delay_$stage $delay_master $net [expr {$pin_x + $stage}] $branch_y]
+        set net [clock_buffer clock_${name}_delay_$stage $delay_master $net [expr {$pin_x + $stage}] [expr {$pin_y + 2.0}]]
     }
     $pin connect $net
-    utl::info FLW 953 "$name clocked over [expr {3 + $padding}] branch stages, view insertion $latency ps"
+    utl::info FLW 955 [format "%s: %d delay stages for %.1f ps" $name $padding [expr {$latest - $arrival}]]
 }
 
 # REGISTER DELAY
