@@ -83,7 +83,6 @@
       "+test=overflow",
       "+test=ecc",
       "+test=core_reset",
-      "+test=short_core_reset",
       "+test=ring_reset",
       "+test=starvation",
       "+test=random +seed=1",

@@ -220,8 +220,8 @@ reproduced in simulation and fixed. DR-25 has not been reproduced and is still o
      - serious
      - Fixed. The ring takes a registered copy of the core reset that stays high for 32 core cycles (40 ns) after
        ``core_rst`` falls, so its synchronizer sees every core reset. The core domain's own reset is unchanged.
-     - ``short_core_reset`` (resets of exactly 4 core cycles in mid traffic, one at each core edge of a ring cycle).
-       Before the fix it failed with no ``req_credit`` within 600 cycles of the first reset.
+     - ``core_reset``, whose last part gives resets of exactly 4 core cycles in mid traffic, one at each core edge of
+       a ring cycle. Before the fix it failed there with no ``req_credit`` within 600 cycles of a reset.
    * - DR-25
      - A core reset clears a Gray error count in one cycle, so several bits change at once, and a ring read at that
        moment can return a mix of old bits and zeros. The interface says the counters read 0 during a core reset.

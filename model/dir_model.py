@@ -2247,19 +2247,16 @@ def case_core_reset(seed):
     for forward in forwards:
         case.answer(forward)
     case.sync()
+
+    short_core_resets(case, rng)
     return case
 
 
-def case_short_core_reset(seed):
-    rng = random.Random(seed)
-    case = Case("short_core_reset", seed)
+def short_core_resets(case, rng):
+    """Resets of 4 core_clk cycles in mid traffic, one at each core_clk edge of a ring_clk cycle. At half of them the
+    registered core reset rises and falls between two ring_clk edges."""
     lines = spread_lines(400, rng)
     agents = Agents(case, rng, lines, gap=20)
-    case.ring_write(REG_CONTROL, 0)
-    case.wait(200)
-
-    # Resets of 4 core_clk cycles in mid traffic, one at each core_clk edge of a ring_clk cycle. At half of them the
-    # registered core reset rises and falls between two ring_clk edges.
     for phase in range(1, 9):
         traffic(case, agents, 150)
         case.core_reset(4, phase)
@@ -2280,7 +2277,6 @@ def case_short_core_reset(seed):
     case.answer(backinv)
     case.sync()
     case.ring_read(REG_STATUS, 1, 3)
-    return case
 
 
 def case_ring_reset(seed):
@@ -2405,7 +2401,6 @@ CASES = {
     "overflow": case_overflow,
     "ecc": case_ecc,
     "core_reset": case_core_reset,
-    "short_core_reset": case_short_core_reset,
     "ring_reset": case_ring_reset,
     "starvation": case_starvation,
     "random": case_random,

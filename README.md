@@ -27,7 +27,7 @@ slice), so its rows are first figures, not sign-off.
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained; slice crossings listed, one chain end on a synchronizer open | r12 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
-| Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the thirteen runs | testbench |
+| Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
 | Clock insertion | 595 ps | 714.9 ps at SS (not met), 526.2 ps at FF | `make flat-clocks`, r12 |
 | Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 79.0 ps, overflow 51.5 ps; slice 186.9 ps (not met) | `make flat-clocks`, r12 |
 | Clock slew | 60 ps at TT | bank 29 ps, overflow 22 ps; slice 103 ps at 6 flops (not met) | r12 sign-off |
@@ -57,7 +57,7 @@ checks pass). Every miss stands in `signoff/pending` with its figure, and each l
 Closed:
 
 - specification (`doc/interface.rst`, `doc/plan.rst`), the review table and the two protocol models
-- RTL of all three levels with a self-checking testbench of thirteen runs; function checks, coverage and mutants pass at
+- RTL of all three levels with a self-checking testbench of twelve runs; function checks, coverage and mutants pass at
   every level and run in CI
 - the top's placed timing (run r08: the in-flight compare in a cycle of its own, +9.36 ps)
 - every level through clock tree, routing, fill and GDS, and through the full `signoff run` (runs r09 and r12)
