@@ -78,6 +78,9 @@ global_connect
 # REPAIR
 # Slew repair keeps SLEW_MARGIN percent below the limit, as the flow's repair does: after a full route the slews
 # move by a few picoseconds (run r12: one overflow pin 0.9 ps over the 0.32 ns limit after an ECO without it).
+# The flow's list of cells not to use holds here too. Without it, the slice's ECO of run r13 repeated long wires with
+# HB1xp67 delay cells (0.51 ns of slew, -295.7 ps of setup after the route).
+set_dont_use $::env(DONT_USE_CELLS)
 set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100
