@@ -293,9 +293,59 @@ outlines.
      - 422 (routing), 37 shorts
      - 42,709
      - 6,271
+   * - r13a
+     - ``dir_bank``, ECO of r12a alone (hold repair, full route, SLVT swap), 8 threads
+     - GDS, sign-off
+     - +25.2
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 47,450
+     - 6,675
+   * - r13b
+     - ``dir_overflow``, r12c with the SLVT swap step
+     - GDS, sign-off
+     - +94.7
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 16,034
+     - 2,179
+   * - r13c
+     - ``dir_slice``, r12d's tree, global route without clock rules, 50 iterations
+     - global route
+     - -829 (flow)
+     - 
+     - -125 (flow)
+     - 41,958 (M6 41,767)
+     - not run
+     - 
+     - 
+   * - r13d
+     - ``dir_slice`` from synthesis: DR-24, r12 abstracts, branch heads, repair after global routing, 6 threads
+     - GDS, sign-off
+     - -87.0
+     - -3,979 (flow)
+     - -21.4 (FF)
+     - 0
+     - 0
+     - 41,239
+     - 6,164
+   * - r13e
+     - ``dir_slice``, ECO of r13d without the list of cells not to use, 10 threads
+     - GDS (flow report only)
+     - -295.7 (flow)
+     - -25,162 (flow)
+     - 
+     - 0
+     - not run
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r12 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r13 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
-drawn by ``scripts/layout_picture.tcl`` from the routed databases of run r12 (the bank of r12a, the overflow of r12c
-and the slice of r12d) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
+drawn by ``scripts/layout_picture.tcl`` from the routed databases of run r13 (the bank of r13a, the overflow of r13b
+and the slice of r13d) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
 picture.
