@@ -76,7 +76,15 @@ Slice ECO (r13e), not kept
   its repair. The partitions' ECOs above ran before that change: the bank's 488 and the overflow's 51 HB4xp67 hold
   cells stand in their signed-off layouts, and a rebuild gives other hold buffers.
 
-  A second ECO with the list was started after the slice's sign-off run; its result is not part of this record.
+Slice ECO with the list (r13f), not kept
+  The ECO ran again on the routed slice of r13d, in a work folder of its own, with the list set. Its repair reached
+  setup +0.46 ps and hold +10.0 ps with the routed wires extracted (65 slew buffers, 552 hold buffers), and the new route
+  reached 0 violations in 50 minutes on 6 threads. The final report then read setup -106.5 ps at 116 endpoints, 27 hold
+  and 48 slew violations (the worst 0.450 ns at the D pins of the result queue's entries), so the new route undid the
+  repair, as in r13e. The SLVT swap step counted 290 pins over the limit in its own session where the final report
+  counts 48; that difference was not looked into. Neither ECO is kept: the slice stands as routed in r13d. An ECO that
+  keeps the routed wires and routes only the touched nets again, on the guides of the first route, is the next thing
+  to try, with the trunk routed first.
 
 Slice sign-off (r13d, before the ECO)
   ``signoff run`` in full on the routed slice with the final partition views, ``-j 8``. Everything that r12 failed on

@@ -343,6 +343,16 @@ outlines.
      - not run
      - 
      - 
+   * - r13f
+     - ``dir_slice``, ECO of r13d with the list of cells not to use, 6 threads
+     - GDS (flow report only)
+     - -106.5 (flow)
+     - -3,662 (flow)
+     - 
+     - 0
+     - not run
+     - 
+     - 
 
 Runs r01 to r05 and r07 to r13 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are

@@ -74,9 +74,10 @@ Closed:
 Open:
 
 - Slice timing: setup -87.0 ps and hold -21.4 ps at sign-off, slew over the limit at 37 pins. The trunk's routed wires
-  detour through the strip and reach the bank clock pins about 60 ps later than after the tree. A slice ECO with the
-  repaired `eco.tcl` is the next step; its first run, without the flow's list of cells not to use, made setup worse
-  (-295.7 ps) and was not kept.
+  detour through the strip and reach the bank clock pins about 60 ps later than after the tree. Two ECOs of the slice
+  (`make slice-eco`) were not kept: each repaired the extracted slack, and its new route of every net undid the repair
+  (-295.7 ps without the flow's list of cells not to use, -106.5 ps with it). An ECO that routes only the touched nets
+  again is the next thing to try.
 - Clock insertion (724.2 ps against 595 ps) and skew across the slice (108.6 ps at SS, 126.8 ps at FF, against 100 ps),
   flat on the routed levels of r13. The trunk reaches the bank clock pins at 351 to 370 ps against their 285 ps budget,
   and the bank's own tree takes 316.8 ps against 310. The trunk and branch nets are to be routed first, on M6 and M7
