@@ -5,6 +5,12 @@ The bank's ECO stage ran alone this time, and the ECO stage got a second step th
 on the routed wires. The slice was built again from synthesis with the change of DR-24, the partitions' abstracts of
 run r12, a new clock trunk, and repair after global routing. Threads: bank ECO 8, overflow 3, slice 6.
 
+RTL change
+  ``dir_slice`` sends the ring node a copy of the core reset that stays high for 32 core cycles after the reset
+  (DR-24 of the design review). The bench's ``core_reset`` run now ends with resets of exactly 4 core cycles at each
+  core edge of a ring cycle; on the RTL before the change it fails with no ``req_credit`` within 600 cycles of a
+  reset, and after it all twelve runs pass.
+
 Bank ECO (r13a)
   ``make bank-eco`` on the routed bank of r12a, with nothing else on the machine but the slice's experiments. With
   the routed wires extracted it read setup +22.91 ps and hold -6.04 ps, and its repair inserted 488 hold buffers

@@ -115,8 +115,9 @@ and is required. `make model` also needs Debian's `rumur`.
 | `make ci` | The test command, which CI runs through `.ci/run`: the function checks of `signoff run` (lock, design, bench, coverage, mutants) at every level, in parallel with both partitions through placement, the floorplan and scan check, the slice's synthesis and `signoff run --early` at every level |
 | `make model` | The two protocol models (rumur), outside CI |
 | `make bank-place`, `overflow-place`, `slice-place` | One level through placement (stages: synth, floorplan, place, cts, route, finish); the slice needs `make slice-parts` first |
-| `make slice-parts` | The partitions' views for the slice from their routed databases: LEF, Liberty one corner a session, netlist, SPEF and GDS |
-| `make signoff` | Every level to GDS from a clean checkout, then `signoff run` at every level and the project's own checks |
+| `make bank-eco`, `overflow-eco` | The ECO stage on a routed partition: repair with the extracted wires and a new route of every net, then the slew repair by threshold voltage (`make bank-eco-vt` alone) and a new final report and GDS |
+| `make slice-parts` | The partitions' views for the slice from their final databases: LEF, Liberty one corner a session, netlist, SPEF and GDS |
+| `make signoff` | Every level to GDS from a clean checkout, the partitions through their ECO stage, then `signoff run` at every level and the project's own checks |
 | `make final-checks`, `scan-sim`, `reset-sim`, `flat-timing`, `flat-clocks` | The project's own checks on the routed databases |
 
 Everything under `build/` is rebuilt from the committed files.
