@@ -15,8 +15,9 @@ The picture is the routed slice of run r13, 511.92 x 258.93 um, with its routed 
 ## Targets and results
 
 Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`). The partitions' ECO stages ran with the flow of
-commit e5148f1; the slice was built with the flow of commit 8b3cb3f and signed off at commit 76ad942. Both
-partitions are signed off. The slice is routed without violations and fails only slack and slew.
+commit e5148f1. The slice was built with the flow of commit 8b3cb3f, and its sign-off run read the constraints, bench
+and pending list of commit 541bddd. Both partitions are signed off. The slice is routed without violations and fails
+only slack and slew.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -48,8 +49,8 @@ partitions are signed off. The slice is routed without violations and fails only
 ## Status
 
 The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` and `dir_overflow` (27 checks each,
-run r13, recorded in `runs/signoff.csv`). The slice is not: SIGNOFF OPEN (27 checks passed, recorded), with slack and electrical open (setup,
-hold and 37 slew pins), each a row of `signoff/pending` with its figure.
+run r13, recorded in `runs/signoff.csv`). The slice is not: SIGNOFF OPEN (27 checks passed, recorded), with slack
+and electrical open (setup, hold and 37 slew pins), each a row of `signoff/pending` with its figure.
 
 Closed:
 
