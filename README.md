@@ -143,7 +143,8 @@ Open:
 
 The tools come with the machine image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
 Verilator, Icarus Verilog, OpenSTA (`sta`), KLayout, and the sign-off command `signoff`, which is the project's sign-off
-and is required. `make model` also needs Debian's `rumur`.
+and is required. `make model` also needs Debian's `rumur`, and the layout pictures (`make bank-picture` and the
+like) need `xvfb-run` from Debian's `xvfb`.
 
 | Command | What it does |
 |---|---|
