@@ -524,21 +524,15 @@ Sizes
   - In both partitions the SRAM columns stand on the south edge with their pin edges facing the logic between them, so
     that the port logic sits under the north pins. With the overflow's SRAMs at the north edge, every port wire ran past
     them to logic in the south half, and global routing overflowed on M3 and M5.
-  - The strip is 54 um high, so the outline is 511.92 x 258.93 um (1.98:1). Each cut beside ``u_overflow`` carries the
-    vector ports of two banks (about 270 wires) and the lookup and result buses of two banks to the top's logic, on the
-    strip's east-west layers M2, M4 and M6. The 45.09 um strip of the first layout (2.05:1) overflowed in global
-    routing at the overflow's east edge, on M6 most (44,104 with M6 derated by only 5%). The taller strip overflowed
-    as much at the overflow's west edge (53,463 with M6 derated by 15%), so the height alone does not cure it: the
-    two banks' vector ports, lookup buses and result buses on each side of the overflow need more east-west tracks
-    than M2, M4 and M6 give in the strip. Since run r12 the top may route east-west on M6 over the partitions between
-    their straps (partition abstracts with their own M6 shapes, partition signals on M2 to M5). That doubled the
-    top's M6 resources in global routing but left the overflow where it was (M6 47,922 against 49,843), since the
-    global router keeps each net near its bounding box: of the 2,232 wires that cross the strip at x = 220 um, 21 took
-    M6 over the row. 254 of those wires are the vector ports of ``u_bank0`` and ``u_bank1`` to ``u_overflow``, with
-    both ends on partition pins; the rest are the top's own logic around the centre. The next step is to put each
-    partition's vector port pins on the edge that faces the overflow (banks 2 and 3 placed mirrored), so that these
-    wires run over the row on M6 and leave the strip. Until then the global route leaves the overflow to the
-    detailed router.
+  - The strip is 64.26 um high (238 rows), so the outline is 511.92 x 269.19 um (1.90:1). Each cut beside
+    ``u_overflow`` carries the vector ports of two banks (about 270 wires) and the lookup and result buses of two banks
+    to the top's logic, on the strip's east-west layers M2, M4 and M6. The top may also route east-west on M6 over
+    the partitions, between their straps, but the global router keeps each net near its bounding box, so few wires
+    take that room. Nets that join partition pins only get a buffer each in the strip (run r15), because the router
+    gives a net with pins on M5 alone no layer below M5, so that its east-west run could take only M6.
+  - The strip's height is set by global routing. With 54 um the tree database still overflowed on M6 and M7 after 20
+    congestion iterations (549, run r16), with the strip's M6 about 90% full between x = 160 and 320 um. With 64.8 um
+    10 iterations cleared it (run r17). 64.26 um is the tallest strip that keeps the outline within 1.9:1 to 2.1:1.
 
 Pins
   - North: 246 mesh pins on M5, grouped request, eviction notice, response and snoop, each as valid, data from bit 0
@@ -647,4 +641,5 @@ Clock latency budgets
 
 Outlines
   The bank is 106.704 x 201.96 um, the outline that a starting utilization of 53% gives (52.8%). The overflow is
-  54.864 x 201.96 um, set by its 534 pins at 44%. The slice is 511.92 x 258.93 um (1.98:1).
+  54.864 x 201.96 um, set by its 534 pins at 44%. The slice is 511.92 x 269.19 um (1.90:1). It was 511.92 x 258.93 um
+  (1.98:1) at the freeze; the strip grew in run r17 because global routing still overflowed in it (Sizes).
