@@ -506,8 +506,40 @@ outlines.
      - 
      - 
      - 
+   * - r17a
+     - ``dir_slice``, strip 64.8 um (511.92 x 269.73 um): r16's netlist placed on the placed partitions' views, tree
+       on the views of their trees, global route with up to 20 congestion iterations, 4 threads
+     - global route (experiment)
+     - +3.7 after the tree; -145.1 on the guides
+     - -12,849 on the guides
+     - 
+     - 0 after 10 iterations
+     - not run
+     - 
+     - 
+   * - r17b
+     - ``dir_slice``, as r17a with a strip of 59.4 um (511.92 x 264.33 um)
+     - global route (experiment)
+     - +0.9 after the tree; -184.9 on the guides
+     - -16,246 on the guides
+     - 
+     - 0 after 10 iterations
+     - not run
+     - 
+     - 
+   * - r17c
+     - ``dir_slice``, strip 64.26 um (511.92 x 269.19 um), flow of commit f6b0b12, staged on the r16 partitions;
+       tree and global route 4 threads, detailed route 12
+     - global route and repair
+     - -9.63 after repair on the guides
+     - -61.2
+     - +10.0
+     - 0 after 9 iterations
+     - 
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r16 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r17 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the routed databases of run r13 (the bank of r13a, the overflow of r13b
 and the slice of r13d) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
