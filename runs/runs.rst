@@ -541,6 +541,6 @@ outlines.
 
 Runs r01 to r05 and r07 to r17 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
-drawn by ``scripts/layout_picture.tcl`` from the routed databases of run r13 (the bank of r13a, the overflow of r13b
-and the slice of r13d) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
+drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
+routed slice of r17c before its ECO (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
 picture.

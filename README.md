@@ -9,8 +9,8 @@ built as three levels: the top `dir_slice`, the bank partition `dir_bank` placed
 
 ![slice with its routed partitions](runs/dir_slice_place.png)
 
-The picture is the routed slice of run r13, 511.92 x 258.93 um, with its routed partitions drawn into their outlines
-(`runs/runs.rst` says how it is drawn). The strip's east-west buses fill M6 (light blue) above the partitions.
+The picture is the routed slice of run r17, 511.92 x 269.19 um, with the routed partitions of run r16 drawn into their
+outlines (`runs/runs.rst` says how it is drawn). The strip's east-west buses fill M6 (light blue) above the partitions.
 
 ## Targets and results
 
