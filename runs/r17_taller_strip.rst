@@ -47,5 +47,59 @@ The slice with the 64.26 um strip (r17c)
   -9.63 ps (TNS -61.2 ps), hold +10.0 ps, and 10 pins over the slew limit (the worst 427.4 ps against 320 ps, at
   ``u_dispatch.g_dispatch[3].kind[1]``).
 
+  Detailed route (12 threads): 22,431 violations after the first iteration, then 5,282, 4,015, 288, 18, 2, 2 and
+  0, in 55 minutes with a peak of 18.0 GB; 607,670 um of wire and 584,386 vias. The partitions' views were then
+  taken from their final databases of r16 (``make slice-parts``, written into a folder of its own while the route
+  ran and put in place after it). With the extracted wires and those views the flow's final report read setup
+  -92.58 ps (TNS -2,704 ps), hold -18.42 ps, and slew 121 ps over the limit at the worst pin; 103,666 um2 of cells
+  and macros, 75% of the die.
+
+ECO, first round
+  ``make slice-eco`` (8 threads): the repair reached -1.94 ps of setup (56 buffers, 323 cells resized, 6 cloned,
+  RSZ-0062) and +10.0 ps of hold (48 hold buffers), and touched 2,043 nets. The route of those nets stopped 12
+  minutes in, at 70% of its first iteration, with DRT-1231: the pin ``u_inflight.g_entry[22].place[6]$_DFF_P_/D``
+  had no access point. No database was written. The ECO now routes again the nets of every unchanged cell within
+  0.5 um of a changed one as well (``ECO_NEIGHBOUR_REACH``), and adds them to the incremental global route.
+
+ECO with neighbouring nets (``exp``, 6 threads)
+  The same repair on a copy of the routed slice, with the nets of unchanged cells within 0.5 um of a changed cell
+  added: 11,570 more nets, 13,613 routed again in all (11,457 had wires). The detailed route's first iteration
+  stood at 60% with 18,342 violations after 19 minutes, against 6,451 at 60% in the first round; it had not ended
+  when this record was written, so whether the wider set routes, and at what slack, is not known. A reach that takes
+  only the abutting cells of the same row would route far fewer nets; it has not been tried.
+
+Sign-off of the routed slice before its ECO
+  For a full sign-off run the routed slice was finished by the platform's own steps (``do-finish``, ``do-gds``, 8
+  threads): fill, final report and the assembled GDS. ``signoff run signoff/dir_slice.toml -j 8``::
+
+     rtl          6 of 7: the netlist now matches the RTL of DR-25; the one failure says that the pending
+                  row dir_slice:rtl has nothing left to cover, so the row is removed
+     slack        OPEN: setup/func/SS -92.6 ps at 129 of 13,963 endpoints (u_inflight.busy[14] to
+                  u_dispatch.g_dispatch[3].tag[2]); hold/FF -17.0 ps at 264 endpoints, hold/TT -4.1 ps at 7
+     electrical   OPEN: 13 pins over the slew limit at SS (worst 0.441 ns at u_dispatch.g_dispatch[3].kind[1]/D),
+                  one over capacitance (_37486_/Y, 25.5 fF against 23.04 fF)
+     mutants      pass; survivors of this draw include rtl/dir_slice_inflight.sv:192, dir_slice_ring.sv:121,
+                  dir_overflow_arbiter.sv:44 and dir_bank.sv:514 (listed in the README)
+
+  Every other check up to lvs passed (size, placement, structure, design, crossings, equiv, parasitics, corners,
+  grid, bench, coverage, macros, power, exceptions, constrained, clocks, routing, sdc, gatesim, ir, lvs).
+
+Flat timing and clocks (``make flat-timing``, ``make flat-clocks``, r16 partitions and this slice)
+  Setup at SS -92.6 ps at 131 endpoints, hold at FF -17.0 ps at 266 endpoints. Clocks at SS::
+
+     check                                   r13            r17c           limit
+     insertion, late arrival                 724.2          656.3          595
+     skew across the slice                   108.6          93.1           100
+     bank latency (four instances)           316.8          313.5-314.8    310
+     top latency to the bank pins            351-370        294.3-311.8    285
+     overflow latency / to its pin           229.0 / 438.0  230.1 / 347.7  260 / 355
+
+  At FF every clock check passes (insertion 470.7 ps, skew 77.9 ps). The two-stage trunk of r14 thus takes about
+  60 ps off the bank pins; the trunk and the bank's own tree are each still over their budgets at SS.
+
 Not run or left open
   - The partitions were not built again; their r16 databases were reused.
+  - The slice's ECO rounds did not complete, so its sign-off run is on the routed slice before any ECO.
+  - ``make final-checks`` (floorplan, scan and cell checks), ``make scan-sim`` and ``make reset-sim`` were not run on
+    this slice.
+  - ``--record`` was not given, so ``runs/signoff.csv`` still holds the slice's figures of r13.

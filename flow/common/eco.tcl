@@ -149,6 +149,69 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 962 "[dict size $touched] nets touched by the ECO"
+
+# NEIGHBOURS OF CHANGED CELLS
+# A new or resized cell can take the access points of a pin on the unchanged cell beside it. In run r17 the
+# slice's detailed route of the touched nets stopped 12 minutes in with DRT-1231 on such a pin
+# (u_inflight.g_entry[22].place[6]/D). With ECO_REROUTE = touched, the nets of every unchanged cell within
+# ECO_NEIGHBOUR_REACH um of a changed one are routed again too.
+if {$reroute eq "touched"} {
+    set reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_NEIGHBOUR_REACH)] ? $::env(ECO_NEIGHBOUR_REACH) : 0.5}]]
+    set bin [ord::microns_to_dbu 5]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            set box [$inst getBBox]
+            set key [expr {[$box yMin] / $bin}],[expr {[$box xMin] / $bin}]
+            dict lappend changed $key [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $bin}]
+        set column [expr {[$box xMin] / $bin}]
+        set near 0
+        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+                if {![dict exists $changed $r,$c]} {
+                    continue
+                }
+                foreach area [dict get $changed $r,$c] {
+                    lassign $area x0 y0 x1 y1
+                    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                grt::add_net_to_route $net
+                incr neighbours
+            }
+        }
+    }
+    utl::info FLW 966 "$neighbours nets of neighbouring cells added, [dict size $touched] nets routed again in all"
+}
 set unrouted 0
 if {$reroute eq "all"} {
     foreach net [$block getNets] {
