@@ -97,9 +97,14 @@ Flat timing and clocks (``make flat-timing``, ``make flat-clocks``, r16 partitio
   At FF every clock check passes (insertion 470.7 ps, skew 77.9 ps). The two-stage trunk of r14 thus takes about
   60 ps off the bank pins; the trunk and the bank's own tree are each still over their budgets at SS.
 
+Own checks
+  ``make final-checks`` on the final databases (r16 partitions, this slice): every item passes at every level (26,
+  26 and 23 floorplan items, 3 cell items each). The slice: outline 511.92 x 269.19 um, 1.90:1; strip 64.26 um;
+  its cells fill 19.8% of the strip's rows; hold buffers 4.34% of the cell area; SLVT 13.25% of 42,357 cells.
+  ``make scan-sim``: all 22 chains shift. ``make reset-sim``: 0 unknown bits in 800 samples after reset (Icarus,
+  gate level).
+
 Not run or left open
   - The partitions were not built again; their r16 databases were reused.
   - The slice's ECO rounds did not complete, so its sign-off run is on the routed slice before any ECO.
-  - ``make final-checks`` (floorplan, scan and cell checks), ``make scan-sim`` and ``make reset-sim`` were not run on
-    this slice.
   - ``--record`` was not given, so ``runs/signoff.csv`` still holds the slice's figures of r13.

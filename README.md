@@ -14,37 +14,36 @@ outlines (`runs/runs.rst` says how it is drawn). The strip's east-west buses fil
 
 ## Targets and results
 
-Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a row names run r14
-(`runs/r14_dr25_slice_eco_rounds.rst`) or r16a and r16b (`runs/r16_staged_slice_build.rst`, the partitions rebuilt with
-the flow of commit c0d6d45). The partitions' ECO stages ran with the flow of commit e5148f1. The slice was
-built with the RTL of commit 017dc88 and the flow of commit 8b3cb3f, and its sign-off run read the constraints, bench
-and pending list of commit 541bddd. The ECO rounds of run r14 ran on a copy of that slice with the flow of commit
-2e73b16. Both partitions are signed off. The recorded slice is routed without violations, fails slack and slew, and
-predates the RTL's fix of DR-25 (commit cec12ca), so its `rtl` check now fails too.
+Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a row names run r16a and r16b
+(`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r17c
+(`runs/r17_taller_strip.rst`, the slice built with the RTL of DR-25 and the flow of commit f6b0b12 on the r16
+partitions, routed and finished without an ECO; its sign-off run read the constraints, bench and pending list of
+commit 1e98350). Both partitions are signed off. The slice of r17c is routed without violations and fails slack and
+electrical only.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -87.0 ps (109 endpoints), -91.3 ps flat; slice after three ECO rounds -6.7 ps (4 endpoints) | r13 sign-off, `make flat-timing`; r14 sign-off of slack and electrical only |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -21.4 ps (171 endpoints), -21.6 ps flat; slice after three ECO rounds -4.6 ps (1 endpoint) | r13 sign-off, `make flat-timing`; r14 sign-off of slack and electrical only |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -92.6 ps (129 endpoints), -92.6 ps flat (r17c, before its ECO) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -17.0 ps (264 endpoints), -17.0 ps flat (r17c, before its ECO) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 724.2 ps at SS (not met), 537.4 ps at FF | `make flat-clocks`, r13 |
-| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 72.2 ps, overflow 51.5 ps; slice 108.6 ps at SS and 126.8 ps at FF (not met) | `make flat-clocks`, r13 |
+| Clock insertion | 595 ps | 656.3 ps at SS (not met), 470.7 ps at FF | `make flat-clocks`, r16 partitions and r17c slice |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 93.1 ps at SS and 77.9 ps at FF | `make flat-clocks`, r16 partitions and r17c slice |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
-| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 316.8 ps inside (not met) and 351 to 370 ps to its pins (not met), overflow 229.0 ps and 438.0 ps (not met) | `make flat-clocks`, r13 |
-| Hold buffers | under 10% of cell area | bank 8.79%, overflow 3.94%, slice 4.95% | `make final-checks`, r13 |
-| SLVT | at most 35% of cells | bank 13.31%, overflow 26.42%, slice 14.18% | `make final-checks`, r13 |
-| Outline | about 2:1, long edge north | 511.92 x 258.93 um (1.98:1) | `make final-checks`, r13 |
+| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 294.3 to 311.8 ps to its pins (not met), overflow 230.1 ps and 347.7 ps | `make flat-clocks`, r16 partitions and r17c slice |
+| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 4.34% | `make final-checks`, r16 partitions and r17c slice |
+| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39%, slice 13.25% | `make final-checks`, r16 partitions and r17c slice |
+| Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
 | Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins) | r06, r04 |
 | Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r13 |
 | Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r13 |
 | Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r13 |
 | Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.11%, overflow 0.11%, slice 0.49% on VDD and 0.86% on VSS (at the clock branch heads) | r13 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level | r13 sign-off |
-| Scan | every chain shifts | all 22 chains, flat, on the routed levels of r13 | `make scan-sim` |
-| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim` |
+| Scan | every chain shifts | all 22 chains, flat, on the r16 partitions and the routed slice of r17c | `make scan-sim` |
+| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r16 partitions and r17c slice |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level | r13 sign-off |
 | Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
@@ -52,11 +51,11 @@ predates the RTL's fix of DR-25 (commit cec12ca), so its `rtl` check now fails t
 ## Status
 
 The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (27 checks, run r16b) and
-`dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. `runs/signoff.csv` holds their figures of
-r16 and the slice's of r13. The slice is not: SIGNOFF OPEN (27 checks passed, recorded, run r13), with
-slack and electrical open (setup, hold and 37 slew pins). Since the fix of DR-25 its `rtl` check fails as well,
-because the slice was not placed and routed again: the rebuild of run r14 overflowed in global routing. Each miss is
-a row of `signoff/pending` with its figure.
+`dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice is routed again with the RTL of
+DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; its sign-off run on the
+routed slice before any ECO is SIGNOFF OPEN, with slack (setup -92.6 ps, hold -17.0 ps) and electrical (13 slew
+pins, one capacitance pin) open. `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
+Each miss is a row of `signoff/pending` with its figure.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
 the 508 nets that join partition pins only on M5 to M7. The slice now buffers each of them in the strip before
@@ -72,6 +71,14 @@ first pass alone (9,046 overflow). The first pass's overflow lies in the band al
 where the 508 buffers stood at one height; spread over 40 um of the strip, the first pass overflowed 3,602 and read
 -82.6 ps. The slice is not yet routed with the RTL of DR-25.
 
+Run r17 (`runs/r17_taller_strip.rst`) found the strip itself full: the guides of r16's route put the strip's M6
+at about 90% of its tracks from x = 160 to 320 um, while M6 over the partitions carried almost nothing. Strips of
+59.4 and 64.8 um both routed without overflow after 10 congestion iterations. The strip is now 64.26 um, the tallest
+that keeps the outline at 1.9:1. The slice then routed without overflow after 9 iterations, read -9.6 ps after its
+global-route repair, and reached 0 detailed-route violations in 55 minutes (12 threads). With the partitions' final
+views and extracted wires it reads -92.6 ps setup and -17.0 ps hold. Its first ECO round stopped in detailed routing
+with DRT-1231 (a pin beside a changed cell with no access point).
+
 Closed:
 
 - specification (`doc/interface.rst`, `doc/plan.rst`), the review table and the two protocol models
@@ -81,8 +88,8 @@ Closed:
 - both partitions signed off, after a scripted ECO stage on the routed database (`make bank-eco`, `make
   overflow-eco`): repair with the extracted wires and a new route of every net, then a slew repair by threshold voltage
   that needs no new routing (`flow/common/eco_vt.tcl`)
-- the slice's routing: no global route overflow, and a detailed route with 0 violations (run r13); its sign-off passes
-  size, crossings, macros, routing, LVS, DRC, clocks, power, IR drop and levels
+- the slice's routing with the RTL of DR-25: no global route overflow, and a detailed route with 0 violations (run
+  r17c, as in r13); its sign-off passes every check but slack and electrical (drc: see the run record)
 - the partitions' hand-off views (LEF with the partitions' own M6 shapes, Liberty one corner a session, netlist, SPEF,
   GDS) from the final databases (`make slice-parts`), and the slice's assembled GDS
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
@@ -99,34 +106,33 @@ Closed:
 
 Open:
 
-- The slice must be placed and routed again with the RTL of DR-25. The rebuilds of runs r14 and r16 overflowed in
-  global routing; in r16 the congestion iterations left 607 and wrecked timing (-668.9 ps on the guides). With the
-  partition-to-partition buffers spread over the strip's height the first pass overflowed 3,602 (r16c), still highest
-  at x = 200 to 240 um, y = 200 to 230 um, where the second bank's and the overflow partition's ports meet.
-  With 20 congestion iterations on that placement M2 to M5 cleared, but 549 overflow stayed on M6 and M7, and
-  setup on the guides fell to -257.5 ps. The congestion report lists only 10 of those gcells, all of no capacity
-  just inside the partitions' north edge where nets reach partition pins; where the rest lies is not yet known.
-- Slice timing on the recorded layout: setup -87.0 ps and hold -21.4 ps at sign-off, slew over the limit at 37 pins.
-  ECO rounds on a copy reached -6.7 ps and -4.6 ps with no slew miss; a fourth round was worse (-14.5 ps), and the
-  ECO's hold repair reads as met a path that sign-off reads at -4.6 ps. Those layouts carry the RTL before DR-25 and
-  are not kept.
-- Clock insertion (724.2 ps against 595 ps) and skew across the slice (108.6 ps at SS, 126.8 ps at FF, against 100 ps),
-  flat on the routed levels of r13. The trunk reaches the bank clock pins at 351 to 370 ps against their 285 ps budget,
-  and the bank's own tree takes 316.8 ps against 310. The new trunk (two stages, M6 and M7) reached the bank pins
-  about 70 ps earlier at global route on r13's placement (run r14), but has not been through detailed routing.
+- Slice timing and slew: the routed slice of r17c reads setup -92.6 ps (129 endpoints) and hold -17.0 ps (264
+  endpoints) at sign-off before any ECO, with 13 slew pins and one capacitance pin over. Its ECO round (`make
+  slice-eco`) repaired to -1.9 ps and +10.0 ps on estimates, but the route of its 2,043 touched nets stopped with
+  DRT-1231. The ECO now also routes again the nets of unchanged cells within 0.5 um of a changed one; that run
+  (11,570 more nets) was at 60% of its first detailed-route iteration with 18,342 violations when this status was
+  written, so whether it routes is not known.
+- Clock insertion 656.3 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
+  of r17c. The trunk reaches the bank clock pins at 294.3 to 311.8 ps against their 285 ps budget (r13: 351 to 370),
+  and the bank's own tree takes 313.5 to 314.8 ps against 310. Skew across the slice (93.1 ps) and the overflow
+  partition's budgets now pass, and every check passes at FF.
 - The bank's clock tree: in the placed bank of r16 its SRAM clock pins are the latest sinks (371.4 ps at placement
   parasitics, SS), and the register tree carries about 130 ps of delay stages that line it up with the gated
   branches. Stronger tree buffers and sink clusters gave 348 to 355 ps, a delay-buffer derate nothing (r16d); the
   310 ps budget is not met and no change was made.
-- `make signoff` has not been run end to end as one command: r16 ran its steps one at a time, and the slice's stopped
-  at global routing. Its two slice ECO rounds with a 20 ps margin have not been run as such.
+- `make signoff` has not been run end to end as one command: r16 and r17 ran its steps one at a time. In r17 the
+  slice reached its detailed route and was finished by the platform's own fill and report steps for its sign-off run;
+  its two ECO rounds with a 20 ps margin have not been run through.
 - The ORFS stages rebuild on file dates, not on the content of their inputs; a fresh checkout rebuilds everything. The
   slice's steps after placement are called by name (`slice-route-staged`) and always run again.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them): the used-bit
   rule of way 4, the victim list's window counter at one cycle alignment and its create condition, the stored copy of
   an overflow answer that is never used, which in-flight table entry records a victim line, the bank's write-word
   and busy conditions named in run r09's mutant notes, and the overflow port's `read_issue` condition of
-  `answer_slot_next` (`rtl/dir_overflow_port.sv`, a survivor in the sign-off run of r16a). At a release the overflow's own bench alone must catch 85% of
+  `answer_slot_next` (`rtl/dir_overflow_port.sv`, a survivor in the sign-off run of r16a). The slice's sign-off run
+  of r17 adds four survivors of its draw (a fifth is the victim list's create condition above): the in-flight
+  table's `hold` reset value (`rtl/dir_slice_inflight.sv:192`), `~core_rst_seen` in the ring node's error count (`rtl/dir_slice_ring.sv:121`), the overflow arbiter's `ahead` term (`rtl/dir_overflow_arbiter.sv:44`) and
+  the choice of `s5_full` for `current_full` (`rtl/dir_bank.sv:514`). At a release the overflow's own bench alone must catch 85% of
   the mutants.
 
 ## Documents
