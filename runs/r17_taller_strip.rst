@@ -64,9 +64,10 @@ ECO, first round
 ECO with neighbouring nets (``exp``, 6 threads)
   The same repair on a copy of the routed slice, with the nets of unchanged cells within 0.5 um of a changed cell
   added: 11,570 more nets, 13,613 routed again in all (11,457 had wires). The detailed route's first iteration
-  stood at 60% with 18,342 violations after 19 minutes, against 6,451 at 60% in the first round; it had not ended
-  when this record was written, so whether the wider set routes, and at what slack, is not known. A reach that takes
-  only the abutting cells of the same row would route far fewer nets; it has not been tried.
+  passed the point where the first round stopped, and ended without DRT-1231 at 32,987 violations (the full route
+  of r17c: 22,431). The second iteration stood at 40% with 22,336 violations after 17 minutes when the run was
+  stopped, to land this record; whether it converges, and at what slack, is not known. A reach that takes only the
+  abutting cells would route far fewer nets; it has not been tried.
 
 Sign-off of the routed slice before its ECO
   For a full sign-off run the routed slice was finished by the platform's own steps (``do-finish``, ``do-gds``, 8
@@ -83,6 +84,8 @@ Sign-off of the routed slice before its ECO
 
   Every other check up to lvs passed (size, placement, structure, design, crossings, equiv, parasitics, corners,
   grid, bench, coverage, macros, power, exceptions, constrained, clocks, routing, sdc, gatesim, ir, lvs).
+  The drc check, the last, had finished 126 of the deck's 281 windows after 47 minutes when this record was
+  written, so the run has no verdict here and its DRC result is not known.
 
 Flat timing and clocks (``make flat-timing``, ``make flat-clocks``, r16 partitions and this slice)
   Setup at SS -92.6 ps at 131 endpoints, hold at FF -17.0 ps at 266 endpoints. Clocks at SS::

@@ -109,9 +109,9 @@ Open:
 - Slice timing and slew: the routed slice of r17c reads setup -92.6 ps (129 endpoints) and hold -17.0 ps (264
   endpoints) at sign-off before any ECO, with 13 slew pins and one capacitance pin over. Its ECO round (`make
   slice-eco`) repaired to -1.9 ps and +10.0 ps on estimates, but the route of its 2,043 touched nets stopped with
-  DRT-1231. The ECO now also routes again the nets of unchanged cells within 0.5 um of a changed one; that run
-  (11,570 more nets) was at 60% of its first detailed-route iteration with 18,342 violations when this status was
-  written, so whether it routes is not known.
+  DRT-1231. The ECO now also routes again the nets of unchanged cells within 0.5 um of a changed one; with
+  those 11,570 more nets the first detailed-route iteration ended without DRT-1231 (32,987 violations), and the run
+  was stopped in the second (22,336 at 40%), so whether it converges is not known.
 - Clock insertion 656.3 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
   of r17c. The trunk reaches the bank clock pins at 294.3 to 311.8 ps against their 285 ps budget (r13: 351 to 370),
   and the bank's own tree takes 313.5 to 314.8 ps against 310. Skew across the slice (93.1 ps) and the overflow
