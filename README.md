@@ -52,9 +52,10 @@ electrical only.
 
 The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (27 checks, run r16b) and
 `dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice is routed again with the RTL of
-DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; its sign-off run on the
-routed slice before any ECO is SIGNOFF OPEN, with slack (setup -92.6 ps, hold -17.0 ps) and electrical (13 slew
-pins, one capacitance pin) open. `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
+DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; in its sign-off run on the
+routed slice before any ECO, slack (setup -92.6 ps, hold -17.0 ps) and electrical (13 slew pins, one capacitance
+pin) are open and every other check passed, but the drc check had not finished when this was written, so that run
+has no verdict yet. `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
 Each miss is a row of `signoff/pending` with its figure.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
@@ -89,7 +90,8 @@ Closed:
   overflow-eco`): repair with the extracted wires and a new route of every net, then a slew repair by threshold voltage
   that needs no new routing (`flow/common/eco_vt.tcl`)
 - the slice's routing with the RTL of DR-25: no global route overflow, and a detailed route with 0 violations (run
-  r17c, as in r13); its sign-off passes every check but slack and electrical (drc: see the run record)
+  r17c, as in r13); every check of its sign-off run that finished passes but slack and electrical (its drc check did
+  not finish in the session)
 - the partitions' hand-off views (LEF with the partitions' own M6 shapes, Liberty one corner a session, netlist, SPEF,
   GDS) from the final databases (`make slice-parts`), and the slice's assembled GDS
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
