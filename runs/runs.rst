@@ -530,12 +530,12 @@ outlines.
    * - r17c
      - ``dir_slice``, strip 64.26 um (511.92 x 269.19 um), flow of commit f6b0b12, staged on the r16 partitions;
        tree and global route 4 threads, detailed route 12
-     - global route and repair
-     - -9.63 after repair on the guides
-     - -61.2
-     - +10.0
+     - detailed route and platform finish; sign-off run without a verdict (its drc check unfinished)
+     - -9.63 on the guides after repair; -92.6 at sign-off
+     - -61.2 on the guides; -2,704 at sign-off
+     - -17.0 at sign-off
      - 0 after 9 iterations
-     - 
+     - 0 (detailed router, 8 iterations)
      - 
      - 
 
