@@ -73,7 +73,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 22,
+    "seconds": 39,
     "plusargs": [
       "+test=workload",
       "+test=latency",

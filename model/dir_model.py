@@ -1050,6 +1050,24 @@ def case_latency(seed):
             measured(GETS, cores[3], target)
             outsider = next(core for core in range(20, CORES) if core not in cores)
             measured(GETX, outsider, target)
+
+    # Last free in-flight table entry
+    # While 31 lines wait for their DownDone, a miss of another set takes the one entry of the 32 that is left and is
+    # still uncontended. The DownDones follow 40 cycles later, well past the limit.
+    waiting = [line for bank in range(BANKS) for line in lines_in_bank(bank, 8, 24000)][:31]
+    fresh = lines_in_bank(0, 9, 24000)[8]
+    for target in waiting:
+        case.request(GETX, 2, target)
+    case.sync()
+    forwards = []
+    for target in waiting:
+        rid, response, forward = case.request(GETS, 3, target)
+        forwards += forward
+    case.sync(8)
+    case.request(GETS, 4, fresh, measure=True)
+    case.wait(40)
+    case.answer(forwards)
+    case.sync()
     return case
 
 
@@ -1879,6 +1897,92 @@ def port_pairs(case):
     case.sync()
 
 
+def shared_sram(case, lines, pattern):
+    """With every slot in use, bank 0 gives up 24 vectors, and banks 1 and 2 grow 12 lines each into the slots freed.
+    Those vectors then share one SRAM, and sharer adds to them in turn keep both ports at it. Every vector is read back
+    by a GetX, and bank 0 grows its lines again, so the overflow ends as full as before."""
+    given = [(index, line) for index, line in enumerate(lines[:VECTOR_ENTRIES])
+             if index >= 40 and index % 3 and bank_of(line) == 0][:24]
+    acknowledged = [None] * CORES
+    for index, line in given:
+        leaving = pattern(index, 0)[0]
+        acknowledged[leaving] = case.notice(PUTS, leaving, line, [acknowledged[leaving]])[0][0]
+    case.sync()
+
+    grown = [line for pair in zip(lines_in_bank(1, 12, 100000), lines_in_bank(2, 12, 100000)) for line in pair]
+    sharers = {}
+    for index, line in enumerate(grown):
+        first = index % 12
+        sharers[line] = [first, first + 12, first + 24, first + 36]
+        fill_sharers(case, line, sharers[line][:3])
+    case.sync()
+    for line in grown:
+        case.request(GETS, sharers[line][3], line)
+    case.sync()
+
+    for step in range(192):
+        line = grown[step % len(grown)]
+        core = next(core for core in range(step % CORES, step % CORES + CORES) if core % CORES not in sharers[line])
+        case.request(GETS, core % CORES, line)
+        sharers[line].append(core % CORES)
+    case.sync()
+    for line in grown:
+        outsider = next(core for core in range(CORES) if core not in sharers[line])
+        case.request(GETX, outsider, line)
+    case.sync()
+    for index, line in given:
+        case.request(GETS, pattern(index, 0)[0], line, [acknowledged[pattern(index, 0)[0]]])
+    case.sync()
+
+
+def stale_notice(case, lines, pattern):
+    """A stale PutS for a full set whose victim way holds a vector, with every slot in use. The notice changes nothing,
+    so the next grow still finds no slot and gets BackInv, and the victim keeps its sharers."""
+    index = [index for index, line in enumerate(lines[:VECTOR_ENTRIES])
+             if index >= 40 and index % 3 and bank_of(line) == 0][24]
+    given = lines[index]
+    leaving = pattern(index, 0)[0]
+    zone = fresh_set(case, 0, 200)
+    for way, line in enumerate(zone[:WAYS]):
+        case.request(GETS, way, line)
+    case.sync()
+    fill_sharers(case, zone[1], [13, 25])
+    case.notice(PUTS, leaving, given)
+    case.sync()
+    case.request(GETS, 37, zone[1])
+    case.sync()
+
+    # Used bits that leave way 1 as the victim
+    for way, core in ((0, 20), (2, 22), (3, 23), (4, 24), (5, 25), (6, 26), (0, 21)):
+        case.request(GETS, core, zone[way])
+    case.sync()
+    ways = case.model.banks[0][set_of(zone[0])]
+    if Directory.victim(ways) != 1 or not ways[1].vector or case.model.vectors_used != VECTOR_ENTRIES:
+        raise ValueError("the victim of the full set is not the vector way")
+
+    case.notice(PUTS, 40, zone[WAYS])
+    case.sync()
+    grower = lines_in_bank(2, 1, 104000)[0]
+    fill_sharers(case, grower, [1, 17, 33])
+    case.sync()
+    rid, response, backinv = case.request(GETS, 45, grower)
+    if not backinv:
+        raise ValueError("the grow after the stale notice found a free slot")
+    case.request(GETX, 44, zone[1])
+    case.sync()
+    case.answer(backinv)
+    case.sync()
+    case.request(GETS, leaving, given)
+    case.sync()
+
+    # The set is emptied again for the sections that follow
+    for line in zone[:WAYS]:
+        entry = case.model.lookup(line)
+        for core in cores_of(entry.sharers):
+            case.notice(PUTX if entry.state == "X" else PUTS, core, line)
+    case.sync()
+
+
 def case_overflow(seed):
     rng = random.Random(seed)
     case = Case("overflow", seed)
@@ -1918,6 +2022,8 @@ def case_overflow(seed):
         case.request(GETS, pattern(index, 0)[index % 4], line)
     case.sync()
     case.counters()
+    shared_sram(case, lines, pattern)
+    stale_notice(case, lines, pattern)
 
     # A third of the vectors freed by all banks at once, then taken again with other sharers
     freed = [(index, line) for index, line in enumerate(lines[:VECTOR_ENTRIES]) if index % 3 == 0]
@@ -2094,6 +2200,8 @@ def case_ecc(seed):
     case.request(GETS, 9, vector_lines[1])
     case.sync()
     case.counters()
+    repeated_notices(case, inject, injected)
+    held_injection(case, inject, injected)
     injection_positions(case)
 
     # A core reset clears the counters, which the ring reads meanwhile, and an injection armed before it is not made
@@ -2112,12 +2220,94 @@ def case_ecc(seed):
     return case
 
 
+def held_injection(case, inject, injected):
+    """An injected entry waits at the head of the write queue of SRAM 0, and no other queue drains in the cycle in which
+    it leaves. Eight notices fill the queue of SRAM 3 meanwhile, and a GetS follows right behind them. In the first
+    round it sets the eighth used bit of its set, which rewrites all four words, so it must wait until the queue of
+    SRAM 3 has room. In the second it changes one entry of SRAM 0 and goes at once, writing nothing to SRAM 3. Every
+    change is read back after each round. The sets are those of bank 0 from 241 up that the sections after this one
+    leave alone."""
+    chosen = [lines_in(0, set_index, WAYS + 1, start=70000) for set_index in range(241, SETS) if set_index % 4]
+    zone, sets, eighth = chosen[0], chosen[1:9], chosen[9]
+    trailing = [lines_in(0, set_index, 1, start=70000)[0] for set_index in (244, 248, 252)]
+    fill_sharers(case, zone[0], [1, 2])
+    for way, line in enumerate(zone[1:WAYS]):
+        case.request(GETS, way + 1, line)
+    for lines in sets:
+        for way, line in enumerate(lines[:WAYS]):
+            case.request(GETS, way, line)
+    for way, line in enumerate(eighth[:WAYS]):
+        case.request(GETS, way, line)
+    case.sync()
+    for index, lines in enumerate(sets):
+        case.request(GETS, 20 + index, lines[WAYS - 1])
+    for way in (0, 1, 2, 3, 5, 6):
+        case.request(GETS, 30, eighth[way])
+    case.sync()
+
+    # The GetS goes out with the last notice, counted from a request to another bank. Stale PutS keep the SRAMs read
+    # until it has reached tag compare.
+    def run_round(first, fillers, core, line):
+        inject(1 | 0 << 3 | 9 << 5)
+        anchor, response, snoops = case.request(GETS, 40, fresh_set(case, 1, 100)[0])
+        case.notice(*first)
+        for notice in fillers:
+            case.notice(*notice)
+        case.exact(anchor, 9)
+        case.request(GETS, core, line)
+        for index, stale in enumerate(trailing):
+            case.notice(PUTS, 42 + index, stale)
+        case.sync()
+        injected()
+
+    fillers = [(PUTS, 20 + index, lines[WAYS - 1]) for index, lines in enumerate(sets)]
+    run_round((PUTS, 1, zone[0]), fillers, 40, eighth[4])
+    for index, lines in enumerate(sets):
+        case.request(GETX, 30 + index, lines[WAYS - 1])
+    case.request(GETX, 38, eighth[4])
+    case.request(GETX, 39, zone[0])
+    case.request(GETX, 47, zone[WAYS - 1])
+    case.sync()
+
+    # The third notice is for the set of the first, so its word replaces any rewrite of that set queued ahead of it
+    changed = [lines[WAYS - 1] for lines in sets[:2]] + [zone[WAYS - 1]] + [lines[WAYS - 1] for lines in sets[2:7]]
+    owners = [30, 31, 47, 32, 33, 34, 35, 36]
+    run_round((PUTX, 39, zone[0]), [(PUTX, core, line) for core, line in zip(owners, changed)], 45, eighth[0])
+    for line in changed + [zone[0]]:
+        case.request(GETX, 46, line)
+    case.sync()
+
+
+def repeated_notices(case, inject, injected):
+    """A double-bit vector error in every bank, found again by each PutS for its line, which changes nothing. The
+    notices go on until the vector count has passed 16,384, so that its upper bits are read as ones too."""
+    damaged = [lines_in(bank, 170 + bank, 1, start=36000)[0] for bank in range(BANKS)]
+    for line in damaged:
+        fill_sharers(case, line, [0, 16, 32])
+        case.sync()
+        inject(2 | 1 << 2)
+        case.request(GETS, 47, line)
+        case.sync()
+    injected()
+    acknowledged = [None] * CORES
+    index = 0
+    while case.model.counters[REG_VECTOR_UNCORRECTABLE] < 16400:
+        core = index % CORES
+        snoops = case.notice(PUTS, core, damaged[index % BANKS], [acknowledged[core]])
+        acknowledged[core] = snoops[0][0]
+        index += 1
+    case.sync()
+    case.counters()
+
+
 def injection_positions(case):
     """Errors at every position of the stored word, each revealed by a later request that shows the corrected entry."""
 
+    # The update into the core domain ends within 4 ring_clk and 4 core_clk cycles of the write, and the ring master
+    # returns two ring_clk cycles after it, so 28 core_clk cycles leave a margin of eight.
     def arm(kind, target, bank, position):
         case.ring_write(REG_INJECT, kind | target << 2 | bank << 3 | position << 5)
-        case.wait(60)
+        case.wait(28)
 
     # Single-bit entry errors at every position, three times over, each in a set of its own whose lower ways are taken
     # first. The decoders of ways 0 to 6 in every bank meet about seven positions each. Way 7 is left out, because the
@@ -2160,9 +2350,11 @@ def injection_positions(case):
 def vector_positions(case):
     """Vector errors at every position, each revealed by a GetX that reads the corrected vector."""
 
+    # The update into the core domain ends within 4 ring_clk and 4 core_clk cycles of the write, and the ring master
+    # returns two ring_clk cycles after it, so 28 core_clk cycles leave a margin of eight.
     def arm(kind, target, bank, position):
         case.ring_write(REG_INJECT, kind | target << 2 | bank << 3 | position << 5)
-        case.wait(60)
+        case.wait(28)
 
     # Vector errors at every position of the code in the decoder of every bank's port, and at the bits that the code
     # does not see. A double error that starts at 54 or 63 is seen as a single one. Every core number is a sharer of

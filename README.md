@@ -127,15 +127,20 @@ Open:
   its two ECO rounds with a 20 ps margin have not been run through.
 - The ORFS stages rebuild on file dates, not on the content of their inputs; a fresh checkout rebuilds everything. The
   slice's steps after placement are called by name (`slice-route-staged`) and always run again.
-- Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them): the used-bit
-  rule of way 4, the victim list's window counter at one cycle alignment and its create condition, the stored copy of
-  an overflow answer that is never used, which in-flight table entry records a victim line, the bank's write-word
-  and busy conditions named in run r09's mutant notes, and the overflow port's `read_issue` condition of
-  `answer_slot_next` (`rtl/dir_overflow_port.sv`, a survivor in the sign-off run of r16a). The slice's sign-off run
-  of r17 adds four survivors of its draw (a fifth is the victim list's create condition above): the in-flight
-  table's `hold` reset value (`rtl/dir_slice_inflight.sv:192`), `~core_rst_seen` in the ring node's error count (`rtl/dir_slice_ring.sv:121`), the overflow arbiter's `ahead` term (`rtl/dir_overflow_arbiter.sv:44`) and
-  the choice of `s5_full` for `current_full` (`rtl/dir_bank.sv:514`). At a release the overflow's own bench alone must catch 85% of
-  the mutants.
+- Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them). The cases now
+  catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
+  counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
+  condition and its `is_request` term; each was seen to fail its run with the mutant applied by hand to a copy of
+  the RTL. These survivors are left, each because no input sequence reaches it (reasoned from the RTL, not proved by
+  a tool): the victim list's entries 6 and 7 (`rtl/dir_bank_victim_list.sv:96`; at most 6 entries of a bank are ever
+  valid, bounded by the 6-place result queue), the choice of `s5_full` for `current_full` and the stored `s5_error`
+  (`rtl/dir_bank.sv:514`; the write queue is never full when an allocating lookup's answer arrives), state code 11
+  of an entry (never written, and SEC-DED corrects or zeroes every error), the bank's `busy` term (a count of 0
+  that the top ignores) and the overflow port's `read_issue` condition of `answer_slot_next` (a slot number that no
+  bank reads). The `held_injection` rounds of the ecc case depend on exact cycle alignment, so a pipeline change
+  can make them miss the full-queue case without failing. The bench's twelve runs take about 39 s together, near the
+  40 s that the sign-off command asks for. At a release the overflow's own bench alone must catch 85% of the
+  mutants.
 
 ## Documents
 
