@@ -137,7 +137,8 @@ Open:
   (`rtl/dir_bank.sv:514`; the write queue is never full when an allocating lookup's answer arrives), state code 11
   of an entry (never written, and SEC-DED corrects or zeroes every error), the bank's `busy` term (a count of 0
   that the top ignores) and the overflow port's `read_issue` condition of `answer_slot_next` (a slot number that no
-  bank reads). The `held_injection` rounds of the ecc case depend on exact cycle alignment, so a pipeline change
+  bank reads). Two weaknesses from run r09's mutant notes were not looked at again: the stored copy of an
+  overflow answer that is never used, and which in-flight table entry records a victim line. The `held_injection` rounds of the ecc case depend on exact cycle alignment, so a pipeline change
   can make them miss the full-queue case without failing. The bench's twelve runs take about 39 s together, near the
   40 s that the sign-off command asks for. At a release the overflow's own bench alone must catch 85% of the
   mutants.
