@@ -608,6 +608,11 @@ pin. In the flat clock report of run r10 (routed partitions, the top after its t
 trunk reached the banks' pins at 284 to 314 ps and the latest register at 646 ps, so the slice misses the insertion
 limit until the trunk is made faster (wider wires on M7, or fewer and stronger stages).
 
+The budgets are judged midway between the early and late arrivals, where the constraints' 5% derates cancel, but
+the insertion limit is judged on the late arrival. The two do not add up. In the flat clock report of run r17c the
+latest SRAM clock pin arrives at 616 ps midway and at 656 ps late, so budgets met exactly would still give about
+630 ps late, and the 595 ps limit needs the partition and trunk budgets together to stay under about 560 ps.
+
 ``ring_clk`` reaches only the top's ring node and registers, which sit at the west end of the strip.
 
 RTL freeze

@@ -1,17 +1,20 @@
 # ECO on the routed database, in place of the fill stage: timing and slew repair with the extracted parasitics, a
 # buffer of its own for each clock sink far from its leaf driver, and a new route. ECO_REROUTE chooses the route:
-#   all      every signal net loses its wires and is routed again from a new global route (the partitions);
-#   touched  only the nets of new and resized instances are routed again, on incremental guides, and every other
-#            wire stays as routed (the slice).
+#   all      every signal net loses its wires and is routed again from a new global route (every level);
+#   touched  only the nets of new and resized instances and of their neighbours are routed again, on incremental
+#            guides, and every other wire stays as routed;
+#   guides   the nets of new and resized instances get incremental guides, every other net keeps the guides of its
+#            first route, and every signal net loses its wires and is routed again on those guides.
 # ECO_INPUT names the routed database: 5_route, or 6_1_fill for a second round on the result of the first.
 source $::env(SCRIPTS_DIR)/load.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 load_design $input.odb $input.sdc
 set block [ord::get_db_block]
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
-if {$reroute ni {all touched}} {
-    utl::error FLW 964 "ECO_REROUTE is '$reroute', not all or touched"
+if {$reroute ni {all touched guides}} {
+    utl::error FLW 964 "ECO_REROUTE is '$reroute', not all, touched or guides"
 }
+set incremental [expr {$reroute in {touched guides}}]
 
 remove_fillers
 
@@ -23,11 +26,11 @@ remove_fillers
 # the route, because global_connect in between leaves the estimate inconsistent (EST-0104).
 # A second round estimates by placement, because the first round's database keeps no guides for the nets that
 # it routed again (RSZ-0074).
-if {$reroute eq "touched"} {
+if {$incremental} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
 }
-if {$reroute eq "touched" && $input eq "5_route"} {
+if {$incremental && $input eq "5_route"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -108,10 +111,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # LEGALIZATION
-# For a route of the touched nets only, the cells that the repair left as they were are locked while the new and
-# resized cells are legalized, so that no routed net loses its pins.
+# For an incremental route, the cells that the repair left as they were are locked while the new and resized cells
+# are legalized, so that no net loses its pins or its guides.
 set locked {}
-if {$reroute eq "touched"} {
+if {$incremental} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
@@ -234,6 +237,25 @@ if {$reroute eq "all"} {
     utl::info FLW 963 "$unrouted nets routed again"
     global_route -end_incremental -allow_congestion -verbose \
         -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
+
+# A route of the touched nets alone can leave a pin beside a changed cell without an access point (DRT-1231), and a
+# new global route of every net changes the critical wires: in run r18 it took the slice from +21 ps on the
+# repair's estimate to -198 ps once routed. With ECO_REROUTE = guides every wire goes, and the detailed router
+# follows the first route's guides wherever the repair left a net alone.
+if {$reroute eq "guides"} {
+    set unwired 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+        }
+        if {![$net isSpecial] && [llength [$net getGuides]] == 0
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            utl::error FLW 967 "[$net getName] has no guides for the detailed route"
+        }
+    }
+    utl::info FLW 968 "wires of $unwired more nets removed, every signal net routed again on its guides"
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 

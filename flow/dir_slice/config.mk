@@ -101,8 +101,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export SLEW_MARGIN = 15
 
 # ECO
-# The slice's ECO routes only the nets that its repair touched, and runs twice (make signoff). Its repair aims 20
-# ps above zero, because the nets that it changes are timed on estimates until they are routed: on the routed
-# slice of run r13 a first round that aimed at zero read -3.5 ps and gave -55.4 ps once routed.
-export ECO_REROUTE = touched
+# The slice's ECO runs twice (make signoff). Each round gives the nets that its repair touched new guides from an
+# incremental global route, keeps the first route's guides for every other net, and routes every signal net again on
+# those guides. In run r17 a route of the touched nets alone stopped with DRT-1231 (a pin beside a changed cell
+# without an access point). In run r18 a new global route of every net took the slice from +21 ps on the repair's
+# estimate to -198 ps once routed, while the route on the kept guides gave -55 ps from -1.9 ps. Its repair aims 20
+# ps above zero, because the nets that it changes are timed on estimates until they are routed.
+export ECO_REROUTE ?= guides
 export ECO_SETUP_MARGIN ?= 20
