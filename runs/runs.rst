@@ -538,8 +538,28 @@ outlines.
      - 0 (detailed router, 8 iterations)
      - 
      - 
+   * - r18a
+     - ``dir_slice``, ECO of r17c, new global route of every net, 12 threads
+     - ECO, detailed route (no drc check)
+     - +21.1 on the repair's estimate; -197.8 at sign-off
+     - -29,680 at sign-off
+     - -5.5 at sign-off
+     - 0 after 10 iterations
+     - 0 (detailed router, 6 iterations)
+     - 
+     - 
+   * - r18b
+     - ``dir_slice``, ECO of r17c on kept guides, 12 threads
+     - ECO, detailed route (no drc check)
+     - -1.94 on the repair's estimate; -55.5 at sign-off
+     - -697 at sign-off
+     - -0.6 at sign-off
+     - incremental
+     - 0 (detailed router, 5 iterations)
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r17 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r18 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r17c before its ECO (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -18,13 +18,14 @@ Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a r
 (`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r17c
 (`runs/r17_taller_strip.rst`, the slice built with the RTL of DR-25 and the flow of commit f6b0b12 on the r16
 partitions, routed and finished without an ECO; its sign-off run read the constraints, bench and pending list of
-commit 1e98350). Both partitions are signed off. The slice of r17c is routed without violations and fails slack and
-electrical only.
+commit 1e98350), or r18b (`runs/r18_slice_eco_guides.rst`, one ECO round on r17c with the flow of commit 4e6e701,
+judged by `signoff run --only slack,electrical,parasitics`). Both partitions are signed off. The slice is routed
+without violations and fails slack and electrical only.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -92.6 ps (129 endpoints), -92.6 ps flat (r17c, before its ECO) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -17.0 ps (264 endpoints), -17.0 ps flat (r17c, before its ECO) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -55.5 ps (49 endpoints, r18b); flat -92.6 ps (r17c, before its ECO) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.6 ps (1 endpoint, r18b); flat -17.0 ps (r17c, before its ECO) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
@@ -53,9 +54,9 @@ electrical only.
 The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (27 checks, run r16b) and
 `dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice is routed again with the RTL of
 DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; in its sign-off run on the
-routed slice before any ECO, slack (setup -92.6 ps, hold -17.0 ps) and electrical (13 slew pins, one capacitance
-pin) are open and every other check passed, but the drc check had not finished when this was written, so that run
-has no verdict yet. `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
+routed slice before any ECO, slack and electrical were open and every other check up to lvs passed, but the drc
+check had not finished, so that run has no verdict. After one ECO round on kept guides (run r18b) the slice reads
+setup -55.5 ps at 49 endpoints, hold -0.6 ps at one, and 10 slew pins over (worst 0.342 ns). `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
 Each miss is a row of `signoff/pending` with its figure.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
@@ -102,18 +103,17 @@ Closed:
   changes since, each with its reason: the victim list's registers (the bank's `rtl` failure of run r09), the core
   reset held for the ring node (DR-24, shown by a failing bench run) and the error counters' reads during a core
   reset (DR-25, shown by `make cdc-sim`, run r14)
-- the slice's ECO stage (`make slice-eco`) routes only the nets that its repair changed and times them on estimates
-  under the extracted parasitics; on the routed slice of r13 three rounds took setup from -87.0 to -6.7 ps at
-  sign-off and cleared every slew miss (run r14)
+- the slice's ECO stage (`make slice-eco`) repairs on the extracted parasitics, gives the changed nets new guides
+  and routes every net again on the first route's guides (`ECO_REROUTE=guides`). One round took the slice of r17c
+  from -92.6 to -55.5 ps of setup and from -17.0 to -0.6 ps of hold at sign-off (run r18b). A new global route of
+  every net gave -197.8 ps (r18a), and a route of the touched nets alone stopped with DRT-1231 (r17)
 
 Open:
 
-- Slice timing and slew: the routed slice of r17c reads setup -92.6 ps (129 endpoints) and hold -17.0 ps (264
-  endpoints) at sign-off before any ECO, with 13 slew pins and one capacitance pin over. Its ECO round (`make
-  slice-eco`) repaired to -1.9 ps and +10.0 ps on estimates, but the route of its 2,043 touched nets stopped with
-  DRT-1231. The ECO now also routes again the nets of unchanged cells within 0.5 um of a changed one; with
-  those 11,570 more nets the first detailed-route iteration ended without DRT-1231 (32,987 violations), and the run
-  was stopped in the second (22,336 at 40%), so whether it converges is not known.
+- Slice timing and slew after one ECO round (r18b): setup -55.5 ps at 49 endpoints on the cross-strip path from
+  `u_inflight.busy[14]` to `u_dispatch.g_dispatch[3].tag[2]`, hold -0.6 ps at one endpoint, 10 slew pins over at SS.
+  The repair's estimate was -1.9 ps. The second ECO round has not been run, and no full sign-off run (drc
+  included) has been made on r18b.
 - Clock insertion 656.3 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
   of r17c. The trunk reaches the bank clock pins at 294.3 to 311.8 ps against their 285 ps budget (r13: 351 to 370),
   and the bank's own tree takes 313.5 to 314.8 ps against 310. Skew across the slice (93.1 ps) and the overflow
