@@ -24,16 +24,16 @@ without violations and fails slack and electrical only.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -55.5 ps (49 endpoints, r18b); flat -92.6 ps (r17c, before its ECO) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.6 ps (1 endpoint, r18b); flat -17.0 ps (r17c, before its ECO) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -55.5 ps (49 endpoints), flat -55.5 ps (53 endpoints) (r18b) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.6 ps (1 endpoint), flat -2.4 ps (3 endpoints) (r18b) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 656.3 ps at SS (not met), 470.7 ps at FF | `make flat-clocks`, r16 partitions and r17c slice |
-| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 93.1 ps at SS and 77.9 ps at FF | `make flat-clocks`, r16 partitions and r17c slice |
+| Clock insertion | 595 ps | 655.0 ps at SS (not met, r18b); 470.7 ps at FF (r17c) | `make flat-clocks`, r16 partitions |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 91.5 ps at SS (r18b) and 77.9 ps at FF (r17c) | `make flat-clocks`, r16 partitions |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
-| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 294.3 to 311.8 ps to its pins (not met), overflow 230.1 ps and 347.7 ps | `make flat-clocks`, r16 partitions and r17c slice |
+| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 294.8 to 310.7 ps to its pins (not met), overflow 230.1 ps and 348.1 ps | `make flat-clocks`, r16 partitions and r18b slice |
 | Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 4.34% | `make final-checks`, r16 partitions and r17c slice |
 | SLVT | at most 35% of cells | bank 13.32%, overflow 26.39%, slice 13.25% | `make final-checks`, r16 partitions and r17c slice |
 | Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
@@ -114,10 +114,13 @@ Open:
   `u_inflight.busy[14]` to `u_dispatch.g_dispatch[3].tag[2]`, hold -0.6 ps at one endpoint, 10 slew pins over at SS.
   The repair's estimate was -1.9 ps. The second ECO round has not been run, and no full sign-off run (drc
   included) has been made on r18b.
-- Clock insertion 656.3 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
-  of r17c. The trunk reaches the bank clock pins at 294.3 to 311.8 ps against their 285 ps budget (r13: 351 to 370),
+- Clock insertion 655.0 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
+  of r18b. The trunk reaches the bank clock pins at 294.8 to 310.7 ps against their 285 ps budget (r13: 351 to 370),
   and the bank's own tree takes 313.5 to 314.8 ps against 310. Skew across the slice (93.1 ps) and the overflow
-  partition's budgets now pass, and every check passes at FF.
+  partition's budgets now pass, and every check passed at FF on r17c (the FF figures of r18b are not in this
+  commit). The budgets are judged midway between early and late arrivals, and the insertion limit on the late one,
+  so budgets met exactly would still give about 630 ps (plan, Clocking). At the tree, bank 1 and 2 got delay stages
+  of 31 and 50 ps from estimates, and once routed their pins arrive about 15 ps after those of banks 0 and 3.
 - The bank's clock tree: in the placed bank of r16 its SRAM clock pins are the latest sinks (371.4 ps at placement
   parasitics, SS), and the register tree carries about 130 ps of delay stages that line it up with the gated
   branches. Stronger tree buffers and sink clusters gave 348 to 355 ps, a delay-buffer derate nothing (r16d); the
