@@ -37,8 +37,8 @@ Route on kept guides (r18b, ``ECO_REROUTE=guides``)
 Flat timing and clocks (``make flat-timing``, ``make flat-clocks``, r16 partitions and the slice of r18b)
   Setup at SS -55.5 ps at 53 endpoints (TNS -733.5 ps), hold at FF -2.4 ps at 3 endpoints. Clocks at SS: insertion
   655.0 ps (late arrival) against 595, skew across the slice 91.5 ps, bank latency 313.5 to 314.8 ps against 310,
-  bank pins 294.8 to 310.7 ps against 285, overflow 230.1 and 348.1 ps (pass). The ECO changed no clock buffer of the
-  trunk, so these are within 2 ps of r17c.
+  bank pins 294.8 to 310.7 ps against 285, overflow 230.1 and 348.1 ps (pass). Every clock figure is within 2 ps of
+  r17c's.
 
 Not run or left open
   - The second ECO round on r18b (``ECO_INPUT=6_1_fill``) was not run, for lack of time in the session.
