@@ -42,7 +42,9 @@ Flat timing and clocks (``make flat-timing``, ``make flat-clocks``, r16 partitio
 
 Not run or left open
   - The second ECO round on r18b (``ECO_INPUT=6_1_fill``) was not run, for lack of time in the session.
-  - The full sign-off run of r18b was started without its drc check; whether it finished is recorded in the table
-    only if it did. No run of r18 was given ``--record``.
+  - The drc check was not run on r18b. A second run of every other check (``--only`` with 24 checks, ``-j 10``, the
+    testbench cases of commit 8fe94f6) passed all 23 that apply (antenna: the kit has no rules) in 26 minutes, lvs
+    included. Its mutants check left two survivors, ``rtl/dir_bank_victim_list.sv:96`` and ``rtl/dir_bank.sv:514``,
+    both listed in the README. No run of r18 was given ``--record``.
   - The repair's estimate of the guides mode (-1.94 ps) and the routed result (-55.5 ps) still differ by 53 ps on
     the same long cross-strip path.

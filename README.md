@@ -56,7 +56,8 @@ The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (
 DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; in its sign-off run on the
 routed slice before any ECO, slack and electrical were open and every other check up to lvs passed, but the drc
 check had not finished, so that run has no verdict. After one ECO round on kept guides (run r18b) the slice reads
-setup -55.5 ps at 49 endpoints, hold -0.6 ps at one, and 10 slew pins over (worst 0.342 ns). `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
+setup -55.5 ps at 49 endpoints, hold -0.6 ps at one, and 10 slew pins over (worst 0.342 ns), and every other check
+that was run on it passed (23 checks, lvs included; drc was not run). `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
 Each miss is a row of `signoff/pending` with its figure.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
