@@ -30,6 +30,14 @@ $(1)-ir:
 	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate run
 
+# The ECO's estimates against the extraction of a routed database (6_final.spef of the last ECO round unless
+# ESTIMATE_CHECK_SPEF is given), for ECO_WIRE_CAP_SCALE.
+$(1)-eco-estimate:
+	cd $(FLOW_ROOT) && $$(ORFS) DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(WORK_HOME) \
+	    ESTIMATE_CHECK_SPEF=$$(or $$(ESTIMATE_CHECK_SPEF),$$(WORK_HOME)/results/asap7/dir_$(1)/base/6_final.spef) \
+	    RUN_SCRIPT=$(FLOW_ROOT)/scripts/eco_estimate_check.tcl RUN_LOG_NAME_STEM=eco_estimate run
+	python3 $(FLOW_ROOT)/scripts/eco_estimate_check.py $$(WORK_HOME)/reports/asap7/dir_$(1)/base/estimate_check
+
 # The ECO stands in for the fill stage of a routed level: extraction in a session of its own (eco_extract.tcl),
 # repair and a new route (eco.tcl), then slew repair by threshold voltage on the routed wires (eco_vt.tcl). The
 # final report and the GDS are made again.
@@ -50,7 +58,7 @@ $(1)-eco-vt:
 $(1)-clean:
 	rm -rf $$(WORK_HOME)/results $$(WORK_HOME)/logs $$(WORK_HOME)/reports $$(WORK_HOME)/objects
 
-.PHONY: $(addprefix $(1)-,$(STAGES) check ir eco eco-vt clean)
+.PHONY: $(addprefix $(1)-,$(STAGES) check ir eco eco-vt eco-estimate clean)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level))))

@@ -24,15 +24,51 @@ remove_fillers
 # changes. With the extracted parasitics alone, the slice's repair of run r13 timed those nets with wire load
 # models (EST-0027) and read +0.46 ps where the routed result read -74.5 ps. Supply pins are connected only after
 # the route, because global_connect in between leaves the estimate inconsistent (EST-0104).
-# A second round estimates by placement, because the first round's database keeps no guides for the nets that
-# it routed again (RSZ-0074).
+# A second round after the modes all and touched estimates by placement, because the first round's database keeps
+# no guides for the nets that it routed again (RSZ-0074). After the guides mode every net has guides, and a second
+# round estimates by global route as the first does.
+# ECO_WIRE_CAP_SCALE multiplies the layers' wire capacitance in these estimates (LAYER_PARASITICS_FILE is read
+# again with the factor), so that the nets that the repair changes are not timed lighter than the extraction will
+# find them once routed. scripts/eco_estimate_check.py gives the figures that set it.
+set ::eco_cap_scale [expr {[info exists ::env(ECO_WIRE_CAP_SCALE)] ? $::env(ECO_WIRE_CAP_SCALE) : 1.0}]
+if {$::eco_cap_scale != 1.0} {
+    rename set_layer_rc eco_set_layer_rc
+    rename set_wire_rc eco_set_wire_rc
+    proc eco_scaled_rc {command arguments} {
+        set index [lsearch -exact $arguments -capacitance]
+        if {$index >= 0} {
+            lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $::eco_cap_scale}]
+        }
+        $command {*}$arguments
+    }
+    proc set_layer_rc {args} {
+        eco_scaled_rc eco_set_layer_rc $args
+    }
+    proc set_wire_rc {args} {
+        eco_scaled_rc eco_set_wire_rc $args
+    }
+    source $::env(LAYER_PARASITICS_FILE)
+    rename set_layer_rc ""
+    rename set_wire_rc ""
+    rename eco_set_layer_rc set_layer_rc
+    rename eco_set_wire_rc set_wire_rc
+    utl::info FLW 969 "wire capacitance of the estimates scaled by $::eco_cap_scale"
+}
+set unguided 0
 if {$incremental} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getGuides]] == 0
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
+    }
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
 }
-if {$incremental && $input eq "5_route"} {
+if {$incremental && ($input eq "5_route" || $unguided == 0)} {
     estimate_parasitics -global_routing
 } else {
+    utl::info FLW 970 "$unguided nets without guides: estimates by placement"
     estimate_parasitics -placement
 }
 read_spef $::env(RESULTS_DIR)/eco_start.spef

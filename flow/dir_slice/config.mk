@@ -109,3 +109,8 @@ export SLEW_MARGIN = 15
 # ps above zero, because the nets that it changes are timed on estimates until they are routed.
 export ECO_REROUTE ?= guides
 export ECO_SETUP_MARGIN ?= 20
+# The estimates by global route time long nets lighter than their extraction once routed. On the routed slice of
+# run r18b (make slice-eco-estimate) the wire capacitance of all nets agrees to 1.2%, but the nets of 5 fF and more
+# on the 49 paths that miss setup extract at 1.162 times their estimate (ratio of sums, 132 nets), and these
+# endpoints read 36 to 54 ps of positive slack on the estimate. The repair's estimates are scaled by that ratio.
+export ECO_WIRE_CAP_SCALE ?= 1.16
