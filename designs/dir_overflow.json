@@ -61,7 +61,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 22,
+    "seconds": 39,
     "instance": "dut.u_overflow",
     "plusargs": [
       "+test=workload",

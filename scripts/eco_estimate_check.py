@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Estimate against extraction, from the files that scripts/eco_estimate_check.tcl writes.
-
-Prints, for the wire capacitance of every net, the ratio of extracted to estimated capacitance overall and by the
-estimate's size, and, for the paths that end in a setup miss with the extracted parasitics, the same ratio on the
-nets of those paths and the slack that each endpoint reads on the estimate. The ratio on the failing paths' nets is
-the figure that ECO_WIRE_CAP_SCALE is set from: the ECO's repair times each net that it changes on the estimate, and
-a net timed lighter than it routes leaves the path short of the slack that the repair reported.
-
-Exit status 1 when a file is missing, a line cannot be read, or a report holds no path.
-"""
 import re
 import statistics
 import sys
@@ -67,6 +57,8 @@ def ratio(pairs):
     return sum(b for _, b in pairs) / estimate if estimate else float("nan")
 
 
+# The ratio on the failing paths' nets sets ECO_WIRE_CAP_SCALE: the repair times every net that it changes on the
+# estimate, so a net that routes heavier than estimated leaves its path short of the slack that the repair reported.
 def main():
     if len(sys.argv) != 2:
         fail("usage: eco_estimate_check.py DIRECTORY")

@@ -1,7 +1,3 @@
-# Estimate against extraction on a routed database (ECO_INPUT, 6_1_fill unless set): the wire capacitance of every
-# net and the worst paths, first on the estimate by global route that the ECO's repair uses (ECO_WIRE_CAP_SCALE
-# applies, as in eco.tcl), then on the extracted parasitics in ESTIMATE_CHECK_SPEF. scripts/eco_estimate_check.py
-# compares the two. The database is not written.
 source $::env(SCRIPTS_DIR)/load.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_1_fill"}]
 load_design $input.odb $input.sdc
@@ -12,6 +8,8 @@ if {![file readable $spef]} {
 set out $::env(REPORTS_DIR)/estimate_check
 file mkdir $out
 
+# ESTIMATE
+# The capacitance scale of the ECO's repair applies here as in eco.tcl.
 set scale [expr {[info exists ::env(ECO_WIRE_CAP_SCALE)] ? $::env(ECO_WIRE_CAP_SCALE) : 1.0}]
 if {$scale != 1.0} {
     rename set_layer_rc check_set_layer_rc
@@ -51,6 +49,7 @@ proc write_paths {file} {
     report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -fields {input_pin net cap} \
         -digits 4 > $file
 }
+# NETS AND PATHS
 puts "estimate scale $scale"
 write_caps $out/cap_estimate.txt
 write_paths $out/paths_estimate.rpt
