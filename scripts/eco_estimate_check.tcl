@@ -9,8 +9,11 @@ set out $::env(REPORTS_DIR)/estimate_check
 file mkdir $out
 
 # ESTIMATE
-# The capacitance scale of the ECO's repair applies here as in eco.tcl.
-set scale [expr {[info exists ::env(ECO_WIRE_CAP_SCALE)] ? $::env(ECO_WIRE_CAP_SCALE) : 1.0}]
+# ESTIMATE_BY=placement times every net as a second ECO round does, and the capacitance scale of each estimate
+# applies as in eco.tcl.
+set by_placement [expr {[info exists ::env(ESTIMATE_BY)] && $::env(ESTIMATE_BY) eq "placement"}]
+set scale_name [expr {$by_placement ? "ECO_PLACEMENT_CAP_SCALE" : "ECO_WIRE_CAP_SCALE"}]
+set scale [expr {[info exists ::env($scale_name)] ? $::env($scale_name) : 1.0}]
 if {$scale != 1.0} {
     rename set_layer_rc check_set_layer_rc
     rename set_wire_rc check_set_wire_rc
@@ -29,9 +32,13 @@ if {$scale != 1.0} {
     }
     source $::env(LAYER_PARASITICS_FILE)
 }
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-estimate_parasitics -global_routing
+if {$by_placement} {
+    estimate_parasitics -placement
+} else {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
 set_propagated_clock [all_clocks]
 set scene [sta::cmd_scene]
 
@@ -50,7 +57,7 @@ proc write_paths {file} {
         -digits 4 > $file
 }
 # NETS AND PATHS
-puts "estimate scale $scale"
+puts "estimate [expr {$by_placement ? {by placement} : {by global route}}], $scale_name $scale"
 write_caps $out/cap_estimate.txt
 write_paths $out/paths_estimate.rpt
 read_spef $spef

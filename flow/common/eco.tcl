@@ -24,13 +24,14 @@ remove_fillers
 # changes. With the extracted parasitics alone, the slice's repair of run r13 timed those nets with wire load
 # models (EST-0027) and read +0.46 ps where the routed result read -74.5 ps. Supply pins are connected only after
 # the route, because global_connect in between leaves the estimate inconsistent (EST-0104).
-# A second round after the modes all and touched estimates by placement, because the first round's database keeps
-# no guides for the nets that it routed again (RSZ-0074). After the guides mode every net has guides, and a second
-# round estimates by global route as the first does.
-# ECO_WIRE_CAP_SCALE multiplies the layers' wire capacitance in these estimates (LAYER_PARASITICS_FILE is read
-# again with the factor), so that the nets that the repair changes are not timed lighter than the extraction will
-# find them once routed. scripts/eco_estimate_check.py gives the figures that set it.
-set ::eco_cap_scale [expr {[info exists ::env(ECO_WIRE_CAP_SCALE)] ? $::env(ECO_WIRE_CAP_SCALE) : 1.0}]
+# A second round estimates by placement. The first round's database has guides on every net, but on r18b those of 46
+# nets that it changed miss a pin (EST-0026), and the repair stopped on them with RSZ-0074.
+# The estimates time long nets lighter than their extraction once routed, so the layers' wire capacitance is scaled
+# (LAYER_PARASITICS_FILE read again with the factor): by ECO_WIRE_CAP_SCALE for the estimate by global route and by
+# ECO_PLACEMENT_CAP_SCALE for the estimate by placement. make <level>-eco-estimate gives the figures that set them.
+set by_route [expr {$incremental && $input eq "5_route"}]
+set scale_name [expr {$by_route ? "ECO_WIRE_CAP_SCALE" : "ECO_PLACEMENT_CAP_SCALE"}]
+set ::eco_cap_scale [expr {[info exists ::env($scale_name)] ? $::env($scale_name) : 1.0}]
 if {$::eco_cap_scale != 1.0} {
     rename set_layer_rc eco_set_layer_rc
     rename set_wire_rc eco_set_wire_rc
@@ -52,23 +53,15 @@ if {$::eco_cap_scale != 1.0} {
     rename set_wire_rc ""
     rename eco_set_layer_rc set_layer_rc
     rename eco_set_wire_rc set_wire_rc
-    utl::info FLW 969 "wire capacitance of the estimates scaled by $::eco_cap_scale"
+    utl::info FLW 969 "wire capacitance of the estimates scaled by $::eco_cap_scale ($scale_name)"
 }
-set unguided 0
 if {$incremental} {
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [llength [$net getGuides]] == 0
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unguided
-        }
-    }
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
 }
-if {$incremental && ($input eq "5_route" || $unguided == 0)} {
+if {$by_route} {
     estimate_parasitics -global_routing
 } else {
-    utl::info FLW 970 "$unguided nets without guides: estimates by placement"
     estimate_parasitics -placement
 }
 read_spef $::env(RESULTS_DIR)/eco_start.spef

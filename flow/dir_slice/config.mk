@@ -109,8 +109,11 @@ export SLEW_MARGIN = 15
 # ps above zero, because the nets that it changes are timed on estimates until they are routed.
 export ECO_REROUTE ?= guides
 export ECO_SETUP_MARGIN ?= 20
-# The estimates by global route time long nets lighter than their extraction once routed. On the routed slice of
-# run r18b (make slice-eco-estimate) the wire capacitance of all nets agrees to 1.2%, but the nets of 5 fF and more
-# on the 49 paths that miss setup extract at 1.162 times their estimate (ratio of sums, 132 nets), and these
-# endpoints read 36 to 54 ps of positive slack on the estimate. The repair's estimates are scaled by that ratio.
+# The repair's estimates time long nets lighter than their extraction once routed. On the routed slice of run r18b
+# (make slice-eco-estimate) the wire capacitance of all nets agrees to 2%, but the nets of 5 fF and more on the 49
+# paths that miss setup extract at 1.162 times the estimate by global route (132 nets, ratio of sums) and at 1.171
+# times the estimate by placement scaled by 1.16. Scaled by 1.16 and 1.36 these nets agree to 0.4%, and the ten
+# worst endpoints (-29 to -55 ps extracted) read -20 to -34 ps on the scaled route estimate and -20 to -76 ps on the
+# scaled placement estimate, where the unscaled route estimate gave them +36 to +54 ps.
 export ECO_WIRE_CAP_SCALE ?= 1.16
+export ECO_PLACEMENT_CAP_SCALE ?= 1.36
