@@ -46,6 +46,10 @@ slice-parts: slice-part-bank slice-part-overflow
 # ROUTING
 # The slice's global route is its own step (slice_global_route.tcl); detailed routing and fill are the platform's.
 slice-route: slice-cts
+	cd $(FLOW_ROOT) && $(STAGE_STAMPS) --level slice run --by-name route -- \
+	    $(MAKE) -f $(FLOW_ROOT)/Makefile slice-route-steps
+
+slice-route-steps:
 	cd $(FLOW_ROOT) && $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/dir_slice/config.mk WORK_HOME=$(WORK_HOME) \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/dir_slice/slice_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	cd $(FLOW_ROOT) && $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/dir_slice/config.mk WORK_HOME=$(WORK_HOME) \
@@ -56,22 +60,21 @@ slice-route: slice-cts
 # floorplan, so the abstracts of every stage are alike, and only the Liberty views change. The slice is placed
 # on the views of the placed partitions, gets its tree and route on the views of their trees (whose clock
 # insertion the trunk needs; on placed views the tree stage stopped with RSZ-0060, run r15), and is repaired
-# by its ECO stage on the views of the routed partitions. The ORFS targets rebuild on file dates, and new views
-# are newer than the slice's synthesis, so the steps after placement are called by name.
-SLICE_ORFS = cd $(FLOW_ROOT) && $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/dir_slice/config.mk \
-    WORK_HOME=$(BUILD_DIR)/dir_slice
-
+# by its ECO stage on the views of the routed partitions. The steps after placement are called by name, and each
+# runs when its key, with the views that it reads, has changed. The stages up to placement are then checked on
+# the views that they were made with.
 slice-place-staged:
 	$(MAKE) -f $(FLOW_ROOT)/Makefile slice-parts PARTITION_STAGE=3_place
 	$(MAKE) -f $(FLOW_ROOT)/Makefile slice-place
 
 slice-route-staged:
 	$(MAKE) -f $(FLOW_ROOT)/Makefile slice-parts PARTITION_STAGE=4_cts
-	$(SLICE_ORFS) do-cts
-	$(SLICE_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/dir_slice/slice_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt run
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cd $(FLOW_ROOT) && $(STAGE_STAMPS) --level slice run --by-name cts -- \
+	    $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/dir_slice/config.mk WORK_HOME=$(BUILD_DIR)/dir_slice do-cts
+	cd $(FLOW_ROOT) && $(STAGE_STAMPS) --level slice run --by-name route -- \
+	    $(MAKE) -f $(FLOW_ROOT)/Makefile slice-route-steps
 
-.PHONY: slice-route slice-place-staged slice-route-staged
+.PHONY: slice-route slice-route-steps slice-place-staged slice-route-staged
 
 # LAYOUT PICTURE
 SLICE_RESULTS = $(BUILD_DIR)/dir_slice/results/asap7/dir_slice/base

@@ -108,6 +108,8 @@ Closed:
   and routes every net again on the first route's guides (`ECO_REROUTE=guides`). One round took the slice of r17c
   from -92.6 to -55.5 ps of setup and from -17.0 to -0.6 ps of hold at sign-off (run r18b). A new global route of
   every net gave -197.8 ps (r18a), and a route of the touched nets alone stopped with DRT-1231 (r17)
+- every stage, the slice's steps after placement and the ECO rounds rebuild when the content of what they read
+  changes, not on file dates (`scripts/stage_stamps.py`), so a new checkout with an unchanged flow runs no stage again
 
 Open:
 
@@ -129,8 +131,6 @@ Open:
 - `make signoff` has not been run end to end as one command: r16 and r17 ran its steps one at a time. In r17 the
   slice reached its detailed route and was finished by the platform's own fill and report steps for its sign-off run;
   its two ECO rounds with a 20 ps margin have not been run through.
-- The ORFS stages rebuild on file dates, not on the content of their inputs; a fresh checkout rebuilds everything. The
-  slice's steps after placement are called by name (`slice-route-staged`) and always run again.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them). The cases now
   catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
   counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
@@ -171,9 +171,18 @@ like) need `xvfb-run` from Debian's `xvfb`.
 | `make bank-place`, `overflow-place`, `slice-place` | One level through placement (stages: synth, floorplan, place, cts, route, finish); the slice needs `make slice-parts` first |
 | `make bank-eco`, `overflow-eco` | The ECO stage on a routed partition: repair with the extracted wires and a new route of every net, then the slew repair by threshold voltage (`make bank-eco-vt` alone) and a new final report and GDS |
 | `make slice-place-staged`, `slice-route-staged` | The slice on the partitions' views of their placed and tree stages: placement, then tree, global route and detailed route (the order of `make signoff`) |
+| `make bank-stages`, `bank-stamp STAMP_STAGES="finish eco"` | The state of each stage's key at one level; the results in place recorded as current up to the stages named, for a build made before the keys or by hand |
 | `make slice-parts` | The partitions' views for the slice from their final databases: LEF, Liberty one corner a session, netlist, SPEF and GDS |
 | `make signoff` | Every level to GDS from a clean checkout, the slice in step with the partitions and both through their ECO stages, then `signoff run` at every level and the project's own checks |
 | `make final-checks`, `scan-sim`, `reset-sim`, `flat-timing`, `flat-clocks` | The project's own checks on the routed databases |
 | `make cdc-sim` | The error counters' crossing simulation on the RTL, with a synchronizer model that can resolve a bit one cycle late |
 
-Everything under `build/` is rebuilt from the committed files.
+Everything under `build/` is rebuilt from the committed files. Each stage records in `build/dir_<level>/stamps/` a
+key of what it read: the key of the stage before, the files of the level's flow folders that the stage reads first
+(every file that no setting names counts as read by synthesis, with the RTL, the settings given on the command line
+or in the environment, `NUM_CORES` included, and the ORFS scripts, platform and tool versions), and for the slice the
+partition views. A stage whose key holds keeps its results. The first stage whose key differs or is missing loses
+its results with every later stage of its level and runs again. Runs repeat exactly only at one thread count, so a
+new `NUM_CORES` rebuilds every level from synthesis. A build folder from before the keys is taken over with `make
+<level>-stamp`, or the next run rebuilds it. The slice's stages are recorded each on the views that they were made
+with (`make slice-parts PARTITION_STAGE=3_place` before `make slice-stamp STAMP_STAGES=place`, and so on).
