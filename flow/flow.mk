@@ -23,8 +23,9 @@ STAGES = synth floorplan place cts route finish
 # its results along with every later stage.
 STAGE_STAMPS = python3 $(FLOW_ROOT)/scripts/stage_stamps.py --build-dir $(BUILD_DIR) --flow-home $(FLOW_HOME) \
     --setting NUM_CORES=$(NUM_CORES) --setting 'DONT_USE_CELLS=$(DONT_USE)'
-# The second ECO round starts from the first one's result.
-ECO_ROUND = $(if $(filter 6_1_fill,$(ECO_INPUT)),eco_2,eco)
+# A later ECO round starts from the result of the round before (ECO_INPUT=6_1_fill); ECO_ROUND_NUMBER=3 names the
+# third.
+ECO_ROUND = $(if $(filter 6_1_fill,$(ECO_INPUT)),eco_$(or $(ECO_ROUND_NUMBER),2),eco)
 
 define LEVEL_RULES
 $(1)-%: DESIGN_CONFIG = $(FLOW_ROOT)/flow/dir_$(1)/config.mk
@@ -73,7 +74,7 @@ $(1)-eco-steps:
 
 # Alone, the slew repair leaves results that no ECO key describes.
 $(1)-eco-vt:
-	cd $(FLOW_ROOT) && $$(STAGE_STAMPS) --level $(1) forget eco eco_2
+	cd $(FLOW_ROOT) && $$(STAGE_STAMPS) --level $(1) forget eco eco_2 eco_3
 	$$(MAKE) -f $(FLOW_ROOT)/Makefile $(1)-eco-vt-steps
 
 $(1)-eco-vt-steps:

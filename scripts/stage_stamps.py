@@ -13,16 +13,16 @@ from pathlib import Path
 PROJECT_ROOT = Path(__file__).resolve().parent.parent
 
 # STAGES
-# The finish stage and both ECO rounds write the same final results. The first round starts from the routed
-# database and the second from the result of the first.
-ORDER = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "eco_2"]
+# The finish stage and the ECO rounds write the same final results. The first round starts from the routed
+# database and each later one from the result of the round before.
+ORDER = ["synth", "floorplan", "place", "cts", "route", "finish", "eco", "eco_2", "eco_3"]
 PREVIOUS = {"floorplan": "synth", "place": "floorplan", "cts": "place", "route": "cts", "finish": "route",
-            "eco": "route", "eco_2": "eco"}
-GROUP = {"synth": 1, "floorplan": 2, "place": 3, "cts": 4, "route": 5, "finish": 6, "eco": 6, "eco_2": 6}
+            "eco": "route", "eco_2": "eco", "eco_3": "eco_2"}
+GROUP = {"synth": 1, "floorplan": 2, "place": 3, "cts": 4, "route": 5, "finish": 6, "eco": 6, "eco_2": 6, "eco_3": 6}
 
 # The slice reads the views of the placed partitions up to its placement, those of their trees for its own tree and
 # route, and those of the routed partitions from then on (staged build).
-VIEW_SET = {"synth": 0, "floorplan": 0, "place": 0, "cts": 1, "route": 1, "finish": 2, "eco": 2, "eco_2": 2}
+VIEW_SET = {"synth": 0, "floorplan": 0, "place": 0, "cts": 1, "route": 1, "finish": 2, "eco": 2, "eco_2": 2, "eco_3": 2}
 
 OUTPUTS = {
     1: ["results/1_*", "results/clock_period.txt", "results/mem*.json", "logs/1_*", "reports/synth_*"],
@@ -423,7 +423,7 @@ def remove(level, stage):
     stages = later(stage)
     # A new ECO round replaces the final results but leaves the record of finish, which accepts them.
     if stage == "eco":
-        stages = ["eco", "eco_2"]
+        stages = ["eco", "eco_2", "eco_3"]
     groups = sorted({GROUP[other] for other in stages})
     files = [path for group in groups for path in level.outputs(group)]
     if files:
@@ -491,14 +491,15 @@ def run_by_name(level, target, command):
             fail(f"{level.design} {stage} is not current ({state}); make it before {target}")
     stage, entries, state = states[-1]
     if state == "current":
-        note = " (the second ECO round followed it)" if stage == "eco" and level.read_stamp("eco_2") else ""
+        note = " (a later ECO round followed it)" if stage in ("eco", "eco_2") and level.read_stamp(ORDER[ORDER.index(stage) + 1]) else ""
         print(f"{level.design} {stage}: current{note}, not run again")
         return 0
     print(f"{level.design} {stage}: {state}")
-    # The second round starts from the results of the first, which must still be in place.
-    if stage == "eco_2":
-        if level.read_stamp("eco_2") is not None:
-            fail(f"{level.design} holds the result of another second ECO round; run the first round again before it")
+    # A later round starts from the results of the round before, which must still be in place.
+    if stage in ("eco_2", "eco_3"):
+        if any(level.read_stamp(other) is not None for other in later(stage)):
+            fail(f"{level.design} holds the result of another {stage} ECO round or a later one; run the first round"
+                 " again before it")
     else:
         remove(level, stage)
     status = run_command(command)

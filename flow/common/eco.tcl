@@ -126,6 +126,35 @@ foreach net [$block getNets] {
     utl::info FLW 961 "[$net getName]: [llength $far] far sinks moved behind $name"
 }
 
+# CLOCK DELAY STAGES
+# ECO_REMOVE_CLOCK_BUFFERS names delay stages that the routed tree shows to be too many. Each one's loads move to its
+# input net, which is routed again with the touched nets. A name that is not in the database was removed by an
+# earlier round.
+set bypassed {}
+foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::info FLW 985 "$name is not in the database"
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend bypassed $input_net
+    utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
+}
+if {[llength $bypassed]} {
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # REPAIR
 # Slew repair keeps SLEW_MARGIN percent below the limit, as the flow's repair does: after a full route the slews
 # move by a few picoseconds (run r12: one overflow pin 0.9 ps over the 0.32 ns limit after an ECO without it).
@@ -179,6 +208,9 @@ foreach inst [$block getInsts] {
             }
         }
     }
+}
+foreach net $bypassed {
+    dict set touched [$net getName] $net
 }
 utl::info FLW 962 "[dict size $touched] nets touched by the ECO"
 

@@ -117,3 +117,7 @@ export ECO_SETUP_MARGIN ?= 20
 # scaled placement estimate, where the unscaled route estimate gave them +36 to +54 ps.
 export ECO_WIRE_CAP_SCALE ?= 1.16
 export ECO_PLACEMENT_CAP_SCALE ?= 1.36
+# The tree's delay stages ahead of banks 1 and 2 were counted from estimates. In the routed slice of run r19 their
+# pins see 322.5 and 321.4 ps (SS, late) against 304.3 and 304.4 ps at banks 0 and 3, and the 12.6 ps setup miss
+# from u_bank1/result_valid launches late by that much. One stage (about 20 ps) goes from each.
+export ECO_REMOVE_CLOCK_BUFFERS ?= clock_u_bank1_delay_1 clock_u_bank2_delay_1
