@@ -18,6 +18,32 @@ set incremental [expr {$reroute in {touched guides}}]
 
 remove_fillers
 
+# CLOCK DELAY STAGES
+# ECO_REMOVE_CLOCK_BUFFERS names delay stages that the routed tree shows to be too many. Each one's loads move to its
+# input net, which is routed again with the touched nets. A name that is not in the database was removed by an
+# earlier round. This comes before the estimates, since a change of a net after them leaves their state
+# inconsistent (EST-0104).
+set bypassed {}
+foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::info FLW 985 "$name is not in the database"
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend bypassed $input_net
+    utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
+}
+
 # STARTING POINT
 # The routed wires' parasitics come from a session of their own (eco_extract.tcl), so that repair sees the slack
 # that sign-off sees. They are read over an estimate, which the repair then keeps up to date on the nets that it
@@ -58,6 +84,9 @@ if {$::eco_cap_scale != 1.0} {
 if {$incremental} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
+    foreach net $bypassed {
+        grt::add_net_to_route $net
+    }
 }
 if {$by_route} {
     estimate_parasitics -global_routing
@@ -124,35 +153,6 @@ foreach net [$block getNets] {
         $iterm connect $far_net
     }
     utl::info FLW 961 "[$net getName]: [llength $far] far sinks moved behind $name"
-}
-
-# CLOCK DELAY STAGES
-# ECO_REMOVE_CLOCK_BUFFERS names delay stages that the routed tree shows to be too many. Each one's loads move to its
-# input net, which is routed again with the touched nets. A name that is not in the database was removed by an
-# earlier round.
-set bypassed {}
-foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        utl::info FLW 985 "$name is not in the database"
-        continue
-    }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    lappend bypassed $input_net
-    utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
-}
-if {[llength $bypassed]} {
-    report_worst_slack -max
-    report_worst_slack -min
 }
 
 # REPAIR
