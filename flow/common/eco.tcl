@@ -84,9 +84,6 @@ if {$::eco_cap_scale != 1.0} {
 if {$incremental} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
-    foreach net $bypassed {
-        grt::add_net_to_route $net
-    }
 }
 if {$by_route} {
     estimate_parasitics -global_routing
@@ -209,8 +206,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The nets of removed clock buffers changed before the incremental route began. Their loads are connected again,
+# so that the route gives them new guides; marked during the repair (grt::add_net_to_route), they stopped it with
+# GRT-0703.
 foreach net $bypassed {
     dict set touched [$net getName] $net
+    if {$incremental} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
 }
 utl::info FLW 962 "[dict size $touched] nets touched by the ECO"
 
