@@ -18,32 +18,6 @@ set incremental [expr {$reroute in {touched guides}}]
 
 remove_fillers
 
-# CLOCK DELAY STAGES
-# ECO_REMOVE_CLOCK_BUFFERS names delay stages that the routed tree shows to be too many. Each one's loads move to its
-# input net, which is routed again with the touched nets. A name that is not in the database was removed by an
-# earlier round. This comes before the estimates, since a change of a net after them leaves their state
-# inconsistent (EST-0104).
-set bypassed {}
-foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        utl::info FLW 985 "$name is not in the database"
-        continue
-    }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    lappend bypassed $input_net
-    utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
-}
-
 # STARTING POINT
 # The routed wires' parasitics come from a session of their own (eco_extract.tcl), so that repair sees the slack
 # that sign-off sees. They are read over an estimate, which the repair then keeps up to date on the nets that it
@@ -84,6 +58,56 @@ if {$::eco_cap_scale != 1.0} {
 if {$incremental} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
+}
+
+# CLOCK DELAY STAGES
+# ECO_REMOVE_CLOCK_BUFFERS names delay stages that the routed tree shows to be too many. Each one's loads move to its
+# input net, which is routed again with the touched nets. A name that is not in the database was removed by an
+# earlier round. The change comes after the incremental route has begun, which then routes the net again, and
+# before the estimates, since a change after them leaves their state inconsistent (EST-0104). Made before the
+# incremental route, the net's guides missed the moved loads and the repair stopped with GRT-0703.
+set bypassed {}
+foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::info FLW 985 "$name is not in the database"
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend bypassed $input_net
+    utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
+}
+
+# NETS WITH BROKEN GUIDES
+# After a round of the guides mode, some nets have a pin outside their guides (EST-0026 from an estimate by global
+# route, 46 nets on r18b). The third round of r19 stopped with GRT-0703 when its repair changed a cell on one of them,
+# so these nets and their cells are kept as they are.
+if {$incremental && !$by_route} {
+    utl::teeStringBegin
+    estimate_parasitics -global_routing
+    set messages [utl::teeStringEnd]
+    set broken [dict create]
+    foreach {match name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $messages] {
+        dict set broken $name 1
+    }
+    foreach name [dict keys $broken] {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+            utl::error FLW 987 "net $name of EST-0026 not found"
+        }
+        set_dont_touch $net
+        set_dont_touch [get_cells -quiet -of_objects $net]
+    }
+    utl::info FLW 988 "[dict size $broken] nets with a pin outside their guides kept as they are, with their cells"
 }
 if {$by_route} {
     estimate_parasitics -global_routing
@@ -206,19 +230,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The nets of removed clock buffers changed before the incremental route began. Their loads are connected again,
-# so that the route gives them new guides; marked during the repair (grt::add_net_to_route), they stopped it with
-# GRT-0703.
 foreach net $bypassed {
     dict set touched [$net getName] $net
-    if {$incremental} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-    }
 }
 utl::info FLW 962 "[dict size $touched] nets touched by the ECO"
 
