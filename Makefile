@@ -52,7 +52,7 @@ ci:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS. The slice is built in step with the partitions (slice.mk, staged
-# build): placed on their placed views, routed on the views of their trees, and repaired by three rounds of its
+# build): placed on their placed views, routed on the views of their trees, and repaired by two rounds of its
 # ECO stage on the views of the routed partitions after their own ECO stage; each ECO round ends with the final
 # report and the assembled layout. The sign-off command runs at every level, and the project's
 # own checks follow on the final databases. Every check runs even when an earlier one fails, and the target fails
@@ -69,7 +69,6 @@ signoff:
 	$(MAKE) slice-parts
 	$(MAKE) slice-eco
 	$(MAKE) slice-eco ECO_INPUT=6_1_fill
-	$(MAKE) slice-eco ECO_INPUT=6_1_fill ECO_ROUND_NUMBER=3
 	@status=0; \
 	for level in $(LEVEL_NAMES); do \
 	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \

@@ -606,7 +606,21 @@ counted from its own clock pin, and holds for the four banks alike because they 
 The budgets leave no margin inside the 595 ps. The farthest bank's clock pin is about 480 um of wire from the slice
 pin. In the flat clock report of run r10 (routed partitions, the top after its tree with placement parasitics) the
 trunk reached the banks' pins at 284 to 314 ps and the latest register at 646 ps, so the slice misses the insertion
-limit until the trunk is made faster (wider wires on M7, or fewer and stronger stages).
+limit until the trunk is made faster.
+
+We measured where the trunk's time goes in the routed slice of run r18b. To bank 3 it takes 304 ps, 192 ps of it in six
+BUFx24 stages (the cell's small input stage costs about 23 ps before any load) and 112 ps in wire. The trunk's last
+stage drives the five branch heads at the centre over a net with 42.8 ps of wire delay and 131 ps of slew, and the
+global router detoured it by 54 um on M7. The middle of the strip is 45 to 70% full on M6, so long branches route 35 to
+45 ps later than their placement estimate, while short ones do not. This is why banks 1 and 2 got about 17 ps too
+many delay stages. A trunk of INVx13 stages 89 um apart along a lane 7 um below the north edge, straight to above
+bank 3 and tapped by the other partitions above their pins, reached the banks' pins at 221 to 242 ps at global route
+of the tree database (305 to 322 ps with the trunk to the centre) and gave an insertion estimate of 572 ps (649 ps). It
+is built with ``SLICE_TRUNK=lane`` (``slice_cts_post_lane.tcl``) and has not been routed. On placement estimates at
+the fast corner its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre), because the
+near banks are then reached through delay cells and bank 3 through wire. Wider trunk wires give nothing at sign-off,
+because the extraction rules hold one width a layer: a 0.16 um wide M6 wire extracts as a 0.032 um one. M7 runs north
+and south in this kit, so an east-west trunk cannot stay on it.
 
 The budgets are judged midway between the early and late arrivals, where the constraints' 5% derates cancel, but
 the insertion limit is judged on the late arrival. The two do not add up. In the flat clock report of run r17c the

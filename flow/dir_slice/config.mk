@@ -81,7 +81,10 @@ export PART_BUFFER_SPREAD ?= 40
 # The partitions hang on a trunk of their own, and the top's register tree behind a delay chain that lines it up
 # with the partitions' registers.
 export PRE_CTS_TCL = $(SLICE)/slice_cts_pre.tcl
-export POST_CTS_TCL = $(SLICE)/slice_cts_post.tcl
+# SLICE_TRUNK=lane runs the trunk along a lane below the north edge straight to the farthest partition, which the
+# others tap (slice_cts_post_lane.tcl, plan, Clocking). It was measured at global route of the tree database only.
+SLICE_TRUNK ?= centre
+export POST_CTS_TCL = $(SLICE)/$(if $(filter lane,$(SLICE_TRUNK)),slice_cts_post_lane.tcl,slice_cts_post.tcl)
 # The trunk and the branches route on M6 and M7 (MIN_CLK_ROUTING_LAYER holds only clock nets that drive no
 # register). In run r13 the last trunk stage detoured over M4 and M5 (116 um for 64 um, 153 ps of slew at the
 # branch heads). Two trunk stages and branch stages of up to 120 um took the banks' pins from 367 to 390 ps to 287
@@ -89,6 +92,9 @@ export POST_CTS_TCL = $(SLICE)/slice_cts_post.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export TRUNK_STAGES ?= 2
 export BRANCH_STAGE_LENGTH ?= 120
+# The lane trunk's INVx13 stages stand at most TRUNK_STAGE_LENGTH um apart, TRUNK_LANE_DEPTH um below the north edge.
+export TRUNK_STAGE_LENGTH ?= 100
+export TRUNK_LANE_DEPTH ?= 7.0
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
@@ -117,7 +123,9 @@ export ECO_SETUP_MARGIN ?= 20
 # scaled placement estimate, where the unscaled route estimate gave them +36 to +54 ps.
 export ECO_WIRE_CAP_SCALE ?= 1.16
 export ECO_PLACEMENT_CAP_SCALE ?= 1.36
-# The tree's delay stages ahead of banks 1 and 2 were counted from estimates. In the routed slice of run r19 their
+# The tree's delay stages ahead of banks 1 and 2 were counted from estimates. In the routed slice of run r19a their
 # pins see 322.5 and 321.4 ps (SS, late) against 304.3 and 304.4 ps at banks 0 and 3, and the 12.6 ps setup miss
-# from u_bank1/result_valid launches late by that much. One stage (about 20 ps) goes from each.
+# from u_bank1/result_valid launches late by that much. One stage (about 20 ps) goes from each. A third round that
+# did this on r19a (r19b) ended at -23.9 ps, because its repair timed the nets that it changed on the scaled
+# placement estimate and read -6.7 ps as -26.9 ps after its first 114 moves.
 export ECO_REMOVE_CLOCK_BUFFERS ?= clock_u_bank1_delay_1 clock_u_bank2_delay_1
