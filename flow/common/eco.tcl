@@ -65,7 +65,7 @@ if {$incremental} {
 # input net, which is routed again with the touched nets. A name that is not in the database was removed by an
 # earlier round. The change comes after the incremental route has begun, which then routes the net again, and
 # before the estimates, since a change after them leaves their state inconsistent (EST-0104). Made before the
-# incremental route, the net's guides missed the moved loads and the repair stopped with GRT-0703.
+# incremental route began, the net would keep guides that miss the moved loads.
 set bypassed {}
 foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_REMOVE_CLOCK_BUFFERS) : ""}] {
     set inst [$block findInst $name]
@@ -89,8 +89,8 @@ foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_R
 
 # NETS WITH BROKEN GUIDES
 # After a round of the guides mode, some nets have a pin outside their guides (EST-0026 from an estimate by global
-# route, 46 nets on r18b). The third round of r19 stopped with GRT-0703 when its repair changed a cell on one of them,
-# so these nets and their cells are kept as they are.
+# route, 46 nets on r18b and 73 on r19a). The third round (r19b) stopped twice with GRT-0703 in its repair, and ran
+# through once these nets and their cells were kept as they are.
 if {$incremental && !$by_route} {
     utl::teeStringBegin
     estimate_parasitics -global_routing
