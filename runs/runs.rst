@@ -558,9 +558,29 @@ outlines.
      - 0 (detailed router, 5 iterations)
      - 
      - 
+   * - r19a
+     - ``dir_slice``, second ECO round on r18b, scaled estimates, 12 threads
+     - ECO, full sign-off
+     - -18.6 on the repair's estimate; -12.6 at sign-off
+     - -21.9 at sign-off
+     - -0.2 at sign-off
+     - incremental
+     - 0 (detailed router, 8 iterations)
+     - 
+     - 
+   * - r19b
+     - ``dir_slice``, third ECO round on r19a, two clock delay stages removed, 12 threads
+     - ECO, final report (not kept)
+     - -28.3 on the repair's estimate; -23.9 in the final report
+     - -260 in the final report
+     - 
+     - incremental
+     - 0 (detailed router)
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r18 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r19 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
-routed slice of r17c before its ECO (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
+routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
 picture.

@@ -32,16 +32,16 @@ dir_overflow,wire_length_um,166345
 dir_slice,bench_latency_cycles,9
 dir_slice,bench_requests_per_cycle,0.9953
 dir_slice,bench_vector_latency_cycles,13
-dir_slice,cell_area_um2,6163.96
-dir_slice,core_area_um2,132275
-dir_slice,die_area_um2,132551
+dir_slice,cell_area_um2,6399.67
+dir_slice,core_area_um2,137527
+dir_slice,die_area_um2,137804
 dir_slice,excepted_endpoints,458
 dir_slice,exceptions,16
-dir_slice,hold_slack_ns,-0.021397
+dir_slice,hold_slack_ns,-0.000198
 dir_slice,max_delays_ns,1.25
 dir_slice,period_ns,1.25
-dir_slice,power_mw,116.948
-dir_slice,setup_slack_ns,-0.086948
-dir_slice,synth_cells,35467
-dir_slice,timed_endpoints,27978
-dir_slice,wire_length_um,568521
+dir_slice,power_mw,9.65294
+dir_slice,setup_slack_ns,-0.012564
+dir_slice,synth_cells,36054
+dir_slice,timed_endpoints,28234
+dir_slice,wire_length_um,609321

@@ -9,40 +9,40 @@ built as three levels: the top `dir_slice`, the bank partition `dir_bank` placed
 
 ![slice with its routed partitions](runs/dir_slice_place.png)
 
-The picture is the routed slice of run r17, 511.92 x 269.19 um, with the routed partitions of run r16 drawn into their
+The picture is the routed slice of run r19a, 511.92 x 269.19 um, with the routed partitions of run r16 drawn into their
 outlines (`runs/runs.rst` says how it is drawn). The strip's east-west buses fill M6 (light blue) above the partitions.
 
 ## Targets and results
 
 Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a row names run r16a and r16b
-(`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r17c
-(`runs/r17_taller_strip.rst`, the slice built with the RTL of DR-25 and the flow of commit f6b0b12 on the r16
-partitions, routed and finished without an ECO; its sign-off run read the constraints, bench and pending list of
-commit 1e98350), or r18b (`runs/r18_slice_eco_guides.rst`, one ECO round on r17c with the flow of commit 4e6e701,
-judged by `signoff run --only slack,electrical,parasitics`). Both partitions are signed off. The slice is routed
-without violations and fails slack and electrical only.
+(`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r19a
+(`runs/r19_slice_eco_estimates.rst`, the slice routed in r17c with the RTL of DR-25, repaired by one ECO round with
+the flow of commit 4e6e701 in r18b and a second with the flow of commit c5a15b8, and judged by the full sign-off run
+that read the constraints, bench and pending list of commit 832bf69). Both partitions are signed off. The slice
+is routed without violations. Its sign-off run leaves slack open and fails levels, because the partitions' own
+sign-off runs, which that check reads, are not in this machine's build folder.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -55.5 ps (49 endpoints), flat -55.5 ps (53 endpoints) (r18b) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.6 ps (1 endpoint), flat -2.4 ps (3 endpoints) (r18b) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -12.6 ps (4 endpoints), flat -16.2 ps (5 endpoints) (r19a) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.2 ps (1 endpoint), flat -0.2 ps (2 endpoints) (r19a) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 655.0 ps at SS (not met, r18b); 470.7 ps at FF (r17c) | `make flat-clocks`, r16 partitions |
-| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 91.5 ps at SS (r18b) and 77.9 ps at FF (r17c) | `make flat-clocks`, r16 partitions |
+| Clock insertion | 595 ps | 656.2 ps at SS (not met) and 469.9 ps at FF (r19a) | `make flat-clocks`, r16 partitions |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 92.0 ps at SS and 75.4 ps at FF (r19a) | `make flat-clocks`, r16 partitions |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
-| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 294.8 to 310.7 ps to its pins (not met), overflow 230.1 ps and 348.1 ps | `make flat-clocks`, r16 partitions and r18b slice |
-| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 4.34% | `make final-checks`, r16 partitions and r17c slice |
-| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39%, slice 13.25% | `make final-checks`, r16 partitions and r17c slice |
+| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 295.7 to 312.2 ps to its pins (not met), overflow 230.1 ps and 348.8 ps | `make flat-clocks`, r16 partitions and r19a slice |
+| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 5.02% | `make final-checks`, r16 partitions and r19a slice |
+| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39%, slice 14.11% | `make final-checks`, r16 partitions and r19a slice |
 | Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
 | Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins) | r06, r04 |
 | Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r13 |
 | Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r13 |
 | Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r13 |
 | Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.11%, overflow 0.11%, slice 0.49% on VDD and 0.86% on VSS (at the clock branch heads) | r13 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level | r13 sign-off |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice of r19a passes drc and lvs | sign-off |
 | Scan | every chain shifts | all 22 chains, flat, on the r16 partitions and the routed slice of r17c | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r16 partitions and r17c slice |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
@@ -52,12 +52,13 @@ without violations and fails slack and electrical only.
 ## Status
 
 The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (27 checks, run r16b) and
-`dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice is routed again with the RTL of
-DR-25 (run r17c, strip of 64.26 um, outline 511.92 x 269.19 um) and its `rtl` check passes; in its sign-off run on the
-routed slice before any ECO, slack and electrical were open and every other check up to lvs passed, but the drc
-check had not finished, so that run has no verdict. After one ECO round on kept guides (run r18b) the slice reads
-setup -55.5 ps at 49 endpoints, hold -0.6 ps at one, and 10 slew pins over (worst 0.342 ns), and every other check
-that was run on it passed (23 checks, lvs included; drc was not run). `runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r13.
+`dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice (run r19a: the route of r17c,
+strip of 64.26 um, outline 511.92 x 269.19 um, and two ECO rounds) was given a full `signoff run` with `--record`.
+It passed 27 checks, drc (281 of 1,404 windows) and lvs
+included, and gave SIGNOFF FAIL: slack is open (setup -12.6 ps at 4 endpoints, hold -0.2 ps at one), and levels
+failed because no run of the partitions' own has judged their GDS on this machine (the runs of r16 were made in an
+earlier session, and the check reads them under `build/signoff`).
+`runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r19a.
 Each miss is a row of `signoff/pending` with its figure.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
@@ -86,7 +87,7 @@ Closed:
 
 - specification (`doc/interface.rst`, `doc/plan.rst`), the review table and the two protocol models
 - RTL of all three levels with a self-checking testbench of twelve runs; function checks, coverage and mutants pass at
-  every level and run in CI; `.ci/run` passed in a clean clone of commit 5515bdc with an empty HOME
+  every level and run in CI; `.ci/run` passed in a clean clone of commit d7e21af with an empty HOME (43.6 minutes)
 - every level through clock tree, routing, fill and GDS, and through the full `signoff run` (runs r09, r12 and r13)
 - both partitions signed off, after a scripted ECO stage on the routed database (`make bank-eco`, `make
   overflow-eco`): repair with the extracted wires and a new route of every net, then a slew repair by threshold voltage
@@ -108,29 +109,41 @@ Closed:
   and routes every net again on the first route's guides (`ECO_REROUTE=guides`). One round took the slice of r17c
   from -92.6 to -55.5 ps of setup and from -17.0 to -0.6 ps of hold at sign-off (run r18b). A new global route of
   every net gave -197.8 ps (r18a), and a route of the touched nets alone stopped with DRT-1231 (r17)
+- the ECO's estimates against the extraction (`make slice-eco-estimate`, `scripts/eco_estimate_check.py`): the nets
+  of the failing paths extract 16% heavier than the estimate by global route, and the repair now scales the wire
+  capacitance of its estimates by 1.16 (global route) and 1.36 (placement). The second round took the slice from
+  -55.5 to -12.6 ps of setup, and its slew and capacitance pass at sign-off (run r19a)
 - every stage, the slice's steps after placement and the ECO rounds rebuild when the content of what they read
   changes, not on file dates (`scripts/stage_stamps.py`), so a new checkout with an unchanged flow runs no stage again
+  (shown on the overflow partition through placement: every stage current after every file was touched, and a
+  changed pin script redid its floorplan and placement only)
 
 Open:
 
-- Slice timing and slew after one ECO round (r18b): setup -55.5 ps at 49 endpoints on the cross-strip path from
-  `u_inflight.busy[14]` to `u_dispatch.g_dispatch[3].tag[2]`, hold -0.6 ps at one endpoint, 10 slew pins over at SS.
-  The repair's estimate was -1.9 ps. The second ECO round has not been run, and no full sign-off run (drc
-  included) has been made on r18b.
-- Clock insertion 655.0 ps at SS against 595 ps (r13: 724.2 ps), flat on the routed partitions of r16 and the slice
-  of r18b. The trunk reaches the bank clock pins at 294.8 to 310.7 ps against their 285 ps budget (r13: 351 to 370),
-  and the bank's own tree takes 313.5 to 314.8 ps against 310. Skew across the slice (93.1 ps) and the overflow
-  partition's budgets now pass, and every check passed at FF on r17c (the FF figures of r18b are not in this
-  commit). The budgets are judged midway between early and late arrivals, and the insertion limit on the late one,
-  so budgets met exactly would still give about 630 ps (plan, Clocking). At the tree, bank 1 and 2 got delay stages
-  of 31 and 50 ps from estimates, and once routed their pins arrive about 15 ps after those of banks 0 and 3.
+- Slice timing after its second ECO round (r19a): setup -12.6 ps at 4 endpoints, from `u_bank1/result_valid` to
+  `u_output.snoop_data[61]`, and hold -0.2 ps at one endpoint. Slew and capacitance now pass. A third round (r19b)
+  that also took one clock delay stage from banks 1 and 2 read -23.9 ps and was not kept: its repair timed the nets
+  that it changed on the scaled placement estimate, which is heavier than their extraction, so with few picoseconds
+  to gain its own moves looked like losses (`runs/r19_slice_eco_estimates.rst`).
+- The slice's levels check: the partitions' own sign-off runs must be made again on this machine (into
+  `build/signoff`) before the slice's run can pass it. `make scan-sim` and `make reset-sim` were not run again on
+  the slice of r19a (their figures are of r17c).
+- Clock insertion 656.2 ps at SS against 595 ps, flat on the routed partitions of r16 and the slice of r19a (469.9 ps
+  at FF, where every clock check passes). The trunk reaches the bank clock pins at 295.7 to 312.2 ps against their
+  285 ps budget, and the bank's own tree takes 313.5 to 314.8 ps against 310. The budgets are judged midway between
+  early and late arrivals, and the insertion limit on the late one, so budgets met exactly would still give about
+  630 ps (plan, Clocking). A trunk along a lane below the north edge (`SLICE_TRUNK=lane`) reached the banks' pins at
+  221 to 242 ps at global route of the tree database, with an insertion estimate of 572 ps, but it has not been routed,
+  and at the fast corner it spreads the bank pins over 151 to 185 ps on placement estimates.
 - The bank's clock tree: in the placed bank of r16 its SRAM clock pins are the latest sinks (371.4 ps at placement
   parasitics, SS), and the register tree carries about 130 ps of delay stages that line it up with the gated
   branches. Stronger tree buffers and sink clusters gave 348 to 355 ps, a delay-buffer derate nothing (r16d); the
   310 ps budget is not met and no change was made.
-- `make signoff` has not been run end to end as one command: r16 and r17 ran its steps one at a time. In r17 the
-  slice reached its detailed route and was finished by the platform's own fill and report steps for its sign-off run;
-  its two ECO rounds with a 20 ps margin have not been run through.
+- `make signoff` has not been run end to end as one command: r16 to r19 ran its steps one at a time, and the slice's
+  result comes from steps made with several flow commits (r17c's route, r18b's first ECO round with commit 4e6e701,
+  r19a's second with commit c5a15b8). The current flow's first round also removes the two clock delay stages
+  (`ECO_REMOVE_CLOCK_BUFFERS`) and scales its estimates, and has not been run. The build folders of this machine
+  predate the stage keys and hold none, so the next `make signoff` rebuilds every level.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them). The cases now
   catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
   counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
@@ -143,8 +156,8 @@ Open:
   that the top ignores) and the overflow port's `read_issue` condition of `answer_slot_next` (a slot number that no
   bank reads). Two weaknesses from run r09's mutant notes were not looked at again: the stored copy of an
   overflow answer that is never used, and which in-flight table entry records a victim line. The `held_injection` rounds of the ecc case depend on exact cycle alignment, so a pipeline change
-  can make them miss the full-queue case without failing. The bench's twelve runs take about 39 s together, near the
-  40 s that the sign-off command asks for. At a release the overflow's own bench alone must catch 85% of the
+  can make them miss the full-queue case without failing. The bench's twelve runs took 43 s together in the sign-off run of
+  r19a, over the 40 s that the sign-off command asks for, on a machine busy with other runs. At a release the overflow's own bench alone must catch 85% of the
   mutants.
 
 ## Documents
@@ -172,6 +185,7 @@ like) need `xvfb-run` from Debian's `xvfb`.
 | `make bank-eco`, `overflow-eco` | The ECO stage on a routed partition: repair with the extracted wires and a new route of every net, then the slew repair by threshold voltage (`make bank-eco-vt` alone) and a new final report and GDS |
 | `make slice-place-staged`, `slice-route-staged` | The slice on the partitions' views of their placed and tree stages: placement, then tree, global route and detailed route (the order of `make signoff`) |
 | `make bank-stages`, `bank-stamp STAMP_STAGES="finish eco"` | The state of each stage's key at one level; the results in place recorded as current up to the stages named, for a build made before the keys or by hand |
+| `make slice-eco-estimate` | The slice's routed database timed on the ECO's estimates and on its extraction, with the ratio of their wire capacitance over all nets and over the failing paths' nets (`ESTIMATE_BY=placement` for the estimate of later rounds) |
 | `make slice-parts` | The partitions' views for the slice from their final databases: LEF, Liberty one corner a session, netlist, SPEF and GDS |
 | `make signoff` | Every level to GDS from a clean checkout, the slice in step with the partitions and both through their ECO stages, then `signoff run` at every level and the project's own checks |
 | `make final-checks`, `scan-sim`, `reset-sim`, `flat-timing`, `flat-clocks` | The project's own checks on the routed databases |
