@@ -54,29 +54,63 @@ ci:
 # Every level from a clean checkout to GDS. The slice is built in step with the partitions (slice.mk, staged
 # build): placed on their placed views, routed on the views of their trees, and repaired by two rounds of its
 # ECO stage on the views of the routed partitions after their own ECO stage; each ECO round ends with the final
-# report and the assembled layout. The sign-off command runs at every level, and the project's
-# own checks follow on the final databases. Every check runs even when an earlier one fails, and the target fails
-# at the end if any did.
+# report and the assembled layout. The sign-off command runs at every level, a partition's as soon as its ECO stage
+# has ended and the slice's after both (its levels check reads their runs under build/signoff), and the project's
+# own checks follow on the final databases. The steps are prerequisites of each other, so that under make -j the
+# partitions route while the slice does: `make -j4 signoff`. Each level keeps its own thread count, which its stage
+# keys hold, so that a rebuild repeats: 8 for the bank, 6 for the overflow partition and 8 for the slice. Every
+# sign-off run and own check runs even when an earlier one fails, and the target fails at the end if any did.
 OWN_CHECKS = final-checks scan-sim reset-sim cdc-sim flat-timing flat-clocks
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
-signoff:
-	$(MAKE) bank-place overflow-place
+bank-% slice-part-bank: NUM_CORES = 8
+overflow-% slice-part-overflow: NUM_CORES = 6
+slice-%: NUM_CORES = 8
+
+SIGNOFF_STEPS = bank-place overflow-place slice-place bank-cts overflow-cts slice-route bank-eco overflow-eco \
+    slice-eco run-dir_bank run-dir_overflow run-dir_slice own-checks
+
+signoff-start:
+	rm -rf $(SIGNOFF_FAILED)
+	mkdir -p $(SIGNOFF_FAILED)
+
+signoff-bank-place signoff-overflow-place: signoff-%-place: signoff-start
+	$(MAKE) $*-place
+signoff-slice-place: signoff-bank-place signoff-overflow-place
 	$(MAKE) slice-place-staged
-	$(MAKE) bank-cts overflow-cts
+signoff-bank-cts signoff-overflow-cts: signoff-%-cts: signoff-%-place
+	$(MAKE) $*-cts
+signoff-slice-route: signoff-slice-place signoff-bank-cts signoff-overflow-cts
 	$(MAKE) slice-route-staged
-	$(MAKE) bank-finish overflow-finish
-	$(MAKE) bank-eco overflow-eco
+signoff-bank-eco signoff-overflow-eco: signoff-%-eco: signoff-%-cts
+	$(MAKE) $*-finish
+	$(MAKE) $*-eco
+# The views of the routed partitions replace those of their trees only once the slice is routed.
+signoff-slice-eco: signoff-slice-route signoff-bank-eco signoff-overflow-eco
 	$(MAKE) slice-parts
 	$(MAKE) slice-eco
 	$(MAKE) slice-eco ECO_INPUT=6_1_fill
-	@status=0; \
-	for level in $(LEVEL_NAMES); do \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) $$check || status=1; \
-	done; \
-	exit $$status
+
+signoff-run-dir_bank: signoff-bank-eco
+signoff-run-dir_overflow: signoff-overflow-eco
+signoff-run-dir_slice: signoff-slice-eco signoff-run-dir_bank signoff-run-dir_overflow
+SIGNOFF_JOBS_dir_bank = 4
+SIGNOFF_JOBS_dir_overflow = 3
+SIGNOFF_JOBS_dir_slice = 10
+signoff-run-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) || touch $(SIGNOFF_FAILED)/$*
+
+signoff-own-checks: signoff-slice-eco
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || touch $(SIGNOFF_FAILED)/$$check; \
+	done
+
+signoff: signoff-run-dir_slice signoff-own-checks
+	@failed="$$(ls $(SIGNOFF_FAILED))"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
+	echo "make signoff: every sign-off run and own check passed"
+
+.PHONY: signoff-start $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 # The floorplan, scan and cell checks of every level on its routed database.
 final-checks:

@@ -7,7 +7,8 @@ NUM_CORES ?= 4
 # DFFHQx4 is added because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+# ORFS runs its steps one at a time, also under make signoff's -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(DONT_USE)'
 
 LEVELS = bank overflow slice
