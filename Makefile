@@ -94,10 +94,11 @@ signoff-slice-eco: signoff-slice-route signoff-bank-eco signoff-overflow-eco
 signoff-run-dir_bank: signoff-bank-eco
 signoff-run-dir_overflow: signoff-overflow-eco
 signoff-run-dir_slice: signoff-slice-eco signoff-run-dir_bank signoff-run-dir_overflow
+# A phony target gets no pattern rule, so the runs are a static pattern rule.
 SIGNOFF_JOBS_dir_bank = 4
 SIGNOFF_JOBS_dir_overflow = 3
 SIGNOFF_JOBS_dir_slice = 10
-signoff-run-%:
+signoff-run-dir_bank signoff-run-dir_overflow signoff-run-dir_slice: signoff-run-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) || touch $(SIGNOFF_FAILED)/$*
 
 signoff-own-checks: signoff-slice-eco

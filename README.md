@@ -187,7 +187,7 @@ like) need `xvfb-run` from Debian's `xvfb`.
 | `make bank-stages`, `bank-stamp STAMP_STAGES="finish eco"` | The state of each stage's key at one level; the results in place recorded as current up to the stages named, for a build made before the keys or by hand |
 | `make slice-eco-estimate` | The slice's routed database timed on the ECO's estimates and on its extraction, with the ratio of their wire capacitance over all nets and over the failing paths' nets (`ESTIMATE_BY=placement` for the estimate of later rounds) |
 | `make slice-parts` | The partitions' views for the slice from their final databases: LEF, Liberty one corner a session, netlist, SPEF and GDS |
-| `make signoff` | Every level to GDS from a clean checkout, the slice in step with the partitions and both through their ECO stages, then `signoff run` at every level and the project's own checks |
+| `make -j4 signoff` | Every level to GDS from a clean checkout, the slice in step with the partitions and both through their ECO stages, then `signoff run` at every level and the project's own checks; the partitions route, are repaired and take their sign-off runs while the slice routes and is repaired |
 | `make final-checks`, `scan-sim`, `reset-sim`, `flat-timing`, `flat-clocks` | The project's own checks on the routed databases |
 | `make cdc-sim` | The error counters' crossing simulation on the RTL, with a synchronizer model that can resolve a bit one cycle late |
 
@@ -196,7 +196,8 @@ key of what it read: the key of the stage before, the files of the level's flow 
 (every file that no setting names counts as read by synthesis, with the RTL, the settings given on the command line
 or in the environment, `NUM_CORES` included, and the ORFS scripts, platform and tool versions), and for the slice the
 partition views. A stage whose key holds keeps its results. The first stage whose key differs or is missing loses
-its results with every later stage of its level and runs again. Runs repeat exactly only at one thread count, so a
-new `NUM_CORES` rebuilds every level from synthesis. A build folder from before the keys is taken over with `make
+its results with every later stage of its level and runs again. Runs repeat exactly only at one thread count, so each level keeps its own (`dir_bank` 8, `dir_overflow` 6,
+`dir_slice` 8, set in the Makefile), and `NUM_CORES` given on the command line replaces them and rebuilds every
+level from synthesis. A build folder from before the keys is taken over with `make
 <level>-stamp`, or the next run rebuilds it. The slice's stages are recorded each on the views that they were made
 with (`make slice-parts PARTITION_STAGE=3_place` before `make slice-stamp STAMP_STAGES=place`, and so on).
