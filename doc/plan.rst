@@ -616,7 +616,12 @@ global router detoured it by 54 um on M7. The middle of the strip is 45 to 70% f
 many delay stages. A trunk of INVx13 stages 89 um apart along a lane 7 um below the north edge, straight to above
 bank 3 and tapped by the other partitions above their pins, reached the banks' pins at 221 to 242 ps at global route
 of the tree database (305 to 322 ps with the trunk to the centre) and gave an insertion estimate of 572 ps (649 ps). It
-is built with ``SLICE_TRUNK=lane`` (``slice_cts_post_lane.tcl``) and has not been routed. On placement estimates at
+is built with ``SLICE_TRUNK=lane`` (``slice_cts_post_lane.tcl``). Routed (run r20b) and judged flat with the
+routed partitions at SS, it reached the banks' pins at 192 to 209 ps and gave 571.3 ps of insertion, but the top's
+registers, balanced to the partitions' view estimates, arrived 40 to 50 ps after the banks' and the skew across the
+slice was 106.9 ps. With one register-tree delay stage removed by the ECO round, insertion was 556.4 ps and skew
+96.3 ps, both passing, and the bank pins stayed within their 285 ps. The trunk to the centre gave 645.0 ps and
+84.2 ps on the same partitions (run r20a). The lane trunk is not yet the default. On placement estimates at
 the fast corner its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre), because the
 near banks are then reached through delay cells and bank 3 through wire. Wider trunk wires give nothing at sign-off,
 because the extraction rules hold one width a layer: a 0.16 um wide M6 wire extracts as a 0.032 um one. M7 runs north

@@ -578,8 +578,48 @@ outlines.
      - 0 (detailed router)
      - 
      - 
+   * - r20a
+     - ``dir_overflow``, ``make -j4 signoff`` from empty folders, 6 threads
+     - GDS, sign-off
+     - +92.9
+     - 0
+     - +8.4
+     - 0
+     - pass
+     - 
+     - 2,182.3
+   * - r20a
+     - ``dir_bank``, ``make -j4 signoff`` from empty folders, 8 threads
+     - GDS, sign-off
+     - +2.4
+     - 0
+     - +2.5
+     - 0
+     - pass
+     - 
+     - 6,661.4
+   * - r20a
+     - ``dir_slice``, ``make -j4 signoff``, two ECO rounds, 8 threads
+     - ECO, sign-off run (drc and lvs not ended)
+     - -6.8 (sign-off slack check); flat -10.7
+     - -9.2
+     - -0.6 (sign-off slack check); flat -0.6
+     - 0
+     - not ended
+     - 43,193 (own check)
+     - 6,392.1
+   * - r20b
+     - ``dir_slice``, lane trunk, one ECO round with one register-tree delay stage removed, 8 threads
+     - ECO, final report
+     - -5.52 in the final report; flat -18.6
+     - -9.06 in the final report
+     - -6.26 in the final report; flat -4.7
+     - 0 (3 in the ECO's incremental route)
+     - not run
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r19 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r20 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -18,20 +18,22 @@ Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a r
 (`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r19a
 (`runs/r19_slice_eco_estimates.rst`, the slice routed in r17c with the RTL of DR-25, repaired by one ECO round with
 the flow of commit 4e6e701 in r18b and a second with the flow of commit c5a15b8, and judged by the full sign-off run
-that read the constraints, bench and pending list of commit 832bf69). Both partitions are signed off. The slice
+that read the constraints, bench and pending list of commit 832bf69), or r20a and r20b (`runs/r20_make_signoff_rebuild.rst`:
+`make -j4 signoff` of commit db5917c from empty work folders, and the lane trunk routed). Both partitions are signed off,
+again in r20a with the same figures. The slice
 is routed without violations. Its sign-off run leaves slack open and fails levels, because the partitions' own
 sign-off runs, which that check reads, are not in this machine's build folder.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b), overflow +92.9 ps (r16a); slice -12.6 ps (4 endpoints), flat -16.2 ps (5 endpoints) (r19a) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b), overflow +8.4 ps (r16a); slice -0.2 ps (1 endpoint), flat -0.2 ps (2 endpoints) (r19a) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice -12.6 ps (4 endpoints), flat -16.2 ps (5 endpoints) (r19a); slice -6.8 ps (2 endpoints), flat -10.7 ps (3 endpoints) (r20a) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); slice -0.2 ps (1 endpoint), flat -0.2 ps (2 endpoints) (r19a); slice -0.6 ps (1 endpoint), flat -0.6 ps (1 endpoint) (r20a) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 656.2 ps at SS (not met) and 469.9 ps at FF (r19a) | `make flat-clocks`, r16 partitions |
-| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 92.0 ps at SS and 75.4 ps at FF (r19a) | `make flat-clocks`, r16 partitions |
+| Clock insertion | 595 ps | 656.2 ps at SS (not met) and 469.9 ps at FF (r19a); 645.0 ps at SS (not met, r20a); lane trunk 556.4 ps at SS and 391.8 ps at FF (r20b, not the default) | `make flat-clocks`, r16 partitions |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 92.0 ps at SS and 75.4 ps at FF (r19a), 84.2 ps at SS (r20a), lane trunk 96.3 ps (r20b) | `make flat-clocks`, r16 partitions |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
 | Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 295.7 to 312.2 ps to its pins (not met), overflow 230.1 ps and 348.8 ps | `make flat-clocks`, r16 partitions and r19a slice |
 | Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 5.02% | `make final-checks`, r16 partitions and r19a slice |
@@ -43,23 +45,34 @@ sign-off runs, which that check reads, are not in this machine's build folder.
 | Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r13 |
 | Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.11%, overflow 0.11%, slice 0.49% on VDD and 0.86% on VSS (at the clock branch heads) | r13 sign-off |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice of r19a passes drc and lvs | sign-off |
-| Scan | every chain shifts | all 22 chains, flat, on the r16 partitions and the routed slice of r17c | `make scan-sim` |
-| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r16 partitions and r17c slice |
+| Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r20a | `make scan-sim` |
+| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r20a |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level | r13 sign-off |
 | Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
 
 ## Status
 
-The partitions are signed off: `signoff run` gives SIGNOFF PASS for `dir_bank` (27 checks, run r16b) and
-`dir_overflow` (28 checks, run r16a), both rebuilt from empty work folders. The slice (run r19a: the route of r17c,
-strip of 64.26 um, outline 511.92 x 269.19 um, and two ECO rounds) was given a full `signoff run` with `--record`.
-It passed 27 checks, drc (281 of 1,404 windows) and lvs
-included, and gave SIGNOFF FAIL: slack is open (setup -12.6 ps at 4 endpoints, hold -0.2 ps at one), and levels
-failed because no run of the partitions' own has judged their GDS on this machine (the runs of r16 were made in an
-earlier session, and the check reads them under `build/signoff`).
-`runs/signoff.csv` holds the partitions' figures of r16 and the slice's of r19a.
-Each miss is a row of `signoff/pending` with its figure.
+Run r20 (`runs/r20_make_signoff_rebuild.rst`) began on an empty build folder. `make -j4 signoff` of commit db5917c
+rebuilt every level: both partitions give SIGNOFF PASS again with the figures of r16 to the last digit (`dir_bank`
+28 checks, setup +2.4 ps, hold +2.5 ps; `dir_overflow` 28 checks, +92.9 ps, +8.4 ps), and the slice's route repeats
+r17c. The slice's two ECO rounds, with the current flow, end at setup -6.79 ps and hold -1.52 ps in the flow's final
+report (flat: -10.7 ps at 3 endpoints and -0.6 ps at 1). The slice's own sign-off run of that result reads setup -6.8 ps at 2
+endpoints and hold -0.6 ps at 1 (its slack check; electrical and ten more checks had passed), but its drc, lvs and
+remaining checks were still running when these figures were written, so `runs/signoff.csv` still holds r19a's. The partitions' runs now stand under `build/signoff`, where the slice's
+levels check found both PASS; the pending row `dir_slice:levels` is removed. In that build the sign-off steps of
+`make signoff` had no recipe (a phony target gets no pattern rule), so the three sign-off runs were started by hand;
+commit 07b757b mends the rule, and it has not yet run.
+
+The trunk along the north lane, routed and repaired by one ECO round on a copy (r20b), meets the insertion limit
+(556.4 ps) and the skew across the slice (96.3 ps) at SS once one delay stage of the top's register tree is removed,
+where the trunk to the centre gives 645.0 ps. Its flat setup after one round is -18.6 ps and hold -4.7 ps. It is not
+yet the default.
+
+Earlier status (r16 to r19): the partitions were signed off in r16; the slice of r19a (the route of r17c, strip of 64.26 um, outline 511.92 x 269.19 um, and two ECO rounds)
+was given a full `signoff run` with `--record`: 27 checks passed, drc (281 of 1,404 windows) and lvs included, with
+slack open (setup -12.6 ps at 4 endpoints, hold -0.2 ps at one) and levels failing for want of the partitions' runs
+on that machine.
 
 Run r15 (`runs/r15_partition_pin_nets.rst`) found why the slice's global route overflowed on M6: the router kept
 the 508 nets that join partition pins only on M5 to M7. The slice now buffers each of them in the strip before
@@ -125,9 +138,16 @@ Open:
   that also took one clock delay stage from banks 1 and 2 read -23.9 ps and was not kept: its repair timed the nets
   that it changed on the scaled placement estimate, which is heavier than their extraction, so with few picoseconds
   to gain its own moves looked like losses (`runs/r19_slice_eco_estimates.rst`).
-- The slice's levels check: the partitions' own sign-off runs must be made again on this machine (into
-  `build/signoff`) before the slice's run can pass it. `make scan-sim` and `make reset-sim` were not run again on
-  the slice of r19a (their figures are of r17c).
+- Slice timing after the two ECO rounds of r20a: setup -6.8 ps at 2 endpoints, hold -0.6 ps at 1 (sign-off slack
+  check). The slice's sign-off run of r20a had not ended (drc, lvs) when this README was written; its figures are
+  not yet in `runs/signoff.csv`, which holds r19a's.
+- Make the lane trunk the default with one register-tree delay stage fewer, and take the slice through its tree,
+  route and ECO rounds again. `scripts/stage_stamps.py` counts the trunk script that `SLICE_TRUNK` leaves unused as
+  read by synthesis, so changing the setting rebuilds the slice from synthesis; it should count both as read by the
+  tree stage. In r20b the ECO's incremental route found no wire on any of the 1,840 touched nets (FLW-0963) and left
+  3 overflow on M2; why was not found.
+- The second ECO round repairs on the scaled placement estimate, from which its own moves look like losses (r19b,
+  r20a: -11.16 ps extracted read as -31.4 ps); it still gained 4.4 ps in r20a.
 - Clock insertion 656.2 ps at SS against 595 ps, flat on the routed partitions of r16 and the slice of r19a (469.9 ps
   at FF, where every clock check passes). The trunk reaches the bank clock pins at 295.7 to 312.2 ps against their
   285 ps budget, and the bank's own tree takes 313.5 to 314.8 ps against 310. The budgets are judged midway between
@@ -139,11 +159,10 @@ Open:
   parasitics, SS), and the register tree carries about 130 ps of delay stages that line it up with the gated
   branches. Stronger tree buffers and sink clusters gave 348 to 355 ps, a delay-buffer derate nothing (r16d); the
   310 ps budget is not met and no change was made.
-- `make signoff` has not been run end to end as one command: r16 to r19 ran its steps one at a time, and the slice's
-  result comes from steps made with several flow commits (r17c's route, r18b's first ECO round with commit 4e6e701,
-  r19a's second with commit c5a15b8). The current flow's first round also removes the two clock delay stages
-  (`ECO_REMOVE_CLOCK_BUFFERS`) and scales its estimates, and has not been run. The build folders of this machine
-  predate the stage keys and hold none, so the next `make signoff` rebuilds every level.
+- `make -j4 signoff` ran as one command from empty folders in r20a (about 5 h 10 min to the end of the own checks),
+  but with the sign-off runs started by hand; the mended rule (commit 07b757b) has not run. Its own checks ran:
+  floorplan, scan, cell, scan shift (22 chains of the slice, 4 of each partition), reset (0 unknown bits in 800
+  samples) and crossing checks pass; flat timing and flat clocks fail with the figures above.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them). The cases now
   catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
   counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
