@@ -40,7 +40,8 @@ r20a, ``make -j4 signoff``
     ``u_bank0/result_valid`` to ``u_output.snoop_data[57]``), hold at FF -0.6 ps at 1 endpoint in func and shift
     (``u_output.snoop_data[14]`` to ``g_result[2].u_queue.g_entry[4].core[5]``, a scan input). Electrical,
     parasitics, corners, equiv, crossings, structure, design, grid, placement, size, lock and bench had passed;
-    drc, lvs and the rest were still running. The run read the pending list as it stood before this record.
+    by 02:15 coverage, power, gatesim, routing, ir, mutants, rtl and lvs had passed too; drc and the checks after it
+    were still running. The run read the pending list as it stood before this record.
   - ``signoff run signoff/dir_slice.toml --only levels`` on the slice of the first round: both partitions' runs say
     PASS; the check failed only because the pending row ``dir_slice:levels`` had nothing under it. The row is
     removed.

@@ -58,8 +58,8 @@ rebuilt every level: both partitions give SIGNOFF PASS again with the figures of
 28 checks, setup +2.4 ps, hold +2.5 ps; `dir_overflow` 28 checks, +92.9 ps, +8.4 ps), and the slice's route repeats
 r17c. The slice's two ECO rounds, with the current flow, end at setup -6.79 ps and hold -1.52 ps in the flow's final
 report (flat: -10.7 ps at 3 endpoints and -0.6 ps at 1). The slice's own sign-off run of that result reads setup -6.8 ps at 2
-endpoints and hold -0.6 ps at 1 (its slack check; electrical and ten more checks had passed), but its drc, lvs and
-remaining checks were still running when these figures were written, so `runs/signoff.csv` still holds r19a's. The partitions' runs now stand under `build/signoff`, where the slice's
+endpoints and hold -0.6 ps at 1 (its slack check; electrical, lvs and eighteen more checks had passed), but its drc and
+the checks after it were still running when these figures were written, so `runs/signoff.csv` still holds r19a's. The partitions' runs now stand under `build/signoff`, where the slice's
 levels check found both PASS; the pending row `dir_slice:levels` is removed. In that build the sign-off steps of
 `make signoff` had no recipe (a phony target gets no pattern rule), so the three sign-off runs were started by hand;
 commit 07b757b mends the rule, and it has not yet run.
@@ -139,7 +139,7 @@ Open:
   that it changed on the scaled placement estimate, which is heavier than their extraction, so with few picoseconds
   to gain its own moves looked like losses (`runs/r19_slice_eco_estimates.rst`).
 - Slice timing after the two ECO rounds of r20a: setup -6.8 ps at 2 endpoints, hold -0.6 ps at 1 (sign-off slack
-  check). The slice's sign-off run of r20a had not ended (drc, lvs) when this README was written; its figures are
+  check). The slice's sign-off run of r20a had not ended (drc; lvs passed) when this README was written; its figures are
   not yet in `runs/signoff.csv`, which holds r19a's.
 - Make the lane trunk the default with one register-tree delay stage fewer, and take the slice through its tree,
   route and ECO rounds again. `scripts/stage_stamps.py` counts the trunk script that `SLICE_TRUNK` leaves unused as
