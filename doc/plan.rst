@@ -584,14 +584,15 @@ counted from its own clock pin, and holds for the four banks alike because they 
    * - Slice clock pin to any flip-flop or SRAM clock pin
      - at most 595 ps
      - the core tile's tree
-   * - Bank: its clock pin to its registers and SRAMs
-     - 310 ps
-     - routed bank: 229 to 309 ps
+   * - Bank: its clock pin to its registers and SRAMs, driven from beside its pin
+     - 320 ps (310 ps up to run r20)
+     - routed bank: 229 to 309 ps from an ideal edge; 314.8 to 315.4 ps flat, driven by a BUFx12 beside its pin
+       (run r20b)
    * - Overflow: its clock pin to its registers and SRAMs
      - 260 ps
      - routed overflow: 160 to 255 ps
    * - Top: slice pin to each bank's clock pin
-     - 285 ps, the rest of the 595 ps
+     - 275 ps, the rest of the 595 ps (285 ps up to run r20)
      - trunk of about 480 um to the farthest bank
    * - Top: slice pin to the overflow's clock pin
      - the banks' arrival plus 50 to 70 ps
@@ -602,6 +603,14 @@ counted from its own clock pin, and holds for the four banks alike because they 
    * - Skew across the slice, SRAM clock pins included
      - 100 ps
      -
+
+The bank's budget was first its own routed tree's latest arrival, which the partition's run times from an ideal
+edge at its clock pin. In the slice the pin has a driver: the pin's net runs 11 ps of wire inside the bank to the
+tree's root, where a BUFx12 beside the pin gives it 55 ps of slew (run r20b, flat at SS). The banks driven so took
+314.8 to 315.4 ps, and bank 2, then driven over the 60 um from the trunk's lane, 321.6 ps with 96 ps of slew at the
+root. The bank's budget is therefore 320 ps from a driver beside its pin, every partition's pin gets one, and the
+top's budget to the banks' pins falls by the same 10 ps to 275 ps (345 ps to the overflow's), so that the sums are
+unchanged.
 
 The budgets leave no margin inside the 595 ps. The farthest bank's clock pin is about 480 um of wire from the slice
 pin. In the flat clock report of run r10 (routed partitions, the top after its tree with placement parasitics) the
@@ -621,7 +630,9 @@ routed partitions at SS, it reached the banks' pins at 192 to 209 ps and gave 57
 registers, balanced to the partitions' view estimates, arrived 40 to 50 ps after the banks' and the skew across the
 slice was 106.9 ps. With one register-tree delay stage removed by the ECO round, insertion was 556.4 ps and skew
 96.3 ps, both passing, and the bank pins stayed within their 285 ps. The trunk to the centre gave 645.0 ps and
-84.2 ps on the same partitions (run r20a). The lane trunk is not yet the default. On placement estimates at
+84.2 ps on the same partitions (run r20a). The lane trunk is the default from run r21, with two changes from
+r20b: the register tree's delay chain aims REGISTER_TREE_LEAD (40 ps) before the partitions' registers, and every
+partition pin that the trunk does not end at gets a BUFx12 beside it. On placement estimates at
 the fast corner its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre), because the
 near banks are then reached through delay cells and bank 3 through wire. Wider trunk wires give nothing at sign-off,
 because the extraction rules hold one width a layer: a 0.16 um wide M6 wire extracts as a 0.032 um one. M7 runs north
@@ -659,9 +670,10 @@ Mesh stop pin order
        - ``snoop_valid``, ``snoop_data[0]`` to ``snoop_data[99]``, ``snoop_credit``
 
 Clock latency budgets
-  One budget per partition, from its clock pin to its registers and SRAMs at SS: 310 ps for the bank (all four
-  instances) and 260 ps for the overflow. The top brings ``core_clk`` to the banks' pins within 285 ps and to the
-  overflow's pin 50 to 70 ps later (Clocking).
+  One budget per partition, from its clock pin to its registers and SRAMs at SS: 320 ps for the bank (all four
+  instances), driven from beside its pin, and 260 ps for the overflow. The top brings ``core_clk`` to the banks'
+  pins within 275 ps and to the overflow's pin 50 to 70 ps later (Clocking). The bank's budget was 310 ps and the
+  top's 285 ps at the freeze; the flat clock report of run r20b gave the reason for the change (Clocking).
 
 Outlines
   The bank is 106.704 x 201.96 um, the outline that a starting utilization of 53% gives (52.8%). The overflow is

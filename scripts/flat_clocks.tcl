@@ -5,8 +5,13 @@ set clock core_clk
 set insertion_limit 595.0
 set partition_skew_limit 80.0
 set slice_skew_limit 100.0
-set partition_budgets {dir_bank 310.0 dir_overflow 260.0}
-set pin_budgets {dir_bank 285.0 dir_overflow 355.0}
+# The budgets of the plan (Clocking). The bank's was 310 ps, its own routed tree's latest arrival from an ideal edge
+# at its pin, and the top's 285 ps. Flat at SS in run r20b, the banks driven by a BUFx12 beside their pins took
+# 314.8 to 315.4 ps, because the pin's net inside the bank runs 11 ps of wire to the tree's root, and a real
+# driver gives it 55 ps of slew there. The bank's budget is 320 ps from a driver beside its pin, and the top's
+# 275 ps to the banks' pins and 345 ps to the overflow's, so that the sums stay as they were.
+set partition_budgets {dir_bank 320.0 dir_overflow 260.0}
+set pin_budgets {dir_bank 275.0 dir_overflow 345.0}
 
 # SINKS
 # Every register and SRAM clock pin must be reached by one of the two clocks.

@@ -59,10 +59,20 @@ HOOKS = {
                   "MACRO_PLACEMENT_TCL", "MACRO_PLACEMENT", "TAPCELL_TCL", "PDN_TCL"]
                  + step_hooks("FLOORPLAN", "MACRO_PLACE", "PDN"),
     "place": step_hooks("GLOBAL_PLACE_SKIP_IO", "IO_PLACEMENT", "GLOBAL_PLACE", "RESIZE", "DETAIL_PLACE"),
-    "cts": step_hooks("CTS"),
+    "cts": step_hooks("CTS") + ["SLICE_TRUNK_SCRIPTS"],
     "route": step_hooks("GLOBAL_ROUTE", "DETAIL_ROUTE", "FILLCELL"),
     "finish": step_hooks("DENSITY_FILL", "FINAL_REPORT") + ["FILL_CONFIG"],
 }
+
+# Settings given on the command line or in the environment key synthesis, the ECO's own (ECO_*) the ECO alone, and
+# these the stage named here.
+SETTING_STAGE = {"SLICE_TRUNK": "cts", "TRUNK_STAGE_LENGTH": "cts", "TRUNK_LANE_DEPTH": "cts",
+                 "REGISTER_TREE_LEAD": "cts"}
+
+
+def setting_stage(name):
+    return "eco" if name.startswith("ECO_") else SETTING_STAGE.get(name, "synth")
+
 
 # Scripts that the make rules run by name
 RUN_SCRIPTS = {
@@ -322,9 +332,8 @@ class Level:
             entries.append(["previous", previous_key])
         for path in self.files[stage]:
             entries.append([f"file {label(path)}", digest_file(path)])
-        # The ECO's own settings key the ECO alone.
         for name, value in self.settings.items():
-            if stage == ("eco" if name.startswith("ECO_") else "synth"):
+            if stage == setting_stage(name):
                 entries.append([f"setting {name}", value])
         if stage == "synth":
             if self.installation is None:

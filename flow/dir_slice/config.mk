@@ -81,10 +81,14 @@ export PART_BUFFER_SPREAD ?= 40
 # The partitions hang on a trunk of their own, and the top's register tree behind a delay chain that lines it up
 # with the partitions' registers.
 export PRE_CTS_TCL = $(SLICE)/slice_cts_pre.tcl
-# SLICE_TRUNK=lane runs the trunk along a lane below the north edge straight to the farthest partition, which the
-# others tap (slice_cts_post_lane.tcl, plan, Clocking). It was measured at global route of the tree database only.
-SLICE_TRUNK ?= centre
+# The trunk runs along a lane below the north edge straight to the farthest partition, which the others tap
+# (slice_cts_post_lane.tcl, plan, Clocking). Routed in run r20b, it reached the banks' pins at 188 to 208 ps where
+# the trunk to the strip's centre (SLICE_TRUNK=centre, slice_cts_post.tcl) reached them at 292 to 297 ps (r20a),
+# and the slice's insertion fell from 645.0 to 556.4 ps (SS, flat).
+SLICE_TRUNK ?= lane
 export POST_CTS_TCL = $(SLICE)/$(if $(filter lane,$(SLICE_TRUNK)),slice_cts_post_lane.tcl,slice_cts_post.tcl)
+# Both trunk scripts are read by the tree stage alone, whichever is chosen (scripts/stage_stamps.py).
+export SLICE_TRUNK_SCRIPTS = $(SLICE)/slice_cts_post.tcl $(SLICE)/slice_cts_post_lane.tcl
 # The trunk and the branches route on M6 and M7 (MIN_CLK_ROUTING_LAYER holds only clock nets that drive no
 # register). In run r13 the last trunk stage detoured over M4 and M5 (116 um for 64 um, 153 ps of slew at the
 # branch heads). Two trunk stages and branch stages of up to 120 um took the banks' pins from 367 to 390 ps to 287
@@ -95,6 +99,14 @@ export BRANCH_STAGE_LENGTH ?= 120
 # The lane trunk's INVx13 stages stand at most TRUNK_STAGE_LENGTH um apart, TRUNK_LANE_DEPTH um below the north edge.
 export TRUNK_STAGE_LENGTH ?= 100
 export TRUNK_LANE_DEPTH ?= 7.0
+# The lane trunk sizes the top's register delay chain on placement estimates. Routed (run r20b, flat at SS,
+# midway arrivals) the banks' pins came at 192 to 209 ps, where global route of the tree database had read 221 to
+# 242 ps, and the top's registers were clocked 40 to 50 ps after the partitions'. With one of the chain's six stages removed
+# by the ECO round, the top's median register still came 38 ps after the mean of the banks' medians, and the
+# latest top register (523.5 ps) set the skew across the slice (96.3 ps, limit 100) over the earliest bank
+# register (427.1 ps). REGISTER_TREE_LEAD ps come off the chain's target, two 20 ps stages: the latest top
+# register then comes about 10 ps before the latest bank SRAM (513.1 ps).
+export REGISTER_TREE_LEAD ?= 40
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
@@ -123,9 +135,14 @@ export ECO_SETUP_MARGIN ?= 20
 # scaled placement estimate, where the unscaled route estimate gave them +36 to +54 ps.
 export ECO_WIRE_CAP_SCALE ?= 1.16
 export ECO_PLACEMENT_CAP_SCALE ?= 1.36
-# The tree's delay stages ahead of banks 1 and 2 were counted from estimates. In the routed slice of run r19a their
+# With the trunk to the centre, the tree's delay stages ahead of banks 1 and 2 were counted from estimates. In the routed slice of run r19a their
 # pins see 322.5 and 321.4 ps (SS, late) against 304.3 and 304.4 ps at banks 0 and 3, and the 12.6 ps setup miss
 # from u_bank1/result_valid launches late by that much. One stage (about 20 ps) goes from each. A third round that
 # did this on r19a (r19b) ended at -23.9 ps, because its repair timed the nets that it changed on the scaled
 # placement estimate and read -6.7 ps as -26.9 ps after its first 114 moves.
+# The lane trunk has no such stages to remove (REGISTER_TREE_LEAD).
+ifeq ($(SLICE_TRUNK),lane)
+export ECO_REMOVE_CLOCK_BUFFERS ?=
+else
 export ECO_REMOVE_CLOCK_BUFFERS ?= clock_u_bank1_delay_1 clock_u_bank2_delay_1
+endif

@@ -138,6 +138,11 @@ foreach pin $::partition_clocks {
     }
     set tap_master [expr {$tap_inverted ? $tap_inverter : $delay_master}]
     set net [clock_buffer clock_${name}_tap $tap_master $tap_net $pin_x $lane_y]
+    # The partition's clock pin is driven from beside it. In the routed slice of run r20b bank 2, the only
+    # partition then driven over the 60 um from the lane, saw 68 ps of slew at its first clock buffer's input
+    # and 96 ps at its tree's root, against 29 to 33 ps and 55 to 56 ps in the banks driven from beside their pins,
+    # and its registers were clocked 6.5 ps later after their pin.
+    set net [clock_buffer clock_${name}_drive $delay_master $net $pin_x [expr {$pin_y + 2.0}]]
     $pin connect $net
     lappend branch_nets $net
 }
@@ -171,7 +176,8 @@ foreach pin $::partition_clocks arrival $register_arrivals net $branch_nets {
 
 # REGISTER DELAY
 # The register tree's delay chain is sized so that the top's registers see, on average, the mean arrival of the
-# partitions' registers.
+# partitions' registers less REGISTER_TREE_LEAD ps, which the routed slice of run r20b showed the estimates to
+# miss by (config.mk).
 proc clock_arrival {pins} {
     set total 0.0
     set count 0
@@ -199,7 +205,7 @@ foreach pin $::partition_clocks latency $latencies {
     set pin_arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
     set target [expr {$target + $pin_arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
 }
-set target [expr {$target / [llength $::partition_clocks]}]
+set target [expr {$target / [llength $::partition_clocks] - $::env(REGISTER_TREE_LEAD)}]
 set before [clock_arrival $register_pins]
 set delay_stages [expr {max(0, round(($target - $before) / $stage_delay))}]
 
@@ -212,8 +218,8 @@ foreach iterm $register_loads {
 }
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 954 [format "register tree behind %d delay stages: mean register arrival %.1f ps, partitions' registers %.1f ps" \
-    $delay_stages [clock_arrival $register_pins] $target]
+utl::info FLW 954 [format "register tree behind %d delay stages: mean register arrival %.1f ps, target %.1f ps (the partitions' registers less %s ps)" \
+    $delay_stages [clock_arrival $register_pins] $target $::env(REGISTER_TREE_LEAD)]
 global_connect
 
 source $::env(PROJECT_ROOT)/flow/common/cts_post.tcl
