@@ -631,7 +631,8 @@ registers, balanced to the partitions' view estimates, arrived 40 to 50 ps after
 slice was 106.9 ps. With one register-tree delay stage removed by the ECO round, insertion was 556.4 ps and skew
 96.3 ps, both passing, and the bank pins stayed within their 285 ps. The trunk to the centre gave 645.0 ps and
 84.2 ps on the same partitions (run r20a). The lane trunk is the default from run r21, with two changes from
-r20b: the register tree's delay chain aims REGISTER_TREE_LEAD (40 ps) before the partitions' registers, and every
+r20b: the register tree's delay chain aims REGISTER_TREE_LEAD (20 ps; 40 ps in run r21a gave -46.56 ps of setup at
+global route) before the partitions' registers, and every
 partition pin that the trunk does not end at gets a BUFx12 beside it. On placement estimates at
 the fast corner its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre), because the
 near banks are then reached through delay cells and bank 3 through wire. Wider trunk wires give nothing at sign-off,

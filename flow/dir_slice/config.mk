@@ -104,9 +104,12 @@ export TRUNK_LANE_DEPTH ?= 7.0
 # 242 ps, and the top's registers were clocked 40 to 50 ps after the partitions'. With one of the chain's six stages removed
 # by the ECO round, the top's median register still came 38 ps after the mean of the banks' medians, and the
 # latest top register (523.5 ps) set the skew across the slice (96.3 ps, limit 100) over the earliest bank
-# register (427.1 ps). REGISTER_TREE_LEAD ps come off the chain's target, two 20 ps stages: the latest top
-# register then comes about 10 ps before the latest bank SRAM (513.1 ps).
-export REGISTER_TREE_LEAD ?= 40
+# register (427.1 ps). REGISTER_TREE_LEAD ps come off the chain's target. With 40 ps (run r21a) the chain got 4
+# stages, its estimate 57 ps before the partitions' registers, and the global-route repair ended at setup -46.56 ps
+# (TNS -679, worst at a clock gate's enable in the top) and hold -17.98 ps, which its hold repair left unchanged
+# over 580 iterations. With 20 ps (run r21b) the chain got 5 stages, one fewer than r20b,
+# as r20b's ECO round had left it, and the global-route repair ended at -16.98 ps and +9.69 ps.
+export REGISTER_TREE_LEAD ?= 20
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
