@@ -633,7 +633,10 @@ slice was 106.9 ps. With one register-tree delay stage removed by the ECO round,
 84.2 ps on the same partitions (run r20a). The lane trunk is the default from run r21, with two changes from
 r20b: the register tree's delay chain aims REGISTER_TREE_LEAD (20 ps; 40 ps in run r21a gave -46.56 ps of setup at
 global route) before the partitions' registers, and every
-partition pin that the trunk does not end at gets a BUFx12 beside it. On placement estimates at
+partition pin that the trunk does not end at gets a BUFx12 beside it. Routed and repaired once (run r21b, flat at SS),
+it gave 581.1 ps of insertion, the banks inside at 314.1 to 315.4 ps and their pins at 192.3 to 229.2 ps, but 116.2 ps
+of skew across the slice: the pin drivers added 16 to 21 ps to the banks that the trunk passes, which the balance on
+placement estimates did not show, so bank 0 came 37 ps after bank 3. On placement estimates at
 the fast corner its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre), because the
 near banks are then reached through delay cells and bank 3 through wire. Wider trunk wires give nothing at sign-off,
 because the extraction rules hold one width a layer: a 0.16 um wide M6 wire extracts as a 0.032 um one. M7 runs north

@@ -1,5 +1,5 @@
 Run r20: make signoff from empty work folders, and the lane trunk routed
-=======================================================================
+========================================================================
 
 The machine's build folder was empty at the start of this run. ``make -j4 signoff`` (the flow of commit db5917c, from a
 clean checkout of it) built every level again, with each level's pinned thread count: ``dir_bank`` 8,
@@ -69,6 +69,15 @@ r20b, the lane trunk (``exp``, 8 threads)
   - Its incremental global route gave 0 of the 1,840 touched nets a wire to remove (FLW-0963; the centre trunk's
     round: 816 of 948) and ended with 3 overflow on M2; why was not found. The detailed route still reached 0
     violations.
+
+The slice's sign-off run, again
+  The first run was stopped by the end of the session during drc. It was started again on the same databases, from a
+  clean checkout of commit 89da60f (``signoff run signoff/dir_slice.toml -j 6``, 63 minutes, while run r21 placed
+  the slice in another work folder). Verdict SIGNOFF FAIL: 28 checks passed, drc (281 of the 1,404 windows, the 18
+  rules that stock blocks break too aside) and lvs among them; slack open with the figures above; record failed,
+  because ``power_mw`` read 117.08 mW against the 9.65 mW that ``runs/signoff.csv`` holds from r19a, whose run
+  could not count the partitions' own runs (each bank now counts with its 23.1 mW, the overflow with 15.03 mW).
+  The run was not given ``--record``, so ``runs/signoff.csv`` still holds r19a's figures.
 
 What it decided
   ``make signoff`` rebuilds the partitions exactly and the slice's route exactly at pinned thread counts. The lane

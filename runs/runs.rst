@@ -600,12 +600,12 @@ outlines.
      - 6,661.4
    * - r20a
      - ``dir_slice``, ``make -j4 signoff``, two ECO rounds, 8 threads
-     - ECO, sign-off run (drc and lvs not ended)
+     - ECO, sign-off run: 28 checks passed, slack open, record failed (power)
      - -6.8 (sign-off slack check); flat -10.7
      - -9.2
      - -0.6 (sign-off slack check); flat -0.6
      - 0
-     - not ended
+     - pass
      - 43,193 (own check)
      - 6,392.1
    * - r20b
@@ -618,8 +618,28 @@ outlines.
      - not run
      - 
      - 
+   * - r21a
+     - ``dir_slice``, lane trunk as default, ``REGISTER_TREE_LEAD=40``, from synthesis, 8 threads
+     - global route (detailed route stopped)
+     - -46.56 after the global-route repair
+     - -679.06
+     - -17.98
+     - 0
+     - 
+     - 
+     - 
+   * - r21b
+     - ``dir_slice``, lane trunk, ``REGISTER_TREE_LEAD=20``, one ECO round, 8 threads
+     - ECO, sign-off run: 28 checks passed, slack open (hold)
+     - +7.8 (sign-off slack check); flat +2.4
+     - 0
+     - -0.58 (sign-off slack check); flat -0.6
+     - 0
+     - pass
+     - 43,002 (own check)
+     - 6,372.7
 
-Runs r01 to r05 and r07 to r20 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r21 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -15,59 +15,65 @@ outlines (`runs/runs.rst` says how it is drawn). The strip's east-west buses fil
 ## Targets and results
 
 Figures come from run r13 (`runs/r13_partition_ecos_slice_route.rst`) unless a row names run r16a and r16b
-(`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45) or r19a
-(`runs/r19_slice_eco_estimates.rst`, the slice routed in r17c with the RTL of DR-25, repaired by one ECO round with
-the flow of commit 4e6e701 in r18b and a second with the flow of commit c5a15b8, and judged by the full sign-off run
-that read the constraints, bench and pending list of commit 832bf69), or r20a and r20b (`runs/r20_make_signoff_rebuild.rst`:
-`make -j4 signoff` of commit db5917c from empty work folders, and the lane trunk routed). Both partitions are signed off,
-again in r20a with the same figures. The slice
-is routed without violations. Its sign-off run leaves slack open and fails levels, because the partitions' own
-sign-off runs, which that check reads, are not in this machine's build folder.
+(`runs/r16_staged_slice_build.rst`, the partitions rebuilt with the flow of commit c0d6d45), r19a
+(`runs/r19_slice_eco_estimates.rst`), r20a and r20b (`runs/r20_make_signoff_rebuild.rst`: `make -j4 signoff` of
+commit db5917c from empty work folders, and the lane trunk routed on a copy), or r21b (`runs/r21_lane_trunk_default.rst`:
+the slice of commit 8fb3204, with the lane trunk as default and `REGISTER_TREE_LEAD=20`, rebuilt from synthesis on the
+partitions of r20a, routed and repaired by one ECO round, judged by its full sign-off run and the own checks). Both
+partitions are signed off, again in r20a with the same figures. The slice of r21b passes setup at sign-off and flat,
+and misses hold by 0.6 ps at one endpoint and the skew across the slice by 16.2 ps.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice -12.6 ps (4 endpoints), flat -16.2 ps (5 endpoints) (r19a); slice -6.8 ps (2 endpoints), flat -10.7 ps (3 endpoints) (r20a) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); slice -0.2 ps (1 endpoint), flat -0.2 ps (2 endpoints) (r19a); slice -0.6 ps (1 endpoint), flat -0.6 ps (1 endpoint) (r20a) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice -6.8 ps (2 endpoints), flat -10.7 ps (r20a); slice passes at sign-off, flat +2.4 ps (r21b) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); slice -0.6 ps (1 endpoint), flat -0.6 ps (r20a); slice -0.58 ps at 1 endpoint in func and shift, flat -0.6 ps at 1 (r21b) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
 | Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
-| Clock insertion | 595 ps | 656.2 ps at SS (not met) and 469.9 ps at FF (r19a); 645.0 ps at SS (not met, r20a); lane trunk 556.4 ps at SS and 391.8 ps at FF (r20b, not the default) | `make flat-clocks`, r16 partitions |
-| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS: bank 65.9 to 66.1 ps, overflow 52.9 ps; slice 92.0 ps at SS and 75.4 ps at FF (r19a), 84.2 ps at SS (r20a), lane trunk 96.3 ps (r20b) | `make flat-clocks`, r16 partitions |
+| Clock insertion | 595 ps | 645.0 ps at SS (not met, r20a, trunk to the centre); 581.1 ps at SS and 400.6 ps at FF (r21b, lane trunk) | `make flat-clocks` |
+| Skew | 80 ps in a partition, 100 ps across the slice | flat at SS (r21b): banks 65.9 to 66.4 ps, overflow 52.9 ps; across the slice 116.2 ps at SS (not met) and 69.4 ps at FF; 84.2 ps at SS with the trunk to the centre (r20a) | `make flat-clocks` |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
-| Partition clock budgets | bank 310 ps inside and 285 ps to its pin, overflow 260 ps and 355 ps | flat at SS: bank 313.5 to 314.8 ps inside (not met) and 295.7 to 312.2 ps to its pins (not met), overflow 230.1 ps and 348.8 ps | `make flat-clocks`, r16 partitions and r19a slice |
-| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97%, slice 5.02% | `make final-checks`, r16 partitions and r19a slice |
-| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39%, slice 14.11% | `make final-checks`, r16 partitions and r19a slice |
+| Partition clock budgets | bank 320 ps inside and 275 ps to its pin, overflow 260 ps and 345 ps (bank 310 and 285 ps, overflow 355 ps up to r20) | flat at SS (r21b): bank 314.1 to 315.4 ps inside and 192.3 to 229.2 ps to its pins, overflow 230.0 ps and 278.4 ps | `make flat-clocks` |
+| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97% (r16), slice 4.78% (r21b) | `make final-checks` |
+| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39% (r16), slice 13.87% (r21b) | `make final-checks` |
 | Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
 | Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins) | r06, r04 |
 | Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r13 |
 | Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r13 |
 | Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r13 |
 | Static IR drop | 2% (0.5% a partition, 1.5% top) | bank 0.11%, overflow 0.11%, slice 0.49% on VDD and 0.86% on VSS (at the clock branch heads) | r13 sign-off |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice of r19a passes drc and lvs | sign-off |
-| Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r20a | `make scan-sim` |
-| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r20a |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice passes drc and lvs (r19a, r20a, r21b) | sign-off |
+| Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r21b | `make scan-sim` |
+| Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, same netlists | `make reset-sim`, r21b |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level | r13 sign-off |
 | Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
 
 ## Status
 
-Run r20 (`runs/r20_make_signoff_rebuild.rst`) began on an empty build folder. `make -j4 signoff` of commit db5917c
-rebuilt every level: both partitions give SIGNOFF PASS again with the figures of r16 to the last digit (`dir_bank`
-28 checks, setup +2.4 ps, hold +2.5 ps; `dir_overflow` 28 checks, +92.9 ps, +8.4 ps), and the slice's route repeats
-r17c. The slice's two ECO rounds, with the current flow, end at setup -6.79 ps and hold -1.52 ps in the flow's final
-report (flat: -10.7 ps at 3 endpoints and -0.6 ps at 1). The slice's own sign-off run of that result reads setup -6.8 ps at 2
-endpoints and hold -0.6 ps at 1 (its slack check; electrical, lvs and eighteen more checks had passed), but its drc and
-the checks after it were still running when these figures were written, so `runs/signoff.csv` still holds r19a's. The partitions' runs now stand under `build/signoff`, where the slice's
-levels check found both PASS; the pending row `dir_slice:levels` is removed. In that build the sign-off steps of
-`make signoff` had no recipe (a phony target gets no pattern rule), so the three sign-off runs were started by hand;
-commit 07b757b mends the rule, and it has not yet run.
+Run r21 (`runs/r21_lane_trunk_default.rst`) made the trunk along the north lane the slice's default and rebuilt the
+slice from synthesis on the partitions of r20a. Every partition pin now has a driver beside it, which took bank 2's
+latency from 321.6 to 314.1 ps, and the bank's budget is 320 ps from such a driver (it was 310 ps from an ideal edge;
+plan, Clocking). The top's register tree aims `REGISTER_TREE_LEAD` ps before the partitions' registers: 40 ps (r21a)
+ended the global-route repair at -46.56 ps setup and -17.98 ps hold and was stopped; 20 ps (r21b) ended it at
+-16.98 ps and +9.69 ps. r21b routed to 0 violations in 44 minutes and one ECO round took it to +7.77 ps setup and
+-2.25 ps hold in the flow's final report. Its full sign-off run gives SIGNOFF OPEN: 28 checks pass, drc and lvs among
+them, and slack is open, with setup +7.77 ps in every mode and corner and hold 0.58 ps short at one endpoint (func and
+shift); flat timing reads +2.4 ps setup and -0.6 ps hold. The flat clock report
+at SS passes insertion (581.1 ps), every partition budget and every partition's skew, and fails the skew across the
+slice: 116.2 ps against 100, between the top's latest register (546.9 ps midway) and bank 3's earliest (430.7 ps).
+The pin drivers added 16 to 21 ps to the banks that the trunk passes, which the balance on placement estimates did
+not show, so bank 0's pin came at 229.2 ps against bank 3's 192.3 ps. At FF every clock check passes. A second ECO
+round on a copy, which also takes one delay stage from the top's register chain and one from bank 0 (r21c), had
+routed but not been judged when these figures were written.
 
-The trunk along the north lane, routed and repaired by one ECO round on a copy (r20b), meets the insertion limit
-(556.4 ps) and the skew across the slice (96.3 ps) at SS once one delay stage of the top's register tree is removed,
-where the trunk to the centre gives 645.0 ps. Its flat setup after one round is -18.6 ps and hold -4.7 ps. It is not
-yet the default.
+Run r20 (`runs/r20_make_signoff_rebuild.rst`) rebuilt every level from an empty build folder with `make -j4 signoff`
+of commit db5917c: both partitions give SIGNOFF PASS again with the figures of r16 to the last digit (`dir_bank` 28
+checks, setup +2.4 ps, hold +2.5 ps; `dir_overflow` 28 checks, +92.9 ps, +8.4 ps), and the slice with the trunk to
+the centre reached setup -6.8 ps and hold -0.6 ps at sign-off after two ECO rounds, with 645.0 ps of clock insertion.
+Its sign-off run, started again and run to its end, passed 28 checks, drc and lvs among them, and
+failed record on the power figure, which now counts the partitions' own runs.
 
 Earlier status (r16 to r19): the partitions were signed off in r16; the slice of r19a (the route of r17c, strip of 64.26 um, outline 511.92 x 269.19 um, and two ECO rounds)
 was given a full `signoff run` with `--record`: 27 checks passed, drc (281 of 1,404 windows) and lvs included, with
@@ -105,9 +111,10 @@ Closed:
 - both partitions signed off, after a scripted ECO stage on the routed database (`make bank-eco`, `make
   overflow-eco`): repair with the extracted wires and a new route of every net, then a slew repair by threshold voltage
   that needs no new routing (`flow/common/eco_vt.tcl`)
-- the slice's routing with the RTL of DR-25: no global route overflow, and a detailed route with 0 violations (run
-  r17c, as in r13); every check of its sign-off run that finished passes but slack and electrical (its drc check did
-  not finish in the session)
+- the slice's routing with the RTL of DR-25: no global route overflow, and a detailed route with 0 violations (runs
+  r17c, r20a, r21b)
+- the slice's clock with the trunk along the north lane (r21b, flat at SS): insertion 581.1 ps within 595 ps, every
+  partition's latency budget and skew met in every placed position; setup met at sign-off and flat
 - the partitions' hand-off views (LEF with the partitions' own M6 shapes, Liberty one corner a session, netlist, SPEF,
   GDS) from the final databases (`make slice-parts`), and the slice's assembled GDS
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
@@ -129,40 +136,28 @@ Closed:
 - every stage, the slice's steps after placement and the ECO rounds rebuild when the content of what they read
   changes, not on file dates (`scripts/stage_stamps.py`), so a new checkout with an unchanged flow runs no stage again
   (shown on the overflow partition through placement: every stage current after every file was touched, and a
-  changed pin script redid its floorplan and placement only)
+  changed pin script redid its floorplan and placement only); the trunk's settings (`SLICE_TRUNK`, `TRUNK_*`,
+  `REGISTER_TREE_LEAD`) and both trunk scripts key the slice's tree stage, so that changing them redoes the tree and
+  what follows only (shown on r21b's work folder: `SLICE_TRUNK=centre` leaves synthesis to placement current)
 
 Open:
 
-- Slice timing after its second ECO round (r19a): setup -12.6 ps at 4 endpoints, from `u_bank1/result_valid` to
-  `u_output.snoop_data[61]`, and hold -0.2 ps at one endpoint. Slew and capacitance now pass. A third round (r19b)
-  that also took one clock delay stage from banks 1 and 2 read -23.9 ps and was not kept: its repair timed the nets
-  that it changed on the scaled placement estimate, which is heavier than their extraction, so with few picoseconds
-  to gain its own moves looked like losses (`runs/r19_slice_eco_estimates.rst`).
-- Slice timing after the two ECO rounds of r20a: setup -6.8 ps at 2 endpoints, hold -0.6 ps at 1 (sign-off slack
-  check). The slice's sign-off run of r20a had not ended (drc; lvs passed) when this README was written; its figures are
-  not yet in `runs/signoff.csv`, which holds r19a's.
-- Make the lane trunk the default with one register-tree delay stage fewer, and take the slice through its tree,
-  route and ECO rounds again. `scripts/stage_stamps.py` counts the trunk script that `SLICE_TRUNK` leaves unused as
-  read by synthesis, so changing the setting rebuilds the slice from synthesis; it should count both as read by the
-  tree stage. In r20b the ECO's incremental route found no wire on any of the 1,840 touched nets (FLW-0963) and left
-  3 overflow on M2; why was not found.
+- The slice's hold: -0.58 ps at one endpoint in func and shift at sign-off (r21b, after one ECO round), from
+  `u_input.evict_port_data[4]` to `u_input.g_notice_place[1].stored[42]`; flat -0.6 ps at the same endpoint.
+- Skew across the slice at SS: 116.2 ps against 100 ps (r21b). The banks' pins spread over 192.3 to 229.2 ps, because
+  the tree script's balance on placement estimates did not show the new pin drivers' delay, and the top's
+  registers span 471.0 to 546.9 ps midway. Next: count the pin drivers in the balance (or take one delay stage from
+  bank 0 and one from the top's register chain, about 98 ps by the r21b arrivals), then the ECO round again.
+- `make -j4 signoff` has run as one command from empty folders (r20a, about 5 h 10 min to the end of the own checks),
+  but with its sign-off runs started by hand; the mended rule (commit 07b757b) has not run, and the slice's default
+  of two ECO rounds has not run with the lane trunk (r21b was signed off after one round).
+- The ECO's incremental route found a wire on none of the touched nets with the lane trunk (FLW-0963: 0 of 1,840 in
+  r20b, 0 of 2,085 in r21b; 816 of 948 with the trunk to the centre in r20a). Every signal wire is removed and routed
+  again on the guides anyway, and both routes ended with 0 violations; why was not found.
 - The second ECO round repairs on the scaled placement estimate, from which its own moves look like losses (r19b,
   r20a: -11.16 ps extracted read as -31.4 ps); it still gained 4.4 ps in r20a.
-- Clock insertion 656.2 ps at SS against 595 ps, flat on the routed partitions of r16 and the slice of r19a (469.9 ps
-  at FF, where every clock check passes). The trunk reaches the bank clock pins at 295.7 to 312.2 ps against their
-  285 ps budget, and the bank's own tree takes 313.5 to 314.8 ps against 310. The budgets are judged midway between
-  early and late arrivals, and the insertion limit on the late one, so budgets met exactly would still give about
-  630 ps (plan, Clocking). A trunk along a lane below the north edge (`SLICE_TRUNK=lane`) reached the banks' pins at
-  221 to 242 ps at global route of the tree database, with an insertion estimate of 572 ps, but it has not been routed,
-  and at the fast corner it spreads the bank pins over 151 to 185 ps on placement estimates.
-- The bank's clock tree: in the placed bank of r16 its SRAM clock pins are the latest sinks (371.4 ps at placement
-  parasitics, SS), and the register tree carries about 130 ps of delay stages that line it up with the gated
-  branches. Stronger tree buffers and sink clusters gave 348 to 355 ps, a delay-buffer derate nothing (r16d); the
-  310 ps budget is not met and no change was made.
-- `make -j4 signoff` ran as one command from empty folders in r20a (about 5 h 10 min to the end of the own checks),
-  but with the sign-off runs started by hand; the mended rule (commit 07b757b) has not run. Its own checks ran:
-  floorplan, scan, cell, scan shift (22 chains of the slice, 4 of each partition), reset (0 unknown bits in 800
-  samples) and crossing checks pass; flat timing and flat clocks fail with the figures above.
+- `runs/signoff.csv` holds the slice's figures of r21b's sign-off run (`--record`); its record check failed in r20a
+  only because the power figure now counts the partitions' own runs.
 - Known weaknesses of the testbench, from mutants that survive (each run's mutants report lists them). The cases now
   catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
   counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
@@ -213,7 +208,8 @@ like) need `xvfb-run` from Debian's `xvfb`.
 Everything under `build/` is rebuilt from the committed files. Each stage records in `build/dir_<level>/stamps/` a
 key of what it read: the key of the stage before, the files of the level's flow folders that the stage reads first
 (every file that no setting names counts as read by synthesis, with the RTL, the settings given on the command line
-or in the environment, `NUM_CORES` included, and the ORFS scripts, platform and tool versions), and for the slice the
+or in the environment, `NUM_CORES` included, and the ORFS scripts, platform and tool versions; an `ECO_*` setting
+keys the first ECO round, and the trunk's settings the slice's tree stage), and for the slice the
 partition views. A stage whose key holds keeps its results. The first stage whose key differs or is missing loses
 its results with every later stage of its level and runs again. Runs repeat exactly only at one thread count, so each level keeps its own (`dir_bank` 8, `dir_overflow` 6,
 `dir_slice` 8, set in the Makefile), and `NUM_CORES` given on the command line replaces them and rebuilds every
