@@ -66,8 +66,32 @@ r21b, ``REGISTER_TREE_LEAD=20``
     ``u_input.g_notice_place[1].stored[42]``). Power 116.85 mW with the partitions' own runs. Its figures are in
     ``runs/signoff.csv``.
 
+r21c, a second ECO round on a copy of r21b
+  ``make slice-eco-steps ECO_INPUT=6_1_fill ECO_REMOVE_CLOCK_BUFFERS="clock_registers_delay_1 clock_u_bank0_delay_1"``,
+  run without stage keys (an ``ECO_*`` setting keys the first round, which would then run again). By r21b's
+  arrivals, one stage out of the top's register chain and one out of bank 0's would take the skew across the slice
+  to about 98 ps.
+
+  - The repair, on the placement estimate scaled by 1.36, started at -6.22 ps after the two stages were removed and
+    ended at -7.69 ps on that estimate, with hold +10.0 ps (97 cells resized, 17 buffers, 15 hold buffers); 296 of
+    the 381 touched nets had wires to remove. Detailed route to 0 violations; 3 drivers swapped by threshold voltage.
+    The flow's final report: setup +13.49 ps, hold -6.90 ps.
+  - Flat clocks at SS: insertion 565.3 ps, bank pins 192.6 to 211.1 ps, every partition budget and skew passing;
+    skew across the slice 100.9 ps, failing by 0.9 ps. The two stages moved the top's latest register by 15 ps only
+    (546.9 to 531.9 ps midway), and bank 3's earliest stayed at 431.1 ps. The top's own registers spread over 453.8 to
+    531.9 ps, the latest behind the in-flight table's tag clock gates. At FF every clock check passes (64.1 ps).
+  - Flat timing: setup +2.4 ps; hold -5.2 ps at 10 endpoints (TNS -26.3 ps), most of them in ``u_input``'s notice
+    places. Sign-off run (``signoff run signoff/dir_slice.toml -j 8 --record`` in the copy's own checkout; its
+    figures were not taken into ``runs/signoff.csv``): slack check hold -5.21 ps at 10 of 13,889 endpoints in func
+    and shift, setup passing; the run had not ended when this record was written.
+  - The hold repair of later rounds times on the placement estimate scaled by 1.36 for setup, which makes short
+    paths look slower than they route: it ended at +10.0 ps and the routed result read -6.9 ps. That scale is a
+    setup margin and is wrong for hold (reasoned from these figures, not tried).
+
 What it decided
   The lane trunk stays the default, with ``REGISTER_TREE_LEAD=20``: after one ECO round the slice meets setup at
   sign-off and flat and the clock insertion limit, and every partition meets its budget, bank 2 included now that its
   pin has a driver beside it. What is left is 0.58 ps of hold at one endpoint and the skew across the slice, which
-  the pin drivers' unbalanced delay took from r20b's 96.3 ps to 116.2 ps.
+  the pin drivers' unbalanced delay took from r20b's 96.3 ps to 116.2 ps. Taking delay stages out by ECO (r21c)
+  brought the skew to 100.9 ps but cost 4.6 ps of hold, so r21b stays the recorded result. The top's own register
+  spread (78 ps) is now what sets the skew: its gated branches come last.

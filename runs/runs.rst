@@ -638,6 +638,16 @@ outlines.
      - pass
      - 43,002 (own check)
      - 6,372.7
+   * - r21c
+     - ``dir_slice``, second ECO round on a copy of r21b, one register-chain and one bank 0 delay stage removed
+     - ECO, sign-off slack check
+     - passes (sign-off slack check); +13.49 in the final report; flat +2.4
+     - 0
+     - -5.21 at 10 endpoints (sign-off slack check); flat -5.2
+     - 0
+     - not ended
+     - 
+     - 
 
 Runs r01 to r05 and r07 to r21 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are

@@ -65,8 +65,9 @@ at SS passes insertion (581.1 ps), every partition budget and every partition's 
 slice: 116.2 ps against 100, between the top's latest register (546.9 ps midway) and bank 3's earliest (430.7 ps).
 The pin drivers added 16 to 21 ps to the banks that the trunk passes, which the balance on placement estimates did
 not show, so bank 0's pin came at 229.2 ps against bank 3's 192.3 ps. At FF every clock check passes. A second ECO
-round on a copy, which also takes one delay stage from the top's register chain and one from bank 0 (r21c), had
-routed but not been judged when these figures were written.
+round on a copy, which also took one delay stage from the top's register chain and one from bank 0 (r21c), brought
+the skew to 100.9 ps (still 0.9 ps over) and insertion to 565.3 ps, but its hold repair, on the placement estimate
+scaled for setup, left hold at -5.21 ps at 10 endpoints at sign-off; r21b stays the recorded result.
 
 Run r20 (`runs/r20_make_signoff_rebuild.rst`) rebuilt every level from an empty build folder with `make -j4 signoff`
 of commit db5917c: both partitions give SIGNOFF PASS again with the figures of r16 to the last digit (`dir_bank` 28
@@ -146,8 +147,13 @@ Open:
   `u_input.evict_port_data[4]` to `u_input.g_notice_place[1].stored[42]`; flat -0.6 ps at the same endpoint.
 - Skew across the slice at SS: 116.2 ps against 100 ps (r21b). The banks' pins spread over 192.3 to 229.2 ps, because
   the tree script's balance on placement estimates did not show the new pin drivers' delay, and the top's
-  registers span 471.0 to 546.9 ps midway. Next: count the pin drivers in the balance (or take one delay stage from
-  bank 0 and one from the top's register chain, about 98 ps by the r21b arrivals), then the ECO round again.
+  registers span 471.0 to 546.9 ps midway. Taking one delay stage from bank 0 and one from the top's register chain
+  by ECO (r21c) gave 100.9 ps: the top's own registers then spread over 453.8 to 531.9 ps, the latest behind the
+  in-flight table's tag clock gates. Next: count the pin drivers in the tree script's balance, and bring the top's
+  gated branches in line with its free ones.
+- The ECO's later rounds time their hold repair on the placement estimate scaled by 1.36 for setup, which makes short
+  paths look slower than they route (r21c: +10.0 ps on the estimate, -6.9 ps routed). The scale should serve setup
+  only (reasoned from r21c's figures, not tried).
 - `make -j4 signoff` has run as one command from empty folders (r20a, about 5 h 10 min to the end of the own checks),
   but with its sign-off runs started by hand; the mended rule (commit 07b757b) has not run, and the slice's default
   of two ECO rounds has not run with the lane trunk (r21b was signed off after one round).
