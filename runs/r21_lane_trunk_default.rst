@@ -83,7 +83,7 @@ r21c, a second ECO round on a copy of r21b
   - Flat timing: setup +2.4 ps; hold -5.2 ps at 10 endpoints (TNS -26.3 ps), most of them in ``u_input``'s notice
     places. Sign-off run (``signoff run signoff/dir_slice.toml -j 8 --record`` in the copy's own checkout; its
     figures were not taken into ``runs/signoff.csv``): slack check hold -5.21 ps at 10 of 13,889 endpoints in func
-    and shift, setup passing; the run had not ended when this record was written.
+    and shift, setup passing. Verdict SIGNOFF OPEN: 28 checks passed, drc and lvs among them, slack open.
   - The hold repair of later rounds times on the placement estimate scaled by 1.36 for setup, which makes short
     paths look slower than they route: it ended at +10.0 ps and the routed result read -6.9 ps. That scale is a
     setup margin and is wrong for hold (reasoned from these figures, not tried).
