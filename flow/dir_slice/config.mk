@@ -99,17 +99,28 @@ export BRANCH_STAGE_LENGTH ?= 120
 # The lane trunk's INVx13 stages stand at most TRUNK_STAGE_LENGTH um apart, TRUNK_LANE_DEPTH um below the north edge.
 export TRUNK_STAGE_LENGTH ?= 100
 export TRUNK_LANE_DEPTH ?= 7.0
-# The lane trunk sizes the top's register delay chain on placement estimates. Routed (run r20b, flat at SS,
-# midway arrivals) the banks' pins came at 192 to 209 ps, where global route of the tree database had read 221 to
-# 242 ps, and the top's registers were clocked 40 to 50 ps after the partitions'. With one of the chain's six stages removed
-# by the ECO round, the top's median register still came 38 ps after the mean of the banks' medians, and the
-# latest top register (523.5 ps) set the skew across the slice (96.3 ps, limit 100) over the earliest bank
-# register (427.1 ps). REGISTER_TREE_LEAD ps come off the chain's target. With 40 ps (run r21a) the chain got 4
-# stages, its estimate 57 ps before the partitions' registers, and the global-route repair ended at setup -46.56 ps
-# (TNS -679, worst at a clock gate's enable in the top) and hold -17.98 ps, which its hold repair left unchanged
-# over 580 iterations. With 20 ps (run r21b) the chain got 5 stages, one fewer than r20b,
-# as r20b's ECO round had left it, and the global-route repair ended at -16.98 ps and +9.69 ps.
-export REGISTER_TREE_LEAD ?= 20
+# The lane trunk's balance and the top's register delay chain are counted on placement estimates, with a clock
+# wire setting of their own for each tree (slice_cts_post_lane.tcl, fitted on the tree database of run r21b against
+# its routed and extracted slice). The trunk and branches route on M6 and M7 at double spacing: M6's resistance
+# (kohm/um) and 0.13 fF/um put every partition pin within 3.5 ps of its routed arrival relative to the far bank,
+# where M6's own 0.176 fF/um counted bank 0 13.7 ps after bank 3 and routing gave 31.7 ps. The top's register tree,
+# whose leaves route on M2 to M5, is estimated on M3: its registers' mean read 539.7 ps, routed 535.9 ps, where on
+# M6 it read 49 ps early.
+export CLOCK_TRUNK_WIRE_RC ?= 0.0118619 0.13
+export REGISTER_TREE_WIRE_LAYER ?= M3
+# The register chain aims the top's registers' mean REGISTER_TREE_OFFSET ps after the partitions' registers as the
+# views give them (pin arrival plus the midpoint of the view's clock tree paths). In r21b, routed, the banks'
+# registers averaged 288 ps after their pins, 10 ps after their views' midpoint (5 ps for the overflow), and the
+# top's registers spread from 65 ps before their mean to 11 ps after it (midway), the banks' from 60 ps before
+# theirs to 6 ps after. With the top's mean 10 ps after the banks' the skew across the slice comes to about
+# 10 + 11 + 60 = 81 ps, where r21b's, with the top 32 ps after the partitions and the banks 31 ps apart, was
+# 116.2 ps. The partitions' routed registers average about 6 ps after the figure that this balance counts (pins 3 ps
+# earlier than estimated, registers 10 ps after the views' midpoint) and the top's about 4 ps before their estimate
+# on M3, so an offset of 20 ps puts the top's registers about 10 ps after the banks' once routed.
+# Before, the chain aimed REGISTER_TREE_LEAD ps before the partitions on one setting for both trees: 40 ps
+# (run r21a) ended the global-route repair at setup -46.56 ps and hold -17.98 ps, 20 ps (run r21b) at -16.98 ps
+# and +9.69 ps.
+export REGISTER_TREE_OFFSET ?= 20
 
 # ROUTING
 export FASTROUTE_TCL = $(SLICE)/slice_fastroute.tcl
@@ -143,7 +154,7 @@ export ECO_PLACEMENT_CAP_SCALE ?= 1.36
 # from u_bank1/result_valid launches late by that much. One stage (about 20 ps) goes from each. A third round that
 # did this on r19a (r19b) ended at -23.9 ps, because its repair timed the nets that it changed on the scaled
 # placement estimate and read -6.7 ps as -26.9 ps after its first 114 moves.
-# The lane trunk has no such stages to remove (REGISTER_TREE_LEAD).
+# The lane trunk has no such stages to remove (REGISTER_TREE_OFFSET).
 ifeq ($(SLICE_TRUNK),lane)
 export ECO_REMOVE_CLOCK_BUFFERS ?=
 else

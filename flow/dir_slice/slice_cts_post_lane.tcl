@@ -114,7 +114,11 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     set trunk_net [clock_buffer clock_trunk_$stage $repeater_master $trunk_net $x $y]
     lappend trunk_taps [list $x $trunk_net [expr {$stage % 2}]]
 }
-$far_pin connect $trunk_net
+# The far partition's pin gets a driver beside it too, so that every partition is clocked through the same kind
+# of stage, and every balanced branch has a stage that the trim below can resize.
+set far_name [[$far_pin getInst] getName]
+set far_drive_net [clock_buffer clock_${far_name}_drive $delay_master $trunk_net $far_x [expr {$far_y + 1.0}]]
+$far_pin connect $far_drive_net
 utl::info FLW 953 [format "%s at the end of the trunk, %d stages over %.1f um" [[$far_pin getInst] getName] $stages \
     $far_length]
 
@@ -124,7 +128,7 @@ utl::info FLW 953 [format "%s at the end of the trunk, %d stages over %.1f um" [
 set branch_nets {}
 foreach pin $::partition_clocks {
     if {$pin eq $far_pin} {
-        lappend branch_nets $trunk_net
+        lappend branch_nets $far_drive_net
         continue
     }
     set name [[$pin getInst] getName]
@@ -147,18 +151,68 @@ foreach pin $::partition_clocks {
     lappend branch_nets $net
 }
 
+
+# WIRE ESTIMATES FOR THE BALANCE
+# The balance counts arrivals on placement estimates, and one clock wire setting cannot serve both trees. On the
+# tree database of run r21b, compared with its routed and extracted slice (SS, late):
+#   - the trunk and branches, routed on M6 and M7 at double spacing, were faster than their estimate on M6: the
+#     partitions' pins came 8 to 26 ps earlier, the farthest the most, so bank 0 came 31.7 ps after bank 3 where
+#     the balance had counted 13.7 ps. With M6's resistance and 0.13 fF/um (CLOCK_TRUNK_WIRE_RC) the estimate put
+#     bank 3's pin at 204.9 ps (routed 202.0 ps), and each other partition within 3.5 ps of its routed lead over bank 3;
+#   - the top's register tree, whose leaves route on M2 to M5, was slower than its estimate on M6: its registers'
+#     mean came at 535.9 ps, 49 ps after the estimate. Estimated on M3 (REGISTER_TREE_WIRE_LAYER) the mean read
+#     539.7 ps.
+# The slice's own setting (LAYER_PARASITICS_FILE) is read again once the balance is made.
+lassign $::env(CLOCK_TRUNK_WIRE_RC) trunk_resistance trunk_capacitance
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+
+# TRIM
+# A delay stage is about 20 ps. The variables that the procedures share are global, since the flow sources this
+# script inside a procedure. Once the stages are counted, stages that drive another stage are resized one at a
+# time, among the buffers below, while that brings the branch closer to its target; on r21b's tree database a
+# BUFx12 stage so resized ranged from 6.8 ps faster (BUFx6f) to 1.7 ps slower (BUFx24). The stage that drives a
+# partition pin or the register tree keeps its size, so that the slew there does not change.
+set ::trim_masters {}
+foreach name {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24} {
+    lappend ::trim_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+}
+set ::trim_tolerance 2.0
+
+proc trim_stages {stages measure target} {
+    set best [expr {abs([uplevel #0 $measure] - $target)}]
+    foreach inst $stages {
+        if {$best <= $::trim_tolerance} {
+            break
+        }
+        set keep [$inst getMaster]
+        foreach master $::trim_masters {
+            $inst swapMaster $master
+            set error [expr {abs([uplevel #0 $measure] - $target)}]
+            if {$error < $best} {
+                set best $error
+                set keep $master
+            }
+        }
+        $inst swapMaster $keep
+    }
+}
+
+proc partition_arrival {pin latency} {
+    set arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
+    return [expr {$arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
+}
+
 # BRANCH BALANCE
-# The branches differ in length and the partitions in insertion. Each partition's registers are clocked at its
-# pin's arrival plus the mean of its view's insertion, and the earlier ones get delay stages ahead of the pin up
-# to the latest.
+# Each partition's registers are clocked at its pin's arrival plus the mean of its view's insertion, and the
+# earlier ones get delay stages ahead of the pin up to the latest.
 detailed_placement
 estimate_parasitics -placement
 set register_arrivals {}
 foreach pin $::partition_clocks latency $latencies {
-    set pin_arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
-    lappend register_arrivals [expr {$pin_arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
+    lappend register_arrivals [partition_arrival $pin $latency]
 }
 set latest [tcl::mathfunc::max {*}$register_arrivals]
+set padded {}
 foreach pin $::partition_clocks arrival $register_arrivals net $branch_nets {
     set name [[$pin getInst] getName]
     lassign [microns_xy $pin] pin_x pin_y
@@ -171,13 +225,35 @@ foreach pin $::partition_clocks arrival $register_arrivals net $branch_nets {
         set net [clock_buffer clock_${name}_delay_$stage $delay_master $net [expr {$pin_x + $stage}] [expr {$pin_y + 2.0}]]
     }
     $pin connect $net
-    utl::info FLW 955 [format "%s: %d delay stages for %.1f ps" $name $padding [expr {$latest - $arrival}]]
+    lappend padded $pin $padding
+}
+detailed_placement
+estimate_parasitics -placement
+foreach {pin padding} $padded {
+    set name [[$pin getInst] getName]
+    set stages [list [$block findInst clock_${name}_drive]]
+    for {set stage 1} {$stage < $padding} {incr stage} {
+        lappend stages [$block findInst clock_${name}_delay_$stage]
+    }
+    set latency [lindex $latencies [lsearch -exact $::partition_clocks $pin]]
+    set before [partition_arrival $pin $latency]
+    trim_stages $stages [list partition_arrival $pin $latency] $latest
+    utl::info FLW 955 [format "%s: %d delay stages for %.1f ps, registers at %.1f ps, %.1f ps once trimmed (target %.1f ps)" \
+        $name $padding [expr {$latest - [lindex $register_arrivals [lsearch -exact $::partition_clocks $pin]]}] \
+        $before [partition_arrival $pin $latency] $latest]
+}
+estimate_parasitics -placement
+set target 0.0
+foreach pin $::partition_clocks latency $latencies {
+    set arrival [partition_arrival $pin $latency]
+    utl::info FLW 956 [format "%s: registers at %.1f ps (pin %.1f ps)" [[$pin getInst] getName] $arrival \
+        [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]]
+    set target [expr {$target + $arrival}]
 }
 
 # REGISTER DELAY
 # The register tree's delay chain is sized so that the top's registers see, on average, the mean arrival of the
-# partitions' registers less REGISTER_TREE_LEAD ps, which the routed slice of run r20b showed the estimates to
-# miss by (config.mk).
+# partitions' registers plus REGISTER_TREE_OFFSET ps (config.mk).
 proc clock_arrival {pins} {
     set total 0.0
     set count 0
@@ -191,7 +267,8 @@ proc clock_arrival {pins} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-detailed_placement
+set target [expr {$target / [llength $::partition_clocks] + $::env(REGISTER_TREE_OFFSET)}]
+set_wire_rc -clock -layer $::env(REGISTER_TREE_WIRE_LAYER)
 estimate_parasitics -placement
 set register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -200,26 +277,29 @@ foreach pin [get_pins -hierarchical */CLK] {
         lappend register_pins $pin
     }
 }
-set target 0.0
-foreach pin $::partition_clocks latency $latencies {
-    set pin_arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
-    set target [expr {$target + $pin_arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
-}
-set target [expr {$target / [llength $::partition_clocks] - $::env(REGISTER_TREE_LEAD)}]
 set before [clock_arrival $register_pins]
 set delay_stages [expr {max(0, round(($target - $before) / $stage_delay))}]
 
 set net $root_net
+set chain {}
 for {set stage 1} {$stage <= $delay_stages} {incr stage} {
     set net [clock_buffer clock_registers_delay_$stage $delay_master $net [expr {$port_x + 1.0 + $stage}] [expr {$trunk_y - 1.0}]]
+    if {$stage < $delay_stages} {
+        lappend chain [$block findInst clock_registers_delay_$stage]
+    }
 }
 foreach iterm $register_loads {
     $iterm connect $net
 }
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 954 [format "register tree behind %d delay stages: mean register arrival %.1f ps, target %.1f ps (the partitions' registers less %s ps)" \
-    $delay_stages [clock_arrival $register_pins] $target $::env(REGISTER_TREE_LEAD)]
+set untrimmed [clock_arrival $register_pins]
+trim_stages $chain [list clock_arrival $register_pins] $target
+utl::info FLW 954 [format "register tree behind %d delay stages: mean register arrival %.1f ps, %.1f ps once trimmed, target %.1f ps (the partitions' registers plus %s ps)" \
+    $delay_stages $untrimmed [clock_arrival $register_pins] $target $::env(REGISTER_TREE_OFFSET)]
+
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 global_connect
 
 source $::env(PROJECT_ROOT)/flow/common/cts_post.tcl
