@@ -163,101 +163,31 @@ foreach pin $::partition_clocks {
 #     mean came at 535.9 ps, 49 ps after the estimate. Estimated on M3 (REGISTER_TREE_WIRE_LAYER) the mean read
 #     539.7 ps.
 # The slice's own setting (LAYER_PARASITICS_FILE) is read again once the balance is made.
-lassign $::env(CLOCK_TRUNK_WIRE_RC) trunk_resistance trunk_capacitance
-set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+# The variables that the procedures below share are global, since the flow sources this script inside a procedure.
+lassign $::env(CLOCK_TRUNK_WIRE_RC) ::trunk_resistance ::trunk_capacitance
+set ::lane_block $block
+set ::lane_delay_master $delay_master
+set ::lane_partitions $::partition_clocks
+set ::lane_latencies $latencies
 
-# TRIM
-# A delay stage is about 20 ps. The variables that the procedures share are global, since the flow sources this
-# script inside a procedure. Once the stages are counted, stages that drive another stage are resized one at a
-# time, among the buffers below, while that brings the branch closer to its target; on r21b's tree database a
-# BUFx12 stage so resized ranged from 6.8 ps faster (BUFx6f) to 1.7 ps slower (BUFx24). The stage that drives a
-# partition pin or the register tree keeps its size, so that the slew there does not change.
-set ::trim_masters {}
-foreach name {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24} {
-    lappend ::trim_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
-}
-set ::trim_tolerance 2.0
-
-proc trim_stages {stages measure target} {
-    set best [expr {abs([uplevel #0 $measure] - $target)}]
-    foreach inst $stages {
-        if {$best <= $::trim_tolerance} {
-            break
-        }
-        set keep [$inst getMaster]
-        foreach master $::trim_masters {
-            $inst swapMaster $master
-            set error [expr {abs([uplevel #0 $measure] - $target)}]
-            if {$error < $best} {
-                set best $error
-                set keep $master
-            }
-        }
-        $inst swapMaster $keep
+# Each partition's registers are clocked at its pin's arrival plus the midpoint of its view's insertion.
+proc partition_arrivals {} {
+    set_wire_rc -clock -resistance $::trunk_resistance -capacitance $::trunk_capacitance
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $::lane_partitions latency $::lane_latencies {
+        set arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
+        lappend arrivals [expr {$arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
     }
+    return $arrivals
 }
 
-proc partition_arrival {pin latency} {
-    set arrival [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]
-    return [expr {$arrival + [tcl::mathop::+ {*}$latency] / 2.0}]
-}
-
-# BRANCH BALANCE
-# Each partition's registers are clocked at its pin's arrival plus the mean of its view's insertion, and the
-# earlier ones get delay stages ahead of the pin up to the latest.
-detailed_placement
-estimate_parasitics -placement
-set register_arrivals {}
-foreach pin $::partition_clocks latency $latencies {
-    lappend register_arrivals [partition_arrival $pin $latency]
-}
-set latest [tcl::mathfunc::max {*}$register_arrivals]
-set padded {}
-foreach pin $::partition_clocks arrival $register_arrivals net $branch_nets {
-    set name [[$pin getInst] getName]
-    lassign [microns_xy $pin] pin_x pin_y
-    set padding [expr {round(($latest - $arrival) / $stage_delay)}]
-    if {$padding == 0} {
-        continue
-    }
-    $pin disconnect
-    for {set stage 1} {$stage <= $padding} {incr stage} {
-        set net [clock_buffer clock_${name}_delay_$stage $delay_master $net [expr {$pin_x + $stage}] [expr {$pin_y + 2.0}]]
-    }
-    $pin connect $net
-    lappend padded $pin $padding
-}
-detailed_placement
-estimate_parasitics -placement
-foreach {pin padding} $padded {
-    set name [[$pin getInst] getName]
-    set stages [list [$block findInst clock_${name}_drive]]
-    for {set stage 1} {$stage < $padding} {incr stage} {
-        lappend stages [$block findInst clock_${name}_delay_$stage]
-    }
-    set latency [lindex $latencies [lsearch -exact $::partition_clocks $pin]]
-    set before [partition_arrival $pin $latency]
-    trim_stages $stages [list partition_arrival $pin $latency] $latest
-    utl::info FLW 955 [format "%s: %d delay stages for %.1f ps, registers at %.1f ps, %.1f ps once trimmed (target %.1f ps)" \
-        $name $padding [expr {$latest - [lindex $register_arrivals [lsearch -exact $::partition_clocks $pin]]}] \
-        $before [partition_arrival $pin $latency] $latest]
-}
-estimate_parasitics -placement
-set target 0.0
-foreach pin $::partition_clocks latency $latencies {
-    set arrival [partition_arrival $pin $latency]
-    utl::info FLW 956 [format "%s: registers at %.1f ps (pin %.1f ps)" [[$pin getInst] getName] $arrival \
-        [get_property [get_pins [[$pin getInst] getName]/core_clk] arrival_max_rise]]
-    set target [expr {$target + $arrival}]
-}
-
-# REGISTER DELAY
-# The register tree's delay chain is sized so that the top's registers see, on average, the mean arrival of the
-# partitions' registers plus REGISTER_TREE_OFFSET ps (config.mk).
-proc clock_arrival {pins} {
+proc register_arrival {} {
+    set_wire_rc -clock -layer $::env(REGISTER_TREE_WIRE_LAYER)
+    estimate_parasitics -placement
     set total 0.0
     set count 0
-    foreach pin $pins {
+    foreach pin $::lane_register_pins {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne ""} {
             set total [expr {$total + $arrival}]
@@ -267,36 +197,207 @@ proc clock_arrival {pins} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-set target [expr {$target / [llength $::partition_clocks] + $::env(REGISTER_TREE_OFFSET)}]
-set_wire_rc -clock -layer $::env(REGISTER_TREE_WIRE_LAYER)
-estimate_parasitics -placement
-set register_pins {}
+# DELAY CHAINS
+# A chain of BUFx12 stages PREFIX_1 to PREFIX_N, 1 um apart, runs from BASE to the loads. chain_set gives it COUNT
+# stages, adding or removing them at the loads' end.
+proc chain_length {prefix} {
+    set count 0
+    while {[$::lane_block findInst ${prefix}_[expr {$count + 1}]] ne "NULL"} {
+        incr count
+    }
+    return $count
+}
+
+proc chain_set {prefix base loads x y count} {
+    set length [chain_length $prefix]
+    while {$length > $count} {
+        set inst [$::lane_block findInst ${prefix}_$length]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr length -1
+    }
+    while {$length < $count} {
+        set input [expr {$length ? [[[$::lane_block findInst ${prefix}_$length] findITerm Y] getNet] : $base}]
+        incr length
+        set net [clock_buffer ${prefix}_$length $::lane_delay_master $input [expr {$x + $length}] $y]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
+# TRIM
+# A stage that drives another stage can be resized among the buffers below, which changes its branch's delay by a
+# few picoseconds. On r21b's tree database a BUFx12 stage so resized ranged from 6.8 ps faster (BUFx6f) to 1.7 ps
+# slower (BUFx24). The effect of each size is measured once, on the first stage that can be trimmed, and each chain
+# then takes, one stage at a time, the size that brings it closest to its target. The stage that drives a
+# partition pin or the register tree keeps its size, so that the slew there does not change.
+set ::trim_masters {}
+foreach name {BUFx4f BUFx6f BUFx8 BUFx10 BUFx16f BUFx24} {
+    lappend ::trim_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+}
+
+proc trim_plan {stages error} {
+    set swaps {}
+    set used {}
+    while 1 {
+        set best_error [expr {abs($error)}]
+        set best {}
+        foreach inst $stages {
+            if {$inst in $used} {
+                continue
+            }
+            foreach master $::trim_masters change $::trim_changes {
+                if {abs($error + $change) < $best_error - 0.5} {
+                    set best_error [expr {abs($error + $change)}]
+                    set best [list $inst $master $change]
+                }
+            }
+        }
+        if {![llength $best]} {
+            return $swaps
+        }
+        lassign $best inst master change
+        lappend used $inst
+        lappend swaps $inst $master
+        set error [expr {$error + $change}]
+    }
+}
+
+# BRANCH BALANCE
+# The earlier partitions get delay stages ahead of the pin, up to the latest partition, which gets none. The
+# stages are counted at about 20 ps and counted again, once, from their estimated effect; then trimmed.
+detailed_placement
+set arrivals [partition_arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach pin $::partition_clocks arrival $arrivals {
+    if {$arrival == $latest} {
+        set reference $pin
+    }
+}
+set chains {}
+foreach pin $::partition_clocks arrival $arrivals net $branch_nets {
+    if {$pin eq $reference} {
+        continue
+    }
+    set name [[$pin getInst] getName]
+    lassign [microns_xy $pin] pin_x pin_y
+    set chain [list clock_${name}_delay $net [list $pin] $pin_x [expr {$pin_y + 2.0}]]
+    chain_set {*}$chain [expr {round(($latest - $arrival) / $stage_delay)}]
+    lappend chains $pin $chain
+}
+detailed_placement
+set arrivals [partition_arrivals]
+set target [lindex $arrivals [lsearch -exact $::partition_clocks $reference]]
+set recount 0
+foreach {pin chain} $chains {
+    set arrival [lindex $arrivals [lsearch -exact $::partition_clocks $pin]]
+    set length [chain_length [lindex $chain 0]]
+    set change [expr {round(($target - $arrival) / $stage_delay)}]
+    if {$change != 0 && $length + $change >= 0} {
+        chain_set {*}$chain [expr {$length + $change}]
+        incr recount
+    }
+}
+if {$recount} {
+    detailed_placement
+    set arrivals [partition_arrivals]
+    set target [lindex $arrivals [lsearch -exact $::partition_clocks $reference]]
+}
+
+# Trimmable stages: the pin's driver and every delay stage but the last
+set trimmable {}
+foreach {pin chain} $chains {
+    set name [[$pin getInst] getName]
+    set length [chain_length [lindex $chain 0]]
+    set stages {}
+    if {$length > 0} {
+        lappend stages [$block findInst clock_${name}_drive]
+    }
+    for {set stage 1} {$stage < $length} {incr stage} {
+        lappend stages [$block findInst clock_${name}_delay_$stage]
+    }
+    lappend trimmable $pin $stages
+}
+set ::trim_changes {}
+foreach {pin stages} $trimmable {
+    if {![llength $stages]} {
+        continue
+    }
+    set probe [lindex $stages 0]
+    set index [lsearch -exact $::partition_clocks $pin]
+    set original [$probe getMaster]
+    foreach master $::trim_masters {
+        $probe swapMaster $master
+        lappend ::trim_changes [expr {[lindex [partition_arrivals] $index] - [lindex $arrivals $index]}]
+    }
+    $probe swapMaster $original
+    utl::info FLW 957 "stage resizes measured on [$probe getName]: [join [lmap master $::trim_masters change $::trim_changes {format {%s %+.1f ps} [$master getName] $change}] {, }]"
+    break
+}
+if {[llength $::trim_changes]} {
+    foreach {pin stages} $trimmable {
+        set arrival [lindex $arrivals [lsearch -exact $::partition_clocks $pin]]
+        foreach {inst master} [trim_plan $stages [expr {$arrival - $target}]] {
+            $inst swapMaster $master
+        }
+    }
+}
+set before $arrivals
+set arrivals [partition_arrivals]
+foreach pin $::partition_clocks arrival $arrivals counted $before {
+    set name [[$pin getInst] getName]
+    utl::info FLW 955 [format "%s: %d delay stages, registers at %.1f ps, %.1f ps once trimmed (the latest partition %.1f ps), pin at %.1f ps" \
+        $name [chain_length clock_${name}_delay] $counted $arrival $target \
+        [get_property [get_pins $name/core_clk] arrival_max_rise]]
+}
+
+# REGISTER DELAY
+# The register tree's delay chain is sized so that the top's registers see, on average, the mean arrival of the
+# partitions' registers plus REGISTER_TREE_OFFSET ps (config.mk). A stage moves the trunk too, since the chain takes
+# the register tree's load off the root net, so both are measured again after each count.
+set ::lane_register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
     if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]
         && [get_name [get_property $pin clocks]] eq "core_clk"} {
-        lappend register_pins $pin
+        lappend ::lane_register_pins $pin
     }
 }
-set before [clock_arrival $register_pins]
-set delay_stages [expr {max(0, round(($target - $before) / $stage_delay))}]
-
-set net $root_net
-set chain {}
-for {set stage 1} {$stage <= $delay_stages} {incr stage} {
-    set net [clock_buffer clock_registers_delay_$stage $delay_master $net [expr {$port_x + 1.0 + $stage}] [expr {$trunk_y - 1.0}]]
-    if {$stage < $delay_stages} {
-        lappend chain [$block findInst clock_registers_delay_$stage]
+set chain [list clock_registers_delay $root_net $register_loads [expr {$port_x + 1.0}] [expr {$trunk_y - 1.0}]]
+set offset $::env(REGISTER_TREE_OFFSET)
+for {set round 1} {$round <= 4} {incr round} {
+    set target [expr {[tcl::mathop::+ {*}[partition_arrivals]] / [llength $::partition_clocks] + $offset}]
+    set arrival [register_arrival]
+    set length [chain_length clock_registers_delay]
+    set change [expr {round(($target - $arrival) / $stage_delay)}]
+    utl::info FLW 958 [format "register tree behind %d delay stages: mean register arrival %.1f ps, target %.1f ps" \
+        $length $arrival $target]
+    if {$change == 0 || $length + $change < 0} {
+        break
+    }
+    chain_set {*}$chain [expr {$length + $change}]
+    detailed_placement
+}
+set length [chain_length clock_registers_delay]
+if {[llength $::trim_changes] && $length > 1} {
+    set stages {}
+    for {set stage 1} {$stage < $length} {incr stage} {
+        lappend stages [$block findInst clock_registers_delay_$stage]
+    }
+    foreach {inst master} [trim_plan $stages [expr {$arrival - $target}]] {
+        $inst swapMaster $master
     }
 }
-foreach iterm $register_loads {
-    $iterm connect $net
-}
-detailed_placement
-estimate_parasitics -placement
-set untrimmed [clock_arrival $register_pins]
-trim_stages $chain [list clock_arrival $register_pins] $target
+set target [expr {[tcl::mathop::+ {*}[partition_arrivals]] / [llength $::partition_clocks] + $offset}]
 utl::info FLW 954 [format "register tree behind %d delay stages: mean register arrival %.1f ps, %.1f ps once trimmed, target %.1f ps (the partitions' registers plus %s ps)" \
-    $delay_stages $untrimmed [clock_arrival $register_pins] $target $::env(REGISTER_TREE_OFFSET)]
+    $length $arrival [register_arrival] $target $offset]
 
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
