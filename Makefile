@@ -4,7 +4,7 @@ export PROJECT_ROOT
 LEVEL_NAMES = dir_bank dir_overflow dir_slice
 SIGNOFF_OUT = build/signoff_runs
 
-.PHONY: all ci ci-flow function early signoff final-checks model runs-pictures clean-signoff
+.PHONY: all ci ci-flow function early signoff final-checks model runs-pictures slice-route-picture clean-signoff
 
 all: ci
 
@@ -127,6 +127,13 @@ final-checks:
 # The layout pictures in runs/ are made from the flow's pictures by scripts/runs_pictures.sh.
 runs-pictures:
 	bash scripts/runs_pictures.sh
+
+# The routed slice, drawn from its assembled GDS by the KLayout module, which needs no display (PYTHON_EXE names a
+# Python that carries the module).
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+slice-route-picture:
+	$(KLAYOUT_PYTHON) scripts/layout_picture_gds.py \
+	    $(BUILD_DIR)/dir_slice/results/asap7/dir_slice/base/6_final.gds runs/dir_slice_route.png 800
 
 clean-signoff:
 	rm -rf $(SIGNOFF_OUT)

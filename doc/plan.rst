@@ -63,7 +63,7 @@ bring the slice nearest 120,000 cells. The first synthesis of every level (ORFS,
      - 6,327
      - none
 
-The slice comes to 175,290 cells with 2,048 vectors and 168,190 with 1,024, so we set ``VECTOR_ENTRIES`` to 1,024, the
+The slice comes to 175,290 cells with 2,048 vectors and 168,190 with 1,024, so ``VECTOR_ENTRIES`` is 1,024, the
 nearest. Both are far above 120,000. The gap is in the top (the 32-entry in-flight table, the result queues and the
 PutAck tracking) and in the banks (eight-way SEC-DED, the write queues and the victim list), not in the vectors, and no
 function was cut to close it. The top was reduced to about 28,000 cells afterwards by storing each line once. With
@@ -379,7 +379,7 @@ Partition port budgets
 ----------------------
 
 Partition ports are timed against the mean clock arrival at the partition's registers (``at_mean_arrival core_clk``).
-Every partition input is registered near its pin and every output comes from a register, so we give each partition 500 ps
+Every partition input is registered near its pin and every output comes from a register, so each partition gets 500 ps
 of the 1,250 ps cycle on each side, 470 ps after the setup uncertainty.
 
 .. list-table::
@@ -426,7 +426,7 @@ the first stage of a synchronizer.
 Scan and reset simulations
 --------------------------
 
-Sign-off does not trace the scan chains or look for unknown outputs after reset, so we check both on the gate
+Sign-off does not trace the scan chains or look for unknown outputs after reset, so the project's scripts check both on the gate
 netlists that the flow writes (``make scan-sim`` and ``make reset-sim``). Both read one stage of every level,
 ``6_final`` unless ``CHECK_STAGE`` names another, and write their reports under ``build/checks/``.
 
@@ -445,7 +445,7 @@ Scan shift
   ``core_clk`` at 10 ns, so a flip-flop on the wrong clock changes its chain's length.
 
   Cell models are written at run time from the platform's slow Liberty by Yosys. Yosys leaves out the ICG
-  cells, which get a latch model of our own, and the SRAMs, which are on no chain, get a stub. The
+  cells, which get a latch model of the project's, and the SRAMs, which are on no chain, get a stub. The
   partitions run in Icarus with four states. The slice runs flat, its netlist with both partitions'
   netlists and all 22 chains, in Verilator, because Icarus would need about an hour for it. Verilator has
   only two states and reads an open pin as a constant, so for the slice the trace's check of undriven pins
@@ -517,7 +517,7 @@ Sizes
     The bank needs about 21,300 um2 of core and the overflow about 9,200 um2 (its width is set by its 536 pins, two M5
     tracks each, rather than by its cells).
   - All partitions share one height h so that the row lines up. With W = 4 x 21,300 / h + 9,800 / h + 30 um of channels
-    and edges, and H = h + 48 um (strip and south margin), an outline of 2:1 needs h of about 202 um. We use 201.96 um
+    and edges, and H = h + 48 um (strip and south margin), an outline of 2:1 needs h of about 202 um. The partitions are 201.96 um
     (748 rows).
   - Channels between partitions are 6.048 um (at most 12), with half a channel at each end, so slices abut in the tile
     row. Channels hold no logic.
@@ -617,7 +617,7 @@ pin. In the flat clock report of run r10 (routed partitions, the top after its t
 trunk reached the banks' pins at 284 to 314 ps and the latest register at 646 ps, so the slice misses the insertion
 limit until the trunk is made faster.
 
-We measured where the trunk's time goes in the routed slice of run r18b. To bank 3 it takes 304 ps, 192 ps of it in six
+The routed slice of run r18b shows where the trunk's time goes. To bank 3 it takes 304 ps, 192 ps of it in six
 BUFx24 stages (the cell's small input stage costs about 23 ps before any load) and 112 ps in wire. The trunk's last
 stage drives the five branch heads at the centre over a net with 42.8 ps of wire delay and 131 ps of slew, and the
 global router detoured it by 54 um on M7. The middle of the strip is 45 to 70% full on M6, so long branches route 35 to

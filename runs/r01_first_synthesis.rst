@@ -1,7 +1,7 @@
 First synthesis and the vector count
 ====================================
 
-We synthesized every level with ORFS at the slow corner (CORNER WC, slang front end, LVT, RVT and SLVT) as soon as all
+Every level was synthesized with ORFS at the slow corner (CORNER WC, slang front end, LVT, RVT and SLVT) as soon as all
 RTL units existed, to count cells and set ``VECTOR_ENTRIES``.
 
 .. list-table::
@@ -29,7 +29,7 @@ RTL units existed, to count cells and set ``VECTOR_ENTRIES``.
      - none
 
 The slice comes to 175,290 cells with 2,048 vectors and 168,190 with 1,024. The parameter is to bring the slice nearest
-120,000 cells, so we set it to 1,024. Both figures are far above the plan. The difference is in the top and the banks:
+120,000 cells, so it is set to 1,024. Both figures are far above the plan. The difference is in the top and the banks:
 
 - The top's own logic was 3.7 times its estimate. A trial mapping showed the in-flight table at 17,151 cells, because its
   key registers had hold multiplexers behind their clock gates and a four-way victim tag multiplexer per entry, and the

@@ -6,7 +6,7 @@ spread its arrivals far beyond the 80 ps skew limit, and post-tree hold repair s
 
      2900 |       0 |    3841 |            0 |    +2.4% | -17.494 | -1226.056 | g_sram[1].u_write_queue.g_entry[7].stored_word[84]$_DFF_P_/SI
 
-That run was stopped. We built the tree alone on the same placement, without repair, and read the arrival at every
+That run was stopped. The tree was built alone on the same placement, without repair, and the arrival read at every
 clock pin at SS with clock wires estimated on M5. Each variant took about two minutes.
 
 .. list-table::

@@ -1,7 +1,7 @@
 DR-25, slice ECO rounds, a faster trunk, and a slice rebuild that did not route
 ==============================================================================
 
-We fixed DR-25 in the RTL, found why the slice's ECOs of run r13 fell back after routing, and made the slice's ECO
+This run fixed DR-25 in the RTL, found why the slice's ECOs of run r13 fell back after routing, and made the slice's ECO
 route only the nets it changes. Three rounds of it on the routed slice of r13 took setup from -87.0 ps to -6.7 ps,
 which sign-off confirmed, and a fourth round made it -14.5 ps. A new trunk reached the banks' clock pins about 70 ps earlier at global route. The slice was then
 rebuilt from synthesis with both changes, and its global route overflowed, so no new slice layout stands and the

@@ -2,7 +2,7 @@ Run r17: a taller strip routes the slice
 ========================================
 
 The work folders of run r16 were still in place, so the partitions were not built again: their placed, tree and
-final databases of r16a and r16b give the slice's views. We located the slice's residual global-route overflow of
+final databases of r16a and r16b give the slice's views. This run located the slice's residual global-route overflow of
 r16e, gave the strip more height, and took the slice through global and detailed routing with the RTL of DR-25.
 
 Where the overflow of r16e lay

@@ -2,7 +2,7 @@ Run r18: the slice's ECO on kept guides
 =======================================
 
 The routed slice of r17c (``5_route``) was repaired by the ECO stage with the partitions' final views of r16. The
-ECO of r17 routed only the touched nets and stopped with DRT-1231, so we tried two ways of routing every net again.
+ECO of r17 routed only the touched nets and stopped with DRT-1231, so two ways of routing every net again were tried.
 Both ran as ``make slice-eco NUM_CORES=12`` into ``build/dir_slice``.
 
 New global route of every net (r18a, ``ECO_REROUTE=all``)

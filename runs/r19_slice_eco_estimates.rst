@@ -1,7 +1,7 @@
 Run r19: the slice's second and third ECO rounds
 ================================================
 
-The routed slice of r18b still missed setup by 55.5 ps at sign-off, where the ECO's repair had reported -1.9 ps. We
+The routed slice of r18b still missed setup by 55.5 ps at sign-off, where the ECO's repair had reported -1.9 ps. This run
 compared the repair's estimates with the extraction of r18b, scaled the estimates to match, and ran further ECO
 rounds on the result (``ECO_INPUT=6_1_fill``, 12 threads): r19a with the flow of commit c5a15b8 and r19b with
 that of commit 9ac1131.
@@ -59,7 +59,7 @@ Third round (r19b)
   114 moves and stopped at -28.3 ps (13 buffers, 161 cells resized, 4 pin swaps), and the routed result read
   -23.86 ps (TNS -259.9 ps) in the flow's final report. Each net that the repair changes is timed on the scaled
   placement estimate, which over all nets is heavier than the extraction (ratio 0.870 with the 1.36 scale), so with
-  only a few picoseconds to gain its own moves made the paths look slower. We kept r19a as the slice's result, and
+  only a few picoseconds to gain its own moves made the paths look slower. r19a stayed the slice's result, and
   ``make signoff`` keeps two rounds.
 
   The round stopped three times before it ran through. With the stages removed after the estimates, the repair
@@ -69,7 +69,7 @@ Third round (r19b)
   cells (FLW-0988). Which net the router stopped on was not found.
 
 Trunk along the north lane (tree stage only)
-  We measured the slice's trunk on copies of its tree database, with placement estimates and after a global route
+  The slice's trunk was measured on copies of its tree database, with placement estimates and after a global route
   (SS, late). The trunk to the centre reached the banks' pins at 305.4 to 322.4 ps at global route, with an
   insertion estimate of 649 ps. A chain of INVx13 stages 89 um apart along a lane 7 um below the north edge, straight
   to above bank 3 and tapped by the other partitions, reached them at 220.9 to 242.3 ps (overflow 307.2 ps, latest
@@ -78,7 +78,7 @@ Trunk along the north lane (tree stage only)
   estimates, its bank pins spread over 151 to 185 ps (194 to 201 ps with the trunk to the centre).
 
 Sign-off of r19a
-  We went back to r19a and gave it a full run (``signoff run signoff/dir_slice.toml -j 12 --record``, constraints,
+  r19a was given a full run (``signoff run signoff/dir_slice.toml -j 12 --record``, constraints,
   bench and pending list of commit 832bf69, 88 minutes). It passed 27 checks, drc (281 of 1,404 windows) and lvs
   included, and gave SIGNOFF FAIL::
 
