@@ -67,7 +67,8 @@ HOOKS = {
 # Settings given on the command line or in the environment key synthesis, the ECO's own (ECO_*) the ECO alone, and
 # these the stage named here.
 SETTING_STAGE = {"SLICE_TRUNK": "cts", "TRUNK_STAGE_LENGTH": "cts", "TRUNK_LANE_DEPTH": "cts",
-                 "REGISTER_TREE_OFFSET": "cts", "REGISTER_TREE_WIRE_LAYER": "cts", "CLOCK_TRUNK_WIRE_RC": "cts"}
+                 "REGISTER_TREE_OFFSET": "cts", "REGISTER_TREE_WIRE_LAYER": "cts", "CLOCK_TRUNK_WIRE_RC": "cts",
+                 "TOP_LEAF_SPREAD": "cts"}
 
 
 def setting_stage(name):

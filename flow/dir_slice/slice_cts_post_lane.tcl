@@ -370,6 +370,170 @@ foreach pin [get_pins -hierarchical */CLK] {
         lappend ::lane_register_pins $pin
     }
 }
+# TOP LEAF BALANCE
+# The tree builder balances the top's gated and free branches coarsely. On r22's tree database, estimated on M3, the
+# registers of the 691 leaf nets had means from 495 to 545 ps, the gated subtrees of the dispatch and in-flight
+# tables at both ends; routed (r21b, flat) the top's registers spread over 76 ps. A leaf net whose registers' mean
+# is more than TOP_LEAF_SPREAD ps after the registers' median has its driver moved up to the net that feeds the
+# driver's own driver, which skips one stage, and the move is kept only if it does not land the leaf more than
+# TOP_LEAF_SPREAD ps before the median. A leaf net more than TOP_LEAF_SPREAD ps before the median gets delay stages
+# beside its driver ahead of its registers. TOP_LEAF_SPREAD = 0 leaves the tree as built.
+proc leaf_groups {} {
+    set arrival_of [dict create]
+    foreach pin $::lane_register_pins {
+        dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+    set groups [dict create]
+    foreach inst [$::lane_block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] eq "NULL" || ![dict exists $arrival_of $iterm]} {
+            continue
+        }
+        dict lappend groups [[$iterm getNet] getName] [list $iterm [dict get $arrival_of $iterm]]
+    }
+    set result [dict create]
+    dict for {net members} $groups {
+        set total 0.0
+        foreach member $members {
+            set total [expr {$total + [lindex $member 1]}]
+        }
+        dict set result $net [list [expr {$total / [llength $members]}] [lmap member $members {lindex $member 0}]]
+    }
+    return $result
+}
+
+proc leaf_median {groups} {
+    set weighted {}
+    dict for {net group} $groups {
+        lassign $group mean iterms
+        lappend weighted [list $mean [llength $iterms]]
+    }
+    set weighted [lsort -real -index 0 $weighted]
+    set total [tcl::mathop::+ {*}[lmap entry $weighted {lindex $entry 1}]]
+    set count 0
+    foreach entry $weighted {
+        incr count [lindex $entry 1]
+        if {2 * $count >= $total} {
+            return [lindex $entry 0]
+        }
+    }
+}
+
+# The clock input of a leaf driver that the balance may move: a buffer's A or a clock gate's CLK, fed by a buffer
+# of the tree builder's (not the trunk's, a chain's or a partition's).
+proc leaf_input {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [string match clock_* [$driver getName]]} {
+        return ""
+    }
+    set master [[$driver getMaster] getName]
+    set input [expr {[string match BUF* $master] ? [$driver findITerm A] :
+                     [string match ICG* $master] ? [$driver findITerm CLK] : "NULL"}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    set feed ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feed [$iterm getInst]
+        }
+    }
+    if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]] || [string match clock_* [$feed getName]]} {
+        return ""
+    }
+    return [list $driver $input [[$feed findITerm A] getNet]]
+}
+
+set spread [expr {[info exists ::env(TOP_LEAF_SPREAD)] ? $::env(TOP_LEAF_SPREAD) : 0}]
+if {$spread > 0} {
+    set_wire_rc -clock -layer $::env(REGISTER_TREE_WIRE_LAYER)
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+    set median [leaf_median $groups]
+    set moved {}
+    dict for {net group} $groups {
+        lassign $group mean iterms
+        if {$mean > $median + $spread} {
+            set move [leaf_input [$block findNet $net]]
+            if {[llength $move]} {
+                lassign $move driver input upper
+                set lower [$input getNet]
+                $input disconnect
+                $input connect $upper
+                lappend moved $net $input $lower
+            }
+        }
+    }
+    estimate_parasitics -placement
+    set after [leaf_groups]
+    set kept 0
+    foreach {net input lower} $moved {
+        if {[lindex [dict get $after $net] 0] < $median - $spread} {
+            $input disconnect
+            $input connect $lower
+        } else {
+            incr kept
+        }
+    }
+    # Buffers that the moves left without a load go.
+    set removed 0
+    set lower_names [lsort -unique [lmap {net input lower} $moved {$lower getName}]]
+    foreach name $lower_names {
+        set lower [$block findNet $name]
+        set loads 0
+        set driver ""
+        foreach iterm [$lower getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads == 0 && $driver ne ""} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $lower
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+    set padded 0
+    set index 0
+    dict for {net group} $groups {
+        lassign $group mean iterms
+        set stages [expr {round(($median - $mean) / $stage_delay)}]
+        if {$mean < $median - $spread && $stages > 0} {
+            set driver ""
+            foreach iterm [[$block findNet $net] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$driver getLocation] x y
+            chain_set clock_leaf_[incr index]_delay [$block findNet $net] $iterms [ord::dbu_to_microns $x] \
+                [ord::dbu_to_microns $y] $stages
+            incr padded
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+    set means [lmap {net group} $groups {lindex $group 0}]
+    utl::info FLW 959 [format "top leaf balance: median %.1f ps; %d of %d late leaves moved up a stage, %d buffers left without a load removed, %d early leaves delayed; leaf means now %.1f to %.1f ps" \
+        $median $kept [expr {[llength $moved] / 3}] $removed $padded [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
 set chain [list clock_registers_delay $root_net $register_loads [expr {$port_x + 1.0}] [expr {$trunk_y - 1.0}]]
 set offset $::env(REGISTER_TREE_OFFSET)
 for {set round 1} {$round <= 4} {incr round} {
