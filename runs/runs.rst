@@ -648,9 +648,20 @@ outlines.
      - pass
      - 
      - 
+   * - r22
+     - ``dir_slice``, fitted lane balance (commit eb6c03a), from synthesis, one ECO round, 8 threads
+     - ECO, sign-off run: 28 checks passed, slack open (setup and hold)
+     - -28.7 (sign-off slack check); flat -33.3 at 3 endpoints
+     - -52.7 (flat)
+     - -12.2 (sign-off slack check); flat -12.2 at 21 endpoints
+     - 0
+     - pass
+     - 
+     - 6,399.3 (sign-off)
 
-Runs r01 to r05 and r07 to r21 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r22 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
-picture.
+picture. ``dir_slice_route.png`` is drawn from the assembled GDS of run r22's slice by ``make slice-route-picture``
+(``scripts/layout_picture_gds.py``, layers M3 to M7).

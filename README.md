@@ -52,6 +52,21 @@ and misses hold by 0.6 ps at one endpoint and the skew across the slice by 16.2 
 
 ## Status
 
+Run r22 (`runs/r22_fitted_lane_balance.rst`) rebuilt the slice from synthesis with the flow of commit eb6c03a, on the
+partitions of r20a, with one ECO round. The tree script now times the trunk and the top's register tree on clock wire
+settings fitted to r21b's routed slice, and counts its delay chains again from their estimated effect. Flat at SS,
+every clock check passes: the skew across the slice is 85.2 ps (limit 100), insertion 558.6 ps, bank pins 207.1 to
+220.1 ps. Timing got worse: its sign-off run gives SIGNOFF OPEN, with 28 checks passed and slack open at setup -28.7 ps
+and hold -12.2 ps. Flat timing reads setup -33.3 ps at 3 endpoints and hold -12.2 ps at 21. `runs/signoff.csv` holds
+r22's figures, since r22 is what the committed flow builds. The top is now clocked about 20 ps earlier against the
+partitions than in r21b, and long bank-to-top result paths lose that much. A leaf balance for the top's own tree
+(`TOP_LEAF_SPREAD`, off by default, commit 12349c1) has been tried on placement estimates only. Its routed run (r23)
+was stopped in its tree stage. The table's r21b figures (setup +7.77 ps, hold -0.58 ps, skew across the slice
+116.2 ps) come from the flow before commit 0efc1c8. The layout picture `runs/dir_slice_route.png` is r22's routed
+slice, drawn from its GDS.
+
+![routed slice of run r22](runs/dir_slice_route.png)
+
 Run r21 (`runs/r21_lane_trunk_default.rst`) made the trunk along the north lane the slice's default and rebuilt the
 slice from synthesis on the partitions of r20a. Every partition pin now has a driver beside it, which took bank 2's
 latency from 321.6 to 314.1 ps, and the bank's budget is 320 ps from such a driver (it was 310 ps from an ideal edge;
