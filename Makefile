@@ -90,6 +90,23 @@ signoff-slice-eco: signoff-slice-route signoff-bank-eco signoff-overflow-eco
 	$(MAKE) slice-parts
 	$(MAKE) slice-eco
 	$(MAKE) slice-eco ECO_INPUT=6_1_fill
+	$(MAKE) slice-eco-fix
+
+# LAST ECO ROUND OF THE SLICE
+# The repair rounds route every signal net again, which moves short paths at FF by up to 16 ps (run r22), so a
+# few hold misses and pin capacitance misses are left after them. slice_eco_fix.tcl mends them cell by cell on the
+# extracted wires of the second round's result and routes again only the nets of the cells that it adds and of
+# those beside them. It is the slice's third ECO round (stage key eco_3).
+SLICE_FIX_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/dir_slice/config.mk WORK_HOME=$(BUILD_DIR)/dir_slice
+slice-eco-fix:
+	cd $(FLOW_ROOT) && $(STAGE_STAMPS) --level slice run --by-name eco_3 -- $(MAKE) -f $(FLOW_ROOT)/Makefile slice-eco-fix-steps
+slice-eco-fix-steps:
+	cd $(FLOW_ROOT) && $(SLICE_FIX_ORFS) ECO_INPUT=6_1_fill RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_extract run
+	cd $(FLOW_ROOT) && $(SLICE_FIX_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/flow/dir_slice/slice_eco_fix.tcl \
+	    RUN_LOG_NAME_STEM=6_1_eco_fix run
+	cd $(FLOW_ROOT) && $(SLICE_FIX_ORFS) do-6_final.sdc do-6_report do-gds
+.PHONY: slice-eco-fix slice-eco-fix-steps
 
 signoff-run-dir_bank: signoff-bank-eco
 signoff-run-dir_overflow: signoff-overflow-eco

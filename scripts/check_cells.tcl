@@ -27,7 +27,8 @@ proc run_checks {} {
 
     # STANDARD CELLS
     # Taps, fill, decaps and antenna diodes carry no logic and stay out of both shares, as do the SRAMs and
-    # partitions. Repair names every hold buffer that it inserts hold<N>.
+    # partitions. Repair names every hold buffer that it inserts hold<N>, and the slice's last ECO round
+    # (slice_eco_fix.tcl) its own eco_fix_hold_<N>.
     set cells 0
     set area 0.0
     set vt_counts [dict create L 0 R 0 SL 0]
@@ -49,7 +50,7 @@ proc run_checks {} {
             dict incr vt_counts other
         }
 
-        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(hold[0-9]+|eco_fix_hold_[0-9_]+)$} [$inst getName]]} {
             incr hold_cells
             set hold_area [expr {$hold_area + $cell_area}]
             dict incr hold_masters [$master getName]

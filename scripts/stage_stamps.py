@@ -81,6 +81,7 @@ RUN_SCRIPTS = {
     "flow/common/eco_extract.tcl": "eco",
     "flow/common/eco.tcl": "eco",
     "flow/common/eco_vt.tcl": "eco",
+    "flow/dir_slice/slice_eco_fix.tcl": "eco_3",
 }
 
 # No stage reads it. The slice keys the views that it writes.
