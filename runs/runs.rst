@@ -658,8 +658,38 @@ outlines.
      - pass
      - 
      - 6,399.3 (sign-off)
+   * - r22b
+     - ``dir_slice``, r22 with its second ECO round, 8 threads
+     - ECO, sign-off run: 27 checks passed, electrical failed (one pin 0.47 fF over), slack open (hold)
+     - +0.65 (sign-off slack check)
+     - 0
+     - -5.77 (sign-off slack check, 5 endpoints)
+     - 0
+     - pass
+     - 
+     - 6,411.5 (sign-off)
+   * - r22d
+     - ``dir_slice``, r22b with the last ECO round of ``slice_eco_fix.tcl``, 8 threads
+     - ECO, sign-off run: SIGNOFF PASS, 29 checks passed
+     - +2.15 (sign-off slack check); flat -1.9 at 1 endpoint
+     - -1.9 (flat)
+     - +6.01 (sign-off slack check); flat +2.5
+     - 0
+     - pass
+     - 
+     - 6,416.7 (sign-off)
+   * - r23
+     - ``dir_slice``, r22's placement, ``TOP_LEAF_SPREAD=12``, ``REGISTER_TREE_OFFSET=35`` (commit 12349c1), 8 threads
+     - ECO round 1, flow's final report (stopped there)
+     - -49.53 (flow, 23 endpoints)
+     - -300.56 (flow)
+     - +1.21 (flow)
+     - 0
+     - not run
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r22 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r23 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
