@@ -37,6 +37,11 @@ Clocks and resets
 Each reset goes through a two-stage synchronizer in its own domain. Either reset may be asserted alone, at any time, also in
 the middle of traffic.
 
+``ring_clk`` may stop while the slice runs, and the mesh channels go on without it. The ring then passes no frames, and
+the configuration update after a core reset waits for it, so the credits after that reset wait too. The update starts
+when the ring sees the core reset end, so ``ring_clk`` must run from the time ``core_rst_n`` falls until the first
+``req_credit`` after it.
+
 Mesh channels
 -------------
 
@@ -90,7 +95,8 @@ pulses, at most one a cycle.
 The slice has 8 request buffer entries and 8 notice buffer entries. It returns them to the mesh stop as credits once it is
 out of reset, its SRAMs are cleared and its configuration has been loaded: 8 pulses of ``req_credit`` and 8 of
 ``evict_credit`` in consecutive cycles, the first of them at most 600 ``core_clk`` cycles after ``core_rst_n`` rises (with
-``ring_clk`` running). After that, the slice returns one credit for each transfer that it takes out of a buffer. The mesh stop
+``ring_clk`` running). While the ring is in reset, its reset values count as loaded, so the credits come within the
+same 600 cycles. After that, the slice returns one credit for each transfer that it takes out of a buffer. The mesh stop
 sends only while it holds a credit. A transfer without a credit is a protocol error of the mesh stop, and its outcome is not
 defined.
 
@@ -298,11 +304,12 @@ Sharer formats and overflow vectors
 
 ECC errors
   Entries and vectors are protected by SEC-DED. A single-bit error is corrected, counted and written back corrected. A
-  double-bit error in an entry is counted, and the way is treated as invalid and written back invalid: its line is lost,
-  and the cores that held it are not told. A double-bit error in the vector of a request's line is counted. BackInv then goes to all 48 cores, the vector
-  is freed, the entry becomes invalid, the line is busy until 48 BackInvAck have arrived, and the request is answered Retry.
-  A notice that finds a double-bit error in a vector counts it and changes nothing else (its PutAck is sent). A victim's double-bit vector error is
-  counted and its BackInv goes to all 48 cores.
+  double-bit error in an entry is counted, and the way is treated as invalid and written back as the all-zero word (state
+  I, used bit clear). Its line is lost, the cores that held it are not told, and a vector that the entry held stays
+  allocated until the next core reset. A double-bit error in the vector of a request's line is counted. BackInv then goes
+  to all 48 cores, the vector is freed, the entry becomes invalid, the line is busy until 48 BackInvAck have arrived, and
+  the request is answered Retry. A notice that finds a double-bit error in a vector counts it and changes nothing else
+  (its PutAck is sent). A victim's double-bit vector error is counted and its BackInv goes to all 48 cores.
 
 Slice selection and banks
   The chip sends each line to slice (line modulo 48). Inside the slice, lines are spread over four banks of 256 sets by
@@ -366,18 +373,28 @@ stops taking snoops). So the order of a request and a later notice is free.
    * - The response and the snoops of one request
      - Order free between the two channels.
    * - Snoops to one core for one line
-     - Sent in the order of the slice actions that made them. PutAck follows every snoop for the line that an earlier
-       slice action made.
+     - Sent in the order of the slice actions that made them. PutAck follows every snoop to that core for the line that
+       an earlier slice action made.
    * - Results waiting for one output channel
-     - Order free between banks; in order within a bank.
+     - Order free between banks; in order within a bank. The Retries that the top gives without a lookup (busy line,
+       reserved opcode or core) keep no order with bank results.
 
 Latency and throughput
 ----------------------
 
 A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncontended (credits held, no conflict in the
-in-flight table or the set), the response or the first snoop is driven at most 9 cycles later, or at most 13 cycles when the
-sharers are in an overflow vector. The slice takes a request in every cycle while the mesh stop holds credits, and a notice
-alongside, as long as the responses and snoops can leave.
+in-flight table or the set), the response and the first snoop are each driven at most 9 cycles later, or at most 13 cycles
+when the lookup reads a vector or asks the overflow for one. The slice takes a request in every cycle, and a notice
+alongside, while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks
+and the 32-entry in-flight table has room. The table holds every request from dispatch until its result has been sent,
+and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests for
+every bank.
+
+One bank takes at most 0.75 requests a cycle, because each of its six result places is reserved at dispatch and can be
+reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so queued writes go in cycles
+without a read, one to each SRAM. When every lookup writes an entry, a bank therefore takes about 0.69 requests a cycle
+with the writes spread over its four SRAMs, and 0.5 with all of them in one. All lines of one slice have the same
+line[1:0], so the slice's lines in one aligned block of 1,024 lines (64 KB) share a bank.
 
 Register ring
 -------------
@@ -427,7 +444,7 @@ Every frame passes from ``ring_in`` to ``ring_out`` with a delay of exactly one 
 whose node field equals ``ring_node_id`` and whose done bit is 0: it sets the done bit, and replaces the data field with the
 register's value (read) or writes the data into the register after the last bit (write; the data is passed on unchanged).
 Other frames pass unchanged. Unused addresses read zero, and writes to them or to read-only fields are ignored (the frame is
-still marked done).
+still marked done). Bits that no field names read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -446,12 +463,14 @@ still marked done).
      - ``STATUS``
      - RO
      - 0
-     - [0] core domain ready: out of reset, SRAMs cleared, configuration loaded. [1] an error injection is armed.
+     - [0] core domain ready: out of reset, SRAMs cleared, configuration loaded. Read through a synchronizer, it reads 0
+       from within 4 ``ring_clk`` cycles after ``core_rst_n`` falls, and 1 from within 3 ``ring_clk`` cycles after the
+       first ``req_credit``, not before it. [1] an error injection is armed.
    * - 0x02
      - ``CONTROL``
      - RW
      - 0x0000_0001
-     - [0] ``vector_enable``: 0 handles every sharer add that needs a vector as with no free vector
+     - [0] ``vector_enable``: 0 handles every sharer add that needs a new vector as with no free vector
    * - 0x03
      - ``INJECT``
      - RW
@@ -481,17 +500,19 @@ still marked done).
 
 Configuration
   ``CONTROL`` and ``INJECT`` are kept in the ring domain. Every write to them, and the end of either reset, starts an
-  update that copies both into the core domain. An update takes at most 4 ``ring_clk`` cycles plus 4 ``core_clk``
-  cycles. After a core reset it starts 32 ``core_clk`` cycles later, because the ring sees a copy of the core reset that
-  is held that much longer. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL``
-  write or a reset arms none): the entry that the next changing request or notice in the chosen bank writes (target 0),
-  or the next vector written to an overflow SRAM (target 1), is stored with one bit (single) or two adjacent bits
-  (double) of its 64-bit stored word inverted, starting at ``INJECT.position`` (the second bit is position + 1, modulo
-  64). An entry's stored word is its code word. A vector's stored word holds the code word in bits 54:0, and an
-  inversion of bits 63:55 is not seen by the code. A lookup that only rewrites used bits or corrected words takes the
-  injection into the even entry of the first SRAM word that it writes. The error is seen by the next read of that word
-  from its SRAM. A word that is written again before such a read (a lookup of the same set that merged the queued clean
-  copy) loses the error unseen. ``STATUS[1]`` is set from the update until the injection has been made.
+  update that copies both into the core domain. An update takes at most 4 ``ring_clk`` cycles plus 4 ``core_clk`` cycles.
+  After a core reset it starts 32 ``core_clk`` cycles later, because the ring sees a copy of the core reset that is held
+  that much longer. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL`` write or a
+  reset arms none and, like a ring reset, leaves an armed injection armed): the entry that the next changing request or
+  notice in the chosen bank writes (target 0), or the next vector written to an overflow SRAM (target 1), is stored with
+  one bit (single) or two adjacent bits (double) of its 64-bit stored word inverted, starting at ``INJECT.position`` (the
+  second bit is position + 1, modulo 64). An entry's stored word is its code word. A vector's stored word holds the code
+  word in bits 54:0, and an inversion of bits 63:55 is not seen by the code. A lookup that only rewrites used bits or
+  corrected words takes the injection into the even entry of the first SRAM word that it writes. The error is seen by the
+  next read of that word from its SRAM. A word that is written again before such a read (a lookup of the same set that
+  merged the queued clean copy) loses the error unseen. A new arm replaces an armed injection of the same target (the same
+  bank, or the vectors) that no write has taken yet, and leaves one of another target armed. A core reset clears every
+  armed injection. ``STATUS[1]`` is set from the update until every armed injection has been made.
 
 Error counters
   The counters are kept in the core domain and read through synchronizers, so a read can lag by 4 ``ring_clk`` cycles. They
@@ -505,17 +526,19 @@ Resets of one domain
 Core reset alone
   Every core-domain state is cleared: the directory contents (the SRAMs are swept to invalid after the reset), lines in
   flight, busy lines, buffers, credits and error counters. The mesh stop must be reset with the slice, because the credit
-  counts restart on both sides. While ``core_rst_n`` is low and until the first ``req_credit`` after it, no mesh input is
-  taken and no mesh output is driven. The ring keeps running: ``STATUS[0]`` reads 0, the error counters read 0, and ring
-  accesses are answered without waiting for the core domain. The configuration is copied into the core domain again before
-  the credits return.
+  counts restart on both sides. The first three ``core_clk`` edges at which ``core_rst_n`` is sampled low pass through the
+  reset synchronizer and the ``core_rst`` register, and there the slice may still take mesh input, which the reset then
+  discards, and drive traffic, which the mesh stop sees up to the fourth edge. From the fourth such edge until the first
+  ``req_credit`` after the reset, no mesh input is taken and the mesh outputs are driven low. The ring keeps running:
+  ``STATUS[0]`` reads 0, the error counters read 0, and ring accesses are answered without waiting for the core domain.
+  The configuration is copied into the core domain again before the credits return.
 
 Ring reset alone
-  ``CONTROL`` and ``INJECT`` return to their reset values, and an update copies them into the core domain. Mesh traffic goes
-  on. From the third ``ring_clk`` edge at which ``ring_rst_n`` is sampled low until the reset ends, ``ring_out_valid`` is low
-  and ring input is ignored (the first two edges pass through the reset synchronizer). After ``ring_rst_n`` rises, the ring
-  master must keep ``ring_in_valid`` low for 4 ``ring_clk`` cycles: the first frame bit may be sampled at the fifth rising
-  edge after the first edge at which ``ring_rst_n`` is sampled high.
+  ``CONTROL`` and ``INJECT`` return to their reset values, and an update copies them into the core domain. Mesh traffic
+  goes on. From the third ``ring_clk`` edge at which ``ring_rst_n`` is sampled low until the reset ends,
+  ``ring_out_valid`` is driven low and ring input is ignored (the first two edges pass through the reset synchronizer).
+  After ``ring_rst_n`` rises, the ring master must keep ``ring_in_valid`` low for 4 ``ring_clk`` cycles: the first frame
+  bit may be sampled at the fifth rising edge after the first edge at which ``ring_rst_n`` is sampled high.
 
 Test
 ----
