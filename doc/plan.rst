@@ -278,9 +278,12 @@ Overflow partition (dir_overflow)
   An allocation answers "full" only when no slot is free at all.
 - SEC-DED on every vector, corrected on read. The error counts go to the top.
 - An armed injection goes into the waiting write of the lowest-numbered port, ahead of the crossbar.
-- A slot freed by one port becomes available to the other ports' allocations a few cycles later (in the unit testbench's
-  fill run, an allocation that arrived 4 cycles after another port's FREE was still answered full). Near a full store,
-  the order between ports is therefore free. A port's own FREE followed by its own ALLOC gets the freed slot.
+- Every port's allocation taken 11 cycles after a FREE or later sees the freed slot. The slot returns at the edge at
+  which the crossbar grants the FREE, 1 cycle after the FREE is taken when its port queue and its SRAM are otherwise
+  idle. Each claim and each SRAM access can find the other three ports ahead of it, so a FREE queued behind an
+  allocation of its own port, which needs a claim and then its write, is granted within 11 cycles of being taken. An
+  allocation taken before the grant can be answered full, so near a full store the order between ports is free. A port's
+  own FREE followed by its own ALLOC gets the freed slot.
 - The partition registers ``core_rst`` once more, so it takes its first request at the second edge after ``core_rst``
   is sampled low.
 
@@ -371,7 +374,8 @@ each partition.
 
 ``dir_overflow`` has ``core_clk``, ``core_rst``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``, the four ports
 ``vec0_*`` to ``vec3_*`` with the same names after the prefix as the bank's vector ports, ``inject_single``,
-``inject_double``, ``inject_position[5:0]`` and ``inject_armed`` for vector injections, and ``err_corrected[2:0]`` and ``err_uncorrectable[2:0]``.
+``inject_double``, ``inject_position[5:0]`` and ``inject_armed`` for vector injections, and ``err_corrected[2:0]`` and
+``err_uncorrectable[2:0]``, the number of vectors found with an error in the cycle.
 The allocation answer carries the slot in ``vecN_resp_slot``; a read answer carries the corrected vector in
 ``vecN_resp_data``. Answers come in the order of the port's requests, and a write or free has no answer.
 
