@@ -21,6 +21,11 @@ every later slice run uses), or r22 and r22d (`runs/r22_fitted_lane_balance.rst`
 from synthesis on the partitions of r20a, its two repair rounds and the last ECO round of commit 54b0ab0, judged by
 full sign-off runs and the own checks). Both partitions are signed off, again in r20a with the same figures.
 
+For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
+sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
+have one operating condition (tt_1.0_25.0), so the constraints time them on it with their delays derated by 10%, early
+and late, at both corners.
+
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
