@@ -101,11 +101,11 @@ export TRUNK_STAGE_LENGTH ?= 100
 export TRUNK_LANE_DEPTH ?= 7.0
 # The lane trunk's balance and the top's register delay chain are counted on placement estimates, with a clock
 # wire setting of their own for each tree (slice_cts_post_lane.tcl, fitted on the tree database of run r21b against
-# its routed and extracted slice). The trunk and branches route on M6 and M7 at double spacing: M6's resistance
-# (kohm/um) and 0.13 fF/um put every partition pin within 3.5 ps of its routed arrival relative to the far bank,
-# where M6's own 0.176 fF/um counted bank 0 13.7 ps after bank 3 and routing gave 31.7 ps. The top's register tree,
-# whose leaves route on M2 to M5, is estimated on M3: its registers' mean read 539.7 ps, routed 535.9 ps, where on
-# M6 it read 49 ps early.
+# its routed and extracted slice). The trunk and branches route on M6 and M7 at minimum spacing, since no net keeps a
+# non-default rule into the global route: M6's resistance (kohm/um) and 0.13 fF/um put every partition pin within
+# 3.5 ps of its routed arrival relative to the far bank, where M6's own 0.176 fF/um counted bank 0 13.7 ps after
+# bank 3 and routing gave 31.7 ps. The top's register tree, whose leaves route on M2 to M5, is estimated on M3: its
+# registers' mean read 539.7 ps, routed 535.9 ps, where on M6 it read 49 ps early.
 export CLOCK_TRUNK_WIRE_RC ?= 0.0118619 0.13
 export REGISTER_TREE_WIRE_LAYER ?= M3
 # The register chain aims the top's registers' mean REGISTER_TREE_OFFSET ps after the partitions' registers as the

@@ -155,7 +155,7 @@ foreach pin $::partition_clocks {
 # WIRE ESTIMATES FOR THE BALANCE
 # The balance counts arrivals on placement estimates, and one clock wire setting cannot serve both trees. On the
 # tree database of run r21b, compared with its routed and extracted slice (SS, late):
-#   - the trunk and branches, routed on M6 and M7 at double spacing, were faster than their estimate on M6: the
+#   - the trunk and branches, routed on M6 and M7 at minimum spacing, were faster than their estimate on M6: the
 #     partitions' pins came 8 to 26 ps earlier, the farthest the most, so bank 0 came 31.7 ps after bank 3 where
 #     the balance had counted 13.7 ps. With M6's resistance and 0.13 fF/um (CLOCK_TRUNK_WIRE_RC) the estimate put
 #     bank 3's pin at 204.9 ps (routed 202.0 ps), and each other partition within 3.5 ps of its routed lead over bank 3;
