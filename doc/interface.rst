@@ -526,10 +526,9 @@ Resets of one domain
 Core reset alone
   Every core-domain state is cleared: the directory contents (the SRAMs are swept to invalid after the reset), lines in
   flight, busy lines, buffers, credits and error counters. The mesh stop must be reset with the slice, because the credit
-  counts restart on both sides. The first three ``core_clk`` edges at which ``core_rst_n`` is sampled low pass through the
-  reset synchronizer and the ``core_rst`` register, and there the slice may still take mesh input, which the reset then
-  discards, and drive traffic, which the mesh stop sees up to the fourth edge. From the fourth such edge until the first
-  ``req_credit`` after the reset, no mesh input is taken and the mesh outputs are driven low. The ring keeps running:
+  counts restart on both sides. The first four ``core_clk`` edges at which ``core_rst_n`` is sampled low pass through the
+  reset synchronizer, the ``core_rst`` register and the output registers, and the outputs may still show traffic there.
+  From the fifth until the first ``req_credit`` after the reset, no mesh input is taken and no mesh output is driven. The ring keeps running:
   ``STATUS[0]`` reads 0, the error counters read 0, and ring accesses are answered without waiting for the core domain.
   The configuration is copied into the core domain again before the credits return.
 
