@@ -67,6 +67,13 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.u_sync.first_stage"]
 reason = "ring reset pin, asynchronous to both clocks (Dubno-DIR slice interface, Clocks and resets), enters its own two-stage synchronizer; scan_mode bypasses it only in test modes"
 
+# scan_en is free in shift mode, so that mode is searched as a capture with scan_mode at 1.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test modes scan_mode takes each reset pin past its synchronizer straight to the registers that the synchronized reset feeds, so that resets are controllable (Dubno-DIR slice interface, Test). The tester holds both resets inactive while it shifts, and the shift constraints bound them as asynchronous inputs to 1250 ps"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_stretched"]

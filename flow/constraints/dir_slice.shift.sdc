@@ -15,9 +15,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # TEST
-# Scan shift: every flop takes its scan input, and the resets bypass their synchronizers.
+# Scan shift. scan_mode takes the resets past their synchronizers. scan_en is left free and timed like the other
+# inputs, so that both the shift and the capture paths are checked at the shift clock, and the clock gates pass
+# the clock whatever their enable.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # PORTS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,12 +48,15 @@ set_input_delay {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+# scan_en also reaches the ring_clk scan flip-flops, which take it against their own clock in the same tester cycle.
+set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 # The tester holds both resets inactive while it shifts. Past the bypass muxes they reach the other domain's
-# synchronizer and the flops' data inputs, which a shift does not capture, so they keep the functional mode's bound
-# as asynchronous inputs. Timed as a mid-cycle ring input in run r12, ring_rst_n missed the 1250 ps crossing bound
-# into the core side's synchronizer by 4.12 ns.
+# synchronizer and the flops' data inputs. Both pins stay asynchronous to both clocks, so they keep the functional
+# mode's bound as asynchronous inputs. Timed as a mid-cycle ring input in run r12, ring_rst_n missed the 1250 ps
+# crossing bound into the core side's synchronizer by 4.12 ns.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n ring_rst_n}]
@@ -64,3 +68,8 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_en is no crossing, since every register takes it against its own clock's input delay, for setup and hold.
+# Launched by the other clock, it would have its 5 ns input delay counted against the 1250 ps bound, so its
+# paths are bounded to the 10 ns shift cycle instead, which is also the setup check of its own clock's launch.
+set_max_delay 10000 -from [get_ports scan_en]
