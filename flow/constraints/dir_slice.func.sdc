@@ -66,8 +66,14 @@ set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 if {[info exists ::env(FLOW_MERGED_MODES)]} {
     set_input_delay {*}$core_outside -max 450 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    # the ring_clk scan flops take scan_en against their own clock, as in shift, so that their hold is repaired too
+    set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
     # scan_en also reaches the ring_clk flops, where the crossing bound below would override its multicycle
     set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+    # the ring_clk launch reaches the core_clk side too, where the crossing bound would count its 5 ns input delay,
+    # so that side is bounded to the shift cycle, the same setup edge as the core_clk launch's multicycle
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # RESETS
