@@ -34,7 +34,7 @@ Levels
 
 The clocks are ``core_clk`` (1.25 ns) and ``ring_clk`` (10 ns, asynchronous). The partitions have ``core_clk`` only. The
 ring node and its registers are the only ``ring_clk`` logic, and they sit at the top. The modes are ``func`` and ``shift``
-(scan shift, both clocks at 10 ns, ``scan_en`` at 1).
+(scan shift, both clocks at 10 ns, with ``scan_en`` left free so that the shift and the capture paths are both timed).
 
 ``VECTOR_ENTRIES`` (1,024 to 3,072 in steps of 512) sizes the overflow. It was to be set after the first synthesis to
 bring the slice nearest 120,000 cells. The first synthesis of every level (ORFS, slow corner, the RTL of that day) gave:
