@@ -142,7 +142,9 @@ module dir_slice_dispatch (
     assign candidate_bank = candidate_key[1:0];
 
     // REQUEST DECISION
-    // A request for a busy line is answered Retry with no table entry, result place or bank port.
+    // A request for a busy line is answered Retry with no table entry, result place or bank port. While an earlier
+    // request for its line is in a bank pipeline or the replay queue, it waits behind that one even on a busy line,
+    // so that requests for one line are answered in the order of acceptance.
     logic       resources;
     logic       line_wait;
     logic       retry;
@@ -150,12 +152,12 @@ module dir_slice_dispatch (
 
     assign resources = bank_ready[candidate_bank] & free_valid;
     assign line_wait = probe_wait | (~candidate_replay & candidate_queued);
-    assign retry = candidate_valid & (reserved | probe_busy) & retry_space;
+    assign retry = candidate_valid & (reserved | (probe_busy & ~line_wait)) & retry_space;
     assign send = candidate_valid & ~reserved & ~probe_busy & ~line_wait & resources;
 
     assign retry_push = retry;
-    assign replay_push = ~candidate_replay & candidate_valid & ~reserved & ~probe_busy & line_wait & ~replay_full;
-    assign replay_rewait = candidate_replay & candidate_valid & ~probe_busy & probe_wait;
+    assign replay_push = ~candidate_replay & candidate_valid & ~reserved & line_wait & ~replay_full;
+    assign replay_rewait = candidate_replay & candidate_valid & probe_wait;
     assign replay_pop = candidate_replay & (retry | send);
     assign request_take = candidate_head & (retry | send | replay_push);
     assign second_take = candidate_second & (retry | send | replay_push);
