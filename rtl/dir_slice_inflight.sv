@@ -81,19 +81,32 @@ module dir_slice_inflight (
 
     // PROBE
     // The line to be decided in the next cycle is compared now, against the table as this edge leaves it, so
-    // that the compare stays off the dispatch decision. A victim tag written at this edge and a notice applied
-    // at it are not in the compare, so a probe in the victim's bank or in the notice's set is void and is made
-    // again.
+    // that the compare stays off the dispatch decision. Two changes at this edge are not in the compare, so a
+    // probe that they concern is void and is made again. A result that makes its victim busy moves its entry to
+    // the victim line while the compare still sees the request's line there, so a probe for either line is
+    // void. A notice applied at this edge can end a busy state, so a probe in its set is void.
+    logic [31:0] place_match;
     logic [31:0] probe_match;
     logic [31:0] wait_next;
     logic [31:0] busy_result;  // busy after this edge's results
     logic [31:0] result_here;
+    logic [31:0] renamed;  // moves to its victim line at this edge
+    logic [3:0]  victim_busy;
+    logic [3:0]  victim_probed;  // the probe is for the victim line of this bank's result
     logic [4:0]  wait_entry_next;
     logic        void_next;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_probe
-        assign probe_match[e] = (entry_key[e] == probe_key);
+        assign place_match[e] = (entry_key[e][9:0] == probe_key[9:0]);
+        assign probe_match[e] = place_match[e] & (entry_key[e][39:10] == probe_key[39:10]);
         assign wait_next[e] = probe_match[e] & pipeline[e] & ~result_here[e];
+    end
+
+    // A victim has the set and bank of its request's line, so the entry gives the place and the result the tag
+    for (genvar b = 0; b < 4; b++) begin : g_victim
+        assign victim_busy[b] = result_valid[b] & result_victim[b] & result_busy_valid[b];
+        assign victim_probed[b] = victim_busy[b] & (result_victim_tag[b] == probe_key[39:10])
+            & ((result_hit[b] & place_match) != 32'd0);
     end
 
     always_comb begin
@@ -103,13 +116,8 @@ module dir_slice_inflight (
         end
     end
 
-    always_comb begin
-        void_next = notice_apply & (notice_key[9:0] == probe_key[9:0]);
-        for (int b = 0; b < 4; b++) begin
-            void_next = void_next
-                | (result_valid[b] & result_victim[b] & result_busy_valid[b] & (probe_key[1:0] == 2'(b)));
-        end
-    end
+    assign void_next = (notice_apply & (notice_key[9:0] == probe_key[9:0])) | ((renamed & probe_match) != 32'd0)
+        | (victim_probed != 4'd0);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -144,6 +152,7 @@ module dir_slice_inflight (
         assign allocate_here = allocate & free_first[e];
         assign hit_bank = {result_hit[3][e], result_hit[2][e], result_hit[1][e], result_hit[0][e]};
         assign result_here[e] = pipeline[e] & (hit_bank != 4'd0);
+        assign renamed[e] = pipeline[e] & ((hit_bank & victim_busy) != 4'd0);
         assign release_here = (pop_hit[0][e] | pop_hit[1][e] | pop_hit[2][e] | pop_hit[3][e]);
 
         // One bank at most reports an entry, so its fields are picked by AND-OR
