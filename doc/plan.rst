@@ -192,9 +192,10 @@ Registered compare
   A request is compared against the in-flight table and the replay queue in the cycle before it is decided, so the
   decision reads only registers. The compare sees the table and the replay queue as the edge between the two cycles
   leaves them, with the entry allocated to a request sent in the same cycle, the results that end a pipeline state or
-  make a line busy, and the replay queue's push and pop. A victim tag written into the table, and a DownDone or
-  BackInvAck applied for the same set, are not in that compare, so the compare is void and is made again in the next
-  cycle. The next request to be decided is picked as if the current one leaves: a ready replay head first, else the
+  make a line busy, and the replay queue's push and pop. Two changes at that edge are not in the compare, and a
+  compare that they concern is void and is made again in the next cycle. A result that makes its victim busy moves its
+  table entry from the request's line to the victim line, so a compare for either of these two lines is void. A DownDone
+  or BackInvAck applied at that edge voids a compare for any line of its set. The next request to be decided is picked as if the current one leaves: a ready replay head first, else the
   request that follows the current one in the buffer. If the head does not leave, that request is the one behind the
   head, and it is decided only when the head could not go for one of the reasons above.
 
@@ -209,11 +210,13 @@ In-flight table
 
 Replay queue
   A request whose line has a table entry in the pipeline waits in a 4-entry replay queue, recording that entry, and is
-  dispatched, oldest first, once the line has left. Later requests for other lines pass it. A request for a line that is in
+  decided, oldest first, once the line has left. Later requests for other lines pass it. A request for a line that is in
   the replay queue joins it behind. While the replay queue is full, a request that would wait stays at the head of the
   request buffer. A request whose line is busy is answered Retry from the top without a table entry or a
   result place, as are requests with a reserved opcode or core number. These top responses go through a 4-entry queue of
-  their own.
+  their own. A request that has an earlier request for its line in the pipeline or in the replay queue waits behind it in
+  the replay queue even when the line is busy, and is answered Retry only if the line is still busy when it reaches the
+  head, so requests for one line are served in the order of acceptance.
 
 Notices
   PutS and PutX are dispatched to the bank without a table entry. The bank serves them in order with the lookups, so they
