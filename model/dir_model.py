@@ -464,6 +464,7 @@ class Case:
         self.open_requests = {}     # (bank, set) -> OpenRequest
         self.decisions = 0
         self.fork = None            # (decision, [directory under the request first, directory under the notice first])
+        self.vectors_ample = False  # every line that the traffic reaches can hold a vector at once
         self.only = None            # order of a fork that the next records apply to alone
         self.snoop_order = {}       # snoop id -> order of its fork
         self.race_snoops = []       # snoops of the passed request under the notice-first order
@@ -494,7 +495,8 @@ class Case:
         the overflow may run full within that reach, an outcome can depend on records of other sets, so every request
         and notice is placed behind a record that the request stream does not pass."""
         for _, model in self.models():
-            if model.armed is not None or model.vectors_used > VECTOR_ENTRIES - AHEAD_LIMIT:
+            crowded = model.vectors_used > VECTOR_ENTRIES - AHEAD_LIMIT and not self.vectors_ample
+            if model.armed is not None or crowded:
                 self.records.append("W 0")
                 return
 
@@ -745,8 +747,10 @@ class Case:
         """Sets scan_mode, under which each reset synchronizer passes its reset pin straight through."""
         self.records.append("T %d" % int(on))
 
-    def measure(self, on):
-        self.records.append("M %d" % int(on))
+    def window(self, name, warmup, length, held):
+        """The requests that follow are measured for `length` cycles after `warmup` cycles, and the testbench prints
+        FIGURE name. A held window fails the testbench below the throughput goal."""
+        self.records.append("M %s %d %d %d" % (name, warmup, length, int(held)))
 
     def write(self, path):
         with open(path, "w") as out:
@@ -763,13 +767,16 @@ class Agents:
     later so that the dependency rarely stalls the stream.
     """
 
-    def __init__(self, case, rng, lines, gap=24, avoid_grow=False, spacing=None):
+    def __init__(self, case, rng, lines, gap=24, avoid_grow=False, spacing=None, ops=(GETS, GETS, GETS, GETX),
+                 strangers=False):
         self.case = case
         self.rng = rng
         self.lines = lines
         self.gap = gap
         self.spacing = gap // 2 if spacing is None else spacing
         self.avoid_grow = avoid_grow
+        self.ops = ops
+        self.strangers = strangers      # requests only from cores that hold nothing of the line
         self.step = 0
         self.reset()
 
@@ -837,6 +844,8 @@ class Agents:
     def allowed(self, core, line):
         if self.held[core].get(line) == "X" or self.fresh(core, line):
             return False
+        if self.strangers and line in self.held[core]:
+            return False
         if self.put[core] and self.put[core][0] == line:
             return False
         if line in self.recent and self.step - self.recent[line] < self.spacing:
@@ -846,7 +855,7 @@ class Agents:
     def choose_op(self, core, line):
         if self.held[core].get(line) == "S":
             return UPGRADE
-        op = self.rng.choice((GETS, GETS, GETS, GETX))
+        op = self.rng.choice(self.ops)
         if op == GETS and self.avoid_grow:
             entry = self.case.model.lookup(line)
             if entry and entry.state == "S" and not entry.vector and needs_vector(entry.sharers | 1 << core):
@@ -952,12 +961,43 @@ def case_workload(seed):
     rng = random.Random(seed)
     case = Case("workload", seed)
     agents = Agents(case, rng, spread_lines(3000, rng), gap=40)
-    case.measure(True)
+    case.window("requests_per_cycle", 0, 3990, False)
     traffic(case, agents, 4000)
-    case.measure(False)
     agents.drain()
     case.sync()
+    vector_traffic(case, rng)
     return case
+
+
+def vector_traffic(case, rng):
+    """GetS from cores that hold nothing of their line, to 1,000 lines of all four banks whose entries hold vectors,
+    with a PutS now and then. Every lookup reads its line's vector, and a PutS may shrink an entry so that the next
+    GetS allocates a vector again."""
+    lines = spread_lines(1000, rng, first_k=200000)
+    if case.model.vectors_used + len(lines) > VECTOR_ENTRIES:
+        raise ValueError("the vector traffic could run the overflow full")
+    case.vectors_ample = True
+    agents = Agents(case, rng, lines, spacing=16, ops=(GETS,), strangers=True)
+    for position in range(4):
+        for index, line in enumerate(lines):
+            agents.send_request(GETS, index % 12 + 12 * position, line, [])
+    case.sync()
+    if sum(1 for line in lines if case.model.lookup(line).vector) != len(lines):
+        raise ValueError("a line of the vector traffic holds no vector")
+
+    case.window("vector_requests_per_cycle", 1000, 8000, True)
+    traffic(case, agents, 9400, notice_rate=0.05)
+    agents.drain()
+    case.sync()
+
+    # A GetX from an outsider frees each vector again
+    for line in lines:
+        entry = case.model.lookup(line)
+        if entry is not None and entry.state == "S":
+            outsider = next(core for core in range(CORES) if not entry.sharers >> core & 1)
+            case.request(GETX, outsider, line)
+    case.sync()
+    case.vectors_ample = False
 
 
 def case_random(seed):

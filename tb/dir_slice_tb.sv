@@ -13,6 +13,7 @@ module dir_slice_tb;
   localparam int        LATENCY_LIMIT  = 9;
   localparam int        VECTOR_LIMIT   = 13;
   localparam int        AHEAD_LIMIT    = 256;
+  localparam real       THROUGHPUT_GOAL = 0.99;
 
   // CLOCKS
   real  core_period = 1.25;
@@ -167,7 +168,22 @@ module dir_slice_tb;
     int          passed_order;
   } record_t;
 
+  // A measured window opens its warm-up at the first request after its M record and counts the requests sampled
+  // in the cycles that follow the warm-up
+  typedef struct {
+    string name;                  // figure printed
+    int    warmup;
+    int    length;
+    bit    held;                  // the bench fails below the throughput goal
+    int    open;                  // first measured cycle
+    int    last_request;
+    int    requests;
+    int    lacking_credit;
+    int    idle_with_credit;
+  } window_t;
+
   record_t records[$];
+  window_t windows[$];
   int      last_id = -1;
   int      last_order = -1;
   string   case_name;
@@ -231,6 +247,7 @@ module dir_slice_tb;
     int          n;
     logic [39:0] line;
     logic [47:0] targets;
+    string       label;
     int          index_of[int];
     int          notice_passed;
     int          notice_order;
@@ -323,7 +340,13 @@ module dir_slice_tb;
           records[index_of[id]].alternative_owner = d;
           records[index_of[id]].alternative_source = e;
         end
-        "Y", "W", "M", "O", "L", "T": begin
+        "M": begin
+          count = $sscanf(text, "%s %s %d %d %d", code, label, a, b, c);
+          r.code = "M";
+          r.arg0 = windows.size();
+          windows.push_back('{label, a, b, c != 0, -1, -1, 0, 0, 0});
+        end
+        "Y", "W", "O", "L", "T": begin
           count = $sscanf(text, "%s %d", code, a);
           r.code = code.getc(0);
           r.arg0 = a;
@@ -854,13 +877,8 @@ module dir_slice_tb;
   int  wait_until    = 0;
   bit  ring_started  = 1'b0;
   bit  ring_finished = 1'b0;
-  bit  measuring     = 1'b0;
-  int  measured      = 0;
-  int  measure_first = -1;
-  int  measure_last  = -1;
+  int  window        = -1;      // window of the traffic being played
   int  accepted      = 0;
-  int  lacking_credit = 0;
-  int  idle_with_credit = 0;
   bit  finishing     = 1'b0;
   int  finish_cycle  = 0;
   bit  overtaking    = 1'b0;
@@ -1012,11 +1030,12 @@ module dir_slice_tb;
     line_requests[line]++;
     expect_following(index);
 
-    if (measuring) begin
-      measured++;
-      if (measure_first < 0)
-        measure_first = cycle + 1;
-      measure_last = cycle + 1;
+    if (window >= 0) begin
+      if (windows[window].open < 0)
+        windows[window].open = cycle + 1 + windows[window].warmup;
+      if (measured_cycle(cycle + 1))
+        windows[window].requests++;
+      windows[window].last_request = cycle + 1;
     end
   endfunction
 
@@ -1135,6 +1154,7 @@ module dir_slice_tb;
       end else if (r.code == "Y") begin
         if (sent_request || sent_notice || open_outputs != 0 || ring_started)
           break;
+        end_window();
         wait_until = cycle + r.arg0;
         last_progress = cycle;
         position++;
@@ -1161,7 +1181,8 @@ module dir_slice_tb;
         hold_until = cycle + r.arg2;
         position++;
       end else if (r.code == "M") begin
-        measuring = r.arg0 != 0;
+        end_window();
+        window = r.arg0;
         position++;
       end else if (r.code == "O") begin
         overtaking = r.arg0 != 0;
@@ -1215,12 +1236,30 @@ module dir_slice_tb;
     if (stuck && !sent_notice && !overtaking && overtake(1'b1))
       last_progress = cycle;
 
-    if (measuring && measure_first >= 0 && !sent_request) begin
-      if (request_credits == 0)
-        lacking_credit++;
-      else
-        idle_with_credit++;
-    end
+  endfunction
+
+  // MEASURED WINDOWS
+  function automatic bit measured_cycle(int sampled);
+    return window >= 0 && windows[window].open >= 0 && sampled >= windows[window].open &&
+           sampled < windows[window].open + windows[window].length;
+  endfunction
+
+  function automatic void count_idle();
+    if (!measured_cycle(cycle + 1) || drive_req_valid)
+      return;
+    if (request_credits == 0)
+      windows[window].lacking_credit++;
+    else
+      windows[window].idle_with_credit++;
+  endfunction
+
+  function automatic void end_window();
+    if (window < 0)
+      return;
+    if (windows[window].open < 0 || windows[window].last_request < windows[window].open + windows[window].length - 1)
+      fail($sformatf("the traffic of window %s ended before its %0d cycles were measured", windows[window].name,
+                     windows[window].length));
+    window = -1;
   endfunction
 
   // CORE RESET
@@ -1452,6 +1491,7 @@ module dir_slice_tb;
     int worst_plain;
     int worst_vector;
     int latency;
+    real rate;
     record_t r;
 
     worst_plain = -1;
@@ -1478,10 +1518,15 @@ module dir_slice_tb;
       $display("FIGURE latency_cycles %0d", worst_plain);
     if (worst_vector >= 0)
       $display("FIGURE vector_latency_cycles %0d", worst_vector);
-    if (measure_first >= 0) begin
-      $display("FIGURE requests_per_cycle %0.4f", real'(measured) / real'(measure_last - measure_first + 1));
-      $display("%0d requests in %0d cycles; %0d cycles without a request credit, %0d with a credit and no request",
-               measured, measure_last - measure_first + 1, lacking_credit, idle_with_credit);
+    end_window();
+    foreach (windows[index]) begin
+      rate = real'(windows[index].requests) / real'(windows[index].length);
+      $display("FIGURE %s %0.4f", windows[index].name, rate);
+      $display("%s: %0d requests in %0d cycles after %0d of warm-up; %0d cycles without a request credit, %0d with a credit and no request",
+               windows[index].name, windows[index].requests, windows[index].length, windows[index].warmup,
+               windows[index].lacking_credit, windows[index].idle_with_credit);
+      if (windows[index].held && rate < THROUGHPUT_GOAL)
+        fail($sformatf("%s is %0.4f, below the goal of %0.2f", windows[index].name, rate, THROUGHPUT_GOAL));
     end
     $display("%s: %0d requests, %0d responses and %0d snoops checked, %0d cycles", case_name, accepted, responses_seen,
              snoops_seen, cycle);
@@ -1554,6 +1599,7 @@ module dir_slice_tb;
       end_core_reset();
     if (!core_in_reset || position > 0)
       play();
+    count_idle();
 
     if (!finishing && position >= records.size() && open_outputs == 0 && !ring_started && !ring_busy &&
         ring_commands.size() == 0 && records.size() != 0) begin
