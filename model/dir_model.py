@@ -768,7 +768,7 @@ class Agents:
     """
 
     def __init__(self, case, rng, lines, gap=24, avoid_grow=False, spacing=None, ops=(GETS, GETS, GETS, GETX),
-                 strangers=False):
+                 strangers=False, puts=True, pools=None):
         self.case = case
         self.rng = rng
         self.lines = lines
@@ -777,6 +777,9 @@ class Agents:
         self.avoid_grow = avoid_grow
         self.ops = ops
         self.strangers = strangers      # requests only from cores that hold nothing of the line
+        self.puts = puts                # notices other than the answers to snoops
+        self.pools = pools              # [(share of the requests, lines, mix)] in place of lines and ops
+        self.line_ops = {line: mix for _, group, mix in pools or [] for line in group}
         self.step = 0
         self.reset()
 
@@ -855,7 +858,7 @@ class Agents:
     def choose_op(self, core, line):
         if self.held[core].get(line) == "S":
             return UPGRADE
-        op = self.rng.choice(self.ops)
+        op = self.rng.choice(self.line_ops.get(line, self.ops))
         if op == GETS and self.avoid_grow:
             entry = self.case.model.lookup(line)
             if entry and entry.state == "S" and not entry.vector and needs_vector(entry.sharers | 1 << core):
@@ -871,10 +874,18 @@ class Agents:
                 return self.send_request(self.choose_op(core, line), core, line, deps)
         for _ in range(40):
             core = self.rng.randrange(CORES)
-            line = self.rng.choice(self.lines)
+            line = self.rng.choice(self.lines if self.pools is None else self.pool())
             if self.allowed(core, line):
                 return self.send_request(self.choose_op(core, line), core, line, [self.dependency(core, line)])
         return False
+
+    def pool(self):
+        draw = self.rng.random()
+        for share, group, _ in self.pools:
+            if draw < share:
+                return group
+            draw -= share
+        return self.pools[-1][1]
 
     def send_request(self, op, core, line, deps):
         rid, response, snoops = self.case.request(op, core, line, deps)
@@ -892,6 +903,8 @@ class Agents:
             _, kind, core, line, deps = entry
             self.case.notice(kind, core, line, deps)
             return True
+        if not self.puts:
+            return False
         for _ in range(40):
             core = self.rng.randrange(CORES)
             if not self.held[core] or self.put[core] is not None:
@@ -960,13 +973,49 @@ def fill_sharers(case, line, cores, deps=()):
 def case_workload(seed):
     rng = random.Random(seed)
     case = Case("workload", seed)
+    vector_traffic(case, rng)
     agents = Agents(case, rng, spread_lines(3000, rng), gap=40)
     case.window("requests_per_cycle", 0, 3990, False)
     traffic(case, agents, 4000)
     agents.drain()
     case.sync()
-    vector_traffic(case, rng)
+    replacement_traffic(case, rng)
     return case
+
+
+def replacement_traffic(case, rng):
+    """GetS and GetX from every core to 60,000 lines, seven times the entries, so that every set is full and every miss
+    replaces a victim. Four lines of each set are warm and take 85% of the requests, so that the misses, and with them
+    the BackInv and Recall answers, stay within the one notice a cycle that the slice takes. The cores answer each
+    snoop a few cycles after it, and a GetS that would need a vector is sent as GetX instead."""
+    lines = [slice_line(300000 + k) for k in range(60000)]
+    groups = {}
+    for line in lines:
+        groups.setdefault((bank_of(line), set_of(line)), []).append(line)
+    warm = [line for _, group in sorted(groups.items()) for line in group[:4]]
+    cold = [line for _, group in sorted(groups.items()) for line in group[4:]]
+    mix = (GETS, GETS, GETS, GETX)
+    agents = Agents(case, rng, lines, gap=12, spacing=16, avoid_grow=True, strangers=True, puts=False,
+                    pools=[(0.85, warm, mix), (0.15, cold, mix)])
+
+    # Every set filled from the pool, warm lines first, the sets in turn
+    fill = []
+    for (bank, set_index), group in sorted(groups.items()):
+        free = sum(1 for entry in case.model.banks[bank][set_index] if entry.state == "I")
+        fill.append(group[:free])
+    for way in range(WAYS):
+        for group in fill:
+            if way < len(group):
+                agents.step += 1
+                agents.send_request(rng.choice((GETS, GETX)), rng.randrange(CORES), group[way], [])
+    case.sync()
+    if any(entry.state == "I" for bank in case.model.banks for ways in bank for entry in ways):
+        raise ValueError("a set is not full before the replacement traffic")
+
+    case.window("replacement_requests_per_cycle", 1000, 4000, True)
+    traffic(case, agents, 5400, notice_rate=1.0)
+    agents.drain()
+    case.sync()
 
 
 def vector_traffic(case, rng):
@@ -982,7 +1031,7 @@ def vector_traffic(case, rng):
         for index, line in enumerate(lines):
             agents.send_request(GETS, index % 12 + 12 * position, line, [])
     case.sync()
-    if sum(1 for line in lines if case.model.lookup(line).vector) != len(lines):
+    if not all(case.model.lookup(line).vector for line in lines):
         raise ValueError("a line of the vector traffic holds no vector")
 
     case.window("vector_requests_per_cycle", 1000, 8000, True)
@@ -990,12 +1039,13 @@ def vector_traffic(case, rng):
     agents.drain()
     case.sync()
 
-    # A GetX from an outsider frees each vector again
-    for line in lines:
-        entry = case.model.lookup(line)
-        if entry is not None and entry.state == "S":
-            outsider = next(core for core in range(CORES) if not entry.sharers >> core & 1)
-            case.request(GETX, outsider, line)
+    # A GetX from an outsider frees each vector, and its PutX the entry
+    acknowledged = [None] * CORES
+    for index, line in enumerate(lines):
+        sharers = case.model.lookup(line).sharers
+        outsider = next(core % CORES for core in range(index, index + CORES) if not sharers >> core % CORES & 1)
+        rid, response, snoops = case.request(GETX, outsider, line, [acknowledged[outsider]])
+        acknowledged[outsider] = case.notice(PUTX, outsider, line, [rid, acknowledged[outsider]])[0][0]
     case.sync()
     case.vectors_ample = False
 
