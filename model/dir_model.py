@@ -99,6 +99,16 @@ class Entry:
     def snapshot(self):
         return (self.line, self.state, self.sharers, self.used, self.vector)
 
+    def copy(self):
+        other = Entry.__new__(Entry)
+        other.line = self.line
+        other.state = self.state
+        other.sharers = self.sharers
+        other.used = self.used
+        other.vector = self.vector
+        other.error = self.error
+        return other
+
 
 class Outcome:
     def __init__(self):
@@ -115,6 +125,14 @@ class Directory:
     def __init__(self):
         self.vector_enable = True
         self.reset()
+
+    def clone(self):
+        other = copy.copy(self)
+        other.banks = [[[entry.copy() for entry in ways] for ways in bank] for bank in self.banks]
+        other.busy = dict(self.busy)
+        other.vector_errors = dict(self.vector_errors)
+        other.counters = dict(self.counters)
+        return other
 
     def reset(self):
         self.banks = [[[Entry() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
@@ -449,7 +467,9 @@ class Case:
     notice carries a decision number and the request's outputs under the other order are listed too, so that the
     testbench takes whichever order the slice's outputs show. When the states differ, the notice has no decision and
     the testbench holds it until the request has been served. A race section can instead keep both directories until
-    it joins them again, with records that apply to one order only.
+    it joins them again, with records that apply to one order only. A cut keeps one directory for each place that a
+    DownDone or BackInvAck can take among several waiting requests for its line. Each directory is a world of the
+    decision, and records name the worlds that they apply to by a mask.
     """
 
     def __init__(self, name, seed=0, command=None):
@@ -463,11 +483,13 @@ class Case:
         self.requests = 0
         self.open_requests = {}     # (bank, set) -> OpenRequest
         self.decisions = 0
-        self.fork = None            # (decision, [directory under the request first, directory under the notice first])
+        self.fork = None            # (decision, [directory of each world]); world 0 has the case's own order
         self.vectors_ample = False  # every line that the traffic reaches can hold a vector at once
-        self.only = None            # order of a fork that the next records apply to alone
-        self.snoop_order = {}       # snoop id -> order of its fork
+        self.only = None            # mask of the worlds of a fork that the next records apply to alone
+        self.snoop_order = {}       # snoop id -> mask of the worlds that make it
         self.race_snoops = []       # snoops of the passed request under the notice-first order
+        self.history = {}           # request id -> OpenRequest, for the requests that a cut may pass
+        self.set_log = {}           # (bank, set) -> [(request id or None, line)] of its requests and Puts
 
     def new_id(self):
         self.next_id += 1
@@ -483,9 +505,10 @@ class Case:
     def models(self):
         if self.fork is None:
             return [(None, self.model)]
-        if self.only is not None:
-            return [(self.only, self.fork[1][self.only])]
-        return list(enumerate(self.fork[1]))
+        return [(world, model) for world, model in enumerate(self.fork[1]) if self.only is None or self.only >> world & 1]
+
+    def everywhere(self):
+        return (1 << len(self.fork[1])) - 1
 
     def tag(self):
         return "" if self.only is None else " %d %d" % (self.fork[0], self.only)
@@ -500,29 +523,33 @@ class Case:
                 self.records.append("W 0")
                 return
 
+    def log(self, line, rid):
+        self.set_log.setdefault((bank_of(line), set_of(line)), []).append((rid, line))
+
     def request(self, op, core, line, deps=(), measure=False):
         """Adds a request; returns (response id, response, [(snoop id, snoop)])."""
         self.keep_order()
         key = (bank_of(line), set_of(line))
         before = self.model.capture(*key) if self.fork is None else None
-        outcomes = [(order, model.request(op, core, line)) for order, model in self.models()]
+        outcomes = [(world, model.request(op, core, line)) for world, model in self.models()]
         rid = self.new_id()
         transaction = self.transaction[core]
         self.transaction[core] = (transaction + 1) % 512
         d1, d2, d3 = self.dependencies(deps)
-        first_order, outcome = outcomes[0]
+        first_world, outcome = outcomes[0]
         latency_class = outcome.latency_class if measure else UNMEASURED
         opcode, acks, owner, source = outcome.response
         self.records.append("Q %d %d %d %d %010x %d %d %d %d %d %d %d %d%s" % (
             rid, op, core, transaction, line, opcode, acks, owner, source, latency_class, d1, d2, d3, self.tag()))
         self.requests += 1
+        self.log(line, rid)
         if len(outcomes) == 1:
             snoops = self.snoops(outcome.snoops, rid)
-            if first_order is not None:
+            if first_world is not None:
                 for sid, _ in snoops:
-                    self.snoop_order[sid] = first_order
+                    self.snoop_order[sid] = 1 << first_world
         else:
-            snoops = self.alternatives(rid, outcomes[0][1], outcomes[1][1], self.fork[0])
+            snoops = self.alternatives(rid, outcomes, self.fork[0])
 
         self.open_requests.pop(key, None)
         if self.fork is None and op <= UPGRADE and core < CORES:
@@ -530,35 +557,48 @@ class Case:
             opened.snoop_records = list(range(len(self.records) - len(snoops), len(self.records)))
             opened.snoop_ids = [sid for sid, _ in snoops]
             self.open_requests[key] = opened
+            self.history[rid] = opened
         return rid, outcome.response, snoops
 
-    def alternatives(self, rid, first, second, decision, listed=None):
-        """Lists a request's outputs under both orders of a decision. Listed gives the records and ids of the snoops
-        already written for the first order. Returns the snoops written."""
-        if first.response != second.response:
-            self.records.append("A %d %d %d %d %d %d" % ((rid, decision) + second.response))
-        if first.snoops == second.snoops:
+    def alternatives(self, rid, outcomes, decision, listed=None):
+        """Lists a request's outputs under every world of a decision, given as [(world, outcome)] with the world of the
+        request's own record first. Listed gives the records and ids of the snoops already written for that first
+        world, which are tagged with the worlds that share them. Returns the snoops written."""
+        first = outcomes[0][1]
+        responses = {}
+        for world, outcome in outcomes[1:]:
+            if outcome.response != first.response:
+                responses[outcome.response] = responses.get(outcome.response, 0) | 1 << world
+        for response, mask in responses.items():
+            self.records.append("A %d %d %d %d %d %d %d" % ((rid, decision, mask) + response))
+
+        groups = []
+        for world, outcome in outcomes:
+            for group in groups:
+                if group[1] == outcome.snoops:
+                    group[0] |= 1 << world
+                    break
+            else:
+                groups.append([1 << world, outcome.snoops])
+        if len(groups) == 1:
             return [] if listed else self.snoops(first.snoops, rid)
         snoops = []
-        if listed:
-            records, ids = listed
-            for index in records:
-                self.records[index] += " %d 0" % decision
-        else:
+        for index, (mask, produced) in enumerate(groups):
+            if index == 0 and listed:
+                records, ids = listed
+                for position in records:
+                    self.records[position] += " %d %d" % (decision, mask)
+                for sid in ids:
+                    self.snoop_order[sid] = mask
+                continue
             start = len(self.records)
-            snoops = self.snoops(first.snoops, rid)
-            for index in range(start, len(self.records)):
-                self.records[index] += " %d 0" % decision
-            ids = [sid for sid, _ in snoops]
-        for sid in ids:
-            self.snoop_order[sid] = 0
-        start = len(self.records)
-        later = self.snoops(second.snoops, rid)
-        for index in range(start, len(self.records)):
-            self.records[index] += " %d 1" % decision
-        for sid, _ in later:
-            self.snoop_order[sid] = 1
-        return snoops + later
+            written = self.snoops(produced, rid)
+            for position in range(start, len(self.records)):
+                self.records[position] += " %d %d" % (decision, mask)
+            for sid, _ in written:
+                self.snoop_order[sid] = mask
+            snoops += written
+        return snoops
 
     def notice(self, kind, core, line, deps=(), race=False):
         """Adds a notice; returns [(snoop id, snoop)].
@@ -571,6 +611,8 @@ class Case:
         ordered = [dep for dep in deps if dep is not None]
         if opened and (core >= CORES or opened.rid in ordered or set(opened.snoop_ids) & set(ordered)):
             opened = None
+        if kind in (PUTS, PUTX):
+            self.log(line, None)
         if opened and self.fork is None:
             return self.free_notice(kind, core, line, deps, opened, race)
         if race:
@@ -601,7 +643,7 @@ class Case:
             second_state = model.capture(*key)
             if second_state != first_state:
                 if race:
-                    second = copy.deepcopy(model)
+                    second = model.clone()
                 model.restore(bank_of(line), set_of(line), first_state)
                 if not race:
                     notice_first = None
@@ -628,27 +670,90 @@ class Case:
         if notice_first is not None:
             if race and notice_first.response == opened.outcome.response:
                 raise ValueError("a race whose request gets one response under both orders")
-            self.race_snoops = self.alternatives(opened.rid, opened.outcome, notice_first, decision,
+            self.race_snoops = self.alternatives(opened.rid, [(0, opened.outcome), (1, notice_first)], decision,
                                                  (opened.snoop_records, opened.snoop_ids))
             if race:
                 self.fork = (decision, [self.model, second])
         return snoops
 
+    def cut(self, kind, core, line, passed, deps=()):
+        """A DownDone or BackInvAck that ends the busy state of its line while the requests `passed`, the set's latest
+        records and all for this line, may still wait in the slice. They are served in the order of acceptance, and
+        the notice may be applied before any of them, so the case keeps one directory for each place of the notice:
+        world w has it ahead of the last w requests. Worlds that give the same outputs are kept once. Returns the
+        snoops that the passed requests make in the worlds in which they follow the notice."""
+        key = (bank_of(line), set_of(line))
+        if self.fork is not None or self.model.armed is not None:
+            raise ValueError("a cut needs a single directory and no armed injection")
+        if [rid for rid, _ in self.set_log.get(key, [])[-len(passed):]] != list(passed):
+            raise ValueError("the requests that a cut passes must be the latest records of their set")
+        history = [self.history[rid] for rid in passed]
+        if any(opened.line != line for opened in history):
+            raise ValueError("a cut passes requests for its own line only")
+        self.keep_order()
+        current = self.model.capture(*key)
+        base = self.model.clone()
+        self.model.notice(kind, core, line)
+
+        # Each world from the state before the first request that it passes, with the global counts taken back
+        worlds = [(self.model, [opened.outcome for opened in history])]
+        for count in range(1, len(passed) + 1):
+            later = history[len(passed) - count:]
+            vectors = current.vectors_used - sum(opened.after.vectors_used - opened.before.vectors_used
+                                                 for opened in later)
+            counters = tuple((now - sum(opened.after.counters[index] - opened.before.counters[index]
+                                        for opened in later)) & 0xFFFF for index, now in enumerate(current.counters))
+            first = later[0].before
+            model = base.clone() if count < len(passed) else base
+            model.restore(key[0], key[1], SetState(first.ways, first.busy, first.errors, vectors, counters,
+                                                   current.armed, current.vector_enable))
+            model.notice(kind, core, line)
+            outcomes = [opened.outcome for opened in history[:len(passed) - count]]
+            outcomes += [model.request(opened.op, opened.core, opened.line) for opened in later]
+            worlds.append((model, outcomes))
+
+        # A world that gives the outputs of a nearer place of the notice is that world again
+        kept = []
+        for count, (model, outcomes) in enumerate(worlds):
+            same = next((entry for entry in kept if [(outcome.response, outcome.snoops) for outcome in entry[2]] ==
+                         [(outcome.response, outcome.snoops) for outcome in outcomes]), None)
+            if same is None:
+                kept.append((count, model, outcomes))
+            elif not same[1].same_as(model):
+                raise ValueError("two places of a notice give the same outputs and different directories")
+
+        decision = self.decisions
+        self.decisions += 1
+        d1, d2, d3 = self.dependencies(deps)
+        for world, (count, _, _) in enumerate(kept[1:], 1):
+            self.records.append("D %d %d %d" % (decision, world, passed[len(passed) - count]))
+        self.records.append("N %d %d %010x %d %d %d %d %d" % (kind, core, line, d1, d2, d3, passed[-1], decision))
+        self.log(line, None)
+        self.open_requests.pop(key, None)
+        snoops = []
+        for index, rid in enumerate(passed):
+            outcomes = [(world, entry[2][index]) for world, entry in enumerate(kept)]
+            snoops += self.alternatives(rid, outcomes, decision, (history[index].snoop_records,
+                                                                  history[index].snoop_ids))
+        self.fork = (decision, [model for _, model, _ in kept])
+        return snoops
+
     @contextlib.contextmanager
-    def order(self, which):
-        """Records added inside apply under one order of the open fork alone: 0 request first, 1 notice first."""
+    def order(self, which=None, mask=None):
+        """Records added inside apply under one order of the open fork alone (0 request first, 1 notice first, or a
+        world of a cut), or under the worlds of a mask."""
         outer = self.only
-        self.only = which
+        self.only = mask if which is None else 1 << which
         try:
             yield
         finally:
             self.only = outer
 
     def join(self):
-        """Ends a fork; both orders must have left the directory in one state."""
-        first, second = self.fork[1]
-        if not first.same_as(second):
-            raise ValueError("the two orders of decision %d do not meet again" % self.fork[0])
+        """Ends a fork; every world must have left the directory in one state."""
+        first = self.fork[1][0]
+        if not all(first.same_as(other) for other in self.fork[1][1:]):
+            raise ValueError("the worlds of decision %d do not meet again" % self.fork[0])
         self.fork = None
         self.open_requests = {}
 
@@ -665,11 +770,13 @@ class Case:
     def answer(self, snoops, deferred=()):
         """Notices that the targets send for BackInv, Recall and FwdGetS snoops."""
         for sid, (opcode, targets, requester, line) in snoops:
-            which = self.snoop_order.get(sid)
-            if which is not None and self.fork is not None and self.only != which:
-                with self.order(which):
-                    self.answer([(sid, (opcode, targets, requester, line))], deferred)
-                continue
+            mask = self.snoop_order.get(sid)
+            if mask is not None and self.fork is not None:
+                inner = mask & (self.everywhere() if self.only is None else self.only)
+                if inner != (self.everywhere() if self.only is None else self.only):
+                    with self.order(mask=inner):
+                        self.answer([(sid, (opcode, targets, requester, line))], deferred)
+                    continue
             if opcode in (BACKINV, RECALL):
                 for core in cores_of(targets):
                     self.notice(BACKINVACK, core, line, [sid] + list(deferred))
@@ -1366,7 +1473,106 @@ def case_races(seed):
     case.notice(BACKINVACK, 2, group[1])
     case.request(GETX, 9, group[0])
     case.sync()
+
+    busy_line_order(case)
+    busy_line_bursts(case, seed)
     return case
+
+
+def answer_forwards(case, snoops, requested):
+    """DownDone for each FwdGetS, sent by its target once the target's own request for the line is done."""
+    for sid, snoop in snoops:
+        if snoop[0] == FWDGETS:
+            owner = cores_of(snoop[1])[0]
+            case.answer([(sid, snoop)], [requested[owner]] if owner in requested else [])
+
+
+def settle_line(case, line, core):
+    """A GetX and PutX from an outside core leave the line invalid in every world of the cut, which is then joined."""
+    rid, response, snoops = case.request(GETX, core, line)
+    case.notice(PUTX, core, line, [rid])
+    case.sync()
+    case.join()
+
+
+def busy_line_order(case):
+    """Ten requests for one line in consecutive cycles, the third of which makes it busy with a FwdGetS to the second
+    requester. That core answers with DownDone as soon as its own GrantX has come, so the DownDone can be applied at
+    any place among the seven later requests, which must be served in the order of acceptance on both sides of it."""
+    line = lines_in(0, 0, 1)[0]
+    case.request(GETX, 3, line)
+    case.sync()
+    burst = [(GETX, 4), (GETX, 5), (GETS, 6), (GETX, 7), (GETS, 8), (GETX, 9), (GETX, 10), (GETX, 11), (GETX, 12),
+             (GETS, 13)]
+    requested = {}
+    forward = None
+    for op, core in burst:
+        if requested:
+            case.exact(rid, 1)
+        rid, response, snoops = case.request(op, core, line)
+        requested[core] = rid
+        if snoops and snoops[0][1][0] == FWDGETS:
+            forward = snoops[0]
+    owner = cores_of(forward[1][1])[0]
+    passed = [requested[core] for _, core in burst[3:]]
+    answer_forwards(case, case.cut(DOWNDONE, owner, line, passed, [forward[0], requested[owner]]), requested)
+    settle_line(case, line, 20)
+
+
+def busy_line_bursts(case, seed):
+    """Bursts of requests for one line from several cores, amid requests and notices of other sets. A GetS in each
+    burst meets the line in X and makes it busy, and the DownDone that ends the busy state may be applied among the
+    requests behind it. The bursts differ in length, in their mix, in the gaps between their requests and in how long
+    the owner takes to answer."""
+    rng = random.Random(seed + 100)
+    background = spread_lines(160, rng, first_k=110000)
+    taken = {(bank_of(line), set_of(line)) for line in background}
+    bursts = [line for line in (slice_line(130000 + 3 * k) for k in range(400))
+              if (bank_of(line), set_of(line)) not in taken][:24]
+    agents = Agents(case, rng, background, gap=16, spacing=2)
+
+    def steps(count):
+        for _ in range(count):
+            agents.step += 1
+            agents.issue_request()
+            if rng.random() < 0.5:
+                agents.issue_notice()
+            agents.settle_puts()
+
+    for index, line in enumerate(bursts):
+        cores = rng.sample(range(CORES), 12)
+        owner = cores[0]
+        prepared, response, _ = case.request(GETX, owner, line)
+        requested = {owner: prepared}
+        steps(rng.randrange(4))
+        forward = None
+        passed = []
+        busy_at = rng.randrange(3)
+        for position, core in enumerate(cores[1:rng.randrange(5, 11)]):
+            if position < busy_at:
+                op = GETX
+            elif position == busy_at:
+                op = GETS
+            else:
+                op = rng.choice((GETS, GETX))
+            rid, response, snoops = case.request(op, core, line)
+            requested[core] = rid
+            if forward is not None:
+                passed.append(rid)
+            elif snoops and snoops[0][1][0] == FWDGETS:
+                forward = snoops[0]
+            if index % 3:
+                steps(rng.choice((0, 0, 1, 2)))
+        if index % 4 == 1:
+            case.hold_credits(True, False, rng.randrange(1, 30))
+        steps(rng.randrange(3))
+        owner = cores_of(forward[1][1])[0]
+        answer_forwards(case, case.cut(DOWNDONE, owner, line, passed, [forward[0], requested[owner]]), requested)
+        steps(rng.randrange(6))
+        settle_line(case, line, cores[11])
+        steps(20)
+    agents.drain()
+    case.sync()
 
 
 def replay_pass(case):

@@ -14,6 +14,7 @@ module dir_slice_tb;
   localparam int        VECTOR_LIMIT   = 13;
   localparam int        AHEAD_LIMIT    = 256;
   localparam real       THROUGHPUT_GOAL = 0.99;
+  localparam int        WORLD_LIMIT    = 32;
 
   // CLOCKS
   real  core_period = 1.25;
@@ -135,7 +136,7 @@ module dir_slice_tb;
 
   // CASE RECORDS
   typedef struct {
-    byte         code;            // Q N S P A Y W E H O L R X Z M T
+    byte         code;            // Q N S P A D Y W E H O L R X Z M T
     int          id;
     int          op;
     int          core;
@@ -156,15 +157,10 @@ module dir_slice_tb;
     int          arg0;
     int          arg1;
     int          arg2;
-    int          order;           // decision that the record belongs to, -1 for every order
-    int          order_value;
-    bit          alternative;     // a request's response when the notice of decision alternative_order went first
-    int          alternative_order;
-    int          alternative_op;
-    int          alternative_acks;
-    int          alternative_owner;
-    int          alternative_source;
-    int          passed;          // request that a notice may pass, and the decision that settles it
+    int          order;           // decision that the record belongs to, -1 for every world
+    int          order_mask;      // worlds of the decision that the record belongs to
+    int          alternative_order; // decision under which a request's response can differ, else -1
+    int          passed;          // latest request that a notice may pass, and the decision that settles it
     int          passed_order;
   } record_t;
 
@@ -212,13 +208,8 @@ module dir_slice_tb;
     r.arg1 = 0;
     r.arg2 = 0;
     r.order = -1;
-    r.order_value = 0;
-    r.alternative = 1'b0;
+    r.order_mask = 0;
     r.alternative_order = -1;
-    r.alternative_op = 0;
-    r.alternative_acks = 0;
-    r.alternative_owner = 0;
-    r.alternative_source = 0;
     r.passed = -1;
     r.passed_order = -1;
     return r;
@@ -269,7 +260,7 @@ module dir_slice_tb;
           r.code = "Q";
           if (count == 16) begin
             r.order = m;
-            r.order_value = n;
+            r.order_mask = n;
           end
           r.id = id;
           r.op = a;
@@ -296,8 +287,10 @@ module dir_slice_tb;
           notice_order = d;
           if (count == 11) begin
             r.order = m;
-            r.order_value = n;
+            r.order_mask = n;
           end
+          if (c >= 0 && d >= 0 && !world_request.exists(d * WORLD_LIMIT + 1))
+            world_request[d * WORLD_LIMIT + 1] = c;
           r.op = a;
           r.core = b;
           r.line = line;
@@ -310,7 +303,7 @@ module dir_slice_tb;
           r.code = "S";
           if (count == 9) begin
             r.order = m;
-            r.order_value = n;
+            r.order_mask = n;
           end
           r.id = id;
           r.op = a;
@@ -331,14 +324,20 @@ module dir_slice_tb;
           r.line = line;
         end
         "A": begin
-          count = $sscanf(text, "%s %d %d %d %d %d %d", code, id, a, b, c, d, e);
+          count = $sscanf(text, "%s %d %d %d %d %d %d %d", code, id, a, b, c, d, e, f);
           r.code = "A";
-          records[index_of[id]].alternative = 1'b1;
           records[index_of[id]].alternative_order = a;
-          records[index_of[id]].alternative_op = b;
-          records[index_of[id]].alternative_acks = c;
-          records[index_of[id]].alternative_owner = d;
-          records[index_of[id]].alternative_source = e;
+          alternative_mask[id].push_back(b);
+          alternative_response[id].push_back({1'b0, 1'(e), 6'(f), 6'(d), 15'd0, 3'(c)});
+        end
+        "D": begin
+          count = $sscanf(text, "%s %d %d %d", code, a, b, c);
+          r.code = "D";
+          r.arg0 = a;
+          world_request[a * WORLD_LIMIT + b] = c;
+          if (!world_count.exists(a) || b + 1 > world_count[a])
+            world_count[a] = b + 1;
+          cut_decision[a] = 1'b1;
         end
         "M": begin
           count = $sscanf(text, "%s %s %d %d %d", code, label, a, b, c);
@@ -386,6 +385,8 @@ module dir_slice_tb;
         last_id = r.id;
       if (r.passed_order > last_order)
         last_order = r.passed_order;
+      if (r.code == "D" && r.arg0 > last_order)
+        last_order = r.arg0;
       if (r.id >= 0)
         index_of[r.id] = records.size();
       records.push_back(r);
@@ -426,9 +427,17 @@ module dir_slice_tb;
 
   // ORDER DECISIONS
   // A notice may be served ahead of an earlier request of its set. Each such pair has a decision, open until an output
-  // of the request shows the order. A notice sent after its request was served settles it at once.
-  int     decision[];             // -1 open, 0 request first, 1 notice first
-  bit     passable[];             // the notice went out before the request was served
+  // of the request shows the order. A notice sent after its request was served settles it at once. A DownDone or
+  // BackInvAck that ends a busy state may instead pass several requests for its line, and its decision has a world for
+  // each place that it can take. World w has the notice ahead of the last w requests, and world 0 keeps the order of
+  // the case. The decision holds a mask of the worlds that the outputs still allow.
+  int     possible[];             // worlds still allowed, bit w for world w
+  int     world_count[int];       // worlds of a decision; two unless its D records give more
+  int     world_request[int];     // decision * WORLD_LIMIT + world -> first request that the world's notice passes
+  bit     cut_decision[int];      // the decision of a notice that may pass several requests for its line
+  bit     notice_sent[];          // the notice has been sent
+  int     alternative_mask[int][$];
+  logic [31:0] alternative_response[int][$];
   longint early_putack[];         // line of a PutAck that went out while the decision was open, else -1
   int     decision_request[int];  // request that the decision orders against its notice
 
@@ -454,13 +463,52 @@ module dir_slice_tb;
       return 1'b0;
     if (r.code == "Q" && line_waiters.exists(longint'(r.line)) && line_waiters[longint'(r.line)] > 0)
       return 1'b0;
+    if (r.code == "N" && r.passed_order >= 0 && cut_decision.exists(r.passed_order))
+      return set_waiters[key] > open_passed(r, 1'b1);
     return 1'b1;
+  endfunction
+
+  // Requests that a cut notice may pass and that have not been served, all of them or the waiting ones
+  function automatic int open_passed(record_t r, bit waiters_only);
+    int count;
+    int first;
+    first = r.passed;
+    for (int world = 1; world < WORLD_LIMIT; world++)
+      if (world_request.exists(r.passed_order * WORLD_LIMIT + world))
+        first = world_request[r.passed_order * WORLD_LIMIT + world];
+    count = 0;
+    for (int id = first; id <= r.passed; id++)
+      if (registered[id] && !cancelled[id] && first_output[id] < 0 && records[record_of[id]].code == "Q" &&
+          records[record_of[id]].line == r.line && (!waiters_only || waiter[id]))
+        count++;
+    return count;
   endfunction
 
   int last_progress = 0;
 
   function automatic bit other_order(record_t r);
-    return r.order >= 0 && decision[r.order] >= 0 && decision[r.order] != r.order_value;
+    return r.order >= 0 && (possible[r.order] & r.order_mask) == 0;
+  endfunction
+
+  function automatic int all_worlds(int order);
+    return (1 << (world_count.exists(order) ? world_count[order] : 2)) - 1;
+  endfunction
+
+  // Worlds in which the notice of a decision is applied ahead of a request
+  function automatic int passing_worlds(int order, int request_id);
+    int mask;
+    mask = 0;
+    for (int world = 1; world < WORLD_LIMIT; world++)
+      if (world_request.exists(order * WORLD_LIMIT + world) && world_request[order * WORLD_LIMIT + world] <= request_id)
+        mask |= 1 << world;
+    return mask;
+  endfunction
+
+  // Worlds that the outputs of a request can show: one whose notice would pass it needs the notice to have been sent
+  function automatic int reachable_worlds(int order, int request_id);
+    if (notice_sent[order])
+      return possible[order];
+    return possible[order] & ~passing_worlds(order, request_id);
   endfunction
 
   function automatic void expect_output(int index);
@@ -514,23 +562,24 @@ module dir_slice_tb;
     end
   endfunction
 
-  function automatic void decide(int order, int value, string reason);
+  function automatic void decide(int order, int mask, string reason);
     record_t r;
-    if (decision[order] == value)
+    if ((possible[order] & ~mask) == 0)
       return;
-    if (decision[order] >= 0) begin
-      fail($sformatf("%s contradicts the order already seen for decision %0d", reason, order));
+    if ((possible[order] & mask) == 0) begin
+      fail($sformatf("%s contradicts the order already seen for decision %0d (worlds %b, shown %b)", reason, order,
+                     possible[order], mask));
       return;
     end
-    decision[order] = value;
+    possible[order] &= mask;
     if (trace)
-      $display("%0d decision %0d: %s first (%s)", cycle, order, value ? "notice" : "request", reason);
+      $display("%0d decision %0d: worlds %b (%s)", cycle, order, possible[order], reason);
     for (int id = 0; id <= last_id; id++)
       if (registered[id] && !seen[id] && !cancelled[id] && other_order(records[record_of[id]]))
         drop_output(id);
 
     // A PutAck that went out while the order was open must not have passed a snoop of the request
-    if (value == 0 && early_putack[order] >= 0)
+    if (possible[order] == 1 && early_putack[order] >= 0)
       for (int id = 0; id <= last_id; id++) begin
         if (!registered[id] || seen[id] || cancelled[id])
           continue;
@@ -575,8 +624,10 @@ module dir_slice_tb;
     logic [31:0] alternative;
     longint      line;
     int          order;
-    bit          request_first;
-    bit          notice_first;
+    int          allowed;
+    int          shown;
+    int          listed;
+    string       others;
 
     key = int'(data[8:3]) * 512 + int'(data[17:9]);
     if (!pending_response.exists(key)) begin
@@ -586,21 +637,28 @@ module dir_slice_tb;
     id = pending_response[key];
     r = records[record_of[id]];
     expected = {1'b0, 1'(r.owner), 6'(r.source), 6'(r.acks), 9'(r.transaction), 6'(r.core), 3'(r.expect_op)};
-    if (r.alternative) begin
+    if (r.alternative_order >= 0) begin
       order = r.alternative_order;
-      alternative = {1'b0, 1'(r.alternative_owner), 6'(r.alternative_source), 6'(r.alternative_acks),
-                     9'(r.transaction), 6'(r.core), 3'(r.alternative_op)};
-      request_first = decision[order] != 1 && data === expected;
-      notice_first = decision[order] != 0 && passable[order] && data === alternative;
-      if (request_first && !notice_first)
-        decide(order, 0, $sformatf("response to request %0d", id));
-      else if (notice_first && !request_first)
-        decide(order, 1, $sformatf("response to request %0d", id));
-      else if (!request_first)
-        fail($sformatf("response for request %0d (op %0d core %0d line %010h): expected op %0d acks %0d owner %0d source %0d, or op %0d acks %0d owner %0d source %0d if the later notice was served first%s, got op %0d acks %0d owner %0d source %0d (%08h)",
-                       id, r.op, r.core, r.line, r.expect_op, r.acks, r.owner, r.source, r.alternative_op,
-                       r.alternative_acks, r.alternative_owner, r.alternative_source,
-                       passable[order] ? "" : " (it was not sent in time)", data[2:0], data[23:18], data[30],
+      allowed = reachable_worlds(order, id);
+      listed = 0;
+      shown = 0;
+      others = "";
+      foreach (alternative_mask[id][k]) begin
+        alternative = alternative_response[id][k] | {14'd0, 9'(r.transaction), 6'(r.core), 3'd0};
+        listed |= alternative_mask[id][k];
+        if (data === alternative)
+          shown |= alternative_mask[id][k];
+        others = {others, $sformatf(", or op %0d acks %0d owner %0d source %0d in worlds %b", alternative[2:0],
+                                    alternative[23:18], alternative[30], alternative[29:24], alternative_mask[id][k])};
+      end
+      if (data === expected)
+        shown |= all_worlds(order) & ~listed;
+      if ((shown & allowed) != 0)
+        decide(order, shown & allowed, $sformatf("response to request %0d", id));
+      else
+        fail($sformatf("response for request %0d (op %0d core %0d line %010h): expected op %0d acks %0d owner %0d source %0d%s, with worlds %b of decision %0d open%s, got op %0d acks %0d owner %0d source %0d (%08h)",
+                       id, r.op, r.core, r.line, r.expect_op, r.acks, r.owner, r.source, others, allowed, order,
+                       notice_sent[order] ? "" : " and its notice not sent", data[2:0], data[23:18], data[30],
                        data[29:24], data));
     end else if (data !== expected)
       fail($sformatf("response for request %0d (op %0d core %0d line %010h): expected op %0d acks %0d owner %0d source %0d, got op %0d acks %0d owner %0d source %0d (%08h)",
@@ -646,7 +704,7 @@ module dir_slice_tb;
         if (earlier[i] > id)
           continue;
         if (r.passed_order >= 0 && records[record_of[earlier[i]]].origin == r.passed &&
-            decision[r.passed_order] != 0) begin
+            possible[r.passed_order] != 1) begin
           early_putack[r.passed_order] = line;
           continue;
         end
@@ -685,13 +743,13 @@ module dir_slice_tb;
     queue = line_snoops[line];
     foreach (queue[i]) begin
       r = records[record_of[queue[i]]];
-      if (r.order >= 0 && decision[r.order] < 0 && r.order_value == 1 && !passable[r.order])
+      if (r.order >= 0 && (r.order_mask & reachable_worlds(r.order, r.origin)) == 0)
         continue;
       if (make_snoop(r) == data) begin
         match = i;
         break;
       end
-      if (r.order < 0 || decision[r.order] == r.order_value)
+      if (r.order < 0 || (possible[r.order] & ~r.order_mask) == 0)
         earlier |= r.targets;
     end
     if (match < 0) begin
@@ -707,7 +765,7 @@ module dir_slice_tb;
     id = queue[match];
     r = records[record_of[id]];
     if (r.order >= 0)
-      decide(r.order, r.order_value, $sformatf("snoop %0d", id));
+      decide(r.order, r.order_mask & reachable_worlds(r.order, r.origin), $sformatf("snoop %0d", id));
     foreach (line_snoops[line][i])
       if (line_snoops[line][i] == id) begin
         line_snoops[line].delete(i);
@@ -953,6 +1011,10 @@ module dir_slice_tb;
     key = bank_set(r.line);
     line = longint'(r.line);
     passed_open = r.passed >= 0 && registered[r.passed] && !cancelled[r.passed] && first_output[r.passed] < 0;
+    if (r.op >= 2 && r.passed_order >= 0 && cut_decision.exists(r.passed_order)) begin
+      open = line_open.exists(line) ? line_open[line] : 0;
+      return open > open_passed(r, 1'b0);
+    end
     if (r.op >= 2) begin
       open = line_open.exists(line) ? line_open[line] : 0;
       if (passed_open && records[record_of[r.passed]].line == r.line)
@@ -967,7 +1029,10 @@ module dir_slice_tb;
 
   // A record of one order waits until the order is known, and is dropped with its outputs under the other
   function automatic bit waits_for_order(int index);
-    return records[index].order >= 0 && decision[records[index].order] < 0;
+    int order;
+    order = records[index].order;
+    return order >= 0 && (possible[order] & records[index].order_mask) != 0 &&
+           (possible[order] & ~records[index].order_mask) != 0;
   endfunction
 
   function automatic bit skip_other_order(int index);
@@ -1041,6 +1106,7 @@ module dir_slice_tb;
 
   function automatic void send_notice(int index);
     record_t r;
+    int      passed;
     r = records[index];
     drive_evict_valid = 1'b1;
     drive_evict_data = {r.line, 6'(r.core), 2'(r.op)};
@@ -1049,10 +1115,16 @@ module dir_slice_tb;
       $display("%0d notice: kind %0d core %0d line %010h", cycle + 1, r.op, r.core, r.line);
     if (r.passed_order >= 0) begin
       decision_request[r.passed_order] = r.passed;
-      if (first_output[r.passed] >= 0 || !registered[r.passed] || cancelled[r.passed])
-        decide(r.passed_order, 0, "request served before the notice was sent");
-      else
-        passable[r.passed_order] = 1'b1;
+      notice_sent[r.passed_order] = 1'b1;
+      for (int world = 1; world < WORLD_LIMIT; world++) begin
+        if (!world_request.exists(r.passed_order * WORLD_LIMIT + world))
+          continue;
+        passed = world_request[r.passed_order * WORLD_LIMIT + world];
+        if (first_output[passed] >= 0 || !registered[passed] || cancelled[passed]) begin
+          decide(r.passed_order, (1 << world) - 1, $sformatf("request %0d served before the notice was sent", passed));
+          break;
+        end
+      end
     end
     expect_following(index);
   endfunction
@@ -1577,11 +1649,11 @@ module dir_slice_tb;
     taken = new[records.size()];
     foreach (first_output[id])
       first_output[id] = -1;
-    decision = new[last_order + 1];
-    passable = new[last_order + 1];
+    possible = new[last_order + 1];
+    notice_sent = new[last_order + 1];
     early_putack = new[last_order + 1];
-    foreach (decision[order]) begin
-      decision[order] = -1;
+    foreach (possible[order]) begin
+      possible[order] = all_worlds(order);
       early_putack[order] = -1;
     end
 
