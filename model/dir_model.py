@@ -900,6 +900,8 @@ class Agents:
         self.recent = {}                                    # line -> step of its latest request
         self.pending = []                                   # (ready step, kind, core, line, deps)
         self.retries = []                                   # (ready step, core, line, deps)
+        self.grants = [dict() for _ in range(CORES)]        # line -> response id of the latest GrantS
+        self.used_once = []                                 # (ready step, core, line, deps) of PutS owed
 
     def block(self, core, line, output):
         self.blocked[core][line] = (output, self.step)
@@ -919,6 +921,7 @@ class Agents:
                 self.retries.append((self.step + self.gap, core, line, [rid]))
             elif response[0] == GRANTS:
                 self.held[core][line] = "S"
+                self.grants[core][line] = rid
             else:
                 self.held[core][line] = "X"
             self.block(core, line, rid)
@@ -932,6 +935,13 @@ class Agents:
                 # the core's own request waits for that request too
                 if op in (RECALL, FWDGETS, FWDGETX) and len(deferred) > 1:
                     self.deferring[target][snoop_line] = deferred[1]
+
+                # An Inv or BackInv may reach the core ahead of its latest output for the line, a GrantS. The core
+                # then uses that data once and, when both are in, sends PutS in case the entry still lists it.
+                grant = self.grants[target].pop(snoop_line, None)
+                if op in (INV, BACKINV) and grant is not None and self.dependency(target, snoop_line) == grant and \
+                        self.fresh(target, snoop_line):
+                    self.used_once.append((self.step + self.gap, target, snoop_line, [grant, sid]))
                 behind = [sid]
                 if snoop_line in self.deferring[target]:
                     behind.append(self.deferring[target][snoop_line])
@@ -957,6 +967,8 @@ class Agents:
         if self.strangers and line in self.held[core]:
             return False
         if self.put[core] and self.put[core][0] == line:
+            return False
+        if any(entry[1] == core and entry[2] == line for entry in self.used_once):
             return False
         if line in self.recent and self.step - self.recent[line] < self.spacing:
             return False
@@ -1010,6 +1022,12 @@ class Agents:
             _, kind, core, line, deps = entry
             self.case.notice(kind, core, line, deps)
             return True
+        for entry in [entry for entry in self.used_once if entry[0] <= self.step]:
+            _, core, line, deps = entry
+            if self.put[core] is None:
+                self.used_once.remove(entry)
+                self.send_put(PUTS, core, line, deps)
+                return True
         if not self.puts:
             return False
         for _ in range(40):
@@ -1020,13 +1038,15 @@ class Agents:
             if self.fresh(core, line):
                 continue
             state = self.held[core].pop(line)
-            kind = PUTX if state == "X" else PUTS
-            snoops = self.case.notice(kind, core, line, [self.dependency(core, line), self.last_putack[core]])
-            self.put[core] = (line, snoops[0][0], self.step)
-            self.last_putack[core] = snoops[0][0]
-            self.block(core, line, snoops[0][0])
+            self.send_put(PUTX if state == "X" else PUTS, core, line, [self.dependency(core, line)])
             return True
         return False
+
+    def send_put(self, kind, core, line, deps):
+        snoops = self.case.notice(kind, core, line, deps + [self.last_putack[core]])
+        self.put[core] = (line, snoops[0][0], self.step)
+        self.last_putack[core] = snoops[0][0]
+        self.block(core, line, snoops[0][0])
 
     def settle_puts(self):
         """A core sends its next PutS or PutX only once the last PutAck has had time to arrive."""
@@ -1039,8 +1059,11 @@ class Agents:
         for entry in sorted(self.pending, key=lambda entry: entry[0]):
             _, kind, core, line, deps = entry
             self.case.notice(kind, core, line, deps)
+        for _, core, line, deps in self.used_once:
+            self.send_put(PUTS, core, line, deps)
         self.pending = []
         self.retries = []
+        self.used_once = []
 
 
 # CASES
@@ -1797,7 +1820,8 @@ def victim_release(case):
 
 def deferred_forward(case):
     """The owner of a line defers a FwdGetS while its GrantX is held back, and the BackInv of a replacement behind it
-    waits too. The line stays busy until all three notices have arrived, and it is then lost."""
+    waits too. The line stays busy until all three notices have arrived, and it is then lost. The reader's GrantS comes
+    after the BackInv, so it uses the data once and then sends PutS."""
     lines = lines_in(2, 150, WAYS + 1, start=56000)
     owned, victim, newcomer = lines[:WAYS - 1], lines[WAYS - 1], lines[WAYS]
     for way, line in enumerate(owned):
@@ -1813,7 +1837,7 @@ def deferred_forward(case):
     grant, response, snoops = case.request(GETX, 1, victim)
     case.wait(20)
     case.allow_passing(True)
-    rid, response, forward = case.request(GETS, 2, victim)
+    reader, response, forward = case.request(GETS, 2, victim)
     rid, response, backinv = case.request(GETS, 0, newcomer)
     case.allow_passing(False)
     sid = backinv[0][0]
@@ -1821,6 +1845,7 @@ def deferred_forward(case):
     case.request(GETX, 3, victim)
     case.notice(DOWNDONE, 1, victim, [forward[0][0], grant])
     case.notice(BACKINVACK, 1, victim, [sid, grant])
+    case.notice(PUTS, 2, victim, [reader, sid])
     case.sync()
     case.notice(PUTX, 10, owned[0])
     case.sync()
@@ -2496,6 +2521,7 @@ def case_ecc(seed):
     case.request(GETS, 9, vector_lines[1])
     case.sync()
     case.counters()
+    broadcast_meets_request(case, inject, injected)
     repeated_notices(case, inject, injected)
     held_injection(case, inject, injected)
     injection_positions(case)
@@ -2572,6 +2598,33 @@ def held_injection(case, inject, injected):
     for line in changed + [zone[0]]:
         case.request(GETX, 46, line)
     case.sync()
+
+
+def broadcast_meets_request(case, inject, injected):
+    """A GetS that the mesh stop holds while the BackInv to all 48 cores reaches its core. The slice serves it after the
+    busy state, so the new entry lists a core that uses the data once and keeps nothing. That core then sends PutS,
+    which removes it, and its next GetS for the line must be granted."""
+    line = lines_in(1, 151, 1)[0]
+    fill_sharers(case, line, [0, 16, 32, 1])
+    case.sync()
+    inject(2 | 1 << 2 | 3 << 5)
+    case.request(GETS, 2, line)
+    case.sync()
+    injected()
+    rid, response, backinv = case.request(GETS, 3, line)
+    case.wait(30)
+    case.answer(backinv)
+    reader, response, _ = case.request(GETS, 40, line)
+    if response != (GRANTS, 0, 0, 0) or case.model.lookup(line).sharers != 1 << 40:
+        raise ValueError("the held GetS is not served from memory after the broadcast BackInv")
+    acknowledged = case.notice(PUTS, 40, line, [reader])[0][0]
+    for _ in range(2):
+        rid, response, _ = case.request(GETS, 40, line, [acknowledged])
+        if response[0] != GRANTS:
+            raise ValueError("a core that holds nothing is not served")
+        acknowledged = case.notice(PUTS, 40, line, [rid])[0][0]
+    case.sync()
+    case.counters()
 
 
 def repeated_notices(case, inject, injected):
