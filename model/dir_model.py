@@ -964,7 +964,7 @@ class Agents:
     def allowed(self, core, line):
         if self.held[core].get(line) == "X" or self.fresh(core, line):
             return False
-        if self.strangers and line in self.held[core]:
+        if line in self.held[core] and (self.strangers or GETX not in self.line_ops.get(line, self.ops)):
             return False
         if self.put[core] and self.put[core][0] == line:
             return False
@@ -1042,6 +1042,12 @@ class Agents:
             return True
         return False
 
+    def answer_overdue(self):
+        for entry in [entry for entry in self.pending if entry[0] + self.gap <= self.step]:
+            self.pending.remove(entry)
+            _, kind, core, line, deps = entry
+            self.case.notice(kind, core, line, deps)
+
     def send_put(self, kind, core, line, deps):
         snoops = self.case.notice(kind, core, line, deps + [self.last_putack[core]])
         self.put[core] = (line, snoops[0][0], self.step)
@@ -1086,13 +1092,16 @@ def spread_lines(count, rng, first_k=0):
     return [slice_line(first_k + k * 7 + rng.randrange(7)) for k in range(count)]
 
 
-def traffic(case, agents, requests, notice_rate=0.5):
-    """Interleaves requests and notices in one stream, a request at every step."""
+def traffic(case, agents, requests, notice_rate=0.5, prompt=False):
+    """Interleaves requests and notices in one stream, a request at every step. With prompt set, an answer to a snoop
+    that has waited another gap for a notice slot is sent at once."""
     for _ in range(requests):
         agents.step += 1
         agents.issue_request()
         if agents.rng.random() < notice_rate:
             agents.issue_notice()
+        if prompt:
+            agents.answer_overdue()
         agents.settle_puts()
 
 
@@ -1104,13 +1113,38 @@ def case_workload(seed):
     rng = random.Random(seed)
     case = Case("workload", seed)
     vector_traffic(case, rng)
-    agents = Agents(case, rng, spread_lines(3000, rng), gap=40)
-    case.window("requests_per_cycle", 0, 3990, False)
-    traffic(case, agents, 4000)
+    agents, warm, cold = replacement_traffic(case, rng)
+    mixed_traffic(case, agents, warm, cold)
+    return case
+
+
+def mixed_traffic(case, agents, warm, cold):
+    """The throughput workload on the full sets that the replacement window leaves: GetS, GetX, Upgrade, PutS and PutX
+    from every core, a request offered in every cycle and a notice at half of them. A fifth of the requests are GetS
+    for 256 code lines, one in each of 256 sets, which their readers share in vectors. The others go to the lines of
+    the replacement window, and every miss among them replaces a victim."""
+    code = [line for bank in range(BANKS) for line in lines_in_bank(bank, 64, 400000)]
+    for position in range(4):
+        for index, line in enumerate(code):
+            core = index % 12 + 12 * position
+            agents.step += 1
+            agents.send_request(GETS, core, line, [agents.dependency(core, line)])
+            agents.issue_notice()
     agents.drain()
     case.sync()
-    replacement_traffic(case, rng)
-    return case
+    if sum(1 for line in code if case.model.lookup(line) and case.model.lookup(line).vector) < len(code) * 3 // 4:
+        raise ValueError("too few code lines hold vectors")
+
+    mix = (GETS, GETS, GETS, GETX)
+    agents.pools = [(0.2, code, (GETS,)), (0.68, warm, mix), (0.12, cold, mix)]
+    agents.line_ops.update({line: (GETS,) for line in code})
+    agents.strangers = False
+    agents.avoid_grow = False
+    agents.puts = True
+    case.window("requests_per_cycle", 1000, 4000, False)
+    traffic(case, agents, 5400, notice_rate=0.5, prompt=True)
+    agents.drain()
+    case.sync()
 
 
 def replacement_traffic(case, rng):
@@ -1146,6 +1180,7 @@ def replacement_traffic(case, rng):
     traffic(case, agents, 5400, notice_rate=1.0)
     agents.drain()
     case.sync()
+    return agents, warm, cold
 
 
 def vector_traffic(case, rng):
