@@ -81,7 +81,7 @@
       "+test=replacement",
       "+test=putack",
       "+test=overflow",
-      "+test=ecc",
+      "+test=ecc +ring_period_ns=1.75",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=starvation",

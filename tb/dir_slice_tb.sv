@@ -3,7 +3,6 @@
 module dir_slice_tb;
 
   localparam int        SLICE          = 21;
-  localparam real       RING_PERIOD    = 10.0;
   localparam int        MESH_BUFFER    = 15;
   localparam int        SLICE_BUFFER   = 8;
   localparam int        CREDIT_WINDOW  = 600;
@@ -18,6 +17,7 @@ module dir_slice_tb;
 
   // CLOCKS
   real  core_period = 1.25;
+  real  ring_period = 10.0;
   logic core_clk    = 1'b0;
   logic ring_clk    = 1'b0;
 
@@ -27,10 +27,14 @@ module dir_slice_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The ring clock starts off the core clock's edges, since 10 ns is a multiple of 1.25 ns.
+  // The ring clock starts off the core clock's edges, since 10 ns is a multiple of 1.25 ns. A run that is mostly ring
+  // frames may take a shorter period (ring_period_ns). Its half period must be a multiple of 25 ps, so that the edges
+  // still never meet the core clock's.
   initial begin
+    if (!$value$plusargs("ring_period_ns=%f", ring_period))
+      ring_period = 10.0;
     #0.37;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
   // DEVICE UNDER TEST
