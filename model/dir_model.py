@@ -99,6 +99,16 @@ class Entry:
     def snapshot(self):
         return (self.line, self.state, self.sharers, self.used, self.vector)
 
+    def copy(self):
+        other = Entry.__new__(Entry)
+        other.line = self.line
+        other.state = self.state
+        other.sharers = self.sharers
+        other.used = self.used
+        other.vector = self.vector
+        other.error = self.error
+        return other
+
 
 class Outcome:
     def __init__(self):
@@ -115,6 +125,14 @@ class Directory:
     def __init__(self):
         self.vector_enable = True
         self.reset()
+
+    def clone(self):
+        other = copy.copy(self)
+        other.banks = [[[entry.copy() for entry in ways] for ways in bank] for bank in self.banks]
+        other.busy = dict(self.busy)
+        other.vector_errors = dict(self.vector_errors)
+        other.counters = dict(self.counters)
+        return other
 
     def reset(self):
         self.banks = [[[Entry() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
@@ -449,7 +467,9 @@ class Case:
     notice carries a decision number and the request's outputs under the other order are listed too, so that the
     testbench takes whichever order the slice's outputs show. When the states differ, the notice has no decision and
     the testbench holds it until the request has been served. A race section can instead keep both directories until
-    it joins them again, with records that apply to one order only.
+    it joins them again, with records that apply to one order only. A cut keeps one directory for each place that a
+    DownDone or BackInvAck can take among several waiting requests for its line. Each directory is a world of the
+    decision, and records name the worlds that they apply to by a mask.
     """
 
     def __init__(self, name, seed=0, command=None):
@@ -463,10 +483,13 @@ class Case:
         self.requests = 0
         self.open_requests = {}     # (bank, set) -> OpenRequest
         self.decisions = 0
-        self.fork = None            # (decision, [directory under the request first, directory under the notice first])
-        self.only = None            # order of a fork that the next records apply to alone
-        self.snoop_order = {}       # snoop id -> order of its fork
+        self.fork = None            # (decision, [directory of each world]); world 0 has the case's own order
+        self.vectors_ample = False  # every line that the traffic reaches can hold a vector at once
+        self.only = None            # mask of the worlds of a fork that the next records apply to alone
+        self.snoop_order = {}       # snoop id -> mask of the worlds that make it
         self.race_snoops = []       # snoops of the passed request under the notice-first order
+        self.history = {}           # request id -> OpenRequest, for the requests that a cut may pass
+        self.set_log = {}           # (bank, set) -> [(request id or None, line)] of its requests and Puts
 
     def new_id(self):
         self.next_id += 1
@@ -482,9 +505,10 @@ class Case:
     def models(self):
         if self.fork is None:
             return [(None, self.model)]
-        if self.only is not None:
-            return [(self.only, self.fork[1][self.only])]
-        return list(enumerate(self.fork[1]))
+        return [(world, model) for world, model in enumerate(self.fork[1]) if self.only is None or self.only >> world & 1]
+
+    def everywhere(self):
+        return (1 << len(self.fork[1])) - 1
 
     def tag(self):
         return "" if self.only is None else " %d %d" % (self.fork[0], self.only)
@@ -494,33 +518,38 @@ class Case:
         the overflow may run full within that reach, an outcome can depend on records of other sets, so every request
         and notice is placed behind a record that the request stream does not pass."""
         for _, model in self.models():
-            if model.armed is not None or model.vectors_used > VECTOR_ENTRIES - AHEAD_LIMIT:
+            crowded = model.vectors_used > VECTOR_ENTRIES - AHEAD_LIMIT and not self.vectors_ample
+            if model.armed is not None or crowded:
                 self.records.append("W 0")
                 return
+
+    def log(self, line, rid):
+        self.set_log.setdefault((bank_of(line), set_of(line)), []).append((rid, line))
 
     def request(self, op, core, line, deps=(), measure=False):
         """Adds a request; returns (response id, response, [(snoop id, snoop)])."""
         self.keep_order()
         key = (bank_of(line), set_of(line))
         before = self.model.capture(*key) if self.fork is None else None
-        outcomes = [(order, model.request(op, core, line)) for order, model in self.models()]
+        outcomes = [(world, model.request(op, core, line)) for world, model in self.models()]
         rid = self.new_id()
         transaction = self.transaction[core]
         self.transaction[core] = (transaction + 1) % 512
         d1, d2, d3 = self.dependencies(deps)
-        first_order, outcome = outcomes[0]
+        first_world, outcome = outcomes[0]
         latency_class = outcome.latency_class if measure else UNMEASURED
         opcode, acks, owner, source = outcome.response
         self.records.append("Q %d %d %d %d %010x %d %d %d %d %d %d %d %d%s" % (
             rid, op, core, transaction, line, opcode, acks, owner, source, latency_class, d1, d2, d3, self.tag()))
         self.requests += 1
+        self.log(line, rid)
         if len(outcomes) == 1:
             snoops = self.snoops(outcome.snoops, rid)
-            if first_order is not None:
+            if first_world is not None:
                 for sid, _ in snoops:
-                    self.snoop_order[sid] = first_order
+                    self.snoop_order[sid] = 1 << first_world
         else:
-            snoops = self.alternatives(rid, outcomes[0][1], outcomes[1][1], self.fork[0])
+            snoops = self.alternatives(rid, outcomes, self.fork[0])
 
         self.open_requests.pop(key, None)
         if self.fork is None and op <= UPGRADE and core < CORES:
@@ -528,35 +557,48 @@ class Case:
             opened.snoop_records = list(range(len(self.records) - len(snoops), len(self.records)))
             opened.snoop_ids = [sid for sid, _ in snoops]
             self.open_requests[key] = opened
+            self.history[rid] = opened
         return rid, outcome.response, snoops
 
-    def alternatives(self, rid, first, second, decision, listed=None):
-        """Lists a request's outputs under both orders of a decision. Listed gives the records and ids of the snoops
-        already written for the first order. Returns the snoops written."""
-        if first.response != second.response:
-            self.records.append("A %d %d %d %d %d %d" % ((rid, decision) + second.response))
-        if first.snoops == second.snoops:
+    def alternatives(self, rid, outcomes, decision, listed=None):
+        """Lists a request's outputs under every world of a decision, given as [(world, outcome)] with the world of the
+        request's own record first. Listed gives the records and ids of the snoops already written for that first
+        world, which are tagged with the worlds that share them. Returns the snoops written."""
+        first = outcomes[0][1]
+        responses = {}
+        for world, outcome in outcomes[1:]:
+            if outcome.response != first.response:
+                responses[outcome.response] = responses.get(outcome.response, 0) | 1 << world
+        for response, mask in responses.items():
+            self.records.append("A %d %d %d %d %d %d %d" % ((rid, decision, mask) + response))
+
+        groups = []
+        for world, outcome in outcomes:
+            for group in groups:
+                if group[1] == outcome.snoops:
+                    group[0] |= 1 << world
+                    break
+            else:
+                groups.append([1 << world, outcome.snoops])
+        if len(groups) == 1:
             return [] if listed else self.snoops(first.snoops, rid)
         snoops = []
-        if listed:
-            records, ids = listed
-            for index in records:
-                self.records[index] += " %d 0" % decision
-        else:
+        for index, (mask, produced) in enumerate(groups):
+            if index == 0 and listed:
+                records, ids = listed
+                for position in records:
+                    self.records[position] += " %d %d" % (decision, mask)
+                for sid in ids:
+                    self.snoop_order[sid] = mask
+                continue
             start = len(self.records)
-            snoops = self.snoops(first.snoops, rid)
-            for index in range(start, len(self.records)):
-                self.records[index] += " %d 0" % decision
-            ids = [sid for sid, _ in snoops]
-        for sid in ids:
-            self.snoop_order[sid] = 0
-        start = len(self.records)
-        later = self.snoops(second.snoops, rid)
-        for index in range(start, len(self.records)):
-            self.records[index] += " %d 1" % decision
-        for sid, _ in later:
-            self.snoop_order[sid] = 1
-        return snoops + later
+            written = self.snoops(produced, rid)
+            for position in range(start, len(self.records)):
+                self.records[position] += " %d %d" % (decision, mask)
+            for sid, _ in written:
+                self.snoop_order[sid] = mask
+            snoops += written
+        return snoops
 
     def notice(self, kind, core, line, deps=(), race=False):
         """Adds a notice; returns [(snoop id, snoop)].
@@ -569,6 +611,8 @@ class Case:
         ordered = [dep for dep in deps if dep is not None]
         if opened and (core >= CORES or opened.rid in ordered or set(opened.snoop_ids) & set(ordered)):
             opened = None
+        if kind in (PUTS, PUTX):
+            self.log(line, None)
         if opened and self.fork is None:
             return self.free_notice(kind, core, line, deps, opened, race)
         if race:
@@ -599,7 +643,7 @@ class Case:
             second_state = model.capture(*key)
             if second_state != first_state:
                 if race:
-                    second = copy.deepcopy(model)
+                    second = model.clone()
                 model.restore(bank_of(line), set_of(line), first_state)
                 if not race:
                     notice_first = None
@@ -626,27 +670,90 @@ class Case:
         if notice_first is not None:
             if race and notice_first.response == opened.outcome.response:
                 raise ValueError("a race whose request gets one response under both orders")
-            self.race_snoops = self.alternatives(opened.rid, opened.outcome, notice_first, decision,
+            self.race_snoops = self.alternatives(opened.rid, [(0, opened.outcome), (1, notice_first)], decision,
                                                  (opened.snoop_records, opened.snoop_ids))
             if race:
                 self.fork = (decision, [self.model, second])
         return snoops
 
+    def cut(self, kind, core, line, passed, deps=()):
+        """A DownDone or BackInvAck that ends the busy state of its line while the requests `passed`, the set's latest
+        records and all for this line, may still wait in the slice. They are served in the order of acceptance, and
+        the notice may be applied before any of them, so the case keeps one directory for each place of the notice:
+        world w has it ahead of the last w requests. Worlds that give the same outputs are kept once. Returns the
+        snoops that the passed requests make in the worlds in which they follow the notice."""
+        key = (bank_of(line), set_of(line))
+        if self.fork is not None or self.model.armed is not None:
+            raise ValueError("a cut needs a single directory and no armed injection")
+        if [rid for rid, _ in self.set_log.get(key, [])[-len(passed):]] != list(passed):
+            raise ValueError("the requests that a cut passes must be the latest records of their set")
+        history = [self.history[rid] for rid in passed]
+        if any(opened.line != line for opened in history):
+            raise ValueError("a cut passes requests for its own line only")
+        self.keep_order()
+        current = self.model.capture(*key)
+        base = self.model.clone()
+        self.model.notice(kind, core, line)
+
+        # Each world from the state before the first request that it passes, with the global counts taken back
+        worlds = [(self.model, [opened.outcome for opened in history])]
+        for count in range(1, len(passed) + 1):
+            later = history[len(passed) - count:]
+            vectors = current.vectors_used - sum(opened.after.vectors_used - opened.before.vectors_used
+                                                 for opened in later)
+            counters = tuple((now - sum(opened.after.counters[index] - opened.before.counters[index]
+                                        for opened in later)) & 0xFFFF for index, now in enumerate(current.counters))
+            first = later[0].before
+            model = base.clone() if count < len(passed) else base
+            model.restore(key[0], key[1], SetState(first.ways, first.busy, first.errors, vectors, counters,
+                                                   current.armed, current.vector_enable))
+            model.notice(kind, core, line)
+            outcomes = [opened.outcome for opened in history[:len(passed) - count]]
+            outcomes += [model.request(opened.op, opened.core, opened.line) for opened in later]
+            worlds.append((model, outcomes))
+
+        # A world that gives the outputs of a nearer place of the notice is that world again
+        kept = []
+        for count, (model, outcomes) in enumerate(worlds):
+            same = next((entry for entry in kept if [(outcome.response, outcome.snoops) for outcome in entry[2]] ==
+                         [(outcome.response, outcome.snoops) for outcome in outcomes]), None)
+            if same is None:
+                kept.append((count, model, outcomes))
+            elif not same[1].same_as(model):
+                raise ValueError("two places of a notice give the same outputs and different directories")
+
+        decision = self.decisions
+        self.decisions += 1
+        d1, d2, d3 = self.dependencies(deps)
+        for world, (count, _, _) in enumerate(kept[1:], 1):
+            self.records.append("D %d %d %d" % (decision, world, passed[len(passed) - count]))
+        self.records.append("N %d %d %010x %d %d %d %d %d" % (kind, core, line, d1, d2, d3, passed[-1], decision))
+        self.log(line, None)
+        self.open_requests.pop(key, None)
+        snoops = []
+        for index, rid in enumerate(passed):
+            outcomes = [(world, entry[2][index]) for world, entry in enumerate(kept)]
+            snoops += self.alternatives(rid, outcomes, decision, (history[index].snoop_records,
+                                                                  history[index].snoop_ids))
+        self.fork = (decision, [model for _, model, _ in kept])
+        return snoops
+
     @contextlib.contextmanager
-    def order(self, which):
-        """Records added inside apply under one order of the open fork alone: 0 request first, 1 notice first."""
+    def order(self, which=None, mask=None):
+        """Records added inside apply under one order of the open fork alone (0 request first, 1 notice first, or a
+        world of a cut), or under the worlds of a mask."""
         outer = self.only
-        self.only = which
+        self.only = mask if which is None else 1 << which
         try:
             yield
         finally:
             self.only = outer
 
     def join(self):
-        """Ends a fork; both orders must have left the directory in one state."""
-        first, second = self.fork[1]
-        if not first.same_as(second):
-            raise ValueError("the two orders of decision %d do not meet again" % self.fork[0])
+        """Ends a fork; every world must have left the directory in one state."""
+        first = self.fork[1][0]
+        if not all(first.same_as(other) for other in self.fork[1][1:]):
+            raise ValueError("the worlds of decision %d do not meet again" % self.fork[0])
         self.fork = None
         self.open_requests = {}
 
@@ -663,11 +770,13 @@ class Case:
     def answer(self, snoops, deferred=()):
         """Notices that the targets send for BackInv, Recall and FwdGetS snoops."""
         for sid, (opcode, targets, requester, line) in snoops:
-            which = self.snoop_order.get(sid)
-            if which is not None and self.fork is not None and self.only != which:
-                with self.order(which):
-                    self.answer([(sid, (opcode, targets, requester, line))], deferred)
-                continue
+            mask = self.snoop_order.get(sid)
+            if mask is not None and self.fork is not None:
+                inner = mask & (self.everywhere() if self.only is None else self.only)
+                if inner != (self.everywhere() if self.only is None else self.only):
+                    with self.order(mask=inner):
+                        self.answer([(sid, (opcode, targets, requester, line))], deferred)
+                    continue
             if opcode in (BACKINV, RECALL):
                 for core in cores_of(targets):
                     self.notice(BACKINVACK, core, line, [sid] + list(deferred))
@@ -745,8 +854,10 @@ class Case:
         """Sets scan_mode, under which each reset synchronizer passes its reset pin straight through."""
         self.records.append("T %d" % int(on))
 
-    def measure(self, on):
-        self.records.append("M %d" % int(on))
+    def window(self, name, warmup, length, held):
+        """The requests that follow are measured for `length` cycles after `warmup` cycles, and the testbench prints
+        FIGURE name. A held window fails the testbench below the throughput goal."""
+        self.records.append("M %s %d %d %d" % (name, warmup, length, int(held)))
 
     def write(self, path):
         with open(path, "w") as out:
@@ -763,13 +874,19 @@ class Agents:
     later so that the dependency rarely stalls the stream.
     """
 
-    def __init__(self, case, rng, lines, gap=24, avoid_grow=False, spacing=None):
+    def __init__(self, case, rng, lines, gap=24, avoid_grow=False, spacing=None, ops=(GETS, GETS, GETS, GETX),
+                 strangers=False, puts=True, pools=None):
         self.case = case
         self.rng = rng
         self.lines = lines
         self.gap = gap
         self.spacing = gap // 2 if spacing is None else spacing
         self.avoid_grow = avoid_grow
+        self.ops = ops
+        self.strangers = strangers      # requests only from cores that hold nothing of the line
+        self.puts = puts                # notices other than the answers to snoops
+        self.pools = pools              # [(share of the requests, lines, mix)] in place of lines and ops
+        self.line_ops = {line: mix for _, group, mix in pools or [] for line in group}
         self.step = 0
         self.reset()
 
@@ -783,6 +900,8 @@ class Agents:
         self.recent = {}                                    # line -> step of its latest request
         self.pending = []                                   # (ready step, kind, core, line, deps)
         self.retries = []                                   # (ready step, core, line, deps)
+        self.grants = [dict() for _ in range(CORES)]        # line -> response id of the latest GrantS
+        self.used_once = []                                 # (ready step, core, line, deps) of PutS owed
 
     def block(self, core, line, output):
         self.blocked[core][line] = (output, self.step)
@@ -802,6 +921,7 @@ class Agents:
                 self.retries.append((self.step + self.gap, core, line, [rid]))
             elif response[0] == GRANTS:
                 self.held[core][line] = "S"
+                self.grants[core][line] = rid
             else:
                 self.held[core][line] = "X"
             self.block(core, line, rid)
@@ -815,6 +935,13 @@ class Agents:
                 # the core's own request waits for that request too
                 if op in (RECALL, FWDGETS, FWDGETX) and len(deferred) > 1:
                     self.deferring[target][snoop_line] = deferred[1]
+
+                # An Inv or BackInv may reach the core ahead of its latest output for the line, a GrantS. The core
+                # then uses that data once and, when both are in, sends PutS in case the entry still lists it.
+                grant = self.grants[target].pop(snoop_line, None)
+                if op in (INV, BACKINV) and grant is not None and self.dependency(target, snoop_line) == grant and \
+                        self.fresh(target, snoop_line):
+                    self.used_once.append((self.step + self.gap, target, snoop_line, [grant, sid]))
                 behind = [sid]
                 if snoop_line in self.deferring[target]:
                     behind.append(self.deferring[target][snoop_line])
@@ -837,7 +964,11 @@ class Agents:
     def allowed(self, core, line):
         if self.held[core].get(line) == "X" or self.fresh(core, line):
             return False
+        if line in self.held[core] and (self.strangers or GETX not in self.line_ops.get(line, self.ops)):
+            return False
         if self.put[core] and self.put[core][0] == line:
+            return False
+        if any(entry[1] == core and entry[2] == line for entry in self.used_once):
             return False
         if line in self.recent and self.step - self.recent[line] < self.spacing:
             return False
@@ -846,7 +977,7 @@ class Agents:
     def choose_op(self, core, line):
         if self.held[core].get(line) == "S":
             return UPGRADE
-        op = self.rng.choice((GETS, GETS, GETS, GETX))
+        op = self.rng.choice(self.line_ops.get(line, self.ops))
         if op == GETS and self.avoid_grow:
             entry = self.case.model.lookup(line)
             if entry and entry.state == "S" and not entry.vector and needs_vector(entry.sharers | 1 << core):
@@ -862,10 +993,18 @@ class Agents:
                 return self.send_request(self.choose_op(core, line), core, line, deps)
         for _ in range(40):
             core = self.rng.randrange(CORES)
-            line = self.rng.choice(self.lines)
+            line = self.rng.choice(self.lines if self.pools is None else self.pool())
             if self.allowed(core, line):
                 return self.send_request(self.choose_op(core, line), core, line, [self.dependency(core, line)])
         return False
+
+    def pool(self):
+        draw = self.rng.random()
+        for share, group, _ in self.pools:
+            if draw < share:
+                return group
+            draw -= share
+        return self.pools[-1][1]
 
     def send_request(self, op, core, line, deps):
         rid, response, snoops = self.case.request(op, core, line, deps)
@@ -883,6 +1022,14 @@ class Agents:
             _, kind, core, line, deps = entry
             self.case.notice(kind, core, line, deps)
             return True
+        for entry in [entry for entry in self.used_once if entry[0] <= self.step]:
+            _, core, line, deps = entry
+            if self.put[core] is None:
+                self.used_once.remove(entry)
+                self.send_put(PUTS, core, line, deps)
+                return True
+        if not self.puts:
+            return False
         for _ in range(40):
             core = self.rng.randrange(CORES)
             if not self.held[core] or self.put[core] is not None:
@@ -891,13 +1038,21 @@ class Agents:
             if self.fresh(core, line):
                 continue
             state = self.held[core].pop(line)
-            kind = PUTX if state == "X" else PUTS
-            snoops = self.case.notice(kind, core, line, [self.dependency(core, line), self.last_putack[core]])
-            self.put[core] = (line, snoops[0][0], self.step)
-            self.last_putack[core] = snoops[0][0]
-            self.block(core, line, snoops[0][0])
+            self.send_put(PUTX if state == "X" else PUTS, core, line, [self.dependency(core, line)])
             return True
         return False
+
+    def answer_overdue(self):
+        for entry in [entry for entry in self.pending if entry[0] + self.gap <= self.step]:
+            self.pending.remove(entry)
+            _, kind, core, line, deps = entry
+            self.case.notice(kind, core, line, deps)
+
+    def send_put(self, kind, core, line, deps):
+        snoops = self.case.notice(kind, core, line, deps + [self.last_putack[core]])
+        self.put[core] = (line, snoops[0][0], self.step)
+        self.last_putack[core] = snoops[0][0]
+        self.block(core, line, snoops[0][0])
 
     def settle_puts(self):
         """A core sends its next PutS or PutX only once the last PutAck has had time to arrive."""
@@ -910,8 +1065,11 @@ class Agents:
         for entry in sorted(self.pending, key=lambda entry: entry[0]):
             _, kind, core, line, deps = entry
             self.case.notice(kind, core, line, deps)
+        for _, core, line, deps in self.used_once:
+            self.send_put(PUTS, core, line, deps)
         self.pending = []
         self.retries = []
+        self.used_once = []
 
 
 # CASES
@@ -934,13 +1092,16 @@ def spread_lines(count, rng, first_k=0):
     return [slice_line(first_k + k * 7 + rng.randrange(7)) for k in range(count)]
 
 
-def traffic(case, agents, requests, notice_rate=0.5):
-    """Interleaves requests and notices in one stream, a request at every step."""
+def traffic(case, agents, requests, notice_rate=0.5, prompt=False):
+    """Interleaves requests and notices in one stream, a request at every step. With prompt set, an answer to a snoop
+    that has waited another gap for a notice slot is sent at once."""
     for _ in range(requests):
         agents.step += 1
         agents.issue_request()
         if agents.rng.random() < notice_rate:
             agents.issue_notice()
+        if prompt:
+            agents.answer_overdue()
         agents.settle_puts()
 
 
@@ -951,13 +1112,107 @@ def fill_sharers(case, line, cores, deps=()):
 def case_workload(seed):
     rng = random.Random(seed)
     case = Case("workload", seed)
-    agents = Agents(case, rng, spread_lines(3000, rng), gap=40)
-    case.measure(True)
-    traffic(case, agents, 4000)
-    case.measure(False)
+    vector_traffic(case, rng)
+    agents, warm, cold = replacement_traffic(case, rng)
+    mixed_traffic(case, agents, warm, cold)
+    return case
+
+
+def mixed_traffic(case, agents, warm, cold):
+    """The throughput workload on the full sets that the replacement window leaves: GetS, GetX, Upgrade, PutS and PutX
+    from every core, a request offered in every cycle and a notice at half of them. A fifth of the requests are GetS
+    for 256 code lines, one in each of 256 sets, which their readers share in vectors. The others go to the lines of
+    the replacement window, and every miss among them replaces a victim."""
+    code = [line for bank in range(BANKS) for line in lines_in_bank(bank, 64, 400000)]
+    for position in range(4):
+        for index, line in enumerate(code):
+            core = index % 12 + 12 * position
+            agents.step += 1
+            agents.send_request(GETS, core, line, [agents.dependency(core, line)])
+            agents.issue_notice()
     agents.drain()
     case.sync()
-    return case
+    if sum(1 for line in code if case.model.lookup(line) and case.model.lookup(line).vector) < len(code) * 3 // 4:
+        raise ValueError("too few code lines hold vectors")
+
+    mix = (GETS, GETS, GETS, GETX)
+    agents.pools = [(0.2, code, (GETS,)), (0.68, warm, mix), (0.12, cold, mix)]
+    agents.line_ops.update({line: (GETS,) for line in code})
+    agents.strangers = False
+    agents.avoid_grow = False
+    agents.puts = True
+    case.window("requests_per_cycle", 1000, 4000, False)
+    traffic(case, agents, 5400, notice_rate=0.5, prompt=True)
+    agents.drain()
+    case.sync()
+
+
+def replacement_traffic(case, rng):
+    """GetS and GetX from every core to 60,000 lines, seven times the entries, so that every set is full and every miss
+    replaces a victim. Four lines of each set are warm and take 85% of the requests, so that the misses, and with them
+    the BackInv and Recall answers, stay within the one notice a cycle that the slice takes. The cores answer each
+    snoop a few cycles after it, and a GetS that would need a vector is sent as GetX instead."""
+    lines = [slice_line(300000 + k) for k in range(60000)]
+    groups = {}
+    for line in lines:
+        groups.setdefault((bank_of(line), set_of(line)), []).append(line)
+    warm = [line for _, group in sorted(groups.items()) for line in group[:4]]
+    cold = [line for _, group in sorted(groups.items()) for line in group[4:]]
+    mix = (GETS, GETS, GETS, GETX)
+    agents = Agents(case, rng, lines, gap=12, spacing=16, avoid_grow=True, strangers=True, puts=False,
+                    pools=[(0.85, warm, mix), (0.15, cold, mix)])
+
+    # Every set filled from the pool, warm lines first, the sets in turn
+    fill = []
+    for (bank, set_index), group in sorted(groups.items()):
+        free = sum(1 for entry in case.model.banks[bank][set_index] if entry.state == "I")
+        fill.append(group[:free])
+    for way in range(WAYS):
+        for group in fill:
+            if way < len(group):
+                agents.step += 1
+                agents.send_request(rng.choice((GETS, GETX)), rng.randrange(CORES), group[way], [])
+    case.sync()
+    if any(entry.state == "I" for bank in case.model.banks for ways in bank for entry in ways):
+        raise ValueError("a set is not full before the replacement traffic")
+
+    case.window("replacement_requests_per_cycle", 1000, 4000, True)
+    traffic(case, agents, 5400, notice_rate=1.0)
+    agents.drain()
+    case.sync()
+    return agents, warm, cold
+
+
+def vector_traffic(case, rng):
+    """GetS from cores that hold nothing of their line, to 1,000 lines of all four banks whose entries hold vectors,
+    with a PutS now and then. Every lookup reads its line's vector, and a PutS may shrink an entry so that the next
+    GetS allocates a vector again."""
+    lines = spread_lines(1000, rng, first_k=200000)
+    if case.model.vectors_used + len(lines) > VECTOR_ENTRIES:
+        raise ValueError("the vector traffic could run the overflow full")
+    case.vectors_ample = True
+    agents = Agents(case, rng, lines, spacing=16, ops=(GETS,), strangers=True)
+    for position in range(4):
+        for index, line in enumerate(lines):
+            agents.send_request(GETS, index % 12 + 12 * position, line, [])
+    case.sync()
+    if not all(case.model.lookup(line).vector for line in lines):
+        raise ValueError("a line of the vector traffic holds no vector")
+
+    case.window("vector_requests_per_cycle", 1000, 8000, True)
+    traffic(case, agents, 9400, notice_rate=0.05)
+    agents.drain()
+    case.sync()
+
+    # A GetX from an outsider frees each vector, and its PutX the entry
+    acknowledged = [None] * CORES
+    for index, line in enumerate(lines):
+        sharers = case.model.lookup(line).sharers
+        outsider = next(core % CORES for core in range(index, index + CORES) if not sharers >> core % CORES & 1)
+        rid, response, snoops = case.request(GETX, outsider, line, [acknowledged[outsider]])
+        acknowledged[outsider] = case.notice(PUTX, outsider, line, [rid, acknowledged[outsider]])[0][0]
+    case.sync()
+    case.vectors_ample = False
 
 
 def case_random(seed):
@@ -1276,7 +1531,106 @@ def case_races(seed):
     case.notice(BACKINVACK, 2, group[1])
     case.request(GETX, 9, group[0])
     case.sync()
+
+    busy_line_order(case)
+    busy_line_bursts(case, seed)
     return case
+
+
+def answer_forwards(case, snoops, requested):
+    """DownDone for each FwdGetS, sent by its target once the target's own request for the line is done."""
+    for sid, snoop in snoops:
+        if snoop[0] == FWDGETS:
+            owner = cores_of(snoop[1])[0]
+            case.answer([(sid, snoop)], [requested[owner]] if owner in requested else [])
+
+
+def settle_line(case, line, core):
+    """A GetX and PutX from an outside core leave the line invalid in every world of the cut, which is then joined."""
+    rid, response, snoops = case.request(GETX, core, line)
+    case.notice(PUTX, core, line, [rid])
+    case.sync()
+    case.join()
+
+
+def busy_line_order(case):
+    """Ten requests for one line in consecutive cycles, the third of which makes it busy with a FwdGetS to the second
+    requester. That core answers with DownDone as soon as its own GrantX has come, so the DownDone can be applied at
+    any place among the seven later requests, which must be served in the order of acceptance on both sides of it."""
+    line = lines_in(0, 0, 1)[0]
+    case.request(GETX, 3, line)
+    case.sync()
+    burst = [(GETX, 4), (GETX, 5), (GETS, 6), (GETX, 7), (GETS, 8), (GETX, 9), (GETX, 10), (GETX, 11), (GETX, 12),
+             (GETS, 13)]
+    requested = {}
+    forward = None
+    for op, core in burst:
+        if requested:
+            case.exact(rid, 1)
+        rid, response, snoops = case.request(op, core, line)
+        requested[core] = rid
+        if snoops and snoops[0][1][0] == FWDGETS:
+            forward = snoops[0]
+    owner = cores_of(forward[1][1])[0]
+    passed = [requested[core] for _, core in burst[3:]]
+    answer_forwards(case, case.cut(DOWNDONE, owner, line, passed, [forward[0], requested[owner]]), requested)
+    settle_line(case, line, 20)
+
+
+def busy_line_bursts(case, seed):
+    """Bursts of requests for one line from several cores, amid requests and notices of other sets. A GetS in each
+    burst meets the line in X and makes it busy, and the DownDone that ends the busy state may be applied among the
+    requests behind it. The bursts differ in length, in their mix, in the gaps between their requests and in how long
+    the owner takes to answer."""
+    rng = random.Random(seed + 100)
+    background = spread_lines(160, rng, first_k=110000)
+    taken = {(bank_of(line), set_of(line)) for line in background}
+    bursts = [line for line in (slice_line(130000 + 3 * k) for k in range(400))
+              if (bank_of(line), set_of(line)) not in taken][:24]
+    agents = Agents(case, rng, background, gap=16, spacing=2)
+
+    def steps(count):
+        for _ in range(count):
+            agents.step += 1
+            agents.issue_request()
+            if rng.random() < 0.5:
+                agents.issue_notice()
+            agents.settle_puts()
+
+    for index, line in enumerate(bursts):
+        cores = rng.sample(range(CORES), 12)
+        owner = cores[0]
+        prepared, response, _ = case.request(GETX, owner, line)
+        requested = {owner: prepared}
+        steps(rng.randrange(4))
+        forward = None
+        passed = []
+        busy_at = rng.randrange(3)
+        for position, core in enumerate(cores[1:rng.randrange(5, 11)]):
+            if position < busy_at:
+                op = GETX
+            elif position == busy_at:
+                op = GETS
+            else:
+                op = rng.choice((GETS, GETX))
+            rid, response, snoops = case.request(op, core, line)
+            requested[core] = rid
+            if forward is not None:
+                passed.append(rid)
+            elif snoops and snoops[0][1][0] == FWDGETS:
+                forward = snoops[0]
+            if index % 3:
+                steps(rng.choice((0, 0, 1, 2)))
+        if index % 4 == 1:
+            case.hold_credits(True, False, rng.randrange(1, 30))
+        steps(rng.randrange(3))
+        owner = cores_of(forward[1][1])[0]
+        answer_forwards(case, case.cut(DOWNDONE, owner, line, passed, [forward[0], requested[owner]]), requested)
+        steps(rng.randrange(6))
+        settle_line(case, line, cores[11])
+        steps(20)
+    agents.drain()
+    case.sync()
 
 
 def replay_pass(case):
@@ -1501,7 +1855,8 @@ def victim_release(case):
 
 def deferred_forward(case):
     """The owner of a line defers a FwdGetS while its GrantX is held back, and the BackInv of a replacement behind it
-    waits too. The line stays busy until all three notices have arrived, and it is then lost."""
+    waits too. The line stays busy until all three notices have arrived, and it is then lost. The reader's GrantS comes
+    after the BackInv, so it uses the data once and then sends PutS."""
     lines = lines_in(2, 150, WAYS + 1, start=56000)
     owned, victim, newcomer = lines[:WAYS - 1], lines[WAYS - 1], lines[WAYS]
     for way, line in enumerate(owned):
@@ -1517,7 +1872,7 @@ def deferred_forward(case):
     grant, response, snoops = case.request(GETX, 1, victim)
     case.wait(20)
     case.allow_passing(True)
-    rid, response, forward = case.request(GETS, 2, victim)
+    reader, response, forward = case.request(GETS, 2, victim)
     rid, response, backinv = case.request(GETS, 0, newcomer)
     case.allow_passing(False)
     sid = backinv[0][0]
@@ -1525,6 +1880,7 @@ def deferred_forward(case):
     case.request(GETX, 3, victim)
     case.notice(DOWNDONE, 1, victim, [forward[0][0], grant])
     case.notice(BACKINVACK, 1, victim, [sid, grant])
+    case.notice(PUTS, 2, victim, [reader, sid])
     case.sync()
     case.notice(PUTX, 10, owned[0])
     case.sync()
@@ -2200,6 +2556,7 @@ def case_ecc(seed):
     case.request(GETS, 9, vector_lines[1])
     case.sync()
     case.counters()
+    broadcast_meets_request(case, inject, injected)
     repeated_notices(case, inject, injected)
     held_injection(case, inject, injected)
     injection_positions(case)
@@ -2276,6 +2633,33 @@ def held_injection(case, inject, injected):
     for line in changed + [zone[0]]:
         case.request(GETX, 46, line)
     case.sync()
+
+
+def broadcast_meets_request(case, inject, injected):
+    """A GetS that the mesh stop holds while the BackInv to all 48 cores reaches its core. The slice serves it after the
+    busy state, so the new entry lists a core that uses the data once and keeps nothing. That core then sends PutS,
+    which removes it, and its next GetS for the line must be granted."""
+    line = lines_in(1, 151, 1)[0]
+    fill_sharers(case, line, [0, 16, 32, 1])
+    case.sync()
+    inject(2 | 1 << 2 | 3 << 5)
+    case.request(GETS, 2, line)
+    case.sync()
+    injected()
+    rid, response, backinv = case.request(GETS, 3, line)
+    case.wait(30)
+    case.answer(backinv)
+    reader, response, _ = case.request(GETS, 40, line)
+    if response != (GRANTS, 0, 0, 0) or case.model.lookup(line).sharers != 1 << 40:
+        raise ValueError("the held GetS is not served from memory after the broadcast BackInv")
+    acknowledged = case.notice(PUTS, 40, line, [reader])[0][0]
+    for _ in range(2):
+        rid, response, _ = case.request(GETS, 40, line, [acknowledged])
+        if response[0] != GRANTS:
+            raise ValueError("a core that holds nothing is not served")
+        acknowledged = case.notice(PUTS, 40, line, [rid])[0][0]
+    case.sync()
+    case.counters()
 
 
 def repeated_notices(case, inject, injected):
