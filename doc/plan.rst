@@ -430,6 +430,35 @@ Chains never cross a partition or a clock domain. ``scan_in[i]`` and ``scan_out[
 Flip-flops are swapped to scan flip-flops after synthesis and stitched by location after global placement. No chain ends on
 the first stage of a synchronizer.
 
+Throughput workload
+-------------------
+
+The testbench's workload run measures the rate in three windows, each after 1,000 cycles of warm-up. A request is
+offered in every cycle in which the mesh stop holds a credit, and the mesh stop holds 15 response and 15 snoop buffers
+and returns each credit in the cycle after its transfer. Each window is held to 0.99 requests a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (figure)
+     - Traffic
+     - Cycles
+   * - ``vector_requests_per_cycle``
+     - GetS to 1,000 lines over the four banks whose entries hold vectors, each from a core that holds nothing of its
+       line, and a PutS from a sharer now and then, so that every lookup reads a vector
+     - 8,000
+   * - ``replacement_requests_per_cycle``
+     - GetS and GetX, three to one, from all 48 cores to 60,000 lines, with every set full so that every miss replaces
+       a victim; four lines of each set take 85% of the requests
+     - 4,000
+   * - ``requests_per_cycle``
+     - On the full sets, a fifth of the requests are GetS to 256 lines that many cores read, so that their sharers sit
+       in vectors; the rest are GetS and GetX three to one, Upgrade for lines held in S, and PutS and PutX from every
+       core, with a notice at half of the requests
+     - 4,000
+
+The last window gives the throughput figure of the targets.
+
 Scan and reset simulations
 --------------------------
 
