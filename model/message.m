@@ -2,7 +2,7 @@ const
   CORES: 3;
   LINES: 2;
   WAYS: 2;
-  POINTERS: 2;            -- sharers that fit the entry; one more needs a vector
+  POINTERS: 1;            -- sharers of an S entry without a vector
   SNOOP_DEPTH: 4;
   AGE_MAX: 1;             -- 0 latest, 1 older
   BUSY_MAX: 6;
@@ -94,6 +94,7 @@ var
   downDone: array[Line] of BusyCount;     -- in the notice channel
   backInvAck: array[Line] of BusyCount;   -- in the notice channel
   memory: array[Line] of Age;
+  vectorError: boolean;                   -- double-bit error in the one vector
   vectorEnable: boolean;
   waysInUse: 1..WAYS;
 
@@ -174,7 +175,8 @@ end;
 function Quiet(): boolean;
 begin
   return (forall c: Core do
-            !cores[c].putQueued
+            !(cores[c].open & !cores[c].request.served)
+            & !cores[c].putQueued
             & !cores[c].response.valid
             & !cores[c].data.valid
             & cores[c].acks = 0
@@ -221,6 +223,7 @@ end;
 procedure Respond(c: Core; kind: ResponseKind; acks: AckCount; fromOwner: boolean);
 begin
   if kind = Retry then
+    assert forall i: SnoopIndex do i < cores[c].snoopCount -> !Deferred(c, i) end "Retry to a core with a deferred snoop";
     cores[c].open := false;
     undefine cores[c].request;
     return;
@@ -232,6 +235,17 @@ begin
   cores[c].response.fromOwner := fromOwner;
   cores[c].request.served := true;
   cores[c].request.sinceGrant := 0;
+end;
+
+-- The vector no longer says who holds the line, so every core gets BackInv.
+procedure DropBadVector(w: Way);
+begin
+  for c: Core do
+    SendSnoop(c, BackInv, ways[w].line);
+    AddBusy(ways[w].line);
+  end;
+  vectorError := false;
+  ClearWay(w);
 end;
 
 -- Lowest invalid way, else the victim.
@@ -264,6 +278,10 @@ procedure Replace(w: Way);
 var victim: Line;
 begin
   victim := ways[w].line;
+  if ways[w].vector & vectorError then
+    DropBadVector(w);
+    return;
+  end;
   for c: Core do
     if ways[w].sharers[c] then
       if ways[w].state = EntryX then
@@ -330,6 +348,14 @@ begin
   end;
 
   if w != WAYS then
+
+    -- double-bit vector error
+    if ways[w].vector & vectorError then
+      DropBadVector(w);
+      Respond(c, Retry, 0, false);
+      return;
+    end;
+
     if ways[w].sharers[c] & !(kind = Upgrade & ways[w].state = EntryS) then
       Respond(c, Retry, 0, false);
       return;
@@ -363,6 +389,7 @@ begin
           SendForward(d, FwdGetS, line, c);
         end;
       end;
+      -- Owner and reader fit without a vector, as in the three-pointer entry.
       ways[w].state := EntryS;
       ways[w].sharers[c] := true;
       AddBusy(line);
@@ -425,7 +452,7 @@ var
 begin
   line := cores[c].putLine;
   w := Lookup(line);
-  if w != WAYS then
+  if w != WAYS & !(ways[w].vector & vectorError) then
     if ways[w].sharers[c] then
       ways[w].sharers[c] := false;
       if SharerCount(w) = 0 then
@@ -600,8 +627,6 @@ begin
   end;
 end;
 
--- A request is served as it is sent. A core changes nothing while its one request waits in the channel that it
--- could not change as well before sending it.
 procedure SendRequest(c: Core; l: Line; kind: RequestKind);
 begin
   cores[c].open := true;
@@ -612,7 +637,6 @@ begin
   cores[c].request.hasData := false;
   cores[c].request.acksTaken := 0;
   cores[c].request.invalidated := false;
-  ServeRequest(c);
 end;
 
 -- RULES
@@ -620,21 +644,21 @@ end;
 -- A core has one request or one Put outstanding, not both, so that the model finishes within five minutes.
 ruleset c: Core; l: Line do
 
-  rule "core sends GetS, slice takes it"
+  rule "core sends GetS"
     !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
   ==>
   begin
     SendRequest(c, l, GetS);
   end;
 
-  rule "core sends GetX, slice takes it"
+  rule "core sends GetX"
     !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
   ==>
   begin
     SendRequest(c, l, GetX);
   end;
 
-  rule "core sends Upgrade, slice takes it"
+  rule "core sends Upgrade"
     !cores[c].open & cores[c].copy[l].state = CacheS & !cores[c].putPending
   ==>
   begin
@@ -667,6 +691,13 @@ ruleset c: Core; l: Line do
 end;
 
 ruleset c: Core do
+
+  rule "slice takes request"
+    cores[c].open & !cores[c].request.served
+  ==>
+  begin
+    ServeRequest(c);
+  end;
 
   rule "slice takes Put"
     cores[c].putQueued
@@ -749,6 +780,13 @@ ruleset c: Core do
 
 end;
 
+rule "double-bit error in the vector"
+  !vectorError & exists w: Way do ways[w].valid & ways[w].vector end
+==>
+begin
+  vectorError := true;
+end;
+
 ruleset l: Line do
 
   rule "slice takes DownDone"
@@ -789,6 +827,7 @@ ruleset inUse: 1..WAYS do
       backInvAck[l] := 0;
       memory[l] := 0;
     end;
+    vectorError := false;
     for c: Core do
       for l: Line do
         cores[c].copy[l].state := CacheI;
@@ -852,8 +891,23 @@ invariant "every copy is recorded or has its removal on the way"
     end
   end;
 
--- Every rule but a new request or Put takes a message, so a run of them always ends in a quiet state. Nothing may be
--- left waiting there.
+-- A listed core that holds nothing has every GetS answered Retry. A bad vector is exempt, because the next request
+-- for its line finds the error and frees the entry.
+invariant "every listed core holds the line or has a request or Put for it"
+  forall l: Line do
+    forall c: Core do
+      Listed(c, l) & !(ways[Lookup(l)].vector & vectorError)
+      -> cores[c].copy[l].state != CacheI
+         | (cores[c].open & cores[c].request.line = l)
+         | (cores[c].putPending & cores[c].putLine = l)
+    end
+  end;
+
+invariant "a bad vector belongs to a valid entry"
+  vectorError -> exists w: Way do ways[w].valid & ways[w].vector end;
+
+-- Every rule but a new request, a Put or an ECC error takes a message, so a run of them always ends in a quiet state.
+-- Nothing may be left waiting there.
 invariant "a quiet system has nothing open, busy or deferred"
   Quiet()
   -> (forall c: Core do !cores[c].open & !cores[c].putPending & cores[c].snoopCount = 0 end)
