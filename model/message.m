@@ -2,7 +2,6 @@ const
   CORES: 3;
   LINES: 2;
   WAYS: 2;
-  POINTERS: 1;            -- sharers of an S entry without a vector
   SNOOP_DEPTH: 4;
   AGE_MAX: 1;             -- 0 latest, 1 older
   BUSY_MAX: 6;
@@ -94,9 +93,12 @@ var
   downDone: array[Line] of BusyCount;     -- in the notice channel
   backInvAck: array[Line] of BusyCount;   -- in the notice channel
   memory: array[Line] of Age;
-  vectorError: boolean;                   -- double-bit error in the one vector
+  vectorError: boolean;                   -- double-bit error that a Put found
   vectorEnable: boolean;
   waysInUse: 1..WAYS;
+  pointers: 1..2;                         -- sharers of an S entry without a vector
+  lineInUse: array[Line] of boolean;
+  doubleBitErrors: boolean;
 
 -- FUNCTIONS
 
@@ -140,6 +142,13 @@ var w: WaySlot;
 begin
   w := Lookup(line);
   return w != WAYS & ways[w].sharers[c];
+end;
+
+function BackInvQueued(c: Core; line: Line): boolean;
+begin
+  return exists i: SnoopIndex do
+           i < cores[c].snoopCount & cores[c].snoops[i].kind = BackInv & cores[c].snoops[i].line = line
+         end;
 end;
 
 function Deferred(c: Core; i: SnoopIndex): boolean;
@@ -274,14 +283,17 @@ begin
   return 0;
 end;
 
+-- A request that passes the busy check reads the vector of its line's entry. A victim never holds one, because the
+-- configuration with errors has one line.
+function ReadsVector(line: Line): boolean;
+begin
+  return doubleBitErrors & busy[line] = 0 & !vectorError & Lookup(line) != WAYS & ways[Lookup(line)].vector;
+end;
+
 procedure Replace(w: Way);
 var victim: Line;
 begin
   victim := ways[w].line;
-  if ways[w].vector & vectorError then
-    DropBadVector(w);
-    return;
-  end;
   for c: Core do
     if ways[w].sharers[c] then
       if ways[w].state = EntryX then
@@ -331,7 +343,7 @@ begin
   ways[w].vector := false;
 end;
 
-procedure ServeRequest(c: Core);
+procedure ServeRequest(c: Core; badVector: boolean);
 var
   line: Line;
   kind: RequestKind;
@@ -350,7 +362,7 @@ begin
   if w != WAYS then
 
     -- double-bit vector error
-    if ways[w].vector & vectorError then
+    if ways[w].vector & (badVector | vectorError) then
       DropBadVector(w);
       Respond(c, Retry, 0, false);
       return;
@@ -394,7 +406,7 @@ begin
       ways[w].sharers[c] := true;
       AddBusy(line);
       Respond(c, GrantS, 0, true);
-    elsif count < POINTERS | ways[w].vector then
+    elsif count < pointers | ways[w].vector then
       ways[w].sharers[c] := true;
       Respond(c, GrantS, 0, false);
     elsif vectorEnable & VectorFree() then
@@ -445,19 +457,22 @@ begin
   Touch(w);
 end;
 
-procedure ServePut(c: Core);
+procedure ServePut(c: Core; badVector: boolean);
 var
   line: Line;
   w: WaySlot;
 begin
   line := cores[c].putLine;
   w := Lookup(line);
+  if badVector then
+    vectorError := true;
+  end;
   if w != WAYS & !(ways[w].vector & vectorError) then
     if ways[w].sharers[c] then
       ways[w].sharers[c] := false;
       if SharerCount(w) = 0 then
         ClearWay(w);
-      elsif ways[w].vector & SharerCount(w) <= POINTERS then
+      elsif ways[w].vector & SharerCount(w) <= pointers then
         ways[w].vector := false;
       end;
     end;
@@ -642,27 +657,48 @@ end;
 -- RULES
 
 -- A core has one request or one Put outstanding, not both, so that the model finishes within five minutes.
-ruleset c: Core; l: Line do
 
-  rule "core sends GetS"
-    !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+-- A request is served as it is sent, except a GetS while a BackInv for its line is queued at its core. A core that
+-- sends GetS neither holds the line nor is listed, so the only snoop for the line that can reach it before the slice
+-- takes the GetS is a BackInv to every core, and that is the one case in which the wait changes the outcome. A
+-- double-bit vector error is chosen when a lookup reads the vector, since until then it changes nothing.
+ruleset c: Core; l: Line; badVector: boolean do
+
+  rule "core sends GetS, slice takes it"
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending & !BackInvQueued(c, l)
+    & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, GetS);
+    ServeRequest(c, badVector);
   end;
 
-  rule "core sends GetX"
-    !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+  rule "core sends GetX, slice takes it"
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+    & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, GetX);
+    ServeRequest(c, badVector);
   end;
 
-  rule "core sends Upgrade"
-    !cores[c].open & cores[c].copy[l].state = CacheS & !cores[c].putPending
+  rule "core sends Upgrade, slice takes it"
+    !cores[c].open & cores[c].copy[l].state = CacheS & !cores[c].putPending & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, Upgrade);
+    ServeRequest(c, badVector);
+  end;
+
+end;
+
+ruleset c: Core; l: Line do
+
+  rule "core sends GetS behind a BackInv"
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending & BackInvQueued(c, l)
+  ==>
+  begin
+    SendRequest(c, l, GetS);
   end;
 
   rule "core sends PutS"
@@ -690,21 +726,27 @@ ruleset c: Core; l: Line do
 
 end;
 
-ruleset c: Core do
+ruleset c: Core; badVector: boolean do
 
-  rule "slice takes request"
-    cores[c].open & !cores[c].request.served
+  rule "slice takes GetS"
+    cores[c].open & !cores[c].request.served & (badVector -> ReadsVector(cores[c].request.line))
   ==>
   begin
-    ServeRequest(c);
+    ServeRequest(c, badVector);
   end;
 
   rule "slice takes Put"
     cores[c].putQueued
+    & (badVector -> doubleBitErrors & !vectorError & Lookup(cores[c].putLine) != WAYS
+                    & ways[Lookup(cores[c].putLine)].vector)
   ==>
   begin
-    ServePut(c);
+    ServePut(c, badVector);
   end;
+
+end;
+
+ruleset c: Core do
 
   rule "core takes response"
     cores[c].response.valid
@@ -780,13 +822,6 @@ ruleset c: Core do
 
 end;
 
-rule "double-bit error in the vector"
-  !vectorError & exists w: Way do ways[w].valid & ways[w].vector end
-==>
-begin
-  vectorError := true;
-end;
-
 ruleset l: Line do
 
   rule "slice takes DownDone"
@@ -812,12 +847,30 @@ end;
 -- START
 
 -- One way with vector_enable 0 replaces on every miss and fails every grow. Two ways with vector_enable 1 let the
--- lines compete for the one vector.
-ruleset inUse: 1..WAYS do
+-- lines compete for the one vector. Double-bit vector errors are checked on one line, with one pointer so that the
+-- vector can leave a core unlisted.
+ruleset config: 1..3 do
   startstate
+  var first: boolean;
   begin
-    vectorEnable := inUse = 2;
-    waysInUse := inUse;
+    waysInUse := 1;
+    vectorEnable := true;
+    pointers := 2;
+    doubleBitErrors := false;
+    switch config
+    case 1:
+      vectorEnable := false;
+    case 2:
+      waysInUse := 2;
+    case 3:
+      pointers := 1;
+      doubleBitErrors := true;
+    end;
+    first := true;
+    for l: Line do
+      lineInUse[l] := config != 3 | first;
+      first := false;
+    end;
     for w: Way do
       ClearWay(w);
     end;
@@ -906,8 +959,8 @@ invariant "every listed core holds the line or has a request or Put for it"
 invariant "a bad vector belongs to a valid entry"
   vectorError -> exists w: Way do ways[w].valid & ways[w].vector end;
 
--- Every rule but a new request, a Put or an ECC error takes a message, so a run of them always ends in a quiet state.
--- Nothing may be left waiting there.
+-- Every rule but a new request or Put takes a message, so a run of them always ends in a quiet state. Nothing may be
+-- left waiting there.
 invariant "a quiet system has nothing open, busy or deferred"
   Quiet()
   -> (forall c: Core do !cores[c].open & !cores[c].putPending & cores[c].snoopCount = 0 end)
