@@ -16,40 +16,57 @@ models run outside CI.
      - Run time
    * - Messages
      - ``model/message.m``
-     - 3,683,705
-     - 18,063,336
-     - 109 s
+     - 3,725,347
+     - 18,260,356
+     - 241 s
    * - Bank pipeline
      - ``model/pipeline.m``
      - 3,148,875
      - 16,575,271
      - 190 s
 
-Run times are for two threads on a shared machine (load average 8 to 19). Both runs report no error with the fixes
-below in place.
+Run times are for two threads on a shared machine (load average about 6 for the message model, 8 to 19 for the
+pipeline model). Both runs report no error with the fixes below in place.
 
 Message model
 -------------
 
 Three cores and two lines share one set. The slice takes each request or notice in one atomic step and follows the
 directory protocol of the interface note: requests GetS, GetX and Upgrade, notices PutS, PutX, DownDone and BackInvAck,
-snoops Inv, BackInv, Recall, FwdGetS, FwdGetX and PutAck, busy lines with counts, the Retry rules, replacement, and
-PutAck for every Put. The overflow has one vector. The entry holds two sharers, so a third sharer needs
-the vector. Two start states are checked:
+snoops Inv, BackInv, Recall, FwdGetS, FwdGetX and PutAck, busy lines with counts, the Retry rules, replacement, PutAck
+for every Put, and double-bit errors in a vector. The overflow has one vector. Three start states are checked:
 
 - one way in service with ``vector_enable`` 0, so every miss on the other line replaces and every grow fails
 - two ways with ``vector_enable`` 1, so both lines compete for the one vector and "no free vector" happens
+- one line in one way with ``vector_enable`` 1, in which a lookup can find the vector bad
 
-The cores follow "The core's side" of the interface note. Inv and BackInv are answered at once, and a GetS whose line
-was invalidated while open uses its data once. Recall and forwards wait while the core's own request for the line is
-open. A forward for a dropped line sends the requester to memory, every FwdGetS is answered with DownDone, a core has at
-most one Put without its PutAck, and a core with a line in S uses Upgrade.
+In the first two the entry holds two sharers, so a third sharer needs the vector. In the third it holds one, so that a
+vector of two sharers leaves the third core unlisted. With two pointers every vector of three cores lists every core,
+and the BackInv to all cores would reach no core that the entry leaves out. The change from X to S keeps owner and
+reader without a vector in every start state, as the three-pointer entry does.
+
+A double-bit error is chosen by the lookup that reads the vector, because until then it changes nothing. A request
+that finds it is answered Retry, BackInv goes to all three cores, the vector is freed, the entry becomes invalid and
+the line is busy until three BackInvAck have arrived. A request for a busy line is answered Retry without a lookup. A
+PutS or PutX that finds the error changes nothing and gets its PutAck, and the error stays for the next lookup.
+
+The cores follow "The core's side" of the interface note. Inv and BackInv are answered at once, also while the core's
+own request for the line is open. A GetS that took one of them while open uses its data once and then sends PutS for
+the line. Recall and forwards wait while the core's own request for the line is open. A forward for a dropped line
+sends the requester to memory, every FwdGetS is answered with DownDone, a core has at most one Put without its PutAck,
+and a core with a line in S uses Upgrade.
 
 Channels:
 
-- requests, Puts, DownDone, BackInvAck, responses, data and acknowledgements are unordered (any message may be taken
-  next)
+- Puts, DownDone, BackInvAck, responses, data and acknowledgements are unordered (any message may be taken next)
+- a GetS sent while a BackInv for its line is queued at its core waits until the slice takes it, and every other
+  request is served as it is sent
 - snoops go to each core through its own FIFO, and the core takes the first one that it need not defer
+
+A core that sends GetS neither holds the line nor is listed, so the only snoop for the line that can reach it before
+the slice takes the GetS is a BackInv to all cores. A GetS sent before that BackInv and taken after it behaves as one
+sent just after it, and the model sends it then. Waiting changes nothing for a GetX, and an Upgrade that is invalidated
+while it waits is served as GetX, as it is when its Inv is still queued.
 
 Memory keeps a version per line, held as an age: 0 is the latest write and 1 is anything older. A message that a state
 does not expect stops the run with an assertion.
@@ -60,6 +77,9 @@ The model checks:
 - data: every copy in S or M, and memory while the line is neither in X nor busy, holds the latest version; a read that
   is used once returns no version older than the one at its grant
 - every held copy is listed in the directory or has its Inv, BackInv, Recall or FwdGetX on the way
+- every core that the directory lists holds the line or has a request or Put for it, unless the vector is bad (the next
+  request for the line finds the error and frees the entry). A listed core that holds nothing would have every GetS
+  answered Retry.
 - snoop order: a PutAck follows every earlier snoop for its line
 - deadlock: every rule except a new request or Put takes a message, so from any state a run of such rules ends in a
   state where nothing can be taken. There no request, Put, busy line or deferred snoop may remain. Rumur's deadlock
@@ -67,14 +87,17 @@ The model checks:
 
 Left out, to stay within five minutes or because another check covers it:
 
-- ECC errors, reserved opcodes and core numbers, credits and buffer limits (the slice never refuses a message)
+- ECC errors other than a double-bit error in a vector, reserved opcodes and core numbers, credits and buffer limits
+  (the slice never refuses a message)
+- vector errors on two lines and in a victim, since the start state with errors has one line and never replaces. A bad
+  victim sends the same BackInv to all cores, without the Retry.
 - the delta-mask format and more than one vector
-- a core has either one request or one Put outstanding, never both and never two requests
-- a request is served as it is sent, and a Retry is taken at once. A core changes nothing while its one request waits
-  in the channel that it could not change before sending it, and a retried core holds no deferred snoop for the line.
+- a core has either one request or one Put outstanding, never both and never two requests. So the PutS after a read
+  used once never waits for the PutAck of an earlier Put.
+- a Retry is taken at once. A retried core holds no deferred snoop for the line, which the model asserts.
 - every X grant writes once as it completes, instead of writing at any time while in M
 - with ages 0 and 1, the read-once check is exact only when at most one write falls between the grant and the read
-- the configurations one way with ``vector_enable`` 1 and two ways with ``vector_enable`` 0
+- the configurations one way with ``vector_enable`` 1 on two lines and two ways with ``vector_enable`` 0
 - the used bits: with one way there is no choice, and two lines never fill two ways. Neither model covers the victim
   choice or the used-bit order of the Ordering row for lines of one set, so the testbench must.
 
@@ -181,12 +204,37 @@ line is the victim.
    lookups as they enter the input queue or the input register rather than when the input register captures them.
    Lookups already in the input queue at that edge count too. The model does this.
 
+5. A core stays listed after it used the data of a GetS once (message model)
+
+   #. Cores 1 and 2 send GetS for line A and are granted from memory. The second grows the entry to the vector.
+   #. Core 0 sends GetS for A, and its lookup finds a double-bit error in the vector. Core 0 is answered Retry, BackInv
+      goes to cores 0, 1 and 2, the entry becomes invalid and A is busy until three BackInvAck have arrived.
+   #. Core 0 sends GetS for A again, and it waits for the slice. Core 0 answers its BackInv while the GetS is open, and
+      cores 1 and 2 answer theirs.
+   #. After the third BackInvAck the slice takes core 0's GetS, allocates A as S with core 0 and grants it from memory.
+   #. Core 0 uses the data once and keeps nothing, while the entry lists it.
+
+   From then on every GetS and GetX of core 0 for A is answered Retry, because core 0 is listed, until another core's
+   request sends it an Inv or BackInv. On a line that the other cores only read, core 0 never gets it. The trace takes
+   12 rules. Only the BackInv to all cores reaches a core that the entry does not list, and the first two start states
+   hold the invariant without the fix. The fix is on the core's side: a core that used the data of a GetS once then
+   sends PutS for the line. The slice removes the core if the entry lists it and otherwise finds the PutS stale, so the
+   slice needs no change. "The core's side" of the interface note must say so, and the testbench's core model must do
+   the same.
+
 Decisions
 ---------
 
 These points are not settled by the interface note or the plan, and the models decide them as follows. The ones marked
 for the specification should be written into it.
 
+- A core that used the data of a GetS once sends PutS for the line whether or not the entry lists it, because it
+  cannot tell whether the slice served its GetS before or after the BackInv. It must send that PutS before it requests
+  the line again, or the PutS could remove a later, valid listing. (specification)
+- A core listed in a bad vector is not locked out: its next request finds the error and is answered Retry, and the
+  BackInv to all cores frees the entry. The lockout invariant therefore exempts a bad vector.
+- A request from a listed core that finds a bad vector is handled as the error, not as a listed requester, and a
+  request for a busy line never reads the vector, as in the slice's request decision.
 - The used bit of an invalid way counts as clear when the other ways' bits are cleared. A PutS that empties a way leaves
   its used bit behind, and the interface note says nothing of it. (specification)
 - A DownDone or BackInvAck for a line that is not busy is an error in the message model. The interface note drops it,

@@ -232,7 +232,8 @@ end;
 procedure Respond(c: Core; kind: ResponseKind; acks: AckCount; fromOwner: boolean);
 begin
   if kind = Retry then
-    assert forall i: SnoopIndex do i < cores[c].snoopCount -> !Deferred(c, i) end "Retry to a core with a deferred snoop";
+    assert forall i: SnoopIndex do i < cores[c].snoopCount -> !Deferred(c, i) end
+      "Retry to a core with a deferred snoop";
     cores[c].open := false;
     undefine cores[c].request;
     return;
@@ -526,8 +527,13 @@ begin
       return;
     end;
     if r.response = GrantS then
+      -- The slice may have listed the core after its BackInv, so the core removes itself with PutS.
       if r.invalidated then
         assert r.dataAge <= r.sinceGrant | r.sinceGrant = AGE_MAX "read older than the version at its grant";
+        cores[c].putPending := true;
+        cores[c].putQueued := true;
+        cores[c].putKind := PutS;
+        cores[c].putLine := line;
       else
         cores[c].copy[line].state := CacheS;
         cores[c].copy[line].age := r.dataAge;
