@@ -2,7 +2,6 @@ const
   CORES: 3;
   LINES: 2;
   WAYS: 2;
-  POINTERS: 2;            -- sharers that fit the entry; one more needs a vector
   SNOOP_DEPTH: 4;
   AGE_MAX: 1;             -- 0 latest, 1 older
   BUSY_MAX: 6;
@@ -94,8 +93,12 @@ var
   downDone: array[Line] of BusyCount;     -- in the notice channel
   backInvAck: array[Line] of BusyCount;   -- in the notice channel
   memory: array[Line] of Age;
+  vectorError: boolean;                   -- double-bit error that a Put found
   vectorEnable: boolean;
   waysInUse: 1..WAYS;
+  pointers: 1..2;                         -- sharers of an S entry without a vector
+  lineInUse: array[Line] of boolean;
+  doubleBitErrors: boolean;
 
 -- FUNCTIONS
 
@@ -141,6 +144,13 @@ begin
   return w != WAYS & ways[w].sharers[c];
 end;
 
+function BackInvQueued(c: Core; line: Line): boolean;
+begin
+  return exists i: SnoopIndex do
+           i < cores[c].snoopCount & cores[c].snoops[i].kind = BackInv & cores[c].snoops[i].line = line
+         end;
+end;
+
 function Deferred(c: Core; i: SnoopIndex): boolean;
 begin
   return (cores[c].snoops[i].kind = Recall
@@ -174,7 +184,8 @@ end;
 function Quiet(): boolean;
 begin
   return (forall c: Core do
-            !cores[c].putQueued
+            !(cores[c].open & !cores[c].request.served)
+            & !cores[c].putQueued
             & !cores[c].response.valid
             & !cores[c].data.valid
             & cores[c].acks = 0
@@ -221,6 +232,8 @@ end;
 procedure Respond(c: Core; kind: ResponseKind; acks: AckCount; fromOwner: boolean);
 begin
   if kind = Retry then
+    assert forall i: SnoopIndex do i < cores[c].snoopCount -> !Deferred(c, i) end
+      "Retry to a core with a deferred snoop";
     cores[c].open := false;
     undefine cores[c].request;
     return;
@@ -232,6 +245,17 @@ begin
   cores[c].response.fromOwner := fromOwner;
   cores[c].request.served := true;
   cores[c].request.sinceGrant := 0;
+end;
+
+-- The vector no longer says who holds the line, so every core gets BackInv.
+procedure DropBadVector(w: Way);
+begin
+  for c: Core do
+    SendSnoop(c, BackInv, ways[w].line);
+    AddBusy(ways[w].line);
+  end;
+  vectorError := false;
+  ClearWay(w);
 end;
 
 -- Lowest invalid way, else the victim.
@@ -258,6 +282,13 @@ begin
     end;
   end;
   return 0;
+end;
+
+-- A request that passes the busy check reads the vector of its line's entry. A victim never holds one, because the
+-- configuration with errors has one line.
+function ReadsVector(line: Line): boolean;
+begin
+  return doubleBitErrors & busy[line] = 0 & !vectorError & Lookup(line) != WAYS & ways[Lookup(line)].vector;
 end;
 
 procedure Replace(w: Way);
@@ -313,7 +344,7 @@ begin
   ways[w].vector := false;
 end;
 
-procedure ServeRequest(c: Core);
+procedure ServeRequest(c: Core; badVector: boolean);
 var
   line: Line;
   kind: RequestKind;
@@ -330,6 +361,14 @@ begin
   end;
 
   if w != WAYS then
+
+    -- double-bit vector error
+    if ways[w].vector & (badVector | vectorError) then
+      DropBadVector(w);
+      Respond(c, Retry, 0, false);
+      return;
+    end;
+
     if ways[w].sharers[c] & !(kind = Upgrade & ways[w].state = EntryS) then
       Respond(c, Retry, 0, false);
       return;
@@ -363,11 +402,12 @@ begin
           SendForward(d, FwdGetS, line, c);
         end;
       end;
+      -- Owner and reader fit without a vector, as in the three-pointer entry.
       ways[w].state := EntryS;
       ways[w].sharers[c] := true;
       AddBusy(line);
       Respond(c, GrantS, 0, true);
-    elsif count < POINTERS | ways[w].vector then
+    elsif count < pointers | ways[w].vector then
       ways[w].sharers[c] := true;
       Respond(c, GrantS, 0, false);
     elsif vectorEnable & VectorFree() then
@@ -418,19 +458,22 @@ begin
   Touch(w);
 end;
 
-procedure ServePut(c: Core);
+procedure ServePut(c: Core; badVector: boolean);
 var
   line: Line;
   w: WaySlot;
 begin
   line := cores[c].putLine;
   w := Lookup(line);
-  if w != WAYS then
+  if badVector then
+    vectorError := true;
+  end;
+  if w != WAYS & !(ways[w].vector & vectorError) then
     if ways[w].sharers[c] then
       ways[w].sharers[c] := false;
       if SharerCount(w) = 0 then
         ClearWay(w);
-      elsif ways[w].vector & SharerCount(w) <= POINTERS then
+      elsif ways[w].vector & SharerCount(w) <= pointers then
         ways[w].vector := false;
       end;
     end;
@@ -484,8 +527,13 @@ begin
       return;
     end;
     if r.response = GrantS then
+      -- The slice may have listed the core after its BackInv, so the core removes itself with PutS.
       if r.invalidated then
         assert r.dataAge <= r.sinceGrant | r.sinceGrant = AGE_MAX "read older than the version at its grant";
+        cores[c].putPending := true;
+        cores[c].putQueued := true;
+        cores[c].putKind := PutS;
+        cores[c].putLine := line;
       else
         cores[c].copy[line].state := CacheS;
         cores[c].copy[line].age := r.dataAge;
@@ -600,8 +648,6 @@ begin
   end;
 end;
 
--- A request is served as it is sent. A core changes nothing while its one request waits in the channel that it
--- could not change as well before sending it.
 procedure SendRequest(c: Core; l: Line; kind: RequestKind);
 begin
   cores[c].open := true;
@@ -612,33 +658,53 @@ begin
   cores[c].request.hasData := false;
   cores[c].request.acksTaken := 0;
   cores[c].request.invalidated := false;
-  ServeRequest(c);
 end;
 
 -- RULES
 
 -- A core has one request or one Put outstanding, not both, so that the model finishes within five minutes.
-ruleset c: Core; l: Line do
+
+-- A request is served as it is sent, except a GetS while a BackInv for its line is queued at its core. A core that
+-- sends GetS neither holds the line nor is listed, so the only snoop for the line that can reach it before the slice
+-- takes the GetS is a BackInv to every core, and that is the one case in which the wait changes the outcome. A
+-- double-bit vector error is chosen when a lookup reads the vector, since until then it changes nothing.
+ruleset c: Core; l: Line; badVector: boolean do
 
   rule "core sends GetS, slice takes it"
-    !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending & !BackInvQueued(c, l)
+    & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, GetS);
+    ServeRequest(c, badVector);
   end;
 
   rule "core sends GetX, slice takes it"
-    !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending
+    & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, GetX);
+    ServeRequest(c, badVector);
   end;
 
   rule "core sends Upgrade, slice takes it"
-    !cores[c].open & cores[c].copy[l].state = CacheS & !cores[c].putPending
+    !cores[c].open & cores[c].copy[l].state = CacheS & !cores[c].putPending & (badVector -> ReadsVector(l))
   ==>
   begin
     SendRequest(c, l, Upgrade);
+    ServeRequest(c, badVector);
+  end;
+
+end;
+
+ruleset c: Core; l: Line do
+
+  rule "core sends GetS behind a BackInv"
+    lineInUse[l] & !cores[c].open & cores[c].copy[l].state = CacheI & !cores[c].putPending & BackInvQueued(c, l)
+  ==>
+  begin
+    SendRequest(c, l, GetS);
   end;
 
   rule "core sends PutS"
@@ -666,14 +732,27 @@ ruleset c: Core; l: Line do
 
 end;
 
-ruleset c: Core do
+ruleset c: Core; badVector: boolean do
+
+  rule "slice takes GetS"
+    cores[c].open & !cores[c].request.served & (badVector -> ReadsVector(cores[c].request.line))
+  ==>
+  begin
+    ServeRequest(c, badVector);
+  end;
 
   rule "slice takes Put"
     cores[c].putQueued
+    & (badVector -> doubleBitErrors & !vectorError & Lookup(cores[c].putLine) != WAYS
+                    & ways[Lookup(cores[c].putLine)].vector)
   ==>
   begin
-    ServePut(c);
+    ServePut(c, badVector);
   end;
+
+end;
+
+ruleset c: Core do
 
   rule "core takes response"
     cores[c].response.valid
@@ -774,12 +853,30 @@ end;
 -- START
 
 -- One way with vector_enable 0 replaces on every miss and fails every grow. Two ways with vector_enable 1 let the
--- lines compete for the one vector.
-ruleset inUse: 1..WAYS do
+-- lines compete for the one vector. Double-bit vector errors are checked on one line, with one pointer so that the
+-- vector can leave a core unlisted.
+ruleset config: 1..3 do
   startstate
+  var first: boolean;
   begin
-    vectorEnable := inUse = 2;
-    waysInUse := inUse;
+    waysInUse := 1;
+    vectorEnable := true;
+    pointers := 2;
+    doubleBitErrors := false;
+    switch config
+    case 1:
+      vectorEnable := false;
+    case 2:
+      waysInUse := 2;
+    case 3:
+      pointers := 1;
+      doubleBitErrors := true;
+    end;
+    first := true;
+    for l: Line do
+      lineInUse[l] := config != 3 | first;
+      first := false;
+    end;
     for w: Way do
       ClearWay(w);
     end;
@@ -789,6 +886,7 @@ ruleset inUse: 1..WAYS do
       backInvAck[l] := 0;
       memory[l] := 0;
     end;
+    vectorError := false;
     for c: Core do
       for l: Line do
         cores[c].copy[l].state := CacheI;
@@ -851,6 +949,21 @@ invariant "every copy is recorded or has its removal on the way"
            end
     end
   end;
+
+-- A listed core that holds nothing has every GetS answered Retry. A bad vector is exempt, because the next request
+-- for its line finds the error and frees the entry.
+invariant "every listed core holds the line or has a request or Put for it"
+  forall l: Line do
+    forall c: Core do
+      Listed(c, l) & !(ways[Lookup(l)].vector & vectorError)
+      -> cores[c].copy[l].state != CacheI
+         | (cores[c].open & cores[c].request.line = l)
+         | (cores[c].putPending & cores[c].putLine = l)
+    end
+  end;
+
+invariant "a bad vector belongs to a valid entry"
+  vectorError -> exists w: Way do ways[w].valid & ways[w].vector end;
 
 -- Every rule but a new request or Put takes a message, so a run of them always ends in a quiet state. Nothing may be
 -- left waiting there.
