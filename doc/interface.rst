@@ -266,7 +266,7 @@ Notices
        - Meaning
        - Slice action
      * - PutS
-       - The core dropped a clean copy.
+       - The core dropped a clean copy, or used the data of a GetS once.
        - Remove the core from the entry if listed. The entry goes to I when no sharer is left. PutAck to the core.
      * - PutX
        - The owner dropped the line after memory acknowledged its writeback.
@@ -325,9 +325,10 @@ The core's side
 The slice relies on the cores (behind the mesh stop) to follow these rules. The testbench's core model follows them too.
 
 - A core answers Inv (with an acknowledgement to the requester) and BackInv (with BackInvAck) at once, also while its own
-  request for the line is open. If it then gets the data of an open GetS, it uses the data once and does not keep the line.
-  It then sends PutS for the line. The slice removes the core if the entry lists it, which happens when a BackInv to all
-  48 cores reached the core before the slice served its GetS, and otherwise finds the PutS stale.
+  request for the line is open. If it then gets the data of an open GetS, it uses the data once, does not keep the line, and
+  sends PutS for the line before it requests the line again. The slice removes the core if the entry lists it, which
+  happens when a BackInv to all 48 cores reached the core before the slice served its GetS, and otherwise finds the PutS
+  stale.
 - A core defers Recall, FwdGetS and FwdGetX for a line while its own request for that line is open. It answers them once the
   request has completed or been retried. For Recall it writes back dirty data, drops the line and sends BackInvAck.
 - A core handles the snoops of one line in the order in which they arrive. A snoop behind a deferred Recall or forward

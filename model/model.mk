@@ -8,7 +8,7 @@ $(MODEL_DIR):
 	mkdir -p $@
 
 $(MODEL_DIR)/%.c: model/%.m | $(MODEL_DIR)
-	rumur --deadlock-detection stuck --threads 2 --output $@ $<
+	rumur --deadlock-detection stuck --threads 4 --output $@ $<
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -pthread -o $@ $<
