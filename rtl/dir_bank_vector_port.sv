@@ -117,13 +117,15 @@ module dir_bank_vector_port (
     end
 
     // ALLOCATION ROUND TRIP
+    // The count starts with the bank's request, so that a wait in the queue or for a credit counts too. The lookup
+    // waits at E5 for its answer, so the next answer after an allocation is its own.
     always_ff @(posedge clk) begin
         if (rst) begin
             allocate_open <= 1'b0;
             allocate_age  <= '0;
-        end else if (req_valid && (req_op == VECTOR_ALLOC)) begin
+        end else if (fetch_valid && (fetch_op == VECTOR_ALLOC)) begin
             allocate_open <= 1'b1;
-            allocate_age  <= 4'd2;
+            allocate_age  <= 4'd1;
         end else if (allocate_open) begin
             if (answer_valid) begin
                 allocate_open <= 1'b0;
