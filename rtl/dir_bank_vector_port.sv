@@ -94,7 +94,7 @@ module dir_bank_vector_port (
             head    <= '0;
             tail    <= '0;
             waiting <= '0;
-            credits <= 3'd2;
+            credits <= 3'd4;
         end else begin
             head    <= head + {1'b0, send_queue};
             tail    <= tail + pushes[1:0];

@@ -62,32 +62,37 @@ module dir_overflow_port #(
     localparam logic [1:0] WRITE = 2'd2;
     localparam logic [1:0] FREE = 2'd3;
 
+    localparam int POINTER_BITS = 2;
+    localparam int ENTRIES = 1 << POINTER_BITS;
+
     // REQUEST QUEUE
-    logic [1:0]             entry_valid;
-    logic [1:0][1:0]        entry_op;
-    logic [1:0][11:0]       entry_slot;         // for an allocation, the claimed slot
-    logic [1:0][47:0]       entry_data;
-    logic [1:0]             entry_claimed;      // allocation holds a slot
-    logic [1:0][SRAMS-1:0]  entry_request;
-    logic [1:0]             entry_full;         // allocation found no free slot
-    logic [1:0]             entry_answered;
-    logic [1:0]             entry_clk;
-    logic                   head;
-    logic                   tail;
+    logic [ENTRIES-1:0]             entry_valid;
+    logic [ENTRIES-1:0][1:0]        entry_op;
+    logic [ENTRIES-1:0][11:0]       entry_slot;     // for an allocation, the claimed slot
+    logic [ENTRIES-1:0][47:0]       entry_data;
+    logic [ENTRIES-1:0]             entry_claimed;  // allocation holds a slot
+    logic [ENTRIES-1:0][SRAMS-1:0]  entry_request;
+    logic [ENTRIES-1:0]             entry_full;     // allocation found no free slot
+    logic [ENTRIES-1:0]             entry_answered;
+    logic [ENTRIES-1:0]             entry_clk;
+    logic [POINTER_BITS-1:0]        head;
+    logic [POINTER_BITS-1:0]        tail;
 
     // HEAD AND CLAIMS
-    logic                   head_valid;
-    logic [1:0]             head_op;
-    logic [11:0]            head_slot;
-    logic [1:0]             is_head;
-    logic [1:0]             open;
-    logic [1:0]             candidate;
-    logic [1:0]             free_ahead;
-    logic [1:0]             claim_now;
-    logic [1:0]             full_now;
-    logic [1:0]             has_result;
-    logic [1:0]             blocked;
-    logic [1:0]             issue;
+    logic                           head_valid;
+    logic [1:0]                     head_op;
+    logic [11:0]                    head_slot;
+    logic [ENTRIES-1:0]             is_head;
+    logic [ENTRIES-1:0][POINTER_BITS-1:0] age;            // places behind the head
+    logic [ENTRIES-1:0][ENTRIES-1:0] older;         // older[entry][other]: other is ahead of entry
+    logic [ENTRIES-1:0]             open;
+    logic [ENTRIES-1:0]             candidate;
+    logic [ENTRIES-1:0]             free_ahead;
+    logic [ENTRIES-1:0]             claim_now;
+    logic [ENTRIES-1:0]             full_now;
+    logic [ENTRIES-1:0]             has_result;
+    logic [ENTRIES-1:0]             blocked;
+    logic [ENTRIES-1:0]             issue;
     logic                   read_issue;
     logic                   pop;
     logic [6:0]             check;
@@ -109,10 +114,10 @@ module dir_overflow_port #(
 
     // QUEUE STORAGE
     // The bank holds one credit for each entry, so the entry at the tail is always empty when a request arrives.
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
         dir_clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (req_valid & (tail == 1'(entry))),
+            .enable      (req_valid & (tail == POINTER_BITS'(entry))),
             .test_enable (test_enable),
             .gated_clk   (entry_clk[entry])
         );
@@ -134,17 +139,33 @@ module dir_overflow_port #(
     assign head_op = entry_op[head];
     assign head_slot = entry_slot[head];
 
-    // SLOT CLAIM
-    // Only the older open allocation asks for a slot. Its full verdict waits for an older FREE of this port, because
-    // that FREE may release the last slot.
+    // ENTRY ORDER
     always_comb begin
-        for (int entry = 0; entry < 2; entry++) begin
-            is_head[entry] = (head == 1'(entry));
-            open[entry] = entry_valid[entry] & (entry_op[entry] == ALLOC) & ~entry_claimed[entry] & ~entry_full[entry];
-            free_ahead[entry] = ~is_head[entry] & (head_op == FREE);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            is_head[entry] = (head == POINTER_BITS'(entry));
+            age[entry] = POINTER_BITS'(entry) - head;
         end
-        for (int entry = 0; entry < 2; entry++) begin
-            candidate[entry] = open[entry] & (is_head[entry] | ~open[1 - entry]);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            for (int other = 0; other < ENTRIES; other++) begin
+                older[entry][other] = entry_valid[other] & (age[other] < age[entry]);
+            end
+        end
+    end
+
+    // SLOT CLAIM
+    // Only the oldest open allocation asks for a slot. Its full verdict waits for every older FREE of this port,
+    // because such a FREE may release the last slot.
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            open[entry] = entry_valid[entry] & (entry_op[entry] == ALLOC) & ~entry_claimed[entry] & ~entry_full[entry];
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            free_ahead[entry] = 1'b0;
+            candidate[entry] = open[entry];
+            for (int other = 0; other < ENTRIES; other++) begin
+                free_ahead[entry] = free_ahead[entry] | (older[entry][other] & (entry_op[other] == FREE));
+                candidate[entry] = candidate[entry] & ~(older[entry][other] & open[other]);
+            end
             claim_now[entry] = candidate[entry] & claim_valid;
             full_now[entry] = candidate[entry] & ~slot_available & ~free_ahead[entry];
         end
@@ -154,11 +175,15 @@ module dir_overflow_port #(
 
     // ANSWER ISSUE
     // An allocation answers as soon as it has its slot or its full verdict, unless an older READ or allocation of
-    // this port has not answered yet.
+    // this port has not answered yet. A READ answers only from the head, so at most one answer starts a cycle.
     always_comb begin
-        for (int entry = 0; entry < 2; entry++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
             has_result[entry] = entry_claimed[entry] | entry_full[entry] | claim_now[entry] | full_now[entry];
-            blocked[entry] = ~is_head[entry] & ((head_op == READ) | ((head_op == ALLOC) & ~entry_answered[head]));
+            blocked[entry] = 1'b0;
+            for (int other = 0; other < ENTRIES; other++) begin
+                blocked[entry] = blocked[entry] | (older[entry][other] & ((entry_op[other] == READ)
+                                 | ((entry_op[other] == ALLOC) & ~entry_answered[other])));
+            end
             issue[entry] = entry_valid[entry] & (entry_op[entry] == ALLOC) & ~entry_answered[entry]
                            & has_result[entry] & ~blocked[entry];
         end
@@ -169,7 +194,7 @@ module dir_overflow_port #(
     always_comb begin
         answer_full_next = 1'b0;
         answer_slot_next = read_issue ? head_slot : '0;
-        for (int entry = 0; entry < 2; entry++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
             if (issue[entry]) begin
                 answer_full_next = entry_full[entry] | full_now[entry];
                 if (entry_claimed[entry]) begin
@@ -182,8 +207,8 @@ module dir_overflow_port #(
     end
 
     // SRAM ACCESS
-    // Both entries decode their SRAM before the head is chosen, to keep the path to the arbiters short.
-    for (genvar entry = 0; entry < 2; entry++) begin : g_request
+    // Every entry decodes its SRAM before the head is chosen, to keep the path to the arbiters short.
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_request
         for (genvar sram = 0; sram < SRAMS; sram++) begin : g_sram
             assign entry_request[entry][sram] = entry_valid[entry]
                                                 & ((entry_op[entry] != ALLOC) | entry_claimed[entry])
@@ -212,19 +237,19 @@ module dir_overflow_port #(
             entry_claimed <= '0;
             entry_full <= '0;
             entry_answered <= '0;
-            head <= 1'b0;
-            tail <= 1'b0;
+            head <= '0;
+            tail <= '0;
             credit <= 1'b0;
         end else begin
             credit <= pop;
             if (pop) begin
-                head <= ~head;
+                head <= head + 1'b1;
             end
             if (req_valid) begin
-                tail <= ~tail;
+                tail <= tail + 1'b1;
             end
-            for (int entry = 0; entry < 2; entry++) begin
-                if (req_valid && tail == 1'(entry)) begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                if (req_valid && tail == POINTER_BITS'(entry)) begin
                     entry_valid[entry] <= 1'b1;
                     entry_claimed[entry] <= 1'b0;
                     entry_full[entry] <= 1'b0;
@@ -248,8 +273,8 @@ module dir_overflow_port #(
     end
 
     always_ff @(posedge clk) begin
-        for (int entry = 0; entry < 2; entry++) begin
-            if (req_valid && tail == 1'(entry)) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (req_valid && tail == POINTER_BITS'(entry)) begin
                 entry_slot[entry] <= req_slot;
             end else if (claim_now[entry]) begin
                 entry_slot[entry] <= claim_slot;

@@ -4,7 +4,7 @@ module dir_overflow_tb;
 
   localparam int SLOTS         = 1024;
   localparam int PORTS         = 4;
-  localparam int PLACES        = 2;
+  localparam int PLACES        = 4;
   localparam int CODE_BITS     = 55;
   localparam int ALLOC_LIMIT   = 8;
   localparam int ALONE_LIMIT   = 3;   // request at E6 of the bank's pipeline, answer back at E9
