@@ -18,6 +18,8 @@
     "rtl/dir_bank_action.sv",
     "rtl/dir_bank_write_queue.sv",
     "rtl/dir_bank_vector_port.sv",
+    "rtl/dir_bank_result_order.sv",
+    "rtl/dir_bank_vector_wait.sv",
     "rtl/dir_bank.sv",
     "rtl/dir_overflow_port.sv",
     "rtl/dir_overflow_arbiter.sv",

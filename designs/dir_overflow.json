@@ -40,6 +40,8 @@
       "rtl/dir_bank_action.sv",
       "rtl/dir_bank_write_queue.sv",
       "rtl/dir_bank_vector_port.sv",
+      "rtl/dir_bank_result_order.sv",
+      "rtl/dir_bank_vector_wait.sv",
       "rtl/dir_bank.sv",
       "rtl/dir_slice_input.sv",
       "rtl/dir_slice_credit.sv",

@@ -59,6 +59,19 @@ module dir_bank (
     localparam int ENTRY = 38;
     localparam int SET = 30;
 
+    // Waiting places and the entries of the result order.
+    localparam int PLACE_POINTER_BITS = 1;
+    localparam int ORDER_POINTER_BITS = 2;
+    localparam int ORDER_ENTRIES = 1 << ORDER_POINTER_BITS;
+    localparam int FRAME_BITS = 590;
+
+    // A result order entry is {fields, victim entry, notice core, notice, request}.
+    localparam int RESULT_BITS = 127;
+    localparam int NOTICE_CORE = 2;
+    localparam int VICTIM_ENTRY = 8;
+    localparam int FIELDS = 11;
+    localparam int VICTIM_FLAG = 48;
+
     function automatic logic [3:0] count8(input logic [7:0] flags);
         logic [3:0] total;
         total = '0;
@@ -177,6 +190,7 @@ module dir_bank (
     logic [7:0]        s4_single;
     logic [7:0]        s4_double;
     logic              s5_valid;
+    logic              s5_reloaded;  // back from a waiting place, its result entry reserved
     logic [51:0]       s5_lookup;
     logic              s5_hit;
     logic              s5_replace;
@@ -201,6 +215,21 @@ module dir_bank (
     // PIPELINE CONTROL
     // A lookup waits while an older lookup to its set has not yet put its words in the write queues.
     logic        s5_go;
+    logic        s5_park;
+    logic        s5_free;
+    logic        answer_now;
+    logic        s5_first;  // the next answer is for the lookup at E6
+    logic        reload;
+    logic        reload_early;
+    logic        read_next;
+    logic        place_open;
+    logic        place_free;
+    logic        place_ready;
+    logic        place_waiting;
+    logic        place_same_set;
+    logic        order_room;
+    logic        order_admit;
+    logic [ORDER_POINTER_BITS:0] order_used;
     logic        s4_move;
     logic        s4_accept;
     logic        s3_move;
@@ -214,17 +243,35 @@ module dir_bank (
     logic        sweeping;
     logic [7:0]  sweep_address;
 
-    assign s5_go     = s5_valid && (!s5_wait || answer_valid) && ((s5_need & queue_full) == 4'd0);
-    assign s4_move   = s4_valid && (!s5_valid || s5_go) && (vector_waiting <= 3'd1);
-    assign s4_accept = !s4_valid || s4_move;
-    assign s3_move   = s3_valid && s3_read && s4_accept;
+    assign order_room = order_used != (ORDER_POINTER_BITS + 1)'(ORDER_ENTRIES);
+    assign s5_go      = s5_valid && (!s5_wait || answer_now) && ((s5_need & queue_full) == 4'd0)
+                     && (s5_reloaded || order_room);
+
+    // A lookup that still waits for its vector at E6 parks in a waiting place when a later lookup or a parked
+    // lookup wants E6. A parked lookup goes back to E6 ahead of the lookup at E5: a read one cycle before its
+    // answer, when the credit of its read shows that the answer comes next, so that it completes as if it had
+    // stayed, and any other lookup once its answer is in. A lookup back from a place is the oldest one that waits,
+    // so it never parks again.
+    assign reload_early = place_open && read_next && (s5_first ? (s5_reloaded && answer_now) : !answer_valid);
+    assign s5_park      = s5_valid && s5_wait && !s5_reloaded && !answer_now
+                       && (s4_valid || place_ready || reload_early) && (place_free || place_ready || reload_early);
+    assign s5_free      = !s5_valid || s5_go || s5_park;
+    assign reload       = (place_ready || reload_early) && s5_free;
+
+    // A lookup enters E6 only with a result entry to spare, so that it can always park or complete.
+    assign order_admit = (order_used < (ORDER_POINTER_BITS + 1)'(ORDER_ENTRIES - 1))
+                      || ((order_used == (ORDER_POINTER_BITS + 1)'(ORDER_ENTRIES - 1)) && (!s5_valid || s5_reloaded));
+    assign s4_move     = s4_valid && s5_free && !reload && (vector_waiting <= 3'd1) && order_admit;
+    assign s4_accept   = !s4_valid || s4_move;
+    assign s3_move     = s3_valid && s3_read && s4_accept;
 
     // SRAM data is only there in the cycle after the read, so a lookup held at E3 reads its set again.
     assign replay = s3_valid && !s3_read && s4_accept && !drain_first;
 
     assign same_set = (s3_valid && (s3_lookup[SET +: 8] == head[SET +: 8]))
                    || (s4_valid && (s4_lookup[SET +: 8] == head[SET +: 8]))
-                   || (s5_valid && (s5_lookup[SET +: 8] == head[SET +: 8]) && !s5_go);
+                   || (s5_valid && (s5_lookup[SET +: 8] == head[SET +: 8]) && !s5_go)
+                   || place_same_set;
 
     assign issue    = init_done && (queue_used != 4'd0) && (!s3_valid || s3_move) && !same_set && !drain_first;
     assign read     = issue || replay;
@@ -411,6 +458,18 @@ module dir_bank (
     logic [2:0]        pending;
     logic [2:0]        pending_next;
     logic              victim_create;
+    logic [2:0]        victim_entry;
+    logic              order_direct;
+    logic              release_victim;
+    logic [RESULT_BITS-1:0] release_result;
+    logic [FRAME_BITS-1:0]  s5_frame;
+    logic [FRAME_BITS-1:0]  match_frame;
+    logic [FRAME_BITS-1:0]  place_frame;
+    logic [47:0]       place_old;
+    logic              place_listed;
+    logic              place_error;
+    logic              place_full;
+    logic [11:0]       place_slot;
     logic              s5_clk;
 
     dir_bank_match u_match (
@@ -450,46 +509,45 @@ module dir_bank (
     end
 
     dir_bank_victim_list u_victim_list (
-        .clk        (core_clk),
-        .rst        (rst),
-        .create     (victim_create),
-        .create_set (s5_lookup[SET +: 8]),
-        .create_tag (s5_tag),
-        .arrive     (arrived),
-        .pass       (s4_move),
-        .pending    (pending_next),
-        .check_set  (s4_lookup[SET +: 8]),
-        .check_tag  (s4_lookup[29:0]),
-        .check_hit  (race)
+        .clk          (core_clk),
+        .rst          (rst),
+        .create       (victim_create),
+        .create_hold  (!order_direct),
+        .create_set   (s5_lookup[SET +: 8]),
+        .create_tag   (s5_tag),
+        .create_entry (victim_entry),
+        .open         (release_victim),
+        .open_entry   (release_result[VICTIM_ENTRY +: 3]),
+        .arrive       (arrived),
+        .pass         (s4_move),
+        .pending      (pending_next),
+        .check_set    (s4_lookup[SET +: 8]),
+        .check_tag    (s4_lookup[29:0]),
+        .check_hit    (race)
     );
 
     dir_clock_gate u_s5_gate (
         .clk         (core_clk),
-        .enable      (s4_move),
+        .enable      (s4_move || reload),
         .test_enable (scan_en),
         .gated_clk   (s5_clk)
     );
 
+    // The frame of a lookup at E6 starts with the lookup and its allocation flag, the order that the waiting
+    // places expect.
+    assign match_frame = {s4_ways, s4_single | s4_double, match_need, match_way, match_state, match_field, match_tag,
+                          match_hit, match_replace, race, match_vector, match_grow, match_allocate, s4_lookup};
+    assign s5_frame    = {s5_ways, s5_error_ways, s5_need, s5_way_onehot, s5_state, s5_field, s5_tag,
+                          s5_hit, s5_replace, s5_race, s5_vector, s5_grow, s5_allocate, s5_lookup};
+
     always_ff @(posedge s5_clk) begin
-        s5_lookup     <= s4_lookup;
-        s5_hit        <= match_hit;
-        s5_replace    <= match_replace;
-        s5_race       <= race;
-        s5_way_onehot <= match_way;
-        s5_state      <= match_state;
-        s5_field      <= match_field;
-        s5_tag        <= match_tag;
-        s5_vector     <= match_vector;
-        s5_grow       <= match_grow;
-        s5_allocate   <= match_allocate;
-        s5_need       <= match_need;
-        s5_ways       <= s4_ways;
-        s5_error_ways <= s4_single | s4_double;
+        {s5_ways, s5_error_ways, s5_need, s5_way_onehot, s5_state, s5_field, s5_tag,
+         s5_hit, s5_replace, s5_race, s5_vector, s5_grow, s5_allocate, s5_lookup} <= reload ? place_frame : match_frame;
     end
 
     // VECTOR ANSWER
-    // The lookup at E5 is the only one that waits, so every answer is its own.
-    logic        answer_now;
+    // Answers come in the order of the fetches. A parked lookup is older than a lookup that came to E6 from E5, so
+    // an answer goes to the oldest open place first, unless E6 holds a lookup back from a place.
     logic [5:0]  s5_core;
     logic        answer_listed;
     logic [47:0] current_old;
@@ -499,7 +557,8 @@ module dir_bank (
     logic [11:0] current_slot;
 
     assign s5_core    = s5_lookup[CORE +: 6];
-    assign answer_now = s5_wait && answer_valid;
+    assign s5_first   = s5_wait && (s5_reloaded || !place_waiting);
+    assign answer_now = s5_first && answer_valid;
 
     always_comb begin
         answer_listed = 1'b0;
@@ -534,24 +593,42 @@ module dir_bank (
 
     always_ff @(posedge core_clk) begin
         if (rst) begin
-            s5_valid <= 1'b0;
-            s5_wait  <= 1'b0;
+            s5_valid    <= 1'b0;
+            s5_wait     <= 1'b0;
+            s5_reloaded <= 1'b0;
         end else begin
-            s5_valid <= s4_move || (s5_valid && !s5_go);
-            if (s4_move) begin
+            s5_valid <= s4_move || reload || (s5_valid && !s5_go && !s5_park);
+            if (reload) begin
+                s5_wait <= !place_ready;
+            end else if (s4_move) begin
                 s5_wait <= match_read || match_allocate;
-            end else if (answer_valid) begin
+            end else if (answer_now) begin
                 s5_wait <= 1'b0;
+            end
+            if (reload) begin
+                s5_reloaded <= 1'b1;
+            end else if (s4_move) begin
+                s5_reloaded <= 1'b0;
             end
         end
         if (!rst) begin
-            assert (!checking || (!answer_valid || s5_wait))
+            assert (!checking || (!answer_valid || place_waiting || s5_first))
             else $error("vector answer without a waiting lookup");
+            assert (!checking || !(s5_valid && s5_reloaded && s5_wait && !answer_valid))
+            else $error("lookup back from a place without its answer");
+            assert (!checking || !(s5_go && !s5_reloaded && !order_direct && !order_room))
+            else $error("result order overflow");
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (s4_move) begin
+        if (reload) begin
+            s5_old    <= place_old;
+            s5_listed <= place_listed;
+            s5_error  <= place_error;
+            s5_full   <= place_full;
+            s5_slot   <= place_slot;
+        end else if (s4_move) begin
             s5_old    <= match_old;
             s5_listed <= match_listed;
             s5_error  <= 1'b0;
@@ -565,6 +642,38 @@ module dir_bank (
             s5_slot   <= answer_slot;
         end
     end
+
+    // WAITING PLACES
+    dir_bank_vector_wait #(
+        .POINTER_BITS (PLACE_POINTER_BITS),
+        .FRAME_BITS   (FRAME_BITS)
+    ) u_vector_wait (
+        .clk          (core_clk),
+        .rst          (rst),
+        .test_enable  (scan_en),
+        .park         (s5_park),
+        .park_frame   (s5_frame),
+        .park_old     (s5_old),
+        .park_listed  (s5_listed),
+        .answer       (answer_valid && !s5_first),
+        .answer_slot  (answer_slot),
+        .answer_data  (answer_data),
+        .answer_full  (answer_full),
+        .answer_error (answer_error),
+        .reload       (reload),
+        .check_set    (head[SET +: 8]),
+        .check_hit    (place_same_set),
+        .free         (place_free),
+        .waiting      (place_waiting),
+        .head_ready   (place_ready),
+        .head_open    (place_open),
+        .head_frame   (place_frame),
+        .head_old     (place_old),
+        .head_listed  (place_listed),
+        .head_error   (place_error),
+        .head_full    (place_full),
+        .head_slot    (place_slot)
+    );
 
     // VECTOR PORT
     logic        update_valid;
@@ -586,6 +695,7 @@ module dir_bank (
         .fetch_slot   (match_allocate ? 12'd0 : match_field[11:0]),
         .fetch_data   (match_allocate ? match_allocate_sharers : 48'd0),
         .waiting      (vector_waiting),
+        .read_next    (read_next),
         .req_valid    (vec_req_valid),
         .req_op       (vec_req_op),
         .req_slot     (vec_req_slot),
@@ -728,48 +838,75 @@ module dir_bank (
         end
     end
 
+    // RESULT ORDER
+    logic [115:0]           action_fields;
+    logic [RESULT_BITS-1:0] complete_result;
+    logic                   order_release;
+    logic                   direct_request;
+    logic                   direct_notice;
+    logic                   release_request;
+    logic                   release_notice;
+
+    assign action_fields   = {s5_lookup[ENTRY +: 5], action_resp_op, action_acks, action_owner_valid, action_owner,
+                              action_snoop_valid, action_snoop_op, action_snoop_targets, action_snoop_requester,
+                              action_victim, action_victim ? s5_tag : 30'd0, action_busy_valid, action_busy_count};
+    assign complete_result = {action_fields, victim_entry, s5_core, s5_notice, s5_request};
+
+    dir_bank_result_order #(
+        .POINTER_BITS (ORDER_POINTER_BITS),
+        .RESULT_BITS  (RESULT_BITS)
+    ) u_result_order (
+        .clk             (core_clk),
+        .rst             (rst),
+        .test_enable     (scan_en),
+        .reserve         (s5_park),
+        .complete        (s5_go),
+        .reloaded        (s5_reloaded),
+        .complete_result (complete_result),
+        .direct          (order_direct),
+        .release_valid   (order_release),
+        .release_result  (release_result),
+        .used            (order_used)
+    );
+
+    assign direct_request  = order_direct && s5_request;
+    assign direct_notice   = order_direct && s5_notice;
+    assign release_request = order_release && release_result[0];
+    assign release_notice  = order_release && release_result[1];
+    assign release_victim  = release_request && release_result[VICTIM_FLAG];
+
     // E6 RESULT
     always_ff @(posedge core_clk) begin
         if (rst) begin
             result_valid <= 1'b0;
             notice_done  <= 1'b0;
         end else begin
-            result_valid <= s5_go && s5_request;
-            notice_done  <= s5_go && s5_notice;
+            result_valid <= direct_request || release_request;
+            notice_done  <= direct_notice || release_notice;
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (s5_go && s5_request) begin
-            result_entry           <= s5_lookup[ENTRY +: 5];
-            result_resp_op         <= action_resp_op;
-            result_acks            <= action_acks;
-            result_owner_valid     <= action_owner_valid;
-            result_owner           <= action_owner;
-            result_snoop_valid     <= action_snoop_valid;
-            result_snoop_op        <= action_snoop_op;
-            result_snoop_targets   <= action_snoop_targets;
-            result_snoop_requester <= action_snoop_requester;
-            result_victim          <= action_victim;
-            result_victim_tag      <= action_victim ? s5_tag : 30'd0;
-            result_busy_valid      <= action_busy_valid;
-            result_busy_count      <= action_busy_count;
+        if (direct_request) begin
+            {result_entry, result_resp_op, result_acks, result_owner_valid, result_owner, result_snoop_valid,
+             result_snoop_op, result_snoop_targets, result_snoop_requester, result_victim, result_victim_tag,
+             result_busy_valid, result_busy_count} <= action_fields;
+        end else if (release_request) begin
+            {result_entry, result_resp_op, result_acks, result_owner_valid, result_owner, result_snoop_valid,
+             result_snoop_op, result_snoop_targets, result_snoop_requester, result_victim, result_victim_tag,
+             result_busy_valid, result_busy_count} <= release_result[FIELDS +: 116];
         end else begin
-            result_entry           <= '0;
-            result_resp_op         <= '0;
-            result_acks            <= '0;
-            result_owner_valid     <= 1'b0;
-            result_owner           <= '0;
-            result_snoop_valid     <= 1'b0;
-            result_snoop_op        <= '0;
-            result_snoop_targets   <= '0;
-            result_snoop_requester <= '0;
-            result_victim          <= 1'b0;
-            result_victim_tag      <= '0;
-            result_busy_valid      <= 1'b0;
-            result_busy_count      <= '0;
+            {result_entry, result_resp_op, result_acks, result_owner_valid, result_owner, result_snoop_valid,
+             result_snoop_op, result_snoop_targets, result_snoop_requester, result_victim, result_victim_tag,
+             result_busy_valid, result_busy_count} <= '0;
         end
-        notice_done_core <= (s5_go && s5_notice) ? s5_core : 6'd0;
+        if (direct_notice) begin
+            notice_done_core <= s5_core;
+        end else if (release_notice) begin
+            notice_done_core <= release_result[NOTICE_CORE +: 6];
+        end else begin
+            notice_done_core <= 6'd0;
+        end
     end
 
 endmodule

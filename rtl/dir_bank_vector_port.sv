@@ -13,6 +13,7 @@ module dir_bank_vector_port (
     input  logic [11:0] fetch_slot,
     input  logic [47:0] fetch_data,
     output logic [2:0]  waiting,
+    output logic        read_next,  // the answer register holds a read answer in the next cycle
     output logic        req_valid,
     output logic [1:0]  req_op,
     output logic [11:0] req_slot,
@@ -38,11 +39,16 @@ module dir_bank_vector_port (
     end
 
     localparam logic [1:0] VECTOR_ALLOC = 2'd0;
+    localparam logic [1:0] VECTOR_READ  = 2'd1;
+
+    // One credit for each place of the overflow port's request queue.
+    localparam int CREDIT_BITS = 2;
+    localparam int CREDITS = 1 << CREDIT_BITS;
 
     logic [61:0] queue [4];
     logic [1:0]  head;
     logic [1:0]  tail;
-    logic [2:0]  credits;
+    logic [CREDIT_BITS:0] credits;
     logic        send;
     logic        send_queue;
     logic        send_update;
@@ -53,18 +59,22 @@ module dir_bank_vector_port (
     logic        push_update;
     logic        push_fetch;
     logic [2:0]  pushes;
-    logic        allocate_open;
-    logic [3:0]  allocate_age;
+    logic        read_first;
+    logic        req_next;
 
     assign update = {update_op, update_slot, update_data};
     assign fetch  = {fetch_op, fetch_slot, fetch_data};
 
     // SEND CHOICE
-    // An update comes from the older lookup, so it goes out ahead of a fetch made in the same cycle.
-    assign send        = credits != 3'd0;
+    // An update comes from the older lookup and goes out ahead of an allocation made in the same cycle, which may
+    // need the slot that the update frees. A read goes first, because its lookup waits for the answer and no update
+    // of another lookup can touch its slot.
+    assign read_first  = fetch_valid && (fetch_op == VECTOR_READ);
+    assign send        = credits != '0;
     assign send_queue  = send && (waiting != 3'd0);
-    assign send_update = send && (waiting == 3'd0) && update_valid;
-    assign send_fetch  = send && (waiting == 3'd0) && !update_valid && fetch_valid;
+    assign send_update = send && (waiting == 3'd0) && update_valid && !read_first;
+    assign send_fetch  = send && (waiting == 3'd0) && fetch_valid && (!update_valid || read_first);
+    assign req_next    = send_queue || send_update || send_fetch;
     assign push_update = update_valid && !send_update;
     assign push_fetch  = fetch_valid && !send_fetch;
     assign pushes      = {2'b00, push_update} + {2'b00, push_fetch};
@@ -82,10 +92,10 @@ module dir_bank_vector_port (
     // QUEUE
     always_ff @(posedge clk) begin
         if (push_update) begin
-            queue[tail] <= update;
+            queue[(push_fetch && read_first) ? tail + 2'd1 : tail] <= update;
         end
         if (push_fetch) begin
-            queue[push_update ? tail + 2'd1 : tail] <= fetch;
+            queue[(push_update && !read_first) ? tail + 2'd1 : tail] <= fetch;
         end
     end
 
@@ -94,14 +104,40 @@ module dir_bank_vector_port (
             head    <= '0;
             tail    <= '0;
             waiting <= '0;
-            credits <= 3'd4;
+            credits <= (CREDIT_BITS + 1)'(CREDITS);
         end else begin
             head    <= head + {1'b0, send_queue};
             tail    <= tail + pushes[1:0];
             waiting <= waiting + pushes - {2'b00, send_queue};
-            credits <= credits + {2'b00, credit} - {2'b00, send_queue || send_update || send_fetch};
+            credits <= credits + (CREDIT_BITS + 1)'(credit) - (CREDIT_BITS + 1)'(req_next);
         end
     end
+
+    // SENT READS
+    // The overflow frees its places in the order of the requests, and a read frees its place as it starts its
+    // answer, which reaches the answer register one cycle after the credit register. One flag for each credit
+    // out marks the reads.
+    logic [CREDITS-1:0]     sent_read;
+    logic [CREDIT_BITS-1:0] sent_head;
+    logic [CREDIT_BITS-1:0] sent_tail;
+
+    always_ff @(posedge clk) begin
+        if (req_next) begin
+            sent_read[sent_tail] <= sent[61:60] == VECTOR_READ;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sent_head <= '0;
+            sent_tail <= '0;
+        end else begin
+            sent_head <= sent_head + CREDIT_BITS'(credit);
+            sent_tail <= sent_tail + CREDIT_BITS'(req_next);
+        end
+    end
+
+    assign read_next = credit && sent_read[sent_head];
 
     // PORT REGISTER
     always_ff @(posedge clk) begin
@@ -111,32 +147,54 @@ module dir_bank_vector_port (
             req_slot  <= '0;
             req_data  <= '0;
         end else begin
-            req_valid <= send_queue || send_update || send_fetch;
-            {req_op, req_slot, req_data} <= (send_queue || send_update || send_fetch) ? sent : '0;
+            req_valid <= req_next;
+            {req_op, req_slot, req_data} <= req_next ? sent : '0;
         end
     end
 
     // ALLOCATION ROUND TRIP
-    // The count starts with the bank's request, so that a wait in the queue or for a credit counts too. The lookup
-    // waits at E5 for its answer, so the next answer after an allocation is its own.
+    // The count starts with the bank's request, so that a wait in the queue or for a credit counts too. Answers
+    // come in the order of the fetches, so each fetch keeps its age in a ring until its answer. The ring feeds only
+    // the assertion, so synthesis removes it.
+    logic [7:0]      open_fetch;
+    logic [7:0]      open_allocate;
+    logic [7:0][3:0] open_age;
+    logic [2:0]      fetch_head;
+    logic [2:0]      fetch_tail;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            allocate_open <= 1'b0;
-            allocate_age  <= '0;
-        end else if (fetch_valid && (fetch_op == VECTOR_ALLOC)) begin
-            allocate_open <= 1'b1;
-            allocate_age  <= 4'd1;
-        end else if (allocate_open) begin
-            if (answer_valid) begin
-                allocate_open <= 1'b0;
+            open_fetch    <= '0;
+            open_allocate <= '0;
+            fetch_head    <= '0;
+            fetch_tail    <= '0;
+        end else begin
+            for (int place = 0; place < 8; place++) begin
+                if (fetch_valid && (fetch_tail == 3'(place))) begin
+                    open_fetch[place]    <= 1'b1;
+                    open_allocate[place] <= fetch_op == VECTOR_ALLOC;
+                    open_age[place]      <= 4'd1;
+                end else begin
+                    if (answer_valid && (fetch_head == 3'(place))) begin
+                        open_fetch[place] <= 1'b0;
+                    end
+                    if (open_age[place] != 4'hF) begin
+                        open_age[place] <= open_age[place] + 4'd1;
+                    end
+                end
             end
-            if (allocate_age != 4'hF) begin
-                allocate_age <= allocate_age + 4'd1;
-            end
+            fetch_head <= fetch_head + {2'd0, answer_valid};
+            fetch_tail <= fetch_tail + {2'd0, fetch_valid};
         end
-        if (!rst && allocate_open && answer_valid) begin
-            assert (!checking || (allocate_age <= 4'd9))
-            else $error("vector allocation answered %0d cycles after its request", allocate_age);
+        if (!rst && answer_valid) begin
+            assert (!checking || open_fetch[fetch_head])
+            else $error("vector answer without an open fetch");
+            assert (!checking || !open_allocate[fetch_head] || (open_age[fetch_head] <= 4'd9))
+            else $error("vector allocation answered %0d cycles after its request", open_age[fetch_head]);
+        end
+        if (!rst && fetch_valid) begin
+            assert (!checking || !open_fetch[fetch_tail] || (answer_valid && (fetch_head == fetch_tail)))
+            else $error("more than eight vector fetches open");
         end
     end
 

@@ -5,8 +5,12 @@ module dir_bank_victim_list #(
     input  logic        clk,
     input  logic        rst,
     input  logic        create,
+    input  logic        create_hold,  // result held behind an older lookup
     input  logic [7:0]  create_set,
     input  logic [29:0] create_tag,
+    output logic [2:0]  create_entry,
+    input  logic        open,         // held result released
+    input  logic [2:0]  open_entry,
     input  logic        arrive,
     input  logic        pass,
     input  logic [2:0]  pending,
@@ -38,6 +42,7 @@ module dir_bank_victim_list #(
     logic [29:0]        tag       [ENTRIES];
     logic [3:0]         remaining [ENTRIES];
     logic [1:0]         window    [ENTRIES];
+    logic [ENTRIES-1:0] held;
     logic [ENTRIES-1:0] free;
     logic [ENTRIES-1:0] place;
     logic [ENTRIES-1:0] hits;
@@ -56,12 +61,21 @@ module dir_bank_victim_list #(
     assign free  = ~valid;
     assign place = free & ~(free - 1'b1);
 
+    always_comb begin
+        create_entry = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            create_entry = create_entry | ({3{place[entry]}} & 3'(entry));
+        end
+    end
+
     // LIFETIME
     // An entry counts the lookups between the bank input and tag compare, and for three edges also the arrivals. The
     // arrivals come one cycle late, so these are the lookups that reach the bank up to two edges after the entry.
+    // While its result is held the window stays open, so the three edges start when the result is released.
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_count
         assign remaining_next[entry] = remaining[entry] + {3'd0, arrive && (window[entry] != 2'd0)} - {3'd0, pass};
-        assign window_next[entry]    = (window[entry] != 2'd0) ? window[entry] - 2'd1 : 2'd0;
+        assign window_next[entry]    = held[entry] ? window[entry]
+                                     : ((window[entry] != 2'd0) ? window[entry] - 2'd1 : 2'd0);
     end
 
     always_ff @(posedge clk) begin
@@ -79,6 +93,10 @@ module dir_bank_victim_list #(
                 assert (!checking || (free != '0))
                 else $error("victim list overflow");
             end
+            if (open) begin
+                assert (!checking || (valid[open_entry] && held[open_entry]))
+                else $error("victim list release of an entry that is not held");
+            end
         end
     end
 
@@ -91,6 +109,7 @@ module dir_bank_victim_list #(
         logic [29:0] stored_tag;
         logic [3:0]  stored_remaining;
         logic [1:0]  stored_window;
+        logic        stored_held;
 
         always_ff @(posedge clk) begin
             if (create && place[entry]) begin
@@ -104,10 +123,21 @@ module dir_bank_victim_list #(
             end
         end
 
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                stored_held <= 1'b0;
+            end else if (create && place[entry]) begin
+                stored_held <= create_hold;
+            end else if (open && (open_entry == 3'(entry))) begin
+                stored_held <= 1'b0;
+            end
+        end
+
         assign set[entry]       = stored_set;
         assign tag[entry]       = stored_tag;
         assign remaining[entry] = stored_remaining;
         assign window[entry]    = stored_window;
+        assign held[entry]      = stored_held;
     end
 
 endmodule
