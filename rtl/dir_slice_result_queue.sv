@@ -1,6 +1,6 @@
 // Result queue of one bank, with places reserved at dispatch and filled in lookup order.
 module dir_slice_result_queue #(
-    parameter int DEPTH = 6
+    parameter int DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst,
