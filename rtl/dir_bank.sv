@@ -240,8 +240,6 @@ module dir_bank (
     logic [3:0]  queue_full;
     logic        drain_first;
     logic [2:0]  vector_waiting;
-    logic        vector_holding;
-    logic [PLACE_POINTER_BITS:0] place_used;
     logic        sweeping;
     logic [7:0]  sweep_address;
 
@@ -263,7 +261,7 @@ module dir_bank (
     // A lookup enters E6 only with a result entry to spare, so that it can always park or complete.
     assign order_admit = (order_used < (ORDER_POINTER_BITS + 1)'(ORDER_ENTRIES - 1))
                       || ((order_used == (ORDER_POINTER_BITS + 1)'(ORDER_ENTRIES - 1)) && (!s5_valid || s5_reloaded));
-    assign s4_move     = s4_valid && s5_free && !reload && (vector_waiting <= 3'd1) && order_admit && !vector_holding;
+    assign s4_move     = s4_valid && s5_free && !reload && (vector_waiting <= 3'd1) && order_admit;
     assign s4_accept   = !s4_valid || s4_move;
     assign s3_move     = s3_valid && s3_read && s4_accept;
 
@@ -543,8 +541,8 @@ module dir_bank (
                           s5_hit, s5_replace, s5_race, s5_vector, s5_grow, s5_allocate, s5_lookup};
 
     always_ff @(posedge s5_clk) begin
-        {s5_ways, s5_error_ways, s5_need, s5_way_onehot, s5_state, s5_field, s5_tag, s5_hit, s5_replace, s5_race,
-         s5_vector, s5_grow, s5_allocate, s5_lookup} <= s4_move ? match_frame : place_frame;
+        {s5_ways, s5_error_ways, s5_need, s5_way_onehot, s5_state, s5_field, s5_tag,
+         s5_hit, s5_replace, s5_race, s5_vector, s5_grow, s5_allocate, s5_lookup} <= reload ? place_frame : match_frame;
     end
 
     // VECTOR ANSWER
@@ -624,18 +622,18 @@ module dir_bank (
     end
 
     always_ff @(posedge core_clk) begin
-        if (s4_move) begin
-            s5_old    <= match_old;
-            s5_listed <= match_listed;
-            s5_error  <= 1'b0;
-            s5_full   <= 1'b0;
-            s5_slot   <= '0;
-        end else if (reload) begin
+        if (reload) begin
             s5_old    <= place_old;
             s5_listed <= place_listed;
             s5_error  <= place_error;
             s5_full   <= place_full;
             s5_slot   <= place_slot;
+        end else if (s4_move) begin
+            s5_old    <= match_old;
+            s5_listed <= match_listed;
+            s5_error  <= 1'b0;
+            s5_full   <= 1'b0;
+            s5_slot   <= '0;
         end else if (answer_now) begin
             s5_old    <= current_old;
             s5_listed <= current_listed;
@@ -666,7 +664,6 @@ module dir_bank (
         .check_set    (head[SET +: 8]),
         .check_hit    (place_same_set),
         .free         (place_free),
-        .used         (place_used),
         .waiting      (place_waiting),
         .head_ready   (place_ready),
         .head_open    (place_open),
@@ -697,9 +694,6 @@ module dir_bank (
         .fetch_op     (match_allocate ? VECTOR_ALLOC : VECTOR_READ),
         .fetch_slot   (match_allocate ? 12'd0 : match_field[11:0]),
         .fetch_data   (match_allocate ? match_allocate_sharers : 48'd0),
-        .fetch_ahead  (place_used + {1'b0, s5_park}),
-        .ahead_done   (s5_go && s5_reloaded),
-        .holding      (vector_holding),
         .waiting      (vector_waiting),
         .read_next    (read_next),
         .req_valid    (vec_req_valid),

@@ -12,9 +12,6 @@ module dir_bank_vector_port (
     input  logic [1:0]  fetch_op,
     input  logic [11:0] fetch_slot,
     input  logic [47:0] fetch_data,
-    input  logic [1:0]  fetch_ahead,  // parked lookups older than the fetch
-    input  logic        ahead_done,   // a parked lookup completes
-    output logic        holding,
     output logic [2:0]  waiting,
     output logic        read_next,  // the answer register holds a read answer in the next cycle
     output logic        req_valid,
@@ -64,41 +61,9 @@ module dir_bank_vector_port (
     logic [2:0]  pushes;
     logic        read_first;
     logic        req_next;
-    logic        hold_start;
-    logic        hold_release;
-    logic        fetch_now;
-    logic [47:0] held_data;
-    logic [1:0]  held_ahead;
-
-    // HELD ALLOCATION
-    // An allocation goes out behind the updates of every older lookup, because one of them may free the slot that
-    // it needs. While older lookups are parked it is held until the last of them has completed, and no later lookup
-    // passes E5 meanwhile, so the allocation is requested when it is released.
-    assign hold_start   = fetch_valid && (fetch_op == VECTOR_ALLOC) && (fetch_ahead != 2'd0);
-    assign hold_release = holding && (held_ahead == 2'd0);
-    assign fetch_now    = (fetch_valid && !hold_start) || hold_release;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            holding <= 1'b0;
-        end else if (hold_start) begin
-            holding <= 1'b1;
-        end else if (hold_release) begin
-            holding <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (hold_start) begin
-            held_data  <= fetch_data;
-            held_ahead <= fetch_ahead;
-        end else if (holding && ahead_done) begin
-            held_ahead <= held_ahead - 2'd1;
-        end
-    end
 
     assign update = {update_op, update_slot, update_data};
-    assign fetch  = hold_release ? {VECTOR_ALLOC, 12'd0, held_data} : {fetch_op, fetch_slot, fetch_data};
+    assign fetch  = {fetch_op, fetch_slot, fetch_data};
 
     // SEND CHOICE
     // An update comes from the older lookup and goes out ahead of an allocation made in the same cycle, which may
@@ -108,10 +73,10 @@ module dir_bank_vector_port (
     assign send        = credits != '0;
     assign send_queue  = send && (waiting != 3'd0);
     assign send_update = send && (waiting == 3'd0) && update_valid && !read_first;
-    assign send_fetch  = send && (waiting == 3'd0) && fetch_now && (!update_valid || read_first);
+    assign send_fetch  = send && (waiting == 3'd0) && fetch_valid && (!update_valid || read_first);
     assign req_next    = send_queue || send_update || send_fetch;
     assign push_update = update_valid && !send_update;
-    assign push_fetch  = fetch_now && !send_fetch;
+    assign push_fetch  = fetch_valid && !send_fetch;
     assign pushes      = {2'b00, push_update} + {2'b00, push_fetch};
 
     always_comb begin
@@ -205,9 +170,9 @@ module dir_bank_vector_port (
             fetch_tail    <= '0;
         end else begin
             for (int place = 0; place < 8; place++) begin
-                if (fetch_now && (fetch_tail == 3'(place))) begin
+                if (fetch_valid && (fetch_tail == 3'(place))) begin
                     open_fetch[place]    <= 1'b1;
-                    open_allocate[place] <= fetch[61:60] == VECTOR_ALLOC;
+                    open_allocate[place] <= fetch_op == VECTOR_ALLOC;
                     open_age[place]      <= 4'd1;
                 end else begin
                     if (answer_valid && (fetch_head == 3'(place))) begin
@@ -219,7 +184,7 @@ module dir_bank_vector_port (
                 end
             end
             fetch_head <= fetch_head + {2'd0, answer_valid};
-            fetch_tail <= fetch_tail + {2'd0, fetch_now};
+            fetch_tail <= fetch_tail + {2'd0, fetch_valid};
         end
         if (!rst && answer_valid) begin
             assert (!checking || open_fetch[fetch_head])
@@ -227,7 +192,7 @@ module dir_bank_vector_port (
             assert (!checking || !open_allocate[fetch_head] || (open_age[fetch_head] <= 4'd9))
             else $error("vector allocation answered %0d cycles after its request", open_age[fetch_head]);
         end
-        if (!rst && fetch_now) begin
+        if (!rst && fetch_valid) begin
             assert (!checking || !open_fetch[fetch_tail] || (answer_valid && (fetch_head == fetch_tail)))
             else $error("more than eight vector fetches open");
         end

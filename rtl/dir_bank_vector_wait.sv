@@ -19,7 +19,6 @@ module dir_bank_vector_wait #(
     input  logic [7:0]            check_set,
     output logic                  check_hit,
     output logic                  free,
-    output logic [POINTER_BITS:0] used,
     output logic                  waiting,
     output logic                  head_ready,
     output logic                  head_open,      // the head is the oldest lookup whose answer is open
@@ -158,13 +157,6 @@ module dir_bank_vector_wait #(
             if (answer || (reload && open[head])) begin
                 answer_place <= answer_place + 1'b1;
             end
-        end
-    end
-
-    always_comb begin
-        used = '0;
-        for (int place = 0; place < PLACES; place++) begin
-            used = used + (POINTER_BITS + 1)'(valid[place]);
         end
     end
 
