@@ -219,15 +219,15 @@ Replay queue
   head, so requests for one line are served in the order of acceptance.
 
 Notices
-  PutS and PutX are dispatched to the bank without a table entry. The bank serves them in order with the lookups, so they
-  never wait for a busy line. They need no result queue place either: when the bank has served one, it reports the core,
+  PutS and PutX are dispatched to the bank without a table entry. The bank serves them among its lookups, so they never
+  wait for a busy line. They need no result queue place either: when the bank has served one, it reports the core,
   and the top sets that core's PutAck pending bit. A PutAck must follow every earlier snoop for its line, so each bank
   keeps two epochs. A PutAck joins the open epoch, whose mark follows the last result filled into that bank's queue. When
   the closed epoch's mark has been sent, its PutAcks become eligible and the open epoch closes. A core has at most one
   PutAck pending (interface rule), so 48 pending bits suffice.
 
 Output
-  Each bank has a 6-entry result queue. A place holds the core, transaction and table entry of its request, the response
+  Each bank has an 8-entry result queue. A place holds the core, transaction and table entry of its request, the response
   fields and the snoop fields, but no line. Each queue keeps the table entry of its next snoop as a registered one-hot
   select, so the line is read from the table by an AND-OR after the snoop arbiter's four-way bank select. The state of
   its next response and its full flag are registers too, so the response arbiter and the dispatch decision start from
@@ -245,48 +245,70 @@ Register ring node and configuration
 Bank partition (dir_bank)
 -------------------------
 
-The bank serves its lookups in order, one a cycle.
+The bank starts its lookups in order, one a cycle.
 
 - Lookups wait in a 4-entry input queue. The top holds one credit for each place.
 - A lookup waits while an older lookup to the same set has not yet put its new word into the write queues, including one
-  that waits for the overflow, and then merges the queued words.
+  that waits for the overflow in a waiting place, and then merges the queued words.
 - Each SRAM has a write queue. Queued writes go to the SRAMs in cycles without a read, up to four at once (one for each
   SRAM), and a lookup merges any queued write to its set.
-- A lookup that needs its vector waits at E5 for the overflow's answer, and the lookups behind it wait too.
+- A lookup that needs its vector sends its read or allocation at E5 and waits at E5 for the answer. When the lookup
+  behind it reaches tag compare, or a parked lookup is due back, it parks in one of two waiting places, which keep its
+  E5 registers and its answer (653 bits), and the lookups behind it go on. Answers come in the order of the requests
+  and go to the oldest lookup that waits.
+- A parked read goes back to the E5 registers in the cycle before its answer, because its credit reaches the bank one
+  cycle ahead of the answer, so it completes at E10 as if it had stayed. A parked allocation goes back once its answer
+  has arrived. A lookup back from a place goes ahead of the lookup at tag compare and never parks again.
+- Results and the reports of PutS and PutX leave the bank in lookup order. A parked lookup reserves one of 4
+  result-order entries, later results wait behind it, and waiting results go to the result register one a cycle. A
+  lookup moves into the E5 registers only while an entry is left for it.
 - After a replacement, the bank keeps the victim's tag and set until every lookup that can have been dispatched before the
   top marked the victim busy has passed tag compare. Those are the lookups that have arrived at the bank (entered its input
-  queue) up to two edges after the edge at which the replacement's result was loaded into the result register, including
-  lookups that were already queued. A request among them for the
-  victim line is answered Retry.
+  queue) up to two edges after the edge at which the replacement's result was loaded into the result register (for a
+  result that waited in the result order, the edge at which it left it), including lookups that were already queued. A
+  request among them for the victim line is answered Retry. The victim is entered when the replacement writes its
+  words, so that the later lookups of its set see it.
 - Each SRAM's write queue holds 8 words. A new word for a set that is already queued replaces the queued one. A lookup
   waits at E5 while a queue that it may write is full. When a write queue is full, the lookups give up the SRAMs for one
   cycle and every queue drains one word.
-- Reads and allocations go to the overflow at E5. Writes and frees are decided at E6 and leave ahead of any later
-  lookup's request. A victim list of 8 entries holds the victims of the replacement race (eight is the most that the
-  two-edge window and the pipeline depth allow).
+- Reads and allocations go to the overflow at E5, writes and frees at E6, behind any request still queued for a
+  credit. A read leaves ahead of a write or free made in the same cycle, because its lookup waits for the answer, and
+  a write or free ahead of an allocation made in the same cycle, which may need the slot that it frees. A read or
+  allocation can leave ahead of the write or free of an older lookup in a waiting place, which is for another set.
+- A victim list of 8 entries holds the victims of the replacement race. An entry lives until its window has closed
+  and every lookup that it counts has passed tag compare. Lookups pass tag compare in arrival order, so a replacement
+  whose entry is alive has its result still in the bank, or loaded it into the result register no more than two edges
+  before the oldest lookup still ahead of tag compare arrived (with none there, in the last two edges). A result place
+  in the top is freed two edges after its result at the earliest, so all these replacements hold result places at one
+  time, and the bank's eight result places bound the list at eight. An assertion flags a replacement that finds the
+  list full.
 - The entry code places data bit i at the i-th Hamming position that is not a power of two. Bits 62:57 are the six
   Hamming bits and bit 63 is even parity over bits 62:0. The vector code is a Hsiao code over 48 bits, whose parity trees
   are shallower.
 - An armed injection is held with its position. A word that carries it drains alone, and a newly armed injection waits
   to enter the write queues until the queued one has been written.
 - After reset the bank writes zeros to every address of its four SRAMs (256 cycles) and then raises ``init_done``.
-- An assertion holds the grow round trip: an allocation's answer arrives at most 9 cycles after its request leaves the bank.
+- An assertion holds the grow round trip: an allocation's answer arrives at most 9 cycles after the lookup requests it
+  at E5, including any wait in the vector port's queue.
 
 Overflow partition (dir_overflow)
 ---------------------------------
 
-- Four bank ports, each with a 2-entry request queue and one credit for each place.
+- Four bank ports, each with a 4-entry request queue and one credit for each place. A read is served from the head of
+  its queue and frees its place as its answer starts, so its credit reaches the bank one cycle before the answer, which
+  the bank relies on. Allocations are answered in request order with the reads.
 - A crossbar from the ports to the SRAMs, with one access per SRAM per cycle and round-robin arbitration between ports.
 - One free-slot bit for each vector, and one ready slot per SRAM found in advance, so that an allocation is a register read.
   An allocation answers "full" only when no slot is free at all.
 - SEC-DED on every vector, corrected on read. The error counts go to the top.
 - An armed injection goes into the waiting write of the lowest-numbered port, ahead of the crossbar.
-- Every port's allocation taken 11 cycles after a FREE or later sees the freed slot. The slot returns at the edge at
+- Every port's allocation taken 17 cycles after a FREE or later sees the freed slot. The slot returns at the edge at
   which the crossbar grants the FREE, 1 cycle after the FREE is taken when its port queue and its SRAM are otherwise
-  idle. Each claim and each SRAM access can find the other three ports ahead of it, so a FREE queued behind an
-  allocation of its own port, which needs a claim and then its write, is granted within 11 cycles of being taken. An
-  allocation taken before the grant can be answered full, so near a full store the order between ports is free. A port's
-  own FREE followed by its own ALLOC gets the freed slot.
+  idle. Each claim and each SRAM access can find the other three ports ahead of it, so it takes at most 4 cycles. A FREE
+  queued behind three allocations of its own port is granted within 17 cycles of being taken: the first allocation has
+  its slot 1 cycle after the FREE is taken at the latest, and then the three writes and the FREE take at most 4 cycles
+  each, while the later claims are made. An allocation taken before the grant can be answered full, so near a full store
+  the order between ports is free. A port's own FREE followed by its own ALLOC gets the freed slot.
 - The partition registers ``core_rst`` once more, so it takes its first request at the second edge after ``core_rst``
   is sampled low.
 
@@ -370,7 +392,7 @@ each partition.
      - Vector request: 0 allocate (with the initial vector), 1 read, 2 write, 3 free
    * - ``vec_credit``
      - in
-     - One pulse for each place freed in the overflow port's queue (two places)
+     - One pulse for each place freed in the overflow port's queue (four places)
    * - ``vec_resp_valid``, ``vec_resp_slot[11:0]``, ``vec_resp_data[47:0]``, ``vec_resp_full``, ``vec_resp_uncorrectable``
      - in
      - Answer to an allocate (slot, or full) or a read (corrected data, or a double-bit error), in request order
