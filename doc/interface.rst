@@ -373,6 +373,9 @@ stops taking snoops). So the order of a request and a later notice is free.
      - A request that the slice serves after the victim choice is answered Retry until the line's busy state ends.
    * - Two sharer adds that need a vector, one free vector left
      - The first served gets the vector, the other is handled as with no free vector.
+   * - A request or notice that frees a vector, and a later sharer add for another set that needs one, no other vector
+       free
+     - Order free. The add may be handled as with no free vector.
    * - The response and the snoops of one request
      - Order free between the two channels.
    * - Snoops to one core for one line
@@ -393,11 +396,15 @@ and the 32-entry in-flight table has room. The table holds every request from di
 and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests for
 every bank.
 
-One bank takes at most 0.75 requests a cycle, because each of its six result places is reserved at dispatch and can be
-reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so queued writes go in cycles
-without a read, one to each SRAM. When every lookup writes an entry, a bank therefore takes about 0.69 requests a cycle
-with the writes spread over its four SRAMs, and 0.5 with all of them in one. All lines of one slice have the same
-line[1:0], so the slice's lines in one aligned block of 1,024 lines (64 KB) share a bank.
+One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
+dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so
+queued writes go in cycles without a read, one to each SRAM. When every lookup writes an entry, a bank therefore takes
+about 0.7 requests a cycle with the writes spread over its four SRAMs, and 0.5 with all of them in one. A lookup that
+reads a vector is passed by the next lookup while it waits, and it then takes the bank's last stage twice, so a bank
+whose every lookup reads a vector takes at most 0.5 requests a cycle. When every lookup also writes its vector, it takes
+0.4, because each lookup then sends two requests to the overflow and the bank's four credits for them each come back 5
+cycles after use. All lines of one slice have the same line[1:0], so the slice's lines in one aligned block of 1,024
+lines (64 KB) share a bank.
 
 Register ring
 -------------
