@@ -388,9 +388,11 @@ stops taking snoops). So the order of a request and a later notice is free.
 Latency and throughput
 ----------------------
 
-A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncontended (credits held, no conflict in the
-in-flight table or the set), the response and the first snoop are each driven at most 9 cycles later, or at most 13 cycles
-when the lookup reads a vector or asks the overflow for one. The slice takes a request in every cycle, and a notice
+A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncontended (credits held, and no other
+request or notice in the slice), the response and the first snoop are each driven at most 9 cycles later, or at most 13
+cycles when the lookup reads a vector or asks the overflow for one. Other traffic can delay them: a bank's results leave
+in lookup order, so a result waits for those of earlier lookups of its bank that wait for their vectors, and each output
+channel takes one result a cycle from the four banks. The slice takes a request in every cycle, and a notice
 alongside, while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks
 and the 32-entry in-flight table has room. The table holds every request from dispatch until its result has been sent,
 and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests for
@@ -514,7 +516,8 @@ Configuration
   After a core reset it starts 32 ``core_clk`` cycles later, because the ring sees a copy of the core reset that is held
   that much longer. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL`` write or a
   reset arms none and, like a ring reset, leaves an armed injection armed): the entry that the next changing request or
-  notice in the chosen bank writes (target 0), or the next vector written to an overflow SRAM (target 1), is stored with
+  notice in the chosen bank writes (target 0; a lookup that waits for its vector writes after the later lookups that pass
+  it, so among lookups that are in the bank together, which one takes the injection is free), or the next vector written to an overflow SRAM (target 1), is stored with
   one bit (single) or two adjacent bits (double) of its 64-bit stored word inverted, starting at ``INJECT.position`` (the
   second bit is position + 1, modulo 64). An entry's stored word is its code word. A vector's stored word holds the code
   word in bits 54:0, and an inversion of bits 63:55 is not seen by the code. A lookup that only rewrites used bits or

@@ -308,7 +308,8 @@ Overflow partition (dir_overflow)
   queued behind three allocations of its own port is granted within 17 cycles of being taken: the first allocation has
   its slot 1 cycle after the FREE is taken at the latest, and then the three writes and the FREE take at most 4 cycles
   each, while the later claims are made. An allocation taken before the grant can be answered full, so near a full store
-  the order between ports is free. A port's own FREE followed by its own ALLOC gets the freed slot.
+  the order between ports is free. An ALLOC queued behind a FREE of its own port waits for that FREE, but another
+  port's waiting allocation can claim the freed slot first.
 - The partition registers ``core_rst`` once more, so it takes its first request at the second edge after ``core_rst``
   is sampled low.
 
