@@ -23,6 +23,7 @@ WINDOW = 16
 WORD_BITS = 64              # stored word of an entry or a vector
 VECTOR_CODE_BITS = 55       # bits of a vector's stored word that the code sees
 AHEAD_LIMIT = 256           # records that the testbench's request stream may pass
+PENDING_LOOKUPS = 40        # later lookups of its bank after which a lookup has sent its vector free
 ALL_CORES = (1 << CORES) - 1
 
 # REGISTERS
@@ -115,11 +116,14 @@ class Outcome:
         self.response = None            # (opcode, acks, owner, source)
         self.snoops = []                # (opcode, targets, requester, line)
         self.latency_class = PLAIN
+        self.lookup = True              # served by a bank lookup, not answered Retry ahead of it
+        self.grow = None                # a sharer add that needs a vector: True when it got one
 
 
 # The model serves requests and notices in the order in which the slice accepts them. Where a notice may be served ahead of
-# an earlier request of its set, the case works out both orders (see Case.notice). Cross-bank races for the last vector
-# slot are avoided by the cases.
+# an earlier request of its set, the case works out both orders (see Case.notice). A grow that may be served ahead of an
+# older vector free of another set is worked out both ways too (see Case.request), and every other race for the last
+# vector slot is avoided by the cases.
 class Directory:
 
     def __init__(self):
@@ -216,10 +220,12 @@ class Directory:
         outcome = Outcome()
         if op > UPGRADE or core >= CORES:
             outcome.response = (RETRY, 0, 0, 0)
+            outcome.lookup = False
             return outcome
         if line in self.busy:
             outcome.response = (RETRY, 0, 0, 0)
             outcome.latency_class = UNMEASURED
+            outcome.lookup = False
             return outcome
 
         bank, set_index = bank_of(line), set_of(line)
@@ -284,7 +290,9 @@ class Directory:
         grown = entry.sharers | (1 << core)
         if needs_vector(grown) and not entry.vector:
             outcome.latency_class = VECTOR
-            if self.vector_enable and self.vectors_used < VECTOR_ENTRIES:
+            if self.vector_enable:
+                outcome.grow = self.vectors_used < VECTOR_ENTRIES
+            if outcome.grow:
                 self.vectors_used += 1
                 entry.vector = True
                 entry.sharers = grown
@@ -459,6 +467,18 @@ class OpenRequest:
         self.snoop_ids = []
 
 
+class VectorEvent:
+    """A lookup that freed a vector or grew into one, with its worlds' counts and outcomes."""
+    __slots__ = ("key", "position", "outputs", "freed", "grew")
+
+    def __init__(self, key, position, outputs, freed, grew):
+        self.key = key
+        self.position = position    # lookups of its bank so far, itself included
+        self.outputs = outputs
+        self.freed = freed          # world -> vectors freed
+        self.grew = grew            # world -> grow outcome, None for no grow
+
+
 class Case:
     """An ordered list of testbench events with the outputs that the model expects for each.
 
@@ -469,7 +489,9 @@ class Case:
     the testbench holds it until the request has been served. A race section can instead keep both directories until
     it joins them again, with records that apply to one order only. A cut keeps one directory for each place that a
     DownDone or BackInvAck can take among several waiting requests for its line. Each directory is a world of the
-    decision, and records name the worlds that they apply to by a mask.
+    decision, and records name the worlds that they apply to by a mask. A grow race is a decision of two worlds
+    without a notice. World 0 serves the grow after the older vector frees of other sets, and world 1 ahead of them,
+    with no free vector.
     """
 
     def __init__(self, name, seed=0, command=None):
@@ -490,6 +512,8 @@ class Case:
         self.race_snoops = []       # snoops of the passed request under the notice-first order
         self.history = {}           # request id -> OpenRequest, for the requests that a cut may pass
         self.set_log = {}           # (bank, set) -> [(request id or None, line)] of its requests and Puts
+        self.vector_events = []     # recent lookups that freed or grew into a vector, see pending_vectors()
+        self.bank_lookups = [0] * BANKS
 
     def new_id(self):
         self.next_id += 1
@@ -526,12 +550,35 @@ class Case:
     def log(self, line, rid):
         self.set_log.setdefault((bank_of(line), set_of(line)), []).append((rid, line))
 
-    def request(self, op, core, line, deps=(), measure=False):
-        """Adds a request; returns (response id, response, [(snoop id, snoop)])."""
+    def request(self, op, core, line, deps=(), measure=False, race=False):
+        """Adds a request; returns (response id, response, [(snoop id, snoop)]).
+
+        With race set, a grow that may be served ahead of an older vector free of another set starts a fork, which
+        join() ends. World 1 serves the grow with no free vector."""
         self.keep_order()
         key = (bank_of(line), set_of(line))
         before = self.model.capture(*key) if self.fork is None else None
+        pending = self.pending_vectors(key, deps)
+        if race:
+            if self.fork is not None or self.model.armed is not None:
+                raise ValueError("a grow race needs a single directory and no armed injection")
+            starved = self.model.clone()
+        used = {world: model.vectors_used for world, model in self.models()}
         outcomes = [(world, model.request(op, core, line)) for world, model in self.models()]
+        racing = self.vector_hazards(key, pending, used, outcomes)
+        if racing and not race:
+            raise ValueError("a grow of line %010x may be served ahead of an older vector free of another set, so it "
+                             "needs race or a sync in between" % line)
+        if race:
+            if not racing:
+                raise ValueError("a grow race whose grow finds a free vector in every order")
+            starved.vectors_used = VECTOR_ENTRIES
+            outcomes.append((1, starved.request(op, core, line)))
+            starved.vectors_used = used[None]
+            outcomes[0] = (0, outcomes[0][1])
+            used = {0: used[None], 1: used[None]}
+            self.fork = (self.decisions, [self.model, starved])
+            self.decisions += 1
         rid = self.new_id()
         transaction = self.transaction[core]
         self.transaction[core] = (transaction + 1) % 512
@@ -551,6 +598,8 @@ class Case:
         else:
             snoops = self.alternatives(rid, outcomes, self.fork[0])
 
+        self.note_vectors(key, outcome.lookup, used, [(world, outcome.grow) for world, outcome in outcomes],
+                          {rid} | {sid for sid, _ in snoops})
         self.open_requests.pop(key, None)
         if self.fork is None and op <= UPGRADE and core < CORES:
             opened = OpenRequest(rid, op, core, line, before, self.model.capture(*key), outcome)
@@ -559,6 +608,57 @@ class Case:
             self.open_requests[key] = opened
             self.history[rid] = opened
         return rid, outcome.response, snoops
+
+    # VECTOR RACES
+    # A lookup frees a vector at its protocol action, which can come after the allocation of a later lookup of another
+    # set, also in its own bank, since later lookups pass one that waits for its vector. A lookup still holds back
+    # every later lookup of its bank in the in-flight table or the request buffer until its result has been sent, so
+    # once PENDING_LOOKUPS later lookups of its bank are in, its free has been made.
+
+    def pending_vectors(self, key, deps):
+        """The recent vector events of other sets that a lookup of this set with these dependencies may pass."""
+        ordered = {dep for dep in deps if dep is not None}
+        return [event for event in self.vector_events if event.key != key and not event.outputs & ordered and
+                self.bank_lookups[event.key[0]] - event.position < PENDING_LOOKUPS]
+
+    @staticmethod
+    def world_value(values, world, default=None):
+        return values[world] if world in values else values.get(None, default)
+
+    def vector_hazards(self, key, pending, used, outcomes):
+        """Returns True when a grow that gets a vector in the case's order may find none, because older frees of
+        other sets can come after it. Any other race for the last vector slot is an error of the case."""
+        racing = False
+        models = dict(self.models())
+        for world, outcome in outcomes:
+            frees = sum(self.world_value(event.freed, world, 0) for event in pending)
+            grows = [self.world_value(event.grew, world) for event in pending]
+            freed = used[world] - models[world].vectors_used + (1 if outcome.grow else 0)
+            if outcome.grow and VECTOR_ENTRIES - used[world] <= frees:
+                racing = True
+            if outcome.grow is False and True in grows:
+                raise ValueError("two grows of different sets may take the last vector slot in either order")
+            if freed and False in grows:
+                raise ValueError("a vector free may be served ahead of an older grow of another set that found no "
+                                 "free vector")
+        return racing
+
+    def note_vectors(self, key, lookup, used, grown, outputs):
+        """Records a lookup that frees or grows into a vector in some world, with its grows given as [(world, grow)]
+        and the ids of its outputs."""
+        if not lookup:
+            return
+        self.bank_lookups[key[0]] += 1
+        models = dict(self.models())
+        freed = {}
+        grew = {}
+        for world, grow in grown:
+            freed[world] = used[world] - models[world].vectors_used + (1 if grow else 0)
+            grew[world] = grow
+        self.vector_events = [event for event in self.vector_events
+                              if self.bank_lookups[event.key[0]] - event.position < PENDING_LOOKUPS]
+        if any(freed.values()) or any(grow is not None for grow in grew.values()):
+            self.vector_events.append(VectorEvent(key, self.bank_lookups[key[0]], outputs, freed, grew))
 
     def alternatives(self, rid, outcomes, decision, listed=None):
         """Lists a request's outputs under every world of a decision, given as [(world, outcome)] with the world of the
@@ -605,6 +705,19 @@ class Case:
 
         With race set, a notice that may pass the set's latest request while the two orders leave different states
         starts a fork, which join() ends."""
+        key = (bank_of(line), set_of(line))
+        pending = self.pending_vectors(key, deps)
+        used = {world: model.vectors_used for world, model in self.models()}
+        snoops = self.place_notice(kind, core, line, deps, race)
+        if self.fork is not None and None in used:
+            used = {world: used[None] for world in range(len(self.fork[1]))}
+        worlds = [world for world, _ in self.models()]
+        self.vector_hazards(key, pending, used, [(world, Outcome()) for world in worlds])
+        self.note_vectors(key, kind in (PUTS, PUTX) and core < CORES, used, [(world, None) for world in worlds],
+                          {sid for sid, _ in snoops})
+        return snoops
+
+    def place_notice(self, kind, core, line, deps, race):
         self.keep_order()
         key = (bank_of(line), set_of(line))
         opened = self.open_requests.pop(key, None)
@@ -756,6 +869,9 @@ class Case:
             raise ValueError("the worlds of decision %d do not meet again" % self.fork[0])
         self.fork = None
         self.open_requests = {}
+        for event in self.vector_events:
+            event.freed = {None: self.world_value(event.freed, 0, 0)}
+            event.grew = {None: self.world_value(event.grew, 0)}
 
     def snoops(self, produced, origin):
         snoops = []
@@ -786,6 +902,7 @@ class Case:
     def sync(self, idle=16):
         self.records.append("Y %d" % idle)
         self.open_requests = {}
+        self.vector_events = []
 
     def wait(self, cycles):
         self.records.append("W %d" % cycles)
@@ -844,6 +961,7 @@ class Case:
         self.records.append("X 0 0")
         self.model.reset()
         self.open_requests = {}
+        self.vector_events = []
         self.transaction = [0] * 64
 
     def ring_reset(self, low_cycles=6, cut_frame=True):
@@ -2324,8 +2442,8 @@ def stale_notice(case, lines, pattern):
     rid, response, backinv = case.request(GETS, 45, grower)
     if not backinv:
         raise ValueError("the grow after the stale notice found a free slot")
-    case.request(GETX, 44, zone[1])
     case.sync()
+    case.request(GETX, 44, zone[1])
     case.answer(backinv)
     case.sync()
     case.request(GETS, leaving, given)
@@ -2418,20 +2536,26 @@ def case_overflow(seed):
     case.sync()
     stalled_grows(case, 2, 94000)
 
-    # Still full: in every bank a GetX frees a vector and the next lookup of the bank grows into a vector, so each grow
-    # finds the slot that its own bank has just freed or another one
-    pairs = []
+    # Still full: in each bank in turn a GetX reads and frees a vector, and in the next cycle a lookup of another set
+    # grows into a vector. The grow takes the freed slot, or it is served ahead of the free and gets BackInv. A GetS
+    # right behind it tells the two apart, since it is granted or finds the line busy. A GetX and PutX then clear the
+    # line, and a grow fills the slot again.
     for bank in range(BANKS):
         index = next(index for index in range(10, VECTOR_ENTRIES) if bank_of(lines[index]) == bank)
         grower = next(line for line in crowd if bank_of(line) == bank)
         fill_sharers(case, grower, [1, 2])
-        pairs.append((lines[index], final[index], grower))
-    case.sync()
-    for line, sharers, grower in pairs:
-        outsider = next(core for core in range(CORES) if core not in sharers)
-        case.request(GETX, outsider, line)
-        case.request(GETS, 30, grower)
-    case.sync()
+        case.sync()
+        outsider = next(core for core in range(CORES) if core not in final[index])
+        case.request(GETX, outsider, lines[index])
+        rid, response, backinv = case.request(GETS, 30, grower, race=True)
+        case.request(GETS, 31, grower)
+        case.answer(backinv)
+        case.sync()
+        settle_line(case, grower, 32)
+        fill_sharers(case, grower, [1, 2, 47, 30])
+        case.sync()
+    if case.model.vectors_used != VECTOR_ENTRIES:
+        raise ValueError("the grow races leave a slot free")
 
     # One more grow: BackInv, GrantS with no acks, busy until the BackInvAcks
     extra = lines[VECTOR_ENTRIES]
@@ -2445,11 +2569,15 @@ def case_overflow(seed):
     case.request(GETS, 20, extra)
     case.sync()
 
-    # Two grows in one bank with one slot free: the first served gets it
+    # Two grows in one set with one slot free: the first served gets it. The lines share a set, because grows of two
+    # sets may be served in either order.
     case.notice(PUTS, final[0][3], lines[0])
     case.sync()
     spare = [line for line in lines[VECTOR_ENTRIES + 1:VECTOR_ENTRIES + 24] if bank_of(line) == bank_of(lines[0])]
-    first, second = spare[0], spare[1]
+    first = spare[0]
+    second = lines_in(bank_of(first), set_of(first), 1, start=130000)[0]
+    if sum(1 for entry in case.model.banks[bank_of(first)][set_of(first)] if entry.state == "I") < 2:
+        raise ValueError("the set of the two grows has no room for both lines")
     fill_sharers(case, first, scattered[:3])
     fill_sharers(case, second, scattered[:3])
     case.sync()

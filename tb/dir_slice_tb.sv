@@ -331,6 +331,8 @@ module dir_slice_tb;
           count = $sscanf(text, "%s %d %d %d %d %d %d %d", code, id, a, b, c, d, e, f);
           r.code = "A";
           records[index_of[id]].alternative_order = a;
+          if (a > last_order)
+            last_order = a;
           alternative_mask[id].push_back(b);
           alternative_response[id].push_back({1'b0, 1'(e), 6'(f), 6'(d), 15'd0, 3'(c)});
         end
@@ -389,6 +391,8 @@ module dir_slice_tb;
         last_id = r.id;
       if (r.passed_order > last_order)
         last_order = r.passed_order;
+      if (r.order > last_order)
+        last_order = r.order;
       if (r.code == "D" && r.arg0 > last_order)
         last_order = r.arg0;
       if (r.id >= 0)
