@@ -23,7 +23,7 @@ WINDOW = 16
 WORD_BITS = 64              # stored word of an entry or a vector
 VECTOR_CODE_BITS = 55       # bits of a vector's stored word that the code sees
 AHEAD_LIMIT = 256           # records that the testbench's request stream may pass
-PENDING_LOOKUPS = 40        # later lookups of its bank after which a lookup has sent its vector free
+PENDING_REQUESTS = 40       # later requests of its bank after which a lookup has made its vector free
 ALL_CORES = (1 << CORES) - 1
 
 # REGISTERS
@@ -473,7 +473,7 @@ class VectorEvent:
 
     def __init__(self, key, position, outputs, freed, grew):
         self.key = key
-        self.position = position    # lookups of its bank so far, itself included
+        self.position = position    # requests of its bank so far
         self.outputs = outputs
         self.freed = freed          # world -> vectors freed
         self.grew = grew            # world -> grow outcome, None for no grow
@@ -513,7 +513,7 @@ class Case:
         self.history = {}           # request id -> OpenRequest, for the requests that a cut may pass
         self.set_log = {}           # (bank, set) -> [(request id or None, line)] of its requests and Puts
         self.vector_events = []     # recent lookups that freed or grew into a vector, see pending_vectors()
-        self.bank_lookups = [0] * BANKS
+        self.bank_requests = [0] * BANKS
 
     def new_id(self):
         self.next_id += 1
@@ -611,15 +611,16 @@ class Case:
 
     # VECTOR RACES
     # A lookup frees a vector at its protocol action, which can come after the allocation of a later lookup of another
-    # set, also in its own bank, since later lookups pass one that waits for its vector. A lookup still holds back
-    # every later lookup of its bank in the in-flight table or the request buffer until its result has been sent, so
-    # once PENDING_LOOKUPS later lookups of its bank are in, its free has been made.
+    # set, also in its own bank, since later lookups pass one that waits for its vector. The model takes the free as
+    # made once PENDING_REQUESTS later requests of its bank are in. Until a request's result is sent, the later
+    # requests of its bank wait for their results in the in-flight table or the request buffer, and a notice never
+    # waits for requests.
 
     def pending_vectors(self, key, deps):
         """The recent vector events of other sets that a lookup of this set with these dependencies may pass."""
         ordered = {dep for dep in deps if dep is not None}
         return [event for event in self.vector_events if event.key != key and not event.outputs & ordered and
-                self.bank_lookups[event.key[0]] - event.position < PENDING_LOOKUPS]
+                self.bank_requests[event.key[0]] - event.position < PENDING_REQUESTS]
 
     @staticmethod
     def world_value(values, world, default=None):
@@ -643,12 +644,13 @@ class Case:
                                  "free vector")
         return racing
 
-    def note_vectors(self, key, lookup, used, grown, outputs):
+    def note_vectors(self, key, lookup, used, grown, outputs, request=True):
         """Records a lookup that frees or grows into a vector in some world, with its grows given as [(world, grow)]
         and the ids of its outputs."""
         if not lookup:
             return
-        self.bank_lookups[key[0]] += 1
+        if request:
+            self.bank_requests[key[0]] += 1
         models = dict(self.models())
         freed = {}
         grew = {}
@@ -656,9 +658,9 @@ class Case:
             freed[world] = used[world] - models[world].vectors_used + (1 if grow else 0)
             grew[world] = grow
         self.vector_events = [event for event in self.vector_events
-                              if self.bank_lookups[event.key[0]] - event.position < PENDING_LOOKUPS]
+                              if self.bank_requests[event.key[0]] - event.position < PENDING_REQUESTS]
         if any(freed.values()) or any(grow is not None for grow in grew.values()):
-            self.vector_events.append(VectorEvent(key, self.bank_lookups[key[0]], outputs, freed, grew))
+            self.vector_events.append(VectorEvent(key, self.bank_requests[key[0]], outputs, freed, grew))
 
     def alternatives(self, rid, outcomes, decision, listed=None):
         """Lists a request's outputs under every world of a decision, given as [(world, outcome)] with the world of the
@@ -714,7 +716,7 @@ class Case:
         worlds = [world for world, _ in self.models()]
         self.vector_hazards(key, pending, used, [(world, Outcome()) for world in worlds])
         self.note_vectors(key, kind in (PUTS, PUTX) and core < CORES, used, [(world, None) for world in worlds],
-                          {sid for sid, _ in snoops})
+                          {sid for sid, _ in snoops}, request=False)
         return snoops
 
     def place_notice(self, kind, core, line, deps, race):
