@@ -375,7 +375,8 @@ stops taking snoops). So the order of a request and a later notice is free.
      - The first served gets the vector, the other is handled as with no free vector.
    * - A request or notice that frees a vector, and a later sharer add for another set that needs one, no other vector
        free
-     - Order free. The add may be handled as with no free vector.
+     - Order free, also within one bank. The add may be handled as with no free vector. A request or notice whose
+       response or PutAck has been sent has freed its vector.
    * - The response and the snoops of one request
      - Order free between the two channels.
    * - Snoops to one core for one line
