@@ -224,6 +224,12 @@ module dir_overflow_tb;
   int last_op           [PORTS];
   int last_sent         [PORTS];
   bit pair_seen         [4][4];
+  int sent_count        [PORTS];  // requests since reset, to steer a request into a chosen place
+  int deepest           [PORTS];  // most places in use at once
+  bit free_queued       [PORTS];  // a FREE may still be in the port's queue
+  logic [1:0] placed    [PORTS][$];  // operations holding a place, oldest first
+  int read_due          [PORTS];  // sample that must show the answer of a READ whose place was freed
+  int port_fulls        [PORTS];
 
   // reset and random traffic, set by the test program
   bit started       = 1'b0;
@@ -266,6 +272,10 @@ module dir_overflow_tb;
       recent[p] = -1;
       last_sent[p] = -10;
       last_alloc[p] = -10;
+      sent_count[p] = 0;
+      free_queued[p] = 1'b0;
+      placed[p].delete();
+      read_due[p] = -1;
     end
     for (int s = 0; s < SLOTS; s++) begin
       slot_state[s] = VACANT;
@@ -372,6 +382,10 @@ module dir_overflow_tb;
     answer.want_slot = request.want_slot;
     answer.want_full = request.want_full;
     credits[port]--;
+    sent_count[port]++;
+    placed[port].push_back(request.op);
+    if (PLACES - credits[port] > deepest[port])
+      deepest[port] = PLACES - credits[port];
     req_valid[port] = 1'b1;
     req_op[port] = request.op;
     req_slot[port] = 12'(request.slot);
@@ -405,6 +419,7 @@ module dir_overflow_tb;
         drop_owned(port, request.slot);
         released[port].push_back(request.slot);
         released_sent[port].push_back(tick);
+        free_queued[port] = 1'b1;
       end
     endcase
   endtask
@@ -483,9 +498,10 @@ module dir_overflow_tb;
     if (idle && sent == 1 && expected[last_port].size() > 0 && expected[last_port][0].sent == tick)
       expected[last_port][0].alone = 1'b1;
 
-    // An ALLOC is a register read: only ALLOCs of other ports, or an open answer of its own port, may delay it.
+    // An ALLOC is a register read: only ALLOCs of other ports, an open answer of its own port, or a FREE of its
+    // own port ahead of it, may delay it.
     for (int p = 0; p < PORTS; p++) begin
-      if (last_alloc[p] != tick || expected[p].size() != 1)
+      if (last_alloc[p] != tick || expected[p].size() != 1 || free_queued[p])
         continue;
       clear = 1'b1;
       for (int q = 0; q < PORTS; q++) begin
@@ -543,6 +559,7 @@ module dir_overflow_tb;
         fail($sformatf("port %0d ALLOC answer flagged uncorrectable", port));
       if (resp_full[port]) begin
         full_answers++;
+        port_fulls[port]++;
         if (answer.want_full == 0)
           fail($sformatf("port %0d ALLOC sent at %0d answered full, a slot was freed ahead of it", port, answer.sent));
         check_full(answer);
@@ -623,18 +640,28 @@ module dir_overflow_tb;
         fail($sformatf("answer %b or credit %b in reset", resp_valid, credit));
       return;
     end
+    // Places are freed in request order, and a READ's answer follows its credit by exactly one cycle.
     for (int p = 0; p < PORTS; p++) begin
-      if (credit[p] === 1'b1) begin
-        credits[p]++;
-        if (credits[p] > PLACES)
-          fail($sformatf("port %0d credit beyond its %0d places", p, PLACES));
-      end else if (credit[p] !== 1'b0) begin
-        fail($sformatf("port %0d credit unknown", p));
-      end
+      if (read_due[p] == tick && !(resp_valid[p] === 1'b1 && expected[p].size() > 0 && expected[p][0].op == READ))
+        fail($sformatf("port %0d READ not answered in the cycle after its credit", p));
+      if (resp_valid[p] === 1'b1 && read_due[p] != tick && expected[p].size() > 0 && expected[p][0].op == READ)
+        fail($sformatf("port %0d READ sent at %0d answered without its credit in the cycle before", p,
+                       expected[p][0].sent));
       if (resp_valid[p] === 1'b1)
         take_answer(p);
       else if (resp_valid[p] !== 1'b0)
         fail($sformatf("port %0d answer valid unknown", p));
+      if (credit[p] === 1'b1) begin
+        credits[p]++;
+        if (credits[p] > PLACES || placed[p].size() == 0)
+          fail($sformatf("port %0d credit beyond its %0d places", p, PLACES));
+        if (placed[p].pop_front() == READ)
+          read_due[p] = tick + 1;
+        if (credits[p] == PLACES)
+          free_queued[p] = 1'b0;
+      end else if (credit[p] !== 1'b0) begin
+        fail($sformatf("port %0d credit unknown", p));
+      end
       if (expected[p].size() > 0 && tick - expected[p][0].sent > ANSWER_LIMIT)
         fail($sformatf("port %0d request sent at %0d not answered", p, expected[p][0].sent));
     end
@@ -847,6 +874,287 @@ module dir_overflow_tb;
       for (int b = 0; b < 4; b++)
         if (!pair_seen[a][b])
           fail($sformatf("stimulus: operations %0d and %0d never sent back to back", a, b));
+  endtask
+
+  // QUEUE CASES
+  // The other ports read one SRAM in every cycle, so that a port's request to it waits at the head of its queue
+  // while the port's later requests fill the places behind.
+  task automatic crowd(int port, int sram, int count);
+    int slot;
+    for (int q = 0; q < PORTS; q++) begin
+      slot = slot_in(q, sram);
+      if (q != port && slot >= 0)
+        for (int i = 0; i < count; i++)
+          send(q, READ, slot, '0);
+    end
+    cycles(1);
+  endtask
+
+  // The queue's places are used in turn, so the next request of the port goes into the given place.
+  task automatic align(int port, int place);
+    while ((sent_count[port] + waiting[port].size()) % PLACES != place)
+      send(port, READ, any_slot(port), '0);
+    settle();
+  endtask
+
+  function automatic int other_slot(int port, int slot);
+    int found;
+    found = slot_in(port, (slot / 256 + 1) % 4);
+    if (found >= 0)
+      return found;
+    foreach (owned[port][i])
+      if (owned[port][i] != slot)
+        return owned[port][i];
+    return -1;
+  endfunction
+
+  function automatic logic [47:0] marked();
+    return pattern() | 48'h8000_0000_0001;
+  endfunction
+
+  task automatic store_full();
+    int count;
+    count = SLOTS - taken_count();
+    for (int i = 0; i < count; i++)
+      send_alloc(i % PORTS, pattern(), -1, 0);
+    settle();
+    if (taken_count() != SLOTS)
+      fail("store not full again");
+  endtask
+
+  task automatic check_deepest();
+    for (int p = 0; p < PORTS; p++)
+      if (deepest[p] != PLACES)
+        fail($sformatf("stimulus: port %0d never had %0d requests open", p, PLACES));
+  endtask
+
+  // The store is full. A FREE waits for its SRAM behind a READ of its port, with up to two WRITEs and then an
+  // ALLOC behind it. The ALLOC must get the freed slot.
+  task automatic free_ahead_full();
+    int slot;
+    int other;
+    for (int p = 0; p < PORTS; p++)
+      for (int place = 0; place < PLACES; place++)
+        for (int gap = 0; gap < 3; gap++) begin
+          align(p, place);
+          slot = any_slot(p);
+          other = other_slot(p, slot);
+          crowd(p, slot / 256, 8);
+          send(p, READ, slot, '0);
+          send(p, FREE, slot, '0);
+          for (int i = 0; i < gap; i++)
+            send(p, WRITE, other, pattern());
+          send_alloc(p, pattern(), slot, 0);
+          settle();
+        end
+  endtask
+
+  // The store is full and no FREE is ahead of the ALLOC in its port: it is answered full in time, whichever
+  // place holds a FREE that was served before. An ALLOC with a FREE of its port behind it may be answered
+  // either way, but in time.
+  task automatic no_free_ahead_full();
+    int slot;
+    for (int p = 0; p < PORTS; p++)
+      for (int place = 0; place < PLACES; place++)
+        for (int distance = 1; distance < PLACES; distance++) begin
+          align(p, place);
+          slot = any_slot(p);
+          send(p, FREE, slot, '0);
+          settle();
+          send_alloc((p + distance) % PORTS, pattern(), slot, 0);
+          settle();
+          for (int i = 1; i < distance; i++)
+            send(p, READ, any_slot(p), '0);
+          send_alloc(p, pattern(), -1, 1);
+          settle();
+          align(p, place);
+          for (int i = 1; i < distance; i++)
+            send(p, READ, any_slot(p), '0);
+          send_alloc(p, pattern(), -1, -1);
+          send(p, FREE, any_slot(p), '0);
+          settle();
+          store_full();
+        end
+  endtask
+
+  // A READ waits for its SRAM with WRITEs or ALLOCs of its port behind it, and then an ALLOC that has its answer
+  // at once: the answers still come in request order. The READs carry data that no ALLOC answer can show.
+  task automatic read_ahead(bit full);
+    int slot;
+    int other;
+    int held;
+    for (int p = 0; p < PORTS; p++)
+      for (int place = 0; place < PLACES; place++)
+        for (int gap = 0; gap < 5; gap++) begin
+          held = owned[p].size();
+          slot = any_slot(p);
+          other = other_slot(p, slot);
+          send(p, WRITE, slot, marked());
+          align(p, place);
+          crowd(p, slot / 256, 8);
+          send(p, READ, slot, '0);
+          for (int i = 0; i < gap; i++)
+            if (gap < 3 || i == 1)
+              send(p, WRITE, other, pattern());
+            else
+              send_alloc(p, pattern(), -1, full ? 1 : 0);
+          send_alloc(p, pattern(), -1, full ? 1 : 0);
+          settle();
+          for (int i = held; i < owned[p].size(); i++)
+            send(p, READ, owned[p][i], '0);
+          while (owned[p].size() > held)
+            send(p, FREE, owned[p][owned[p].size() - 1], '0);
+        end
+    settle();
+  endtask
+
+  // READs behind WRITEs of the same slot, four requests open on every port, all ports on one SRAM
+  task automatic read_behind_write();
+    int slots [PORTS];
+    for (int sram = 0; sram < 4; sram++)
+      for (int round = 0; round < 8; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          slots[p] = slot_in(p, sram);
+          if (slots[p] < 0)
+            slots[p] = any_slot(p);
+        end
+        for (int p = 0; p < PORTS; p++)
+          case ((round + p) % 4)
+            0: begin
+              send(p, WRITE, slots[p], marked());
+              send(p, READ, slots[p], '0);
+              send(p, WRITE, slots[p], marked());
+              send(p, READ, slots[p], '0);
+            end
+            1: begin
+              send(p, READ, slots[p], '0);
+              send(p, WRITE, slots[p], marked());
+              send(p, WRITE, slots[p], marked());
+              send(p, READ, slots[p], '0);
+            end
+            2: begin
+              send(p, WRITE, slots[p], marked());
+              send(p, READ, other_slot(p, slots[p]), '0);
+              send(p, READ, slots[p], '0);
+              send(p, READ, slots[p], '0);
+            end
+            default: begin
+              send(p, WRITE, slots[p], marked());
+              send_alloc(p, pattern(), -1, -1);
+              send(p, READ, slots[p], '0);
+              send(p, WRITE, slots[p], marked());
+            end
+          endcase
+        settle();
+      end
+  endtask
+
+  // Every port sends four of READ on a shared SRAM, READ on its own SRAM and ALLOC, in every order, behind the
+  // FREEs of its previous round.
+  task automatic answer_order();
+    int code;
+    int kind;
+    int held [PORTS];
+    int shared_slot [PORTS];
+    int own_slot [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = owned[p].size();
+      shared_slot[p] = slot_in(p, 0);
+      own_slot[p] = slot_in(p, 1 + p % 3);
+      if (shared_slot[p] < 0 || own_slot[p] < 0)
+        fail("stimulus: port without slots in the SRAMs of the order test");
+      send(p, WRITE, shared_slot[p], marked());
+      send(p, WRITE, own_slot[p], marked());
+    end
+    for (int round = 0; round < 81; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        code = (round + 27 * p) % 81;
+        for (int i = 0; i < 4; i++) begin
+          kind = code % 3;
+          code /= 3;
+          if (kind == 0)
+            send(p, READ, shared_slot[p], '0);
+          else if (kind == 1)
+            send(p, READ, own_slot[p], '0);
+          else
+            send_alloc(p, pattern(), -1, 0);
+        end
+      end
+      cycles(8);
+      for (int p = 0; p < PORTS; p++)
+        while (owned[p].size() > held[p])
+          send(p, FREE, owned[p][owned[p].size() - 1], '0);
+    end
+    settle();
+  endtask
+
+  // The store is full. Ports free a slot and allocate, some behind a READ that waits, while others only
+  // allocate, so that the freed slots are the only ones to be had. An ALLOC waits for the FREE ahead of it in its
+  // port, so when it is answered full, another port's ALLOC has taken the freed slot.
+  task automatic near_full();
+    int role [PORTS];
+    int freed [PORTS];
+    int fulls [PORTS];
+    int slot;
+    for (int round = 0; round < 64; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        role[p] = below(4);
+        freed[p] = -1;
+        fulls[p] = port_fulls[p];
+      end
+      crowd(-1, below(4), 2);
+      for (int p = 0; p < PORTS; p++) begin
+        slot = any_slot(p);
+        if (role[p] == 3)
+          send(p, READ, slot, '0);
+        if (role[p] == 1 || role[p] == 3) begin
+          send(p, FREE, slot, '0);
+          send_alloc(p, pattern(), -1, -1);
+          freed[p] = slot;
+        end
+        if (role[p] == 2)
+          send_alloc(p, pattern(), -1, -1);
+      end
+      settle();
+      for (int p = 0; p < PORTS; p++)
+        if (freed[p] >= 0 && port_fulls[p] != fulls[p] && slot_state[freed[p]] != TAKEN)
+          fail($sformatf("port %0d ALLOC behind its FREE of slot %0d answered full, and no port took the slot",
+                         p, freed[p]));
+      store_full();
+    end
+  endtask
+
+  task automatic thin(int keep);
+    int list [$];
+    int kept [4];
+    for (int p = 0; p < PORTS; p++) begin
+      list = owned[p];
+      kept = '{0, 0, 0, 0};
+      foreach (list[i])
+        if (kept[list[i] / 256] < keep)
+          kept[list[i] / 256]++;
+        else
+          send(p, FREE, list[i], '0);
+    end
+    settle();
+  endtask
+
+  task automatic queue_cases();
+    // store full, every port with slots in every SRAM
+    fill(270);
+    mix(40);
+    free_ahead_full();
+    no_free_ahead_full();
+    read_ahead(1'b1);
+    near_full();
+
+    // store mostly free
+    thin(24);
+    read_ahead(1'b0);
+    read_behind_write();
+    answer_order();
+    read_all();
+    check_deepest();
   endtask
 
   // TESTS
@@ -1073,8 +1381,7 @@ module dir_overflow_tb;
       send_alloc(p, pattern(), -1, 0);
     settle();
     empty_all();
-    fill(270);
-    read_all();
+    queue_cases();
     empty_all();
   endtask
 
