@@ -53,8 +53,9 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
 # UNIT BENCH
-# The slice's testbench reaches the overflow only through the banks, which wait for every answer, so the
-# partition's own ports are also driven directly: two requests a port, all ports at once, every slot and bit.
+# The slice's testbench reaches the overflow only through the banks, which keep at most four requests open a
+# port and send them in lookup order, so the partition's own ports are also driven directly: four requests a
+# port in mixed orders, all ports at once, every slot and bit.
 [[extra_bench]]
 top = "dir_overflow_tb"
 files = ["tests/dir_overflow_tb.sv"]
