@@ -211,6 +211,7 @@ module dir_bank (
     logic              s5_error;
     logic              s5_full;
     logic [11:0]       s5_slot;
+    logic              s5_unsent;    // allocation not yet sent to the overflow
 
     // PIPELINE CONTROL
     // A lookup waits while an older lookup to its set has not yet put its words in the write queues.
@@ -226,6 +227,7 @@ module dir_bank (
     logic        place_free;
     logic        place_ready;
     logic        place_waiting;
+    logic        place_allocating;
     logic        place_same_set;
     logic        order_room;
     logic        order_admit;
@@ -240,6 +242,9 @@ module dir_bank (
     logic [3:0]  queue_full;
     logic        drain_first;
     logic [2:0]  vector_waiting;
+    logic        vector_clear;
+    logic        vector_idle;
+    logic        s5_send;
     logic        sweeping;
     logic [7:0]  sweep_address;
 
@@ -251,9 +256,9 @@ module dir_bank (
     // lookup wants E6. A parked lookup goes back to E6 ahead of the lookup at E5: a read one cycle before its
     // answer, when the credit of its read shows that the answer comes next, so that it completes as if it had
     // stayed, and any other lookup once its answer is in. A lookup back from a place is the oldest one that waits,
-    // so it never parks again.
+    // so it never parks again. An allocation not yet sent holds E6 and never parks.
     assign reload_early = place_open && read_next && (s5_first ? (s5_reloaded && answer_now) : !answer_valid);
-    assign s5_park      = s5_valid && s5_wait && !s5_reloaded && !answer_now
+    assign s5_park      = s5_valid && s5_wait && !s5_reloaded && !s5_unsent && !answer_now
                        && (s4_valid || place_ready || reload_early) && (place_free || place_ready || reload_early);
     assign s5_free      = !s5_valid || s5_go || s5_park;
     assign reload       = (place_ready || reload_early) && s5_free;
@@ -596,6 +601,7 @@ module dir_bank (
             s5_valid    <= 1'b0;
             s5_wait     <= 1'b0;
             s5_reloaded <= 1'b0;
+            s5_unsent   <= 1'b0;
         end else begin
             s5_valid <= s4_move || reload || (s5_valid && !s5_go && !s5_park);
             if (reload) begin
@@ -610,6 +616,13 @@ module dir_bank (
             end else if (s4_move) begin
                 s5_reloaded <= 1'b0;
             end
+            if (reload) begin
+                s5_unsent <= 1'b0;
+            end else if (s4_move) begin
+                s5_unsent <= match_allocate && !vector_idle;
+            end else if (s5_send) begin
+                s5_unsent <= 1'b0;
+            end
         end
         if (!rst) begin
             assert (!checking || (!answer_valid || place_waiting || s5_first))
@@ -618,6 +631,10 @@ module dir_bank (
             else $error("lookup back from a place without its answer");
             assert (!checking || !(s5_go && !s5_reloaded && !order_direct && !order_room))
             else $error("result order overflow");
+            assert (!checking || !(answer_now && s5_unsent))
+            else $error("vector answer for an allocation not yet sent");
+            assert (!checking || !(s5_send && s4_move))
+            else $error("allocation sent from E6 beside a fetch at E5");
         end
     end
 
@@ -665,6 +682,7 @@ module dir_bank (
         .check_hit    (place_same_set),
         .free         (place_free),
         .waiting      (place_waiting),
+        .allocating   (place_allocating),
         .head_ready   (place_ready),
         .head_open    (place_open),
         .head_frame   (place_frame),
@@ -676,10 +694,24 @@ module dir_bank (
     );
 
     // VECTOR PORT
+    // An allocation goes to the overflow only when it leaves at once and nothing of this bank ahead of it there
+    // can delay its answer, so that the grow round trip is the slot claim and at most one read at the head of the
+    // overflow queue. A grow that finds the port busy at E5 moves to E6 unsent, holds it, and sends its allocation
+    // from there once the port is clear.
     logic        update_valid;
     logic [1:0]  update_op;
     logic [11:0] update_slot;
     logic [47:0] update_data;
+    logic [47:0] s5_sharers;
+
+    assign vector_idle = vector_clear && !place_allocating && !(s5_valid && s5_allocate && s5_wait && !s5_unsent);
+    assign s5_send     = s5_unsent && vector_idle;
+
+    always_comb begin
+        for (int index = 0; index < 48; index++) begin
+            s5_sharers[index] = s5_old[index] || (s5_core == 6'(index));
+        end
+    end
 
     dir_bank_vector_port u_vector_port (
         .clk          (core_clk),
@@ -690,11 +722,12 @@ module dir_bank (
         .update_op    (update_op),
         .update_slot  (update_slot),
         .update_data  (update_data),
-        .fetch_valid  (s4_move && (match_read || match_allocate)),
-        .fetch_op     (match_allocate ? VECTOR_ALLOC : VECTOR_READ),
-        .fetch_slot   (match_allocate ? 12'd0 : match_field[11:0]),
-        .fetch_data   (match_allocate ? match_allocate_sharers : 48'd0),
+        .fetch_valid  (s5_send || (s4_move && (match_read || (match_allocate && vector_idle)))),
+        .fetch_op     ((s5_unsent || match_allocate) ? VECTOR_ALLOC : VECTOR_READ),
+        .fetch_slot   ((s5_unsent || match_allocate) ? 12'd0 : match_field[11:0]),
+        .fetch_data   (s5_unsent ? s5_sharers : (match_allocate ? match_allocate_sharers : 48'd0)),
         .waiting      (vector_waiting),
+        .clear        (vector_clear),
         .read_next    (read_next),
         .req_valid    (vec_req_valid),
         .req_op       (vec_req_op),

@@ -13,6 +13,7 @@ module dir_bank_vector_port (
     input  logic [11:0] fetch_slot,
     input  logic [47:0] fetch_data,
     output logic [2:0]  waiting,
+    output logic        clear,      // a fetch sent now has nothing of this bank ahead that delays its answer
     output logic        read_next,  // the answer register holds a read answer in the next cycle
     output logic        req_valid,
     output logic [1:0]  req_op,
@@ -40,6 +41,7 @@ module dir_bank_vector_port (
 
     localparam logic [1:0] VECTOR_ALLOC = 2'd0;
     localparam logic [1:0] VECTOR_READ  = 2'd1;
+    localparam logic [1:0] VECTOR_FREE  = 2'd3;
 
     // One credit for each place of the overflow port's request queue.
     localparam int CREDIT_BITS = 2;
@@ -59,21 +61,19 @@ module dir_bank_vector_port (
     logic        push_update;
     logic        push_fetch;
     logic [2:0]  pushes;
-    logic        read_first;
     logic        req_next;
 
     assign update = {update_op, update_slot, update_data};
     assign fetch  = {fetch_op, fetch_slot, fetch_data};
 
     // SEND CHOICE
-    // An update comes from the older lookup and goes out ahead of an allocation made in the same cycle, which may
-    // need the slot that the update frees. A read goes first, because its lookup waits for the answer and no update
-    // of another lookup can touch its slot.
-    assign read_first  = fetch_valid && (fetch_op == VECTOR_READ);
+    // A fetch goes out ahead of an update made in the same cycle. The update comes from an older lookup of another
+    // set, because a lookup never meets an older one of its set at E5 and E6, and the bank sends an allocation only
+    // when nothing of its own is ahead in the overflow.
     assign send        = credits != '0;
     assign send_queue  = send && (waiting != 3'd0);
-    assign send_update = send && (waiting == 3'd0) && update_valid && !read_first;
-    assign send_fetch  = send && (waiting == 3'd0) && fetch_valid && (!update_valid || read_first);
+    assign send_update = send && (waiting == 3'd0) && update_valid && !fetch_valid;
+    assign send_fetch  = send && (waiting == 3'd0) && fetch_valid;
     assign req_next    = send_queue || send_update || send_fetch;
     assign push_update = update_valid && !send_update;
     assign push_fetch  = fetch_valid && !send_fetch;
@@ -92,10 +92,10 @@ module dir_bank_vector_port (
     // QUEUE
     always_ff @(posedge clk) begin
         if (push_update) begin
-            queue[(push_fetch && read_first) ? tail + 2'd1 : tail] <= update;
+            queue[push_fetch ? tail + 2'd1 : tail] <= update;
         end
         if (push_fetch) begin
-            queue[(push_update && !read_first) ? tail + 2'd1 : tail] <= fetch;
+            queue[tail] <= fetch;
         end
     end
 
@@ -113,17 +113,20 @@ module dir_bank_vector_port (
         end
     end
 
-    // SENT READS
+    // SENT READS AND FREES
     // The overflow frees its places in the order of the requests, and a read frees its place as it starts its
     // answer, which reaches the answer register one cycle after the credit register. One flag for each credit
-    // out marks the reads.
+    // out marks the reads, another the frees.
     logic [CREDITS-1:0]     sent_read;
+    logic [CREDITS-1:0]     sent_free;
     logic [CREDIT_BITS-1:0] sent_head;
     logic [CREDIT_BITS-1:0] sent_tail;
+    logic [CREDIT_BITS:0]   held;  // reads and frees out
 
     always_ff @(posedge clk) begin
         if (req_next) begin
             sent_read[sent_tail] <= sent[61:60] == VECTOR_READ;
+            sent_free[sent_tail] <= sent[61:60] == VECTOR_FREE;
         end
     end
 
@@ -131,13 +134,24 @@ module dir_bank_vector_port (
         if (rst) begin
             sent_head <= '0;
             sent_tail <= '0;
+            held      <= '0;
         end else begin
             sent_head <= sent_head + CREDIT_BITS'(credit);
             sent_tail <= sent_tail + CREDIT_BITS'(req_next);
+            // READ and FREE are the ops with bit 0 set
+            held      <= held + (CREDIT_BITS + 1)'(req_next && sent[60])
+                       - (CREDIT_BITS + 1)'(credit && (sent_read[sent_head] || sent_free[sent_head]));
         end
     end
 
     assign read_next = credit && sent_read[sent_head];
+
+    // An allocation's answer waits for every older read and unanswered allocation of its port, and its full
+    // verdict for every older FREE, while older writes delay neither. So a fetch is clear when it leaves at once
+    // with no read or FREE out, or only one read that is the oldest request out and so stands at the head of the
+    // overflow queue. The bank checks for unanswered allocations itself.
+    assign clear = send && (waiting == 3'd0)
+                && ((held == '0) || ((held == (CREDIT_BITS + 1)'(1)) && sent_read[sent_head]));
 
     // PORT REGISTER
     always_ff @(posedge clk) begin

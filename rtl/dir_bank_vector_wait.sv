@@ -20,6 +20,7 @@ module dir_bank_vector_wait #(
     output logic                  check_hit,
     output logic                  free,
     output logic                  waiting,
+    output logic                  allocating,     // a parked allocation waits for its answer
     output logic                  head_ready,
     output logic                  head_open,      // the head is the oldest lookup whose answer is open
     output logic [FRAME_BITS-1:0] head_frame,
@@ -40,6 +41,7 @@ module dir_bank_vector_wait #(
     logic [PLACES-1:0][FRAME_BITS-1:0] frame;
     logic [PLACES-1:0][47:0]           old;
     logic [PLACES-1:0]                 listed;
+    logic [PLACES-1:0]                 allocate;
     logic [PLACES-1:0]                 error;
     logic [PLACES-1:0]                 full;
     logic [PLACES-1:0][11:0]           slot;
@@ -118,6 +120,7 @@ module dir_bank_vector_wait #(
         assign frame[place]  = stored_frame;
         assign old[place]    = stored_old;
         assign listed[place] = stored_listed;
+        assign allocate[place] = stored_frame[ALLOCATE];
         assign error[place]  = stored_error;
         assign full[place]   = stored_full;
         assign slot[place]   = stored_slot;
@@ -163,6 +166,7 @@ module dir_bank_vector_wait #(
     assign check_hit   = |same_set;
     assign free        = !valid[tail];
     assign waiting     = |(valid & open);
+    assign allocating  = |(valid & open & allocate);
     assign head_ready  = valid[head] && !open[head];
     assign head_open   = valid[head] && open[head];
     assign head_frame  = frame[head];
