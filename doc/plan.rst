@@ -252,10 +252,15 @@ The bank starts its lookups in order, one a cycle.
   that waits for the overflow in a waiting place, and then merges the queued words.
 - Each SRAM has a write queue. Queued writes go to the SRAMs in cycles without a read, up to four at once (one for each
   SRAM), and a lookup merges any queued write to its set.
-- A lookup that needs its vector sends its read or allocation at E5 and waits at E5 for the answer. When the lookup
-  behind it reaches tag compare, or a parked lookup is due back, it parks in one of two waiting places, which keep its
-  E5 registers and its answer (653 bits), and the lookups behind it go on. Answers come in the order of the requests
-  and go to the oldest lookup that waits.
+- A lookup that needs its vector sends its read at E5, or its allocation at E5 when the vector port is clear, and waits
+  at E5 for the answer. When the lookup behind it reaches tag compare, or a parked lookup is due back, a lookup whose
+  request has been sent parks in one of two waiting places, which keep its E5 registers and its answer (653 bits), and
+  the lookups behind it go on. Answers come in the order of the requests and go to the oldest lookup that waits.
+- An allocation is sent only when it leaves at once and nothing of the bank ahead of it in the overflow can delay its
+  answer: a credit is held, no request waits in the vector port, no allocation of the bank waits for its answer, no
+  FREE of the bank holds an overflow place, and no read holds one unless it is the oldest request out. A grow that finds
+  the port not clear moves into the E5 registers unsent, holds them without parking, and sends its allocation in the
+  first clear cycle. Parked lookups ahead of it take their answers in their places and go back after it completes.
 - A parked read goes back to the E5 registers in the cycle before its answer, because its credit reaches the bank one
   cycle ahead of the answer, so it completes at E10 as if it had stayed. A parked allocation goes back once its answer
   has arrived. A lookup back from a place goes ahead of the lookup at tag compare and never parks again.
@@ -271,10 +276,10 @@ The bank starts its lookups in order, one a cycle.
 - Each SRAM's write queue holds 8 words. A new word for a set that is already queued replaces the queued one. A lookup
   waits at E5 while a queue that it may write is full. When a write queue is full, the lookups give up the SRAMs for one
   cycle and every queue drains one word.
-- Reads and allocations go to the overflow at E5, writes and frees at E6, behind any request still queued for a
-  credit. A read leaves ahead of a write or free made in the same cycle, because its lookup waits for the answer, and
-  a write or free ahead of an allocation made in the same cycle, which may need the slot that it frees. A read or
-  allocation can leave ahead of the write or free of an older lookup in a waiting place, which is for another set.
+- Reads go to the overflow at E5 and allocations at E5 or from the held E5 registers, writes and frees at E6, behind
+  any request still queued for a credit. A read or allocation leaves ahead of a write or free made in the same cycle,
+  which is for another set, because a lookup never meets an older lookup of its set at E5 and E6. A read or allocation
+  can also leave ahead of the write or free of an older lookup in a waiting place, which is for another set.
 - A victim list of 8 entries holds the victims of the replacement race. An entry lives until its window has closed
   and every lookup that it counts has passed tag compare. Lookups pass tag compare in arrival order, so a replacement
   whose entry is alive has its result still in the bank, or loaded it into the result register no more than two edges
@@ -288,8 +293,11 @@ The bank starts its lookups in order, one a cycle.
 - An armed injection is held with its position. A word that carries it drains alone, and a newly armed injection waits
   to enter the write queues until the queued one has been written.
 - After reset the bank writes zeros to every address of its four SRAMs (256 cycles) and then raises ``init_done``.
-- An assertion holds the grow round trip: an allocation's answer arrives at most 9 cycles after the lookup requests it
-  at E5, including any wait in the vector port's queue.
+- The grow round trip is at most 7 cycles from the bank's request. The request reaches the overflow queue 2 cycles
+  later, a read at the head of that queue is granted meanwhile, the slot claim loses to each other port at most once,
+  and the answer reaches the bank 2 cycles after the claim. An assertion holds it to 9 cycles from the allocation's
+  entry into the vector port. A grow that holds or parks completes later than 13 cycles after its request, which
+  happens only with another lookup in its bank.
 
 Overflow partition (dir_overflow)
 ---------------------------------
