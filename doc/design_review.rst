@@ -29,7 +29,7 @@ First review
        is dropped, so the line waits for ever.
      - serious
      - The in-flight table is the ordering point for requests. PutS and PutX go to the bank, which serves them in order
-       with the lookups, so they never need the busy state to be visible at the top.
+       with the lookups of their set, so they never need the busy state to be visible at the top.
      - pipeline model; ``races`` (notice and request one cycle behind a request that makes the line busy)
    * - DR-3
      - With snoop credits at zero, result queues fill, the bank stops, notices stop behind it, and the BackInvAck that
@@ -125,7 +125,7 @@ Second review
      - PutS notices that wait at the top for a busy line fill the notice buffer, and the BackInvAcks behind them never
        arrive.
      - serious
-     - PutS and PutX never wait at the top: the bank serves them in order (see DR-2), so a busy line holds back only
+     - PutS and PutX never wait at the top: the bank serves them in order with the lookups of their set (see DR-2), so a busy line holds back only
        requests.
      - ``putack`` (many PutS to a line that awaits BackInvAck)
    * - DR-17
@@ -231,3 +231,63 @@ bit resolve one ``ring_clk`` cycle late (``make cdc-sim``), and then fixed.
        ring's synchronized core reset always comes first, and the counters read 0 while it is high.
      - ``make cdc-sim``: four seeds, 1,053 reads, 96 of them across a core reset. Before the fix 13 reads returned a
        mix (for example 0x00b8 where 0x00aa or 0 were allowed), and with only one half of the fix 8 or 12 did.
+
+Review of the waiting places
+----------------------------
+
+The bank was changed so that a lookup that waits for its vector no longer stops the bank: it parks in a waiting place,
+results leave through a result order, the overflow port has four places, the top's result queue eight, and a request
+waits behind every earlier request for its line. The changed plan was reviewed against the requirements in the same
+way, and the message model was extended to the BackInv to all cores. DR-26 comes from the model, the others from the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - A double-bit vector error sends BackInv to every core. A core whose GetS the mesh stop still holds answers it,
+       and the slice then serves the GetS from memory and lists the core, which uses the data once and keeps nothing.
+       Every later GetS of that core for the line is answered Retry, since a listed requester is.
+     - serious
+     - A core that used the data of a GetS once sends PutS for the line before it requests it again. The slice removes
+       the listed core or finds the PutS stale.
+     - message model (its invariant fails without the rule); ``ecc`` (a held GetS meets the broadcast BackInv)
+   * - DR-27
+     - Three lookups of one bank in consecutive cycles: two vector reads of one SRAM and then a grow. With the other
+       banks queued on that SRAM, the grow's allocation waits behind both reads in the overflow port and is answered
+       10 cycles after the bank's request, over the 9 of the requirement.
+     - serious
+     - An allocation is sent only when nothing of its bank ahead of it in the overflow can delay its answer. A grow
+       that finds the port busy holds E5 unsent until then. The round trip is at most 7 cycles.
+     - assertion in ``dir_bank`` (9 cycles from the request), every run
+   * - DR-28
+     - A grow that parks goes back only after its answer has arrived, so with another lookup behind it its response
+       comes 15 cycles after the request, over 13.
+     - minor
+     - None in the RTL: parking needs another lookup in the bank, which is contention (DR-29). Grows that could not
+       park kept the workload under 0.99 requests a cycle.
+     - ``latency`` (13 cycles uncontended)
+   * - DR-29
+     - A request behind a vector lookup of its bank waits for that result in the result order, and two banks' results
+       can meet at one output, so "no conflict in the table or the set" does not give 9 or 13 cycles.
+     - minor
+     - The interface's uncontended latency is for a slice with no other traffic, and it says what delays a result.
+     - ``latency``
+   * - DR-30
+     - An entry injection is armed, then a vector lookup and a lookup of another set follow. The second passes the
+       first and takes the injection, where "the next changing request" reads as the first.
+     - minor
+     - The interface leaves free which of the lookups in a bank together takes the injection.
+     - ``ecc``
+   * - DR-31
+     - The store is full. A FREE of port 0 is granted, and another port's waiting allocation claims the slot before
+       port 0's allocation behind the FREE, which is answered full.
+     - minor
+     - The plan says that another port's allocation can claim a freed slot first. Banks are order free.
+     - overflow bench, ``fill`` (near-full store)
