@@ -688,8 +688,48 @@ outlines.
      - not run
      - 
      - 
+   * - r24
+     - ``dir_bank``, waiting places (commit 2f1afac), ``make -j4 signoff``, 8 threads
+     - global route (stopped in detailed route)
+     - +38.9 (flow, global route)
+     - 0
+     - +10.0 (flow)
+     - 
+     - not run
+     - 55,715
+     - 7,794.2
+   * - r24
+     - ``dir_overflow``, four places a port (commit 2f1afac), 6 threads
+     - detailed route, finish
+     - +28.6 (flow, global route)
+     - 0
+     - +4.4 (flow)
+     - 
+     - 0 (router)
+     - 20,782
+     - 2,650.3
+   * - r24
+     - ``dir_slice``, on the partitions' views of r24 (commit 2f1afac), 8 threads
+     - tree (stopped in global route)
+     - -42.5 (flow, after the tree's repair)
+     - 
+     - +9.9 (flow)
+     - 
+     - not run
+     - 46,771
+     - 6,712.8
+   * - r25
+     - all levels, ``make -j4 signoff`` of commit 8f4d399 (overflow kept from r24 up to its route)
+     - running: overflow ECO, bank tree, slice placement (setup -40.4 ps after the placement repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Runs r01 to r05 and r07 to r23 each have a record beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r25 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -21,6 +21,10 @@ every later slice run uses), or r22 and r22d (`runs/r22_fitted_lane_balance.rst`
 from synthesis on the partitions of r20a, its two repair rounds and the last ECO round of commit 54b0ab0, judged by
 full sign-off runs and the own checks). Both partitions are signed off, again in r20a with the same figures.
 
+These layout figures are of the RTL of commit 4f93053. The RTL has changed since at every level (Status), and its
+layout (run r25) has not reached sign-off, so the design at this commit is not signed off. The rows marked HEAD come
+from the testbench and the protocol models on the current RTL, in `make function` and `make model` of commit 7739b94.
+
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
 have one operating condition (tt_1.0_25.0), so the constraints time them on it with their delays derated by 10%, early
@@ -31,9 +35,9 @@ and late, at both corners.
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
 | Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
-| Throughput | at least 0.99 requests a cycle | 0.9953 | testbench, workload run |
-| Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 | testbench, latency run |
-| Grow round trip | 9 cycles | assertion in `dir_bank`, never fired in the twelve runs | testbench |
+| Throughput | at least 0.99 requests a cycle | 0.9902 on full sets with replacements and shared vectors; vector window 0.9915, replacement window 1.0 (HEAD) | testbench, workload run |
+| Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
+| Grow round trip | 9 cycles | at most 7 cycles from the bank's request by the plan's count; the assertion in `dir_bank`, which counts from the request, never fired in the twelve runs (HEAD) | testbench |
 | Clock insertion | 595 ps | 558.6 ps at SS (r22, r22d) | `make flat-clocks` |
 | Skew | 80 ps in a partition, 100 ps across the slice | flat at SS (r22d): banks 65.9 to 66.1 ps, overflow 52.9 ps, across the slice 85.1 ps; at FF 78.7 ps across the slice, insertion 403.5 ps | `make flat-clocks` |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
@@ -41,7 +45,7 @@ and late, at both corners.
 | Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97% (r16), slice 5.19% (4,569 buffers, 54 of them from the last ECO round) (r22d) | `make final-checks` |
 | SLVT | at most 35% of cells | bank 13.32%, overflow 26.39% (r16), slice 14.27% (r22d) | `make final-checks` |
 | Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
-| Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins) | r06, r04 |
+| Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins); the bank of the current RTL 58.1% at placement (r25, not met) | r06, r04, `make bank-check` on r25 |
 | Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r13 |
 | Pins | mesh north in the written order, west and east lists | floorplan check passes at every level | `make final-checks`, r13 |
 | Layers | partitions' signals M2 to M5 and supply straps M6, top M7, power M8 and M9 | no partition wire above M6, no top wire above M7 | `make final-checks`, r13 |
@@ -50,15 +54,30 @@ and late, at both corners.
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level | r13 sign-off |
-| Protocol models | no error, under 5 minutes each | message 112 s, pipeline 250 s, no error | `make model`, r08 |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
+| Protocol models | no error, under 5 minutes each | message 103 s on 4 threads, no error (HEAD); pipeline 250 s, no error, of the bank pipeline before the waiting places (r08), not yet updated to them | `make model` |
 
 ## Status
 
 Figures below come from the runs that they name; the slice's sign-off figures from the run of commit e5b3684 on
-r22d's results.
+r22d's results, and the figures of the current RTL from commit 7739b94.
 
-The slice is signed off in run r22d: its full sign-off run on commit e5b3684 gives SIGNOFF PASS, 29 checks passed (not
+The design at this commit is not signed off. Its RTL differs from the signed-off layout's (commit 4f93053) at every
+level:
+
+- the bank parks a lookup that waits for its vector in one of two waiting places and lets later lookups go on, with
+  its results in lookup order, and sends an allocation only when nothing of its bank ahead of it in the overflow can
+  delay its answer;
+- the overflow port has four request places per bank, and the top's result queue eight places per bank;
+- a request waits behind every earlier request for its line, busy or not, and a replacement voids the in-flight
+  compare only for its request's line and victim line;
+- the slice's shift mode times `scan_en`, and a core that used the data of a GetS once sends PutS for the line.
+
+On this RTL the testbench meets the throughput goal on full sets with replacements and shared vectors (0.9902
+requests a cycle) and on each of its held windows, and the function checks pass at every level. The changed plan was
+reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 (`runs/r24_waiting_places.rst`), which was running when this commit was made: the overflow partition in its ECO stage, the bank in its tree stage (its placement passes the floorplan check at 58.1% utilization), and the slice in placement (setup -40.4 ps after the placement repair, against +32.9 ps in r24 on the bank without the grow fix).
+
+Up to that change, the slice was signed off in run r22d: its full sign-off run on commit e5b3684 gives SIGNOFF PASS, 29 checks passed (not
 applicable: frozen, antenna, rebuilt, faults, record), and `runs/signoff.csv` holds its figures. Run r22
 (`runs/r22_fitted_lane_balance.rst`) rebuilt the slice from synthesis with the flow of commit eb6c03a, on the
 partitions of r20a, with the tree script's balance on clock wire settings fitted to r21b's routed slice. Flat at SS
@@ -117,6 +136,12 @@ Closed:
   extracted wires, with only the changed cells' nets and their neighbours' routed again
 - the partitions' hand-off views (LEF with the partitions' own M6 shapes, Liberty one corner a session, netlist, SPEF,
   GDS) from the final databases (`make slice-parts`), and the slice's assembled GDS
+- on the current RTL: requests for one line in acceptance order, also while the line is busy; the in-flight
+  compare void only for the two lines that a replacement changes; bank lookups that pass a lookup waiting for its
+  vector; the grow round trip counted from the bank's request; the core's PutS after a GetS's data used once, with
+  the message model extended to the BackInv to all cores; `scan_en` timed in the slice's shift mode. Each has a
+  testbench case or model check that fails on commit 4f93053 (`races`, the workload run's three windows, `ecc`, the
+  message model's invariant), and all pass at commit 7739b94
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
   simulation (`make reset-sim`), the error counters' crossing simulation (`make cdc-sim`, also in CI), floorplan,
   scan, hold-buffer and SLVT checks (`make final-checks`), flat timing and the flat clock report (`make
@@ -144,6 +169,23 @@ Closed:
 
 Open:
 
+- The layout of the current RTL (run r25) and its sign-off at every level, the own checks and the flat reports. Until
+  they pass, the signed-off layout r22d is of commit 4f93053's RTL, and every layout figure above is of that design.
+- The throughput on full sets (0.9902) and in the vector window (0.9915) is within 0.002 of the goal, so a small
+  change in the traffic or the RTL can move it below.
+- The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
+  for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
+- At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
+  overflow's own bench catches 96.7% and 100%, but counts only as an extra bench.
+- The pipeline model (`model/pipeline.m`) is of the bank before the waiting places and of the top's old request
+  decision, so it checks neither the waiting places and the result order nor the wait behind an earlier request for
+  the line.
+- The bank of the current RTL starts at 58.1% utilization at placement, against the plan's 53% (the floorplan check's
+  window of 48 to 60% passes), since the waiting places and the result order add about 1,900 flip-flops a bank.
+- The slice's placement on the final bank's views read setup -40.4 ps after the placement repair in r25, against
+  +32.9 ps in r24; the paths have not been read.
+- A grow that parks, or holds E5 for a busy vector port, is answered later than 13 cycles; the interface counts that
+  as contention (DR-28).
 - `make -j4 signoff` with the slice's three ECO rounds has not run as one command: r22d's rounds ran by hand on r22's
   work folder (the second with `make slice-eco ECO_INPUT=6_1_fill`, the last with the steps of `make
   slice-eco-fix-steps`), and r22 itself was built from synthesis in its own checkout of commit eb6c03a. The last
@@ -171,17 +213,16 @@ Open:
   catch the in-flight table's `hold` reset value, the ring node's `~core_rst_seen` term of the error count (a
   counter read past 16,384), the overflow arbiter's `ahead` term, the used-bit rule of way 4, the bank's write-word
   condition and its `is_request` term; each was seen to fail its run with the mutant applied by hand to a copy of
-  the RTL. These survivors are left, each because no input sequence reaches it (reasoned from the RTL, not proved by
-  a tool): the victim list's entries 6 and 7 (`rtl/dir_bank_victim_list.sv:96`; at most 6 entries of a bank are ever
-  valid, bounded by the 6-place result queue), the choice of `s5_full` for `current_full` and the stored `s5_error`
-  (`rtl/dir_bank.sv:514`; the write queue is never full when an allocating lookup's answer arrives), state code 11
-  of an entry (never written, and SEC-DED corrects or zeroes every error), the bank's `busy` term (a count of 0
-  that the top ignores) and the overflow port's `read_issue` condition of `answer_slot_next` (a slot number that no
-  bank reads). Two weaknesses from run r09's mutant notes were not looked at again: the stored copy of an
-  overflow answer that is never used, and which in-flight table entry records a victim line. The `held_injection` rounds of the ecc case depend on exact cycle alignment, so a pipeline change
-  can make them miss the full-queue case without failing. The bench's twelve runs took 43 s together in the sign-off run of
-  r19a, over the 40 s that the sign-off command asks for, on a machine busy with other runs. At a release the overflow's own bench alone must catch 85% of the
-  mutants.
+  the RTL. The survivors listed for the RTL of commit 4f93053 (the victim list's entries 6 and 7, the choice of `s5_full`,
+  state code 11 of an entry, the bank's `busy` term, the overflow port's `read_issue` condition) were reasoned to be
+  unreachable on that RTL and have not been looked at again on the current one, whose line numbers and result
+  places differ. On the current RTL (`make function`, commit 7739b94) every level passes its mutant bars, and
+  the survivors are in `rtl/dir_bank_match.sv` and `rtl/dir_bank_victim_list.sv` (bank), `rtl/dir_bank_victim_list.sv`
+  and `rtl/dir_bank_vector_port.sv` (slice), and `rtl/dir_overflow_port.sv` (overflow: the slot field of read and
+  full answers, which the plan leaves unspecified). They have not been reasoned through. Two weaknesses from run r09's mutant notes were not looked at again: the stored copy of an
+  overflow answer that is never used, and which in-flight table entry records a victim line. The `held_injection`
+  rounds of the ecc case depend on exact cycle alignment, so a pipeline change can make them miss the full-queue case
+  without failing; with the waiting places that has not been checked.
 
 ## Documents
 
