@@ -177,6 +177,11 @@ Open:
   for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
   overflow's own bench catches 96.7% and 100%, but counts only as an extra bench.
+- Replacement traffic spread evenly over 60,000 lines, where nearly every request evicts, stopped the testbench's
+  replacement window with no progress; the window now sends 85% of its requests to four lines of each set. Whether
+  the slice or the bench's cores stopped was not found.
+- The reference model takes an older vector free as made once 40 later requests of its bank have arrived. That bound
+  is the model's, not the interface's.
 - The pipeline model (`model/pipeline.m`) is of the bank before the waiting places and of the top's old request
   decision, so it checks neither the waiting places and the result order nor the wait behind an earlier request for
   the line.
