@@ -1,33 +1,43 @@
 const
   CORES: 2;
-  LINES: 2;
   ITEMS: 3;               -- requests and notices in the slice at once
   TABLE_DEPTH: 2;
   REPLAY_DEPTH: 1;
   BUFFER_DEPTH: 1;        -- request buffer and notice buffer
-  QUEUE_DEPTH: 1;         -- bank input queue
-  RESULT_DEPTH: 2;        -- bank result queue
-  WRITE_DEPTH: 2;
+  QUEUE_DEPTH: 1;         -- bank input queue behind its head
+  RESULT_DEPTH: 2;        -- bank result queue at the top
+  WRITE_DEPTH: 2;         -- one queued word for each set
+  PLACES: 2;              -- waiting places
+  ORDER_DEPTH: 4;         -- result order
+  FETCHES: 3;             -- vector reads and allocations without their answer
+  VECTORS: 1;
   BUSY_MAX: 3;
-  WINDOW: 3;              -- edges after a replacement whose arrivals are checked: its own and two more
+  WINDOW: 3;              -- edges after a victim's result is loaded whose arrivals are checked: that one and two more
 
 type
   Core: scalarset(CORES);
-  Line: scalarset(LINES);
+  Set: 0..1;
+  Tag: scalarset(2);
+  Line: record
+    set: Set;
+    tag: Tag;
+  end;
   Item: scalarset(ITEMS);
   Entry: scalarset(TABLE_DEPTH);
   BusyCount: 0..BUSY_MAX;
   SharerCount: 0..CORES;
 
-  Kind: enum {GetS, GetX, PutS, PutX, Done};   -- Done: DownDone or BackInvAck
+  Kind: enum {GetS, GetX, PutS, Done};   -- Done: DownDone or BackInvAck
   Place: enum {InBuffer, InReplay, InBank};
-  Input: enum {SendGetS, SendGetX, SendPutS, SendDone};
+  Input: enum {SendGetS, SendGetX, SendPutS};
   Outcome: enum {Grant, Retry, Acknowledge};
   Snoop: enum {NoSnoop, Inv, BackInv, Recall, FwdGetS, FwdGetX};
+  Candidate: enum {NoCandidate, ReplayCandidate, HeadCandidate};
+  Configuration: enum {OneSet, TwoSets};
 
   Word: record
     valid: boolean;
-    line: Line;
+    tag: Tag;
     exclusive: boolean;
     sharers: array[Core] of boolean;
     vector: boolean;
@@ -41,6 +51,7 @@ type
     place: Place;
     after: array[Item] of boolean;   -- accepted after that item
     busyHeld: boolean;               -- a later notice ended the line's busy state first
+    rank: 0..ITEMS-1;                -- in the bank: lookups of the bank ahead of it
   end;
 
   Result: record
@@ -52,13 +63,51 @@ type
     word: Word;
   end;
 
+  Report: record                     -- what the top takes from a bank result
+    outcome: Outcome;
+    busyLine: Line;
+    busyCount: BusyCount;
+    victim: boolean;
+  end;
+
   Stage: record
     valid: boolean;
     item: Item;
     entry: Entry;
     view: Word;
-    marked: boolean;        -- checked against the victim tag
-    waiting: boolean;       -- waits at E5 for the overflow
+    fresh: boolean;         -- E3: the data of its SRAM read is there
+    marked: boolean;        -- up to E5: checked against the victim tag
+    race: boolean;          -- from E6: a request for the victim line
+    retry: boolean;         -- from E6: the directory served in order holds its line busy
+    storeFull: boolean;     -- from E6: the directory served in order has no free vector
+    waiting: boolean;       -- from E6: its vector answer is still to come
+    full: boolean;          -- from E6: the answer to its allocation was full
+    reloaded: boolean;      -- E6: back from a waiting place
+  end;
+
+  OrderEntry: record
+    valid: boolean;
+    filled: boolean;
+    item: Item;
+    entry: Entry;
+    report: Report;
+  end;
+
+  ResultRegister: record
+    valid: boolean;
+    entry: Entry;
+    report: Report;
+  end;
+
+  WriteEntry: record
+    set: Set;
+    word: Word;
+  end;
+
+  Fetch: record
+    item: Item;
+    allocate: boolean;
+    full: boolean;
   end;
 
   TableEntry: record
@@ -74,7 +123,17 @@ type
     count: BusyCount;
   end;
 
+  Table: array[Entry] of TableEntry;
+
+  Protect: record
+    valid: boolean;
+    line: Line;
+    count: 0..WINDOW;       -- edges of arrivals left
+    held: boolean;          -- its result waits in the result order
+  end;
+
 var
+  configuration: Configuration;
   items: array[Item] of ItemState;
 
   -- top
@@ -82,35 +141,48 @@ var
   requestCount: 0..BUFFER_DEPTH;
   noticeBuffer: array[0..BUFFER_DEPTH-1] of Item;
   noticeCount: 0..BUFFER_DEPTH;
+  noticeStored: boolean;           -- the notice buffer head has been there since before the last edge
   replay: array[0..REPLAY_DEPTH-1] of Item;
   replayCount: 0..REPLAY_DEPTH;
-  table: array[Entry] of TableEntry;
+  table: Table;
+  candidate: Candidate;            -- compared with the table at the last edge, decided at the next
+  probeVoid: boolean;
   dispatch: Stage;
   results: array[0..RESULT_DEPTH-1] of Pending;
   resultCount: 0..RESULT_DEPTH;
   reserved: 0..RESULT_DEPTH;
   topRetry: boolean;               -- one place in the top response queue
-  requestProbed: boolean;          -- the request buffer head was compared with the table in the cycle before
-  replayProbed: boolean;           -- the same for the replay queue head, with its line out of the pipeline
 
   -- bank
   queue: array[0..QUEUE_DEPTH-1] of Stage;
   queueCount: 0..QUEUE_DEPTH;
-  e2: Stage;
+  e2: Stage;                       -- input queue head
   e3: Stage;
   e4: Stage;
-  e5: Stage;
-  e6: Stage;
-  e6Result: Result;
-  writes: array[0..WRITE_DEPTH-1] of Word;
+  e5: Stage;                       -- tag compare done, protocol action at the E6 edge
+  places: array[0..PLACES-1] of Stage;
+  placeCount: 0..PLACES;
+  order: array[0..ORDER_DEPTH-1] of OrderEntry;
+  orderCount: 0..ORDER_DEPTH;
+  e6: ResultRegister;
+  writes: array[0..WRITE_DEPTH-1] of WriteEntry;
   writeCount: 0..WRITE_DEPTH;
-  sram: Word;
-  protect: Pending;                -- victim line; count: capture edges left
+  sram: array[Set] of Word;
+  protect: Protect;
+
+  -- vector port and overflow
+  fetches: array[0..FETCHES-1] of Fetch;
+  fetchCount: 0..FETCHES;
+  holding: boolean;                -- an allocation waits for older parked lookups
+  heldItem: Item;
+  heldAhead: 0..PLACES;
+  announced: boolean;              -- a read answer comes at the next edge
+  storeUsed: 0..VECTORS;
 
   -- reference
-  reference: Word;
-  referenceBusy: array[Line] of BusyCount;
-  owed: array[Line] of BusyCount;  -- DownDone and BackInvAck the cores still owe
+  reference: array[Set] of Word;
+  referenceBusy: array[Set] of array[Tag] of BusyCount;
+  owed: array[Set] of array[Tag] of BusyCount;  -- DownDone and BackInvAck the cores still owe
 
 -- DIRECTORY
 
@@ -129,7 +201,7 @@ end;
 procedure ClearWord(var w: Word);
 begin
   w.valid := false;
-  undefine w.line;
+  undefine w.tag;
   undefine w.exclusive;
   undefine w.sharers;
   undefine w.vector;
@@ -150,7 +222,7 @@ end;
 
 function Grows(w: Word; kind: Kind; c: Core; line: Line): boolean;
 begin
-  return kind = GetS & w.valid & w.line = line & !w.exclusive & !w.vector & !w.sharers[c] & Count(w) = 1;
+  return kind = GetS & w.valid & w.tag = line.tag & !w.exclusive & !w.vector & !w.sharers[c] & Count(w) = 1;
 end;
 
 -- Vector read, victim vector read or grow.
@@ -159,7 +231,29 @@ begin
   return (w.valid & w.vector) | Grows(w, kind, c, line);
 end;
 
--- One lookup on the one-way set. A second reader of an S line needs a vector, which the overflow gives unless full.
+function VectorsInUse(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
+  for s: Set do
+    if reference[s].valid & reference[s].vector then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure Retried(w: Word; var r: Result);
+begin
+  r.outcome := Retry;
+  r.snoop := NoSnoop;
+  r.busyCount := 0;
+  undefine r.busyLine;
+  r.victim := false;
+  r.word := w;
+end;
+
+-- One lookup on a one-way set. A second reader of an S line needs a vector, which the overflow gives unless full.
 procedure Act(w: Word; kind: Kind; c: Core; line: Line; full: boolean; var r: Result);
 var hit: boolean;
 begin
@@ -169,9 +263,9 @@ begin
   r.busyCount := 0;
   undefine r.busyLine;
   r.victim := false;
-  hit := w.valid & w.line = line;
+  hit := w.valid & w.tag = line.tag;
 
-  if kind = PutS | kind = PutX then
+  if kind = PutS then
     r.outcome := Acknowledge;
     if hit & w.sharers[c] then
       r.word.sharers[c] := false;
@@ -192,7 +286,8 @@ begin
   if !hit then
     if w.valid then
       r.victim := true;
-      r.busyLine := w.line;
+      r.busyLine.set := line.set;
+      r.busyLine.tag := w.tag;
       r.busyCount := Count(w);
       if w.exclusive then
         r.snoop := Recall;
@@ -201,7 +296,7 @@ begin
       end;
     end;
     r.word.valid := true;
-    r.word.line := line;
+    r.word.tag := line.tag;
     r.word.exclusive := kind = GetX;
     Only(r.word, c);
     r.word.vector := false;
@@ -246,6 +341,7 @@ begin
   undefine items[i].place;
   undefine items[i].after;
   undefine items[i].busyHeld;
+  undefine items[i].rank;
   for j: Item do
     if items[j].valid then
       items[j].after[i] := false;
@@ -258,20 +354,23 @@ begin
   return j != i & items[j].valid & items[i].after[j];
 end;
 
--- Checked as an item enters the bank, which serves in that order. A later item may pass a request that waits in the
--- replay queue, and a later notice may pass a request that waits in the request buffer for a table entry or a result
--- queue place.
+function SameSet(i: Item; j: Item): boolean;
+begin
+  return items[i].line.set = items[j].line.set;
+end;
+
+-- Checked as an item enters the bank, which keeps the order of each set. A later request for another line may pass
+-- a request that waits in the replay queue, and a notice may pass any earlier request.
 procedure Dispatched(i: Item);
 begin
   for j: Item do
-    if Earlier(i, j) then
-      if items[j].kind = Done then
-        assert !(IsRequest(items[i].kind) & items[i].line = items[j].line) "request ahead of an earlier notice for its line";
-      else
-        assert items[j].place = InBank
-               | items[j].place = InReplay
-               | (items[j].place = InBuffer & !IsRequest(items[i].kind))
-               "served ahead of an item accepted earlier";
+    if Earlier(i, j) & SameSet(i, j) then
+      if !IsRequest(items[j].kind) then
+        assert items[j].place != InBuffer "served ahead of an earlier notice for its set";
+      elsif IsRequest(items[i].kind) then
+        assert items[j].place != InBuffer "request ahead of an earlier request for its set";
+        assert !(items[j].place = InReplay & items[j].line = items[i].line)
+               "request ahead of an earlier request for its line";
       end;
     end;
   end;
@@ -282,13 +381,9 @@ end;
 procedure Applied(i: Item);
 begin
   for j: Item do
-    if Earlier(i, j) & IsRequest(items[j].kind) & items[j].line = items[i].line then
-      if items[j].place = InBank then
-        if referenceBusy[items[i].line] = 0 then
-          items[j].busyHeld := true;
-        end;
-      else
-        assert items[j].place = InReplay | items[j].place = InBuffer "notice applied ahead of an earlier request";
+    if Earlier(i, j) & IsRequest(items[j].kind) & items[j].line = items[i].line & items[j].place = InBank then
+      if referenceBusy[items[i].line.set][items[i].line.tag] = 0 then
+        items[j].busyHeld := true;
       end;
     end;
   end;
@@ -296,7 +391,7 @@ end;
 
 function ReferenceBusy(i: Item): boolean;
 begin
-  return referenceBusy[items[i].line] > 0 | items[i].busyHeld;
+  return referenceBusy[items[i].line.set][items[i].line.tag] > 0 | items[i].busyHeld;
 end;
 
 -- TOP
@@ -326,23 +421,47 @@ begin
   return !dispatch.valid & queueCount < QUEUE_DEPTH;
 end;
 
+function Resources(): boolean;
+begin
+  return CanDispatch() & FreeEntry() & resultCount + reserved < RESULT_DEPTH;
+end;
+
+-- A request waits while a stored notice is for its set. A notice that arrived at the last edge is not stored yet.
+function Blocked(i: Item): boolean;
+begin
+  return noticeCount > 0 & noticeStored & items[noticeBuffer[0]].line.set = items[i].line.set;
+end;
+
 procedure ClearStage(var s: Stage);
 begin
   s.valid := false;
   undefine s.item;
   undefine s.entry;
   undefine s.view;
+  undefine s.fresh;
   undefine s.marked;
+  undefine s.race;
+  undefine s.retry;
+  undefine s.storeFull;
   undefine s.waiting;
+  undefine s.full;
+  undefine s.reloaded;
 end;
 
-procedure Send(i: Item; e: Entry);
+procedure EnterBank(i: Item);
+var n: 0..ITEMS-1;
 begin
+  n := 0;
+  for j: Item do
+    if j != i & items[j].valid & items[j].place = InBank then
+      n := n + 1;
+    end;
+  end;
   Dispatched(i);
+  items[i].place := InBank;
+  items[i].rank := n;
   dispatch.valid := true;
   dispatch.item := i;
-  dispatch.entry := e;
-  items[i].place := InBank;
 end;
 
 procedure DispatchRequest(i: Item);
@@ -356,7 +475,8 @@ begin
       table[e].line := items[i].line;
       table[e].busy := false;
       table[e].count := 0;
-      Send(i, e);
+      EnterBank(i);
+      dispatch.entry := e;
     end;
   end;
   reserved := reserved + 1;
@@ -365,8 +485,12 @@ end;
 procedure RetryAtTop(i: Item);
 begin
   for j: Item do
-    if Earlier(i, j) then
-      assert !(items[j].kind = Done & items[j].line = items[i].line) "request ahead of an earlier notice for its line";
+    if Earlier(i, j) & SameSet(i, j) then
+      if !IsRequest(items[j].kind) then
+        assert items[j].place != InBuffer "Retry ahead of an earlier notice for its set";
+      else
+        assert items[j].line != items[i].line "Retry ahead of an earlier request for its line";
+      end;
     end;
   end;
   assert ReferenceBusy(i) "Retry from the top for a line that is not busy";
@@ -407,12 +531,6 @@ begin
   undefine replay[replayCount];
 end;
 
-function Ready(i: Item): boolean;
-begin
-  return !BusyEntry(items[i].line) & !InPipeline(items[i].line)
-       & CanDispatch() & FreeEntry() & resultCount + reserved < RESULT_DEPTH;
-end;
-
 procedure ApplyDone(i: Item);
 var
   line: Line;
@@ -433,81 +551,61 @@ begin
     end;
   end;
   assert found "DownDone or BackInvAck with no busy entry";
-  assert referenceBusy[line] > 0 "reference line not busy";
-  referenceBusy[line] := referenceBusy[line] - 1;
+  assert referenceBusy[line.set][line.tag] > 0 "reference line not busy";
+  referenceBusy[line.set][line.tag] := referenceBusy[line.set][line.tag] - 1;
   Applied(i);
   Retire(i);
 end;
 
--- E1, on the table as it was before this edge. Of the replay queue head, the request buffer head and the notice
--- buffer head, the oldest that can go is dispatched. A request is decided only in the cycle after the one in which
--- it was compared with the table (E0), so a request from the port goes at the second edge after its acceptance at
--- the earliest, and a replay queue head at the second edge after its line left the pipeline.
-procedure TopDispatch();
+-- E1, on the table and the compare as the last edge left them. One request is decided a cycle: the candidate that
+-- was compared at the last edge. A request that has an earlier request for its line in the pipeline or the replay
+-- queue joins the replay queue behind it, busy line or not. Only a request with no earlier one for its line open is
+-- answered Retry for a busy line. A PutS gives way to a request sent to the bank in the same cycle.
+procedure TopDispatch(var sent: boolean; var applied: boolean; var appliedLine: Line);
 var
-  replayHead: boolean;
-  requestHead: boolean;
-  noticeHead: boolean;
-  replayOut: boolean;
-  replayPopped: boolean;
   i: Item;
+  wait: boolean;
+  busy: boolean;
 begin
-  replayOut := replayCount > 0 & !InPipeline(items[replay[0]].line);
-  replayPopped := false;
-  replayHead := replayCount > 0 & replayProbed & Ready(replay[0]);
-  requestHead := requestCount > 0 & requestProbed & !InReplayQueue(items[requestBuffer[0]].line)
-               & Ready(requestBuffer[0]);
-  noticeHead := noticeCount > 0 & items[noticeBuffer[0]].kind != Done & CanDispatch();
+  sent := false;
+  applied := false;
+  undefine appliedLine;
 
-  if replayHead then
-    requestHead := false;
-    if noticeHead then
-      if items[replay[0]].after[noticeBuffer[0]] then
-        replayHead := false;
-      else
-        noticeHead := false;
-      end;
-    end;
-  elsif requestHead & noticeHead then
-    if items[requestBuffer[0]].after[noticeBuffer[0]] then
-      requestHead := false;
-    else
-      noticeHead := false;
-    end;
-  end;
-
-  -- replay queue head
-  if replayCount > 0 & replayProbed then
+  -- request decision
+  if !probeVoid & candidate = ReplayCandidate then
     i := replay[0];
-    if replayHead then
-      PopReplay();
-      replayPopped := true;
-      DispatchRequest(i);
-    elsif !InPipeline(items[i].line) & BusyEntry(items[i].line) & !topRetry then
-      PopReplay();
-      replayPopped := true;
-      RetryAtTop(i);
-    end;
-  end;
-
-  -- request buffer head
-  if requestCount > 0 & requestProbed then
-    i := requestBuffer[0];
-    if requestHead then
-      PopRequest();
-      DispatchRequest(i);
-    elsif BusyEntry(items[i].line) then
+    wait := InPipeline(items[i].line);
+    busy := BusyEntry(items[i].line);
+    if !wait & busy then
       if !topRetry then
-        PopRequest();
+        PopReplay();
         RetryAtTop(i);
       end;
-    elsif InPipeline(items[i].line) | InReplayQueue(items[i].line) then
+    elsif !wait & Resources() then
+      PopReplay();
+      DispatchRequest(i);
+      sent := true;
+    end;
+  elsif !probeVoid & candidate = HeadCandidate & !Blocked(requestBuffer[0]) then
+    i := requestBuffer[0];
+    wait := InPipeline(items[i].line) | InReplayQueue(items[i].line);
+    busy := BusyEntry(items[i].line);
+    if wait then
       if replayCount < REPLAY_DEPTH then
         PopRequest();
         replay[replayCount] := i;
         replayCount := replayCount + 1;
         items[i].place := InReplay;
       end;
+    elsif busy then
+      if !topRetry then
+        PopRequest();
+        RetryAtTop(i);
+      end;
+    elsif Resources() then
+      PopRequest();
+      DispatchRequest(i);
+      sent := true;
     end;
   end;
 
@@ -516,34 +614,25 @@ begin
     i := noticeBuffer[0];
     if items[i].kind = Done then
       PopNotice();
+      applied := true;
+      appliedLine := items[i].line;
       ApplyDone(i);
-    elsif noticeHead then
+    elsif !sent & CanDispatch() then
       PopNotice();
-      Dispatched(i);
-      dispatch.valid := true;
-      dispatch.item := i;
+      EnterBank(i);
       undefine dispatch.entry;
-      items[i].place := InBank;
     end;
   end;
-
-  -- compared with the table in this cycle, for the next
-  requestProbed := requestCount > 0;
-  replayProbed := replayOut & !replayPopped;
+  noticeStored := noticeCount > 0;
 end;
 
 -- E7: result into the table and the result queue.
-procedure TopResult(s: Stage; r: Result);
+procedure TopResult(s: ResultRegister);
 var
   merged: boolean;
+  r: Report;
 begin
-  if !s.valid then
-    return;
-  end;
-  if r.outcome = Acknowledge then
-    return;
-  end;
-
+  r := s.report;
   merged := false;
   if r.busyCount > 0 then
     for e: Entry do
@@ -574,127 +663,453 @@ begin
   resultCount := resultCount + 1;
 end;
 
--- BANK
-
-procedure Merge(var w: Word);
+-- The compare registered at this edge for the next candidate sees the keys as they were before the edge, with the
+-- pipeline and busy states of this edge's result but not this edge's notice. It must match the table wherever it is
+-- not void: void for the request's line and the victim line of a result that makes its victim busy, and for any
+-- line of the set of a notice applied at this edge.
+procedure Probe(line: Line; before: Table; result: ResultRegister;
+                allocated: boolean; allocatedLine: Line; applied: boolean; appliedLine: Line);
+var
+  wait: boolean;
+  busy: boolean;
+  renamed: boolean;
 begin
-  if writeCount > 0 then
-    w := writes[writeCount - 1];
+  renamed := result.valid & result.report.victim & result.report.busyCount > 0;
+  probeVoid := (applied & appliedLine.set = line.set)
+             | (renamed & (before[result.entry].line = line | result.report.busyLine = line));
+
+  wait := allocated & allocatedLine = line;
+  busy := false;
+  for e: Entry do
+    if before[e].valid & before[e].line = line then
+      if result.valid & e = result.entry then
+        busy := busy | result.report.busyCount > 0;
+      else
+        wait := wait | !before[e].busy;
+        busy := busy | before[e].busy;
+      end;
+    end;
+  end;
+
+  if !probeVoid then
+    assert wait = InPipeline(line) & busy = BusyEntry(line) "registered compare differs from the in-flight table";
   end;
 end;
 
--- E5 to E6: tag compare, protocol action, write queue, result register.
-procedure Serve(s: Stage; full: boolean);
+-- BANK
+
+procedure LeaveBank(i: Item);
+begin
+  assert items[i].rank = 0 "result leaves the bank ahead of an older lookup";
+  for j: Item do
+    if j != i & items[j].valid & items[j].place = InBank then
+      items[j].rank := items[j].rank - 1;
+    end;
+  end;
+  Retire(i);
+end;
+
+procedure Insert(set: Set; w: Word);
+var found: boolean;
+begin
+  found := false;
+  for k: 0..WRITE_DEPTH-1 do
+    if k < writeCount & !found & writes[k].set = set then
+      found := true;
+      writes[k].word := w;
+    end;
+  end;
+  if !found then
+    assert writeCount < WRITE_DEPTH "write queue full";
+    writes[writeCount].set := set;
+    writes[writeCount].word := w;
+    writeCount := writeCount + 1;
+  end;
+end;
+
+procedure Merge(set: Set; var w: Word);
+begin
+  for k: 0..WRITE_DEPTH-1 do
+    if k < writeCount & writes[k].set = set then
+      w := writes[k].word;
+    end;
+  end;
+end;
+
+procedure Expected(s: Stage; var r: Result);
+var i: Item;
+begin
+  i := s.item;
+  if s.retry then
+    Retried(s.view, r);
+  else
+    Act(s.view, items[i].kind, items[i].core, items[i].line, s.storeFull, r);
+  end;
+end;
+
+procedure SendFetch(i: Item; allocate: boolean);
+begin
+  assert fetchCount < FETCHES "more vector fetches open than lookups";
+  fetches[fetchCount].item := i;
+  fetches[fetchCount].allocate := allocate;
+  if allocate then
+    fetches[fetchCount].full := storeUsed = VECTORS;
+    if storeUsed < VECTORS then
+      storeUsed := storeUsed + 1;
+    end;
+  else
+    undefine fetches[fetchCount].full;
+  end;
+  fetchCount := fetchCount + 1;
+end;
+
+-- E5: tag compare. The directory served in order takes the lookup here, where the bank keeps lookup order.
+procedure Compare(var s: Stage; ahead: 0..PLACES);
 var
   i: Item;
-  r: Result;
-  expected: Result;
   line: Line;
   kind: Kind;
+  expected: Result;
 begin
   i := s.item;
   line := items[i].line;
   kind := items[i].kind;
 
-  assert s.view = reference "lookup acts on an old word of its set";
+  assert s.view = reference[line.set] "lookup acts on an old word of its set";
+  s.race := IsRequest(kind) & s.marked & protect.valid & protect.line = line;
+  s.retry := IsRequest(kind) & ReferenceBusy(i);
+  s.storeFull := VectorsInUse() >= VECTORS;
+  undefine s.marked;
+  undefine s.fresh;
 
-  if IsRequest(kind) & s.marked & protect.valid & protect.line = line then
-    r.outcome := Retry;
-    r.snoop := NoSnoop;
-    r.busyCount := 0;
-    r.victim := false;
-    r.word := s.view;
-  else
-    Act(s.view, kind, items[i].core, line, full, r);
+  Expected(s, expected);
+  reference[line.set] := expected.word;
+  if expected.busyCount > 0 then
+    assert referenceBusy[expected.busyLine.set][expected.busyLine.tag] + expected.busyCount <= BUSY_MAX "busy count beyond the model's bound";
+    referenceBusy[expected.busyLine.set][expected.busyLine.tag] := referenceBusy[expected.busyLine.set][expected.busyLine.tag] + expected.busyCount;
   end;
 
-  if IsRequest(kind) & ReferenceBusy(i) then
-    expected.outcome := Retry;
-    expected.snoop := NoSnoop;
-    expected.busyCount := 0;
-    expected.victim := false;
-    expected.word := reference;
-  else
-    Act(reference, kind, items[i].core, line, full, expected);
+  s.waiting := NeedsOverflow(s.view, kind, items[i].core, line) & !(IsRequest(kind) & s.race);
+  s.full := false;
+  s.reloaded := false;
+  if s.waiting then
+    if Grows(s.view, kind, items[i].core, line) & ahead > 0 then
+      holding := true;
+      heldItem := i;
+      heldAhead := ahead;
+    else
+      SendFetch(i, Grows(s.view, kind, items[i].core, line));
+    end;
   end;
+end;
 
+-- E6: protocol action, write queue, vector update, result into the result register or the result order.
+procedure Complete(s: Stage; full: boolean; direct: boolean);
+var
+  i: Item;
+  r: Result;
+  expected: Result;
+  report: Report;
+  filled: boolean;
+begin
+  i := s.item;
+
+  if IsRequest(items[i].kind) & s.race then
+    Retried(s.view, r);
+  else
+    Act(s.view, items[i].kind, items[i].core, items[i].line, full, r);
+  end;
+  Expected(s, expected);
   assert r.outcome = expected.outcome "result differs from the directory served in order";
-  assert !(r.outcome = Grant & ReferenceBusy(i)) "request granted for a busy line";
+  assert !(r.outcome = Grant & s.retry) "request granted for a busy line";
   assert r.word = expected.word & r.busyCount = expected.busyCount "new entry differs from the directory served in order";
 
-  reference := expected.word;
-  if expected.busyCount > 0 then
-    assert referenceBusy[expected.busyLine] + expected.busyCount <= BUSY_MAX "busy count beyond the model's bound";
-    referenceBusy[expected.busyLine] := referenceBusy[expected.busyLine] + expected.busyCount;
+  if s.view.valid & s.view.vector & !(r.word.valid & r.word.vector) then
+    assert storeUsed > 0 "vector freed twice";
+    storeUsed := storeUsed - 1;
   end;
 
   if r.word != s.view then
-    assert writeCount < WRITE_DEPTH "write queue full";
-    writes[writeCount] := r.word;
-    writeCount := writeCount + 1;
+    Insert(items[i].line.set, r.word);
   end;
+
+  report.outcome := r.outcome;
+  undefine report.busyLine;
+  if r.busyCount > 0 then
+    report.busyLine := r.busyLine;
+  end;
+  report.busyCount := r.busyCount;
+  report.victim := r.victim;
 
   if r.victim then
     assert !protect.valid "second victim while the first is still kept";
     protect.valid := true;
     protect.line := r.busyLine;
     protect.count := WINDOW;
+    protect.held := !direct;
   end;
 
-  e6 := s;
-  undefine e6.view;
-  e6Result := r;
-  Retire(i);
+  if direct then
+    if s.reloaded then
+      assert order[0].item = i "result order entry of another lookup";
+      for k: 0..ORDER_DEPTH-1 do
+        if k + 1 < orderCount then
+          order[k] := order[k + 1];
+        end;
+      end;
+      orderCount := orderCount - 1;
+      order[orderCount].valid := false;
+      undefine order[orderCount].filled;
+      undefine order[orderCount].item;
+      undefine order[orderCount].entry;
+      undefine order[orderCount].report;
+    end;
+    e6.valid := IsRequest(items[i].kind);
+    if e6.valid then
+      e6.entry := s.entry;
+      e6.report := report;
+    end;
+    LeaveBank(i);
+  elsif s.reloaded then
+    filled := false;
+    for k: 0..ORDER_DEPTH-1 do
+      if !filled & k < orderCount & !order[k].filled then
+        filled := true;
+        assert order[k].item = i "result order entry of another lookup";
+        order[k].filled := true;
+        if IsRequest(items[i].kind) then
+          order[k].entry := s.entry;
+        end;
+        order[k].report := report;
+      end;
+    end;
+    assert filled "no result order entry for a parked lookup";
+  else
+    assert orderCount < ORDER_DEPTH "result order overflow";
+    order[orderCount].valid := true;
+    order[orderCount].filled := true;
+    order[orderCount].item := i;
+    if IsRequest(items[i].kind) then
+      order[orderCount].entry := s.entry;
+    end;
+    order[orderCount].report := report;
+    orderCount := orderCount + 1;
+  end;
 end;
 
--- One core_clk edge.
-procedure Edge(drain: boolean; answer: boolean; full: boolean);
+-- One core_clk edge. answer: an overflow answer is in the answer register in this cycle. readNext: the credit of a
+-- read shows that its answer comes in the next cycle.
+procedure Edge(drain: boolean; answer: boolean; readNext: boolean);
 var
-  top: Stage;
-  topResult: Result;
-  move5: boolean;
+  top: ResultRegister;
+  before: Table;
+  placeWaiting: boolean;
+  first: boolean;
+  answerNow: boolean;
+  answerFull: boolean;
+  placeReady: boolean;
+  placeOpen: boolean;
+  reloadEarly: boolean;
+  go: boolean;
+  park: boolean;
+  free5: boolean;
+  reload: boolean;
+  admit: boolean;
   move4: boolean;
+  accept4: boolean;
   move3: boolean;
+  replayRead: boolean;
   move2: boolean;
   read: boolean;
+  release: boolean;
+  direct: boolean;
+  holdRelease: boolean;
+  replayReady: boolean;
+  blocking: boolean;
+  target: boolean;
+  parked: Stage;
+  back: Stage;
+  sent: boolean;
+  applied: boolean;
+  appliedLine: Line;
+  allocated: boolean;
+  allocatedLine: Line;
+  next: Candidate;
+  i: Item;
 begin
   -- E7 input, applied after E1
   top := e6;
-  topResult := e6Result;
-  ClearStage(e6);
-  undefine e6Result;
+  e6.valid := false;
+  undefine e6.entry;
+  undefine e6.report;
 
-  -- bank stages, back to front
-  move5 := e5.valid & (!e5.waiting | answer);
-  move4 := e4.valid & (!e5.valid | move5);
-  move3 := e3.valid & (!e4.valid | move4);
-  move2 := e2.valid & !e3.valid & !e4.valid & (!e5.valid | move5);
-  read := move2;
+  -- VECTOR ANSWER
+  -- Answers come in the order of the fetches. A parked lookup is older than one that came to E6 from E5, so an
+  -- answer goes to the oldest open place unless E6 holds a lookup back from a place.
+  placeWaiting := exists k: 0..PLACES-1 do k < placeCount & places[k].waiting end;
+  first := e5.valid & e5.waiting & (e5.reloaded | !placeWaiting);
+  answerNow := first & answer;
+  placeReady := placeCount > 0 & !places[0].waiting;
+  placeOpen := placeCount > 0 & places[0].waiting;
 
-  if move5 then
-    Serve(e5, full);
-    ClearStage(e5);
+  -- PIPELINE CONTROL
+  reloadEarly := placeOpen & readNext & (first ? (e5.reloaded & answerNow) : !answer);
+  go := e5.valid & (!e5.waiting | answerNow) & (e5.reloaded | orderCount < ORDER_DEPTH);
+  park := e5.valid & e5.waiting & !e5.reloaded & !answerNow
+        & (e4.valid | placeReady | reloadEarly) & (placeCount < PLACES | placeReady | reloadEarly);
+  free5 := !e5.valid | go | park;
+  reload := (placeReady | reloadEarly) & free5;
+  admit := orderCount < ORDER_DEPTH - 1 | (orderCount = ORDER_DEPTH - 1 & (!e5.valid | e5.reloaded));
+  move4 := e4.valid & free5 & !reload & admit & !holding;
+  accept4 := !e4.valid | move4;
+  move3 := e3.valid & e3.fresh & accept4;
+  replayRead := e3.valid & !e3.fresh & accept4;
+  blocking := false;
+  if e2.valid then
+    blocking := (e3.valid & items[e3.item].line.set = items[e2.item].line.set)
+              | (e4.valid & items[e4.item].line.set = items[e2.item].line.set)
+              | (e5.valid & !go & items[e5.item].line.set = items[e2.item].line.set)
+              | (exists k: 0..PLACES-1 do
+                   k < placeCount & items[places[k].item].line.set = items[e2.item].line.set
+                 end);
   end;
+  move2 := e2.valid & (!e3.valid | move3) & !blocking;
+  read := move2 | replayRead;
+  release := orderCount > 0 & order[0].filled;
+  if e5.valid & e5.reloaded then
+    direct := orderCount > 0 & !order[0].filled;
+  else
+    direct := orderCount = 0;
+  end;
+  holdRelease := holding & heldAhead = 0;
+
+  -- answer
+  undefine answerFull;
+  if answer then
+    i := fetches[0].item;
+    answerFull := fetches[0].allocate & fetches[0].full;
+    for k: 0..FETCHES-1 do
+      if k + 1 < fetchCount then
+        fetches[k] := fetches[k + 1];
+      end;
+    end;
+    fetchCount := fetchCount - 1;
+    undefine fetches[fetchCount];
+    if first then
+      assert e5.item = i "vector answer taken by another lookup";
+    else
+      target := false;
+      for k: 0..PLACES-1 do
+        if !target & k < placeCount & places[k].waiting then
+          target := true;
+          assert places[k].item = i "vector answer taken by another lookup";
+          places[k].waiting := false;
+          places[k].full := answerFull;
+        end;
+      end;
+      assert target "vector answer without a waiting lookup";
+    end;
+  end;
+  announced := readNext;
+
+  -- result order to the result register, one a cycle
+  if release then
+    i := order[0].item;
+    e6.valid := IsRequest(items[i].kind);
+    if e6.valid then
+      e6.entry := order[0].entry;
+      e6.report := order[0].report;
+      if order[0].report.victim then
+        protect.held := false;
+      end;
+    end;
+    LeaveBank(i);
+    for k: 0..ORDER_DEPTH-1 do
+      if k + 1 < orderCount then
+        order[k] := order[k + 1];
+      end;
+    end;
+    orderCount := orderCount - 1;
+    order[orderCount].valid := false;
+    undefine order[orderCount].filled;
+    undefine order[orderCount].item;
+    undefine order[orderCount].entry;
+    undefine order[orderCount].report;
+  end;
+
+  -- E6
+  if go then
+    if e5.reloaded & holding then
+      heldAhead := heldAhead - 1;
+    end;
+    Complete(e5, answerNow ? answerFull : e5.full, direct);
+    ClearStage(e5);
+  elsif answerNow then
+    e5.waiting := false;
+    e5.full := answerFull;
+  end;
+
+  -- A held allocation goes out in the cycle after the last older parked lookup completed, behind its updates.
+  if holdRelease then
+    assert !go "allocation released beside a completing lookup";
+    holding := false;
+    SendFetch(heldItem, true);
+    undefine heldItem;
+    undefine heldAhead;
+  end;
+
+  ClearStage(parked);
+  if park then
+    parked := e5;
+    ClearStage(e5);
+    assert orderCount < ORDER_DEPTH "result order overflow";
+    order[orderCount].valid := true;
+    order[orderCount].filled := false;
+    order[orderCount].item := parked.item;
+    orderCount := orderCount + 1;
+  end;
+  if reload then
+    back := places[0];
+    back.reloaded := true;
+    for k: 0..PLACES-1 do
+      if k + 1 < placeCount then
+        places[k] := places[k + 1];
+      end;
+    end;
+    placeCount := placeCount - 1;
+    ClearStage(places[placeCount]);
+    e5 := back;
+  end;
+  if park then
+    places[placeCount] := parked;
+    placeCount := placeCount + 1;
+  end;
+
   if move4 then
     e5 := e4;
-    e5.waiting := NeedsOverflow(e5.view, items[e5.item].kind, items[e5.item].core, items[e5.item].line)
-                  & !(e5.marked & protect.valid & protect.line = items[e5.item].line & IsRequest(items[e5.item].kind));
+    Compare(e5, placeCount);
     ClearStage(e4);
   end;
   if move3 then
     e4 := e3;
-    Merge(e4.view);
+    Merge(items[e4.item].line.set, e4.view);
     ClearStage(e3);
   end;
   if move2 then
     e3 := e2;
-    e3.view := sram;
+    e3.view := sram[items[e3.item].line.set];
+    e3.fresh := true;
     ClearStage(e2);
+  elsif replayRead then
+    e3.view := sram[items[e3.item].line.set];
+    e3.fresh := true;
+  elsif e3.valid then
+    e3.fresh := false;
   end;
 
   -- write queue drains in a cycle without a read
   if !read & writeCount > 0 then
-    sram := writes[0];
+    sram[writes[0].set] := writes[0].word;
     for k: 0..WRITE_DEPTH-1 do
       if k + 1 < writeCount then
         writes[k] := writes[k + 1];
@@ -704,7 +1119,7 @@ begin
     undefine writes[writeCount];
   end;
 
-  -- every lookup between the input queue and tag compare is checked against a new victim
+  -- every lookup between the input queue and tag compare is checked against a new or held victim
   if protect.valid & protect.count = WINDOW then
     for k: 0..QUEUE_DEPTH-1 do
       if k < queueCount then
@@ -713,16 +1128,15 @@ begin
     end;
     if e3.valid then e3.marked := true; end;
     if e4.valid then e4.marked := true; end;
-    if e5.valid then e5.marked := true; end;
   end;
 
-  -- Lookups are marked as they reach the bank, not as the input register captures them, because one dispatched
-  -- before the top marked the victim busy can wait in the input queue for longer than the window.
+  -- Lookups are marked as they reach the bank, not as the queue head, because one dispatched before the top marked
+  -- the victim busy can wait in the input queue for longer than the window.
   if dispatch.valid then
     dispatch.marked := protect.valid & protect.count > 0;
   end;
 
-  -- input register captures from the input queue, or from the dispatch register when the queue is empty
+  -- queue head from the queue, or from the dispatch register when the queue is empty
   if !e2.valid then
     if queueCount > 0 then
       e2 := queue[0];
@@ -746,26 +1160,56 @@ begin
     ClearStage(dispatch);
   end;
 
-  if protect.valid & protect.count > 0 then
+  if protect.valid & !protect.held & protect.count > 0 then
     protect.count := protect.count - 1;
   end;
   if protect.valid & protect.count = 0
      & !(exists k: 0..QUEUE_DEPTH-1 do k < queueCount & queue[k].marked end)
-     & !(e2.valid & e2.marked) & !(e3.valid & e3.marked) & !(e4.valid & e4.marked) & !(e5.valid & e5.marked) then
+     & !(e2.valid & e2.marked) & !(e3.valid & e3.marked) & !(e4.valid & e4.marked) then
     protect.valid := false;
     undefine protect.line;
     undefine protect.count;
+    undefine protect.held;
   end;
 
-  -- top
-  TopDispatch();
-  TopResult(top, topResult);
+  -- TOP
+  before := table;
+  replayReady := replayCount > 0 & !InPipeline(items[replay[0]].line);
+  TopDispatch(sent, applied, appliedLine);
+  allocated := sent;
+  undefine allocatedLine;
+  if sent then
+    allocatedLine := items[dispatch.item].line;
+  end;
+  if top.valid then
+    TopResult(top);
+  end;
+
+  -- Next candidate, picked as if this one leaves. A ready replay head goes first, but not in two cycles in a row,
+  -- and a void compare is made again.
+  if probeVoid & candidate != NoCandidate then
+    next := candidate;
+  elsif replayReady & candidate != ReplayCandidate then
+    next := ReplayCandidate;
+  elsif candidate != HeadCandidate & requestCount > 0 then
+    next := HeadCandidate;
+  else
+    next := NoCandidate;
+  end;
+  candidate := next;
+  if next = ReplayCandidate then
+    Probe(items[replay[0]].line, before, top, allocated, allocatedLine, applied, appliedLine);
+  elsif next = HeadCandidate then
+    Probe(items[requestBuffer[0]].line, before, top, allocated, allocatedLine, applied, appliedLine);
+  else
+    probeVoid := false;
+  end;
 
   -- output channels
   if drain then
     if resultCount > 0 then
       if results[0].count > 0 then
-        owed[results[0].line] := owed[results[0].line] + results[0].count;
+        owed[results[0].line.set][results[0].line.tag] := owed[results[0].line.set][results[0].line.tag] + results[0].count;
       end;
       for k: 0..RESULT_DEPTH-1 do
         if k + 1 < resultCount then
@@ -779,7 +1223,6 @@ begin
     end;
     topRetry := false;
   end;
-
 end;
 
 -- E-1: the port
@@ -798,6 +1241,8 @@ begin
   items[i].valid := true;
   items[i].line := l;
   items[i].place := InBuffer;
+  items[i].busyHeld := false;
+  undefine items[i].rank;
   for j: Item do
     items[i].after[j] := j != i & items[j].valid;
   end;
@@ -809,7 +1254,8 @@ begin
   i := FreeItem();
   Enter(i, l);
   items[i].kind := Done;
-  owed[l] := owed[l] - 1;
+  undefine items[i].core;
+  owed[l.set][l.tag] := owed[l.set][l.tag] - 1;
   noticeBuffer[noticeCount] := i;
   noticeCount := noticeCount + 1;
 end;
@@ -820,7 +1266,6 @@ begin
   i := FreeItem();
   Enter(i, l);
   items[i].core := c;
-  items[i].busyHeld := false;
   if input = SendGetS then
     items[i].kind := GetS;
   elsif input = SendGetX then
@@ -837,23 +1282,28 @@ begin
   end;
 end;
 
-function Room(input: Input; l: Line): boolean;
+function FreeItems(): boolean;
 begin
-  if !exists j: Item do !items[j].valid end then
-    return false;
-  end;
-  if input = SendGetS | input = SendGetX then
-    return requestCount < BUFFER_DEPTH;
-  end;
-  if input = SendDone & owed[l] = 0 then
-    return false;
-  end;
-  return noticeCount < BUFFER_DEPTH;
+  return exists j: Item do !items[j].valid end;
 end;
 
--- Notices that a line still waits for and the cores have not yet been asked for or have not yet sent.
-function Owing(l: Line): BusyCount;
-var n: 0..BUSY_MAX * 4;
+-- Notices that a line still waits for and the cores have not yet been asked for or have not yet sent. The directory
+-- served in order counts a busy state from tag compare on.
+function ExpectedBusy(s: Stage; l: Line): BusyCount;
+var r: Result;
+begin
+  if !s.valid then
+    return 0;
+  end;
+  Expected(s, r);
+  if r.busyCount > 0 & r.busyLine = l then
+    return r.busyCount;
+  end;
+  return 0;
+end;
+
+function Owing(l: Line): 0..BUSY_MAX * 8;
+var n: 0..BUSY_MAX * 8;
 begin
   n := 0;
   for i: Item do
@@ -866,83 +1316,167 @@ begin
       n := n + results[k].count;
     end;
   end;
-  if e6.valid & e6Result.busyCount > 0 & e6Result.busyLine = l then
-    n := n + e6Result.busyCount;
+  if e6.valid & e6.report.busyCount > 0 & e6.report.busyLine = l then
+    n := n + e6.report.busyCount;
+  end;
+  for k: 0..ORDER_DEPTH-1 do
+    if k < orderCount & order[k].filled then
+      if order[k].report.busyCount > 0 & order[k].report.busyLine = l then
+        n := n + order[k].report.busyCount;
+      end;
+    end;
+  end;
+  n := n + ExpectedBusy(e5, l);
+  for k: 0..PLACES-1 do
+    if k < placeCount then
+      n := n + ExpectedBusy(places[k], l);
+    end;
   end;
   return n;
 end;
 
 -- RULES
 
-function Legal(drain: boolean; answer: boolean; full: boolean): boolean;
+-- A read answer is announced by its credit one cycle ahead, and an announced answer comes.
+function Legal(drain: boolean; answer: boolean; readNext: boolean): boolean;
+var next: 0..FETCHES;
 begin
-  return (answer -> e5.valid & e5.waiting)
-       & (full -> answer & Grows(e5.view, items[e5.item].kind, items[e5.item].core, items[e5.item].line))
+  next := answer ? 1 : 0;
+  return (answer -> fetchCount > 0 & (fetches[0].allocate | announced))
+       & (announced -> answer)
+       & (readNext -> fetchCount > next & !fetches[next].allocate)
        & (drain -> resultCount > 0 | topRetry);
 end;
 
-ruleset drain: boolean; answer: boolean; full: boolean do
+function AnswerDue(): boolean;
+begin
+  return fetchCount > 0 & (fetches[0].allocate | announced);
+end;
+
+function ReadDue(answer: boolean): boolean;
+var next: 0..FETCHES;
+begin
+  next := answer ? 1 : 0;
+  return fetchCount > next & !fetches[next].allocate;
+end;
+
+ruleset drain: boolean; answer: boolean; readNext: boolean do
   rule "edge"
-    Legal(drain, answer, full)
+    Legal(drain, answer, readNext)
   ==>
   var
     cooperative: boolean;
-    before: array[Item] of boolean;
-    counts: array[0..8] of 0..31;
+    check: boolean;
+    beforeItems: array[Item] of ItemState;
+    beforeStages: array[0..5] of Stage;
+    beforePlaces: array[0..PLACES-1] of Stage;
+    beforeOrder: array[0..ORDER_DEPTH-1] of OrderEntry;
+    beforeFetches: array[0..FETCHES-1] of Fetch;
+    beforeProtect: Protect;
+    beforeCounts: array[0..9] of 0..15;
+    beforeFlags: array[0..4] of boolean;
+    beforeCandidate: Candidate;
   begin
-    -- An edge that drains the outputs and takes the overflow's answer must move something while the slice holds a
-    -- request or notice, otherwise nothing ever will.
-    cooperative := !full & (drain = (resultCount > 0 | topRetry)) & (answer = (e5.valid & e5.waiting));
-    for i: Item do
-      before[i] := items[i].valid;
+    -- An edge that drains the outputs and takes every overflow answer that can come must change something while the
+    -- slice holds a request or notice, otherwise nothing ever will.
+    cooperative := (drain = (resultCount > 0 | topRetry)) & (answer = AnswerDue()) & (readNext = ReadDue(answer));
+    check := cooperative & exists i: Item do items[i].valid end;
+    if check then
+      beforeItems := items;
+      beforeStages[0] := dispatch;
+      beforeStages[1] := e2;
+      beforeStages[2] := e3;
+      beforeStages[3] := e4;
+      beforeStages[4] := e5;
+      beforeStages[5] := queue[0];
+      beforePlaces := places;
+      beforeOrder := order;
+      beforeFetches := fetches;
+      beforeProtect := protect;
+      beforeCounts[0] := requestCount;
+      beforeCounts[1] := noticeCount;
+      beforeCounts[2] := replayCount;
+      beforeCounts[3] := queueCount;
+      beforeCounts[4] := resultCount;
+      beforeCounts[5] := writeCount;
+      beforeCounts[6] := placeCount;
+      beforeCounts[7] := orderCount;
+      beforeCounts[8] := fetchCount;
+      beforeCounts[9] := holding ? heldAhead + 1 : 0;
+      beforeFlags[0] := e6.valid;
+      beforeFlags[1] := topRetry;
+      beforeFlags[2] := announced;
+      beforeFlags[3] := probeVoid;
+      beforeFlags[4] := noticeStored;
+      beforeCandidate := candidate;
     end;
-    counts[0] := requestCount;
-    counts[1] := noticeCount;
-    counts[2] := replayCount;
-    counts[3] := queueCount;
-    counts[4] := resultCount;
-    counts[5] := writeCount;
-    counts[6] := (e2.valid ? 1 : 0) + (e3.valid ? 2 : 0) + (e4.valid ? 4 : 0) + (e5.valid ? 8 : 0);
-    counts[7] := (dispatch.valid ? 1 : 0) + (e6.valid ? 2 : 0) + (protect.valid ? 4 * protect.count : 0) + (topRetry ? 16 : 0);
-    counts[8] := (requestProbed ? 1 : 0) + (replayProbed ? 2 : 0);
 
-    Edge(drain, answer, full);
+    Edge(drain, answer, readNext);
 
-    if cooperative & exists i: Item do before[i] end then
-      assert (exists i: Item do before[i] != items[i].valid end)
-             | counts[0] != requestCount | counts[1] != noticeCount | counts[2] != replayCount
-             | counts[3] != queueCount | counts[4] != resultCount | counts[5] != writeCount
-             | counts[6] != (e2.valid ? 1 : 0) + (e3.valid ? 2 : 0) + (e4.valid ? 4 : 0) + (e5.valid ? 8 : 0)
-             | counts[7] != (dispatch.valid ? 1 : 0) + (e6.valid ? 2 : 0) + (protect.valid ? 4 * protect.count : 0) + (topRetry ? 16 : 0)
-             | counts[8] != (requestProbed ? 1 : 0) + (replayProbed ? 2 : 0)
+    if check then
+      assert beforeItems != items | beforeStages[0] != dispatch | beforeStages[1] != e2 | beforeStages[2] != e3
+             | beforeStages[3] != e4 | beforeStages[4] != e5 | beforeStages[5] != queue[0]
+             | beforePlaces != places | beforeOrder != order | beforeFetches != fetches | beforeProtect != protect
+             | beforeCounts[0] != requestCount | beforeCounts[1] != noticeCount | beforeCounts[2] != replayCount
+             | beforeCounts[3] != queueCount | beforeCounts[4] != resultCount | beforeCounts[5] != writeCount
+             | beforeCounts[6] != placeCount | beforeCounts[7] != orderCount | beforeCounts[8] != fetchCount
+             | beforeCounts[9] != (holding ? heldAhead + 1 : 0)
+             | beforeFlags[0] != e6.valid | beforeFlags[1] != topRetry | beforeFlags[2] != announced
+             | beforeFlags[3] != probeVoid | beforeFlags[4] != noticeStored
+             | beforeCandidate != candidate
              "a request or notice stays in the slice with nothing left to move it";
     end;
   end;
 end;
 
-ruleset l: Line; drain: boolean; answer: boolean; full: boolean do
+ruleset s: Set; t: Tag; drain: boolean; answer: boolean; readNext: boolean do
   rule "edge, DownDone or BackInvAck at the port"
-    Legal(drain, answer, full) & Room(SendDone, l)
+    Legal(drain, answer, readNext) & FreeItems() & noticeCount < BUFFER_DEPTH & owed[s][t] > 0
   ==>
+  var l: Line;
   begin
-    Edge(drain, answer, full);
+    l.set := s;
+    l.tag := t;
+    Edge(drain, answer, readNext);
     AcceptDone(l);
   end;
 end;
 
-ruleset input: Input; c: Core; l: Line; drain: boolean; answer: boolean; full: boolean do
+-- A core has at most one request or PutS for a line in the slice. With one set, both lines are in set 0. With two
+-- sets, every request is a GetS, and set 1 holds one line with one request at a time.
+function Offered(input: Input; c: Core; s: Set; t: Tag): boolean;
+begin
+  if exists j: Item do
+       items[j].valid & items[j].kind != Done & items[j].core = c & items[j].line.set = s & items[j].line.tag = t
+     end then
+    return false;
+  end;
+  if configuration = OneSet then
+    return s = 0;
+  end;
+  if input != SendGetS then
+    return false;
+  end;
+  return s = 0 | !(exists j: Item do items[j].valid & items[j].line.set = 1 end) & (!reference[1].valid | reference[1].tag = t);
+end;
+
+ruleset input: Input; c: Core; s: Set; t: Tag; drain: boolean; answer: boolean; readNext: boolean do
   rule "edge, request or PutS at the port"
-    (input = SendGetS | input = SendGetX | input = SendPutS) & Legal(drain, answer, full) & Room(input, l)
+    Legal(drain, answer, readNext) & FreeItems() & Offered(input, c, s, t)
+    & (input = SendPutS ? noticeCount < BUFFER_DEPTH : requestCount < BUFFER_DEPTH)
   ==>
+  var l: Line;
   begin
-    Edge(drain, answer, full);
+    l.set := s;
+    l.tag := t;
+    Edge(drain, answer, readNext);
     Accept(input, c, l);
   end;
 end;
 
 -- START
 
-startstate
+procedure Reset();
 begin
   for i: Item do
     items[i].valid := false;
@@ -952,11 +1486,13 @@ begin
     undefine items[i].place;
     undefine items[i].after;
     undefine items[i].busyHeld;
+    undefine items[i].rank;
   end;
   undefine requestBuffer;
   requestCount := 0;
   undefine noticeBuffer;
   noticeCount := 0;
+  noticeStored := false;
   undefine replay;
   replayCount := 0;
   for e: Entry do
@@ -965,6 +1501,8 @@ begin
     undefine table[e].busy;
     undefine table[e].count;
   end;
+  candidate := NoCandidate;
+  probeVoid := false;
   ClearStage(dispatch);
   for k: 0..RESULT_DEPTH-1 do
     results[k].valid := false;
@@ -974,8 +1512,7 @@ begin
   resultCount := 0;
   reserved := 0;
   topRetry := false;
-  requestProbed := false;
-  replayProbed := false;
+
   for k: 0..QUEUE_DEPTH-1 do
     ClearStage(queue[k]);
   end;
@@ -984,29 +1521,84 @@ begin
   ClearStage(e3);
   ClearStage(e4);
   ClearStage(e5);
-  ClearStage(e6);
-  undefine e6Result;
+  for k: 0..PLACES-1 do
+    ClearStage(places[k]);
+  end;
+  placeCount := 0;
+  for k: 0..ORDER_DEPTH-1 do
+    order[k].valid := false;
+    undefine order[k].filled;
+    undefine order[k].item;
+    undefine order[k].entry;
+    undefine order[k].report;
+  end;
+  orderCount := 0;
+  e6.valid := false;
+  undefine e6.entry;
+  undefine e6.report;
   undefine writes;
   writeCount := 0;
-  ClearWord(sram);
+  for s: Set do
+    ClearWord(sram[s]);
+    ClearWord(reference[s]);
+  end;
   protect.valid := false;
   undefine protect.line;
   undefine protect.count;
-  ClearWord(reference);
-  for l: Line do
-    referenceBusy[l] := 0;
-    owed[l] := 0;
+  undefine protect.held;
+
+  undefine fetches;
+  fetchCount := 0;
+  holding := false;
+  undefine heldItem;
+  undefine heldAhead;
+  announced := false;
+  storeUsed := 0;
+
+  for s: Set do
+    for t: Tag do
+      referenceBusy[s][t] := 0;
+      owed[s][t] := 0;
+    end;
   end;
+end;
+
+startstate "one set"
+begin
+  Reset();
+  configuration := OneSet;
+end;
+
+startstate "two sets"
+begin
+  Reset();
+  configuration := TwoSets;
 end;
 
 -- PROPERTIES
 
+function BusyTag(s: Set; t: Tag): boolean;
+var l: Line;
+begin
+  l.set := s;
+  l.tag := t;
+  return BusyEntry(l);
+end;
+
+function OwingTag(s: Set; t: Tag): 0..BUSY_MAX * 8;
+var l: Line;
+begin
+  l.set := s;
+  l.tag := t;
+  return Owing(l);
+end;
+
 invariant "the bank's busy state matches the directory's"
-  forall l: Line do
-    referenceBusy[l] = 0 | BusyEntry(l) | exists e: Entry do table[e].valid & !table[e].busy end
-  end;
+  forall s: Set do forall t: Tag do
+    referenceBusy[s][t] = 0 | BusyTag(s, t) | exists e: Entry do table[e].valid & !table[e].busy end
+  end end;
 
 invariant "every busy line is owed its DownDone and BackInvAck notices"
-  forall l: Line do
-    referenceBusy[l] = owed[l] + Owing(l)
-  end;
+  forall s: Set do forall t: Tag do
+    referenceBusy[s][t] = owed[s][t] + OwingTag(s, t)
+  end end;
