@@ -3,7 +3,7 @@ Protocol models
 
 The directory protocol and the bank pipeline that serves it are each checked by a small Murphi model at the smallest
 size at which requests collide. ``make model`` translates both with rumur, compiles them with ``cc -O2 -mcx16 -pthread``,
-runs each on two threads under a five-minute limit, and fails when a model reports an error or does not finish. The
+runs each on four threads under a five-minute limit, and fails when a model reports an error or does not finish. The
 models run outside CI.
 
 .. list-table::
@@ -21,12 +21,12 @@ models run outside CI.
      - 241 s
    * - Bank pipeline
      - ``model/pipeline.m``
-     - 3,148,875
-     - 16,575,271
-     - 190 s
+     - 2,380,104
+     - 8,948,874
+     - 168 s
 
-Run times are for two threads on a shared machine (load average about 6 for the message model, 8 to 19 for the
-pipeline model). Both runs report no error with the fixes below in place.
+Run times are for a shared machine: the message model on two threads at a load average of about 6, the pipeline model
+on four threads at 11 to 18. Both runs report no error with the fixes below in place.
 
 Message model
 -------------
@@ -104,43 +104,111 @@ Left out, to stay within five minutes or because another check covers it:
 Pipeline model
 --------------
 
-One bank is modelled cycle by cycle from E1 to E7, as the implementation plan gives it under "Pipeline", "Top" and
-"Bank partition". It contains:
+One bank and the top's side of it are modelled cycle by cycle from E-1 to E7, as the implementation plan gives them
+under "Pipeline", "Top" and "Bank partition", with the bank's waiting places for lookups that wait for their vector.
+The model contains:
 
-- the request and notice buffers, the in-flight table with its busy entries, the replay queue and the top's Retry place
+- the request and notice buffers, the one request decided a cycle on the in-flight compare registered at the edge
+  before, with its void, the in-flight table with its busy entries, the replay queue and the top's Retry place
 - the dispatch register and the bank input queue with its credits
-- the input register (E2), SRAM read (E3), merge of queued writes (E4), and tag compare with the vector port (E5)
-- the protocol action and result register (E6), the write queue draining in cycles without a read, the same-set wait,
-  and the victim tag kept after a replacement
+- the SRAM read (E3), read again when the lookup is held there, the merge of queued writes (E4), tag compare with the
+  victim check (E5) and the protocol action into the result register or the result order (E6)
+- the same-set wait, which covers the waiting places, and the write queue draining in cycles without a read
+- the two waiting places, the result order of four entries and the allocation held behind older parked lookups
+- the victim tag kept after a replacement, with its window of arrivals counted from the edge at which its result is
+  loaded into the result register
 - the result queue with its reservation at dispatch
 
-The overflow answers a waiting lookup at any later edge, and a grow gets either a slot or "full". The output channels
-drain at any edge. DownDone and BackInvAck come from the environment only after the snoop that asks for them has left
-the result queue.
+The overflow holds one vector. An allocation or a FREE takes effect when the bank sends it, so the overflow sees them in
+port order, and answers come back in the order of the fetches at any later edge. A read's answer is announced by its
+credit one edge ahead, which is what lets a parked read go back to E6 a cycle before its answer. The output channels
+drain at any edge. DownDone and BackInvAck come only after the snoop that asks for them has left the result queue. A
+core has at most one request or PutS for a line in the slice, and at most three requests and notices are in the slice
+at once.
 
-Two lines share one set of one way, so every miss on the other line replaces. Two cores send GetS, GetX, PutS, DownDone
-and BackInvAck, and at most three requests and notices are in the slice at once. A second reader of an S line grows
-the entry, while an X to S change keeps owner and reader as pointers, as the three-pointer entry does.
+Each set has one way. A second reader of an S line grows the entry, while an X to S change keeps owner and reader as
+pointers, as the three-pointer entry does. Two start states are checked:
 
-The model keeps an abstract directory and applies each lookup to it as the bank acts on it. It checks:
+- one set holding lines A and B, so every miss on the other line replaces. Two cores send GetS, GetX, PutS, DownDone
+  and BackInvAck.
+- two sets, A and B in set 0 and C alone in set 1, so that a lookup can pass a lookup of the other set that waits for
+  its vector. Every request is a GetS, and set 1 has one request at a time. Frees come from replacing a vector victim,
+  and a grow finds the vector full while the other set holds it.
+
+The model keeps an abstract directory, which takes each lookup at tag compare, where the bank keeps lookup order. It
+checks:
 
 - the word that a lookup acts on equals the abstract directory's entry, so no lookup sees a stale word
 - each result and new entry equals the abstract directory's, where a request for a line that the abstract directory
-  holds busy is answered Retry
+  holds busy is answered Retry and a grow gets the vector exactly when the directory served in lookup order has it free
 - no request is granted for a busy or victimised line
-- order: every item enters the bank, or is answered or applied at the top, after every item accepted before it, except
-  in the cases the interface note must allow (findings 2 and 3)
+- order: an item enters the bank, or is answered or applied at the top, after every earlier item of its set, except that
+  a request in the replay queue may be passed by later requests for other lines and a notice may pass any request. A
+  request is never answered Retry from the top, nor dispatched, while an earlier request for its line is still in the
+  slice (finding 6).
+- results leave the bank in lookup order, and every vector answer reaches the lookup that fetched it
+- the registered compare equals the in-flight table wherever it is not void
 - every busy count equals the DownDone and BackInvAck notices still owed, queued or in the notice buffer
-- deadlock: an edge that drains the outputs and takes the overflow's answer must move something while a request or
-  notice is in the slice
+- deadlock: an edge that drains the outputs and takes every overflow answer that can come must change something while a
+  request or notice is in the slice
 
-Left out: more banks and sets, the used bits and victim choice (one way), PutX and Upgrade (they act like PutS and GetX
-here), ECC, the overflow's queues and crossbar, PutAck pending bits, and the delay of credits. The sizes are a table of
-two entries, a replay queue, request buffer, notice buffer and input queue of one each, a result queue of two and a
-write queue of two, which never filled. Finding 4 needs four lookups in the bank, more than this size holds. It was
-found by a directed run with four items, four table entries and four result places, restricted to GetS, GetX and PutS
-with the outputs always drained (about 2 million states). With the fix, that run passes at 2,961,051 states in 223 s.
-``make model`` does not repeat it.
+Left out, to stay within five minutes:
+
+- more banks, more ways, the used bits and victim choice, PutX and Upgrade (they act like PutS and GetX here), ECC and
+  PutAck
+- the overflow's request queues, credits and crossbar. Requests reach the overflow at the edge at which the bank makes
+  them, so the stall at E5 for a full vector port is not modelled.
+- the request behind the head of the request buffer, and the delay of credits
+- a second busy entry for a victim line that is already busy. The model adds the count to the existing entry.
+- GetX and PutS in the two-set start state. Checked alone, that start state has 0.38 million states, 6.7 million with
+  PutS in set 0, 3.2 million with GetX in set 0 and 1.0 million with GetX for C.
+
+The sizes are a table of two entries, a replay queue, request buffer and notice buffer of one each, an input queue of two
+places, a result queue of two, one kept victim, a write queue of one word for each set and a top Retry queue of one.
+With two sets at most two lookups are past tag compare, so these paths of the bank are never taken: the second waiting
+place, a lookup back from a place finding an older result ahead of its entry in the result order, the limit on result
+order entries, a second word in the write queue and the SRAM read again at E3.
+
+Each rule below was broken on purpose once, and the model fails as listed, after exploring the number of states given
+(on four threads, so it varies a little between runs). Findings 6 to 8 give the first three cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule broken
+     - Check that fails
+     - States
+   * - busy tested ahead of the pipeline and replay queue at dispatch
+     - Retry ahead of an earlier request for its line
+     - 31,542
+   * - allocation sent while older lookups are parked
+     - new entry differs from the directory served in order
+     - 508,007
+   * - victim window counted from the replacement's completion
+     - result differs from the directory served in order
+     - 1,307,925
+   * - compare not void for the request's line of a replacement
+     - registered compare differs from the in-flight table
+     - 14,967
+   * - compare not void for the victim line
+     - registered compare differs from the in-flight table
+     - 11,337
+   * - same-set wait without the waiting places
+     - lookup acts on an old word of its set
+     - 802,808
+   * - answer to the lookup at E6 even when an older one is parked
+     - vector answer taken by another lookup
+     - 162,591
+   * - results to the result register as they complete
+     - result leaves the bank ahead of an older lookup
+     - 83,200
+   * - held allocation never released
+     - a request or notice stays in the slice with nothing left to move it
+     - 456,705
+
+Finding 4 needs four lookups in the bank, more than this size holds. It was found by a directed run of an earlier
+version of the model with four items, four table entries and four result places, restricted to GetS, GetX and PutS with
+the outputs always drained. ``make model`` does not repeat it.
 
 Findings
 --------
@@ -183,9 +251,9 @@ line is the victim.
       place.
    b. A PutS for line A waits in the notice buffer while a replayed request takes the dispatch slot. A GetS for line B
       of the same set, accepted one cycle after the PutS, is dispatched in the next cycle, again ahead of the PutS,
-      because the plan gives the request first in every cycle. This breaks both Ordering rows. The plan's request path
-      must dispatch the oldest of the replay queue head, the request buffer head and the notice buffer head that can
-      go, with the request first only when the two were accepted in the same cycle. The model does this.
+      because the plan gives the request first in every cycle. This breaks both Ordering rows. The plan now makes a
+      request wait while any stored notice is for its set, and a PutS gives way only to a request sent to its bank in
+      the same cycle. The model does the same, and the order checks pass.
 
 4. A request for the victim line escapes the victim check (directed pipeline run)
 
@@ -202,7 +270,8 @@ line is the victim.
    reaches the slice before the victim is marked busy. The plan's bank must keep the victim's tag until every lookup
    that has reached the bank up to two edges after the replacement's result was loaded has passed tag compare, counting
    lookups as they enter the input queue or the input register rather than when the input register captures them.
-   Lookups already in the input queue at that edge count too. The model does this.
+   Lookups already in the input queue at that edge count too. The model does this, and finding 8 covers a result that
+   waits in the result order.
 
 5. A core stays listed after it used the data of a GetS once (message model)
 
@@ -221,6 +290,51 @@ line is the victim.
    sends PutS for the line. The slice removes the core if the entry lists it and otherwise finds the PutS stale, so the
    slice needs no change. "The core's side" of the interface note must say so, and the testbench's core model must do
    the same.
+
+6. A later request for a line is answered Retry ahead of an earlier one (pipeline model, one set)
+
+   #. Edge 0: GetS from core 1 for line A. It is dispatched at edge 2 and allocates A.
+   #. Edge 4: GetS from core 1 for line B of the same set. It is dispatched at edge 6 and replaces A, and its result
+      (BackInv to core 1) is loaded into the result register at edge 11.
+   #. Edge 8: GetS from core 0 for A. It is dispatched at edge 10, inside the replacement's window, so the bank will
+      answer it Retry.
+   #. Edge 12: Upgrade from core 1 for A, which still holds A in S. At its decision (edge 14) A is busy and also in the
+      pipeline.
+
+   With the busy test ahead of the pipeline and replay queue tests, the top answers core 1 Retry at edge 14 while core
+   0's request, accepted first, is still in the bank. The plan's rule, which the dispatch logic follows, puts core 1's
+   request in the replay queue behind it, and it is answered Retry only if A is still busy when it reaches the head.
+   The same fault shows when the earlier request waits in the replay queue: a request for a busy line that passes it is
+   answered Retry, and the earlier one is granted after the busy state has ended. The model asserts at every Retry from
+   the top that no earlier request for its line is still in the slice, and at every dispatch that none waits in the
+   request buffer or the replay queue. With the old order the first failure comes after 31,542 states.
+
+7. An allocation overtakes the FREE of an older parked lookup (pipeline model, two sets)
+
+   #. Core 1 sends GetS for A and for C, and core 0 sends GetS for A, which grows A's entry to the one vector.
+   #. GetS from core 0 for B misses and replaces A. Its lookup reads the victim's vector at E5 and waits at E6.
+   #. GetS from core 0 for C arrives at E5 while the lookup for B waits. The lookup for B parks, and the one for C grows
+      C's entry.
+
+   At the full size the overflow must hold no free vector but A's. If the allocation is sent at once, it reaches the
+   overflow ahead of the FREE of A's vector, which the lookup for B sends when it completes, and is answered full. C's
+   entry then sends BackInv to core 1 where, served in lookup order, it would have had the vector. The vector port holds
+   the allocation until the older parked lookups have completed, and the model shows the hold is needed: without it,
+   the check against the directory served in lookup order fails after 25 edges.
+
+8. A request for the victim line escapes the check while the replacement's result waits (pipeline model, two sets)
+
+   #. GetS from core 0 for C grows C's entry and waits at E6 for the answer to its allocation.
+   #. GetS for A, which replaces B, reaches E6. The lookup for C parks, and the one for A completes behind it, so its
+      result waits in the result order.
+   #. The answer comes, the lookup for C goes back to E6 and completes, and the replacement's result is loaded into the
+      result register one edge later. The top marks B busy at the next edge.
+   #. GetS from core 0 for B, decided on the compare before B was busy, is dispatched at that edge.
+
+   If the victim's window is counted from the edge at which the replacement completes, it has closed before the result
+   leaves the bank, and the GetS for B misses, allocates B and is granted while B waits for its BackInvAck. The bank
+   makes the victim entry when the lookup completes, so that later lookups of its set see it, and starts its window of
+   two edges when the result is loaded into the result register. The model fails without this after 36 edges.
 
 Decisions
 ---------
@@ -243,8 +357,14 @@ for the specification should be written into it.
   data from memory or the owner, for an open Upgrade. (testbench core model)
 - A younger lookup to the same set reads the SRAM at the edge at which the older one queues its word, and merges the
   queued word at the next edge. This is the earliest that the plan's same-set wait allows, and it passed.
-- When the replay queue is full, a request that needs it stays at the head of the request buffer. (specification: the
-  plan does not say)
 - The bank takes one lookup a cycle, so a request and a notice for the same bank go in separate cycles.
-- The plan gives no depth for the write queues, nor what happens when one is full. Two places never filled here, but
-  the plan should state the depth and a stall rule.
+- The abstract directory takes a lookup at tag compare, not when it completes. Lookups of different sets complete out
+  of order once one has parked, and only the order at tag compare shows whether an allocation should find the FREE of
+  an older lookup.
+- The overflow applies allocations and FREEs in the order in which one bank sends them. With one bank this is exact,
+  and the interface leaves the order between banks free near a full store.
+- An allocation's answer may come at the edge after its request and a read's one edge later. The real round trip is
+  longer, and shorter answers only add interleavings.
+- A core has at most one request or PutS for a line in the slice. This is looser than the core's side of the interface
+  note, which keeps the request open until its response has arrived, so it covers every legal sequence and some that
+  are not.
