@@ -373,6 +373,10 @@ stops taking snoops). So the order of a request and a later notice is free.
      - A request that the slice serves after the victim choice is answered Retry until the line's busy state ends.
    * - Two sharer adds that need a vector, one free vector left
      - The first served gets the vector, the other is handled as with no free vector.
+   * - A request or notice that frees a vector, and a later sharer add for another set that needs one, no other vector
+       free
+     - Order free, also within one bank. The add may be handled as with no free vector. A request or notice whose
+       response or PutAck has been sent has freed its vector.
    * - The response and the snoops of one request
      - Order free between the two channels.
    * - Snoops to one core for one line
@@ -385,19 +389,25 @@ stops taking snoops). So the order of a request and a later notice is free.
 Latency and throughput
 ----------------------
 
-A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncontended (credits held, no conflict in the
-in-flight table or the set), the response and the first snoop are each driven at most 9 cycles later, or at most 13 cycles
-when the lookup reads a vector or asks the overflow for one. The slice takes a request in every cycle, and a notice
+A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncontended (credits held, and no other
+request or notice in the slice), the response and the first snoop are each driven at most 9 cycles later, or at most 13
+cycles when the lookup reads a vector or asks the overflow for one. Other traffic can delay them: a bank's results leave
+in lookup order, so a result waits for those of earlier lookups of its bank that wait for their vectors, and each output
+channel takes one result a cycle from the four banks. The slice takes a request in every cycle, and a notice
 alongside, while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks
 and the 32-entry in-flight table has room. The table holds every request from dispatch until its result has been sent,
 and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests for
 every bank.
 
-One bank takes at most 0.75 requests a cycle, because each of its six result places is reserved at dispatch and can be
-reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so queued writes go in cycles
-without a read, one to each SRAM. When every lookup writes an entry, a bank therefore takes about 0.69 requests a cycle
-with the writes spread over its four SRAMs, and 0.5 with all of them in one. All lines of one slice have the same
-line[1:0], so the slice's lines in one aligned block of 1,024 lines (64 KB) share a bank.
+One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
+dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so
+queued writes go in cycles without a read, one to each SRAM. When every lookup writes an entry, a bank therefore takes
+about 0.7 requests a cycle with the writes spread over its four SRAMs, and 0.5 with all of them in one. A lookup that
+reads a vector is passed by the next lookup while it waits, and it then takes the bank's last stage twice, so a bank
+whose every lookup reads a vector takes at most 0.5 requests a cycle. When every lookup also writes its vector, it takes
+0.4, because each lookup then sends two requests to the overflow and the bank's four credits for them each come back 5
+cycles after use. All lines of one slice have the same line[1:0], so the slice's lines in one aligned block of 1,024
+lines (64 KB) share a bank.
 
 Register ring
 -------------
@@ -507,7 +517,8 @@ Configuration
   After a core reset it starts 32 ``core_clk`` cycles later, because the ring sees a copy of the core reset that is held
   that much longer. A write to ``INJECT`` with kind 1 or 2 arms one injection (an update after a ``CONTROL`` write or a
   reset arms none and, like a ring reset, leaves an armed injection armed): the entry that the next changing request or
-  notice in the chosen bank writes (target 0), or the next vector written to an overflow SRAM (target 1), is stored with
+  notice in the chosen bank writes (target 0; a lookup that waits for its vector writes after the later lookups that pass
+  it, so among lookups that are in the bank together, which one takes the injection is free), or the next vector written to an overflow SRAM (target 1), is stored with
   one bit (single) or two adjacent bits (double) of its 64-bit stored word inverted, starting at ``INJECT.position`` (the
   second bit is position + 1, modulo 64). An entry's stored word is its code word. A vector's stored word holds the code
   word in bits 54:0, and an inversion of bits 63:55 is not seen by the code. A lookup that only rewrites used bits or
