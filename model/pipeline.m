@@ -68,6 +68,8 @@ type
     busyLine: Line;
     busyCount: BusyCount;
     victim: boolean;
+    freed: boolean;                  -- the lookup freed a vector
+    set: Set;                        -- kept with a freed vector
   end;
 
   Stage: record
@@ -81,6 +83,8 @@ type
     retry: boolean;         -- from E6: the directory served in order holds its line busy
     storeFull: boolean;     -- from E6: the directory served in order has no free vector
     waiting: boolean;       -- from E6: its vector answer is still to come
+    unsent: boolean;        -- from E6: its allocation is not yet sent
+    undecided: boolean;     -- from E6: its grow may be served ahead of an older free of another set
     full: boolean;          -- from E6: the answer to its allocation was full
     reloaded: boolean;      -- E6: back from a waiting place
   end;
@@ -121,9 +125,12 @@ type
     valid: boolean;
     line: Line;
     count: BusyCount;
+    freed: boolean;
+    set: Set;
   end;
 
   Table: array[Entry] of TableEntry;
+  Frees: array[Set] of 0..ITEMS + RESULT_DEPTH;
 
   Protect: record
     valid: boolean;
@@ -173,9 +180,7 @@ var
   -- vector port and overflow
   fetches: array[0..FETCHES-1] of Fetch;
   fetchCount: 0..FETCHES;
-  holding: boolean;                -- an allocation waits for older parked lookups
-  heldItem: Item;
-  heldAhead: 0..PLACES;
+  readsOut: 0..FETCHES;            -- reads sent whose credit has not come back
   announced: boolean;              -- a read answer comes at the next edge
   storeUsed: 0..VECTORS;
 
@@ -183,6 +188,7 @@ var
   reference: array[Set] of Word;
   referenceBusy: array[Set] of array[Tag] of BusyCount;
   owed: array[Set] of array[Tag] of BusyCount;  -- DownDone and BackInvAck the cores still owe
+  freeing: Frees;                  -- vectors freed by lookups whose response is still to be sent
 
 -- DIRECTORY
 
@@ -444,6 +450,8 @@ begin
   undefine s.retry;
   undefine s.storeFull;
   undefine s.waiting;
+  undefine s.unsent;
+  undefine s.undecided;
   undefine s.full;
   undefine s.reloaded;
 end;
@@ -660,6 +668,10 @@ begin
     results[resultCount].line := r.busyLine;
   end;
   results[resultCount].count := r.busyCount;
+  results[resultCount].freed := r.freed;
+  if r.freed then
+    results[resultCount].set := r.set;
+  end;
   resultCount := resultCount + 1;
 end;
 
@@ -759,17 +771,79 @@ begin
     end;
   else
     undefine fetches[fetchCount].full;
+    readsOut := readsOut + 1;
   end;
   fetchCount := fetchCount + 1;
 end;
 
--- E5: tag compare. The directory served in order takes the lookup here, where the bank keeps lookup order.
-procedure Compare(var s: Stage; ahead: 0..PLACES);
+function Allocation(s: Stage): boolean;
+var i: Item;
+begin
+  i := s.item;
+  return s.waiting & Grows(s.view, items[i].kind, items[i].core, items[i].line);
+end;
+
+-- An allocation's answer waits for every older read and allocation of its port, so only one read, at the head of the
+-- overflow queue, may be ahead of it. Anything more and the grow round trip has no fixed bound.
+procedure Allocate(var s: Stage);
+var
+  i: Item;
+  reads: 0..FETCHES;
+  before: Result;
+  after: Result;
+begin
+  i := s.item;
+  reads := 0;
+  for k: 0..FETCHES-1 do
+    if k < fetchCount then
+      assert !fetches[k].allocate "allocation sent behind an unanswered allocation";
+      reads := reads + 1;   -- every other fetch is a read
+    end;
+  end;
+  assert reads <= 1 "allocation sent behind more than one open read";
+
+  SendFetch(i, true);
+
+  -- The directory served in order takes the outcome that the overflow gave a grow that it may serve either way.
+  if s.undecided & fetches[fetchCount - 1].full != s.storeFull then
+    Expected(s, before);
+    if before.busyCount > 0 then
+      referenceBusy[before.busyLine.set][before.busyLine.tag] := referenceBusy[before.busyLine.set][before.busyLine.tag] - before.busyCount;
+    end;
+    s.storeFull := fetches[fetchCount - 1].full;
+    Expected(s, after);
+    reference[items[i].line.set] := after.word;
+    if after.busyCount > 0 then
+      assert referenceBusy[after.busyLine.set][after.busyLine.tag] + after.busyCount <= BUSY_MAX "busy count beyond the model's bound";
+      referenceBusy[after.busyLine.set][after.busyLine.tag] := referenceBusy[after.busyLine.set][after.busyLine.tag] + after.busyCount;
+    end;
+  end;
+  s.undecided := false;
+end;
+
+-- Vectors that older lookups of other sets have freed in the directory served in order and whose response is still to
+-- be sent. The interface leaves a later grow free to be served ahead of them.
+function OtherFrees(set: Set; pending: Frees): 0..(ITEMS + RESULT_DEPTH) * 2;
+var n: 0..(ITEMS + RESULT_DEPTH) * 2;
+begin
+  n := 0;
+  for t: Set do
+    if t != set then
+      n := n + pending[t];
+    end;
+  end;
+  return n;
+end;
+
+-- E5: tag compare. The directory served in order takes the lookup here, where the bank keeps lookup order. An
+-- allocation goes to the overflow only when the port is clear, and otherwise the grow moves to E6 unsent.
+procedure Compare(var s: Stage; portClear: boolean; pending: Frees);
 var
   i: Item;
   line: Line;
   kind: Kind;
   expected: Result;
+  grows: boolean;
 begin
   i := s.item;
   line := items[i].line;
@@ -779,6 +853,8 @@ begin
   s.race := IsRequest(kind) & s.marked & protect.valid & protect.line = line;
   s.retry := IsRequest(kind) & ReferenceBusy(i);
   s.storeFull := VectorsInUse() >= VECTORS;
+  grows := Grows(s.view, kind, items[i].core, line);
+  s.undecided := !s.retry & grows & !s.storeFull & VectorsInUse() + OtherFrees(line.set, pending) >= VECTORS;
   undefine s.marked;
   undefine s.fresh;
 
@@ -788,23 +864,38 @@ begin
     assert referenceBusy[expected.busyLine.set][expected.busyLine.tag] + expected.busyCount <= BUSY_MAX "busy count beyond the model's bound";
     referenceBusy[expected.busyLine.set][expected.busyLine.tag] := referenceBusy[expected.busyLine.set][expected.busyLine.tag] + expected.busyCount;
   end;
+  if s.view.valid & s.view.vector & !(expected.word.valid & expected.word.vector) then
+    freeing[line.set] := freeing[line.set] + 1;
+  end;
 
   s.waiting := NeedsOverflow(s.view, kind, items[i].core, line) & !(IsRequest(kind) & s.race);
+  s.unsent := false;
   s.full := false;
   s.reloaded := false;
-  if s.waiting then
-    if Grows(s.view, kind, items[i].core, line) & ahead > 0 then
-      holding := true;
-      heldItem := i;
-      heldAhead := ahead;
+  if s.waiting & grows then
+    if portClear then
+      Allocate(s);
     else
-      SendFetch(i, Grows(s.view, kind, items[i].core, line));
+      s.unsent := true;
+    end;
+  else
+    s.undecided := false;
+    if s.waiting then
+      SendFetch(i, false);
     end;
   end;
 end;
 
--- E6: protocol action, write queue, vector update, result into the result register or the result order.
-procedure Complete(s: Stage; full: boolean; direct: boolean);
+-- The response or PutS report of a lookup that freed a vector has left, so the free counts as made.
+procedure Sent(set: Set);
+begin
+  assert freeing[set] > 0 "vector free sent twice";
+  freeing[set] := freeing[set] - 1;
+end;
+
+-- E6: protocol action, write queue, vector update, result into the result register or the result order. A FREE is
+-- returned in freed, because it leaves behind a fetch made at the same edge.
+procedure Complete(s: Stage; full: boolean; direct: boolean; var freed: boolean);
 var
   i: Item;
   r: Result;
@@ -824,10 +915,7 @@ begin
   assert !(r.outcome = Grant & s.retry) "request granted for a busy line";
   assert r.word = expected.word & r.busyCount = expected.busyCount "new entry differs from the directory served in order";
 
-  if s.view.valid & s.view.vector & !(r.word.valid & r.word.vector) then
-    assert storeUsed > 0 "vector freed twice";
-    storeUsed := storeUsed - 1;
-  end;
+  freed := s.view.valid & s.view.vector & !(r.word.valid & r.word.vector);
 
   if r.word != s.view then
     Insert(items[i].line.set, r.word);
@@ -840,6 +928,11 @@ begin
   end;
   report.busyCount := r.busyCount;
   report.victim := r.victim;
+  report.freed := freed;
+  undefine report.set;
+  if freed then
+    report.set := items[i].line.set;
+  end;
 
   if r.victim then
     assert !protect.valid "second victim while the first is still kept";
@@ -868,6 +961,8 @@ begin
     if e6.valid then
       e6.entry := s.entry;
       e6.report := report;
+    elsif freed then
+      Sent(report.set);
     end;
     LeaveBank(i);
   elsif s.reloaded then
@@ -923,7 +1018,9 @@ var
   read: boolean;
   release: boolean;
   direct: boolean;
-  holdRelease: boolean;
+  portClear: boolean;
+  freed: boolean;
+  pending: Frees;
   replayReady: boolean;
   blocking: boolean;
   target: boolean;
@@ -937,6 +1034,10 @@ var
   next: Candidate;
   i: Item;
 begin
+  -- A PutS report that leaves the bank at this edge still counts for a grow compared at this edge, because its
+  -- PutAck can only follow later.
+  pending := freeing;
+
   -- E7 input, applied after E1
   top := e6;
   e6.valid := false;
@@ -952,15 +1053,21 @@ begin
   placeReady := placeCount > 0 & !places[0].waiting;
   placeOpen := placeCount > 0 & places[0].waiting;
 
+  -- The vector port is clear when at most one read is out, which is then the oldest request out, and no allocation of
+  -- the bank waits for its answer. FREEs and writes hold no overflow place here, since the overflow takes them at once.
+  portClear := readsOut <= 1
+         & !(exists k: 0..PLACES-1 do k < placeCount & Allocation(places[k]) end)
+         & !(e5.valid & !e5.unsent & Allocation(e5));
+
   -- PIPELINE CONTROL
   reloadEarly := placeOpen & readNext & (first ? (e5.reloaded & answerNow) : !answer);
   go := e5.valid & (!e5.waiting | answerNow) & (e5.reloaded | orderCount < ORDER_DEPTH);
-  park := e5.valid & e5.waiting & !e5.reloaded & !answerNow
+  park := e5.valid & e5.waiting & !e5.reloaded & !e5.unsent & !answerNow
         & (e4.valid | placeReady | reloadEarly) & (placeCount < PLACES | placeReady | reloadEarly);
   free5 := !e5.valid | go | park;
   reload := (placeReady | reloadEarly) & free5;
   admit := orderCount < ORDER_DEPTH - 1 | (orderCount = ORDER_DEPTH - 1 & (!e5.valid | e5.reloaded));
-  move4 := e4.valid & free5 & !reload & admit & !holding;
+  move4 := e4.valid & free5 & !reload & admit;
   accept4 := !e4.valid | move4;
   move3 := e3.valid & e3.fresh & accept4;
   replayRead := e3.valid & !e3.fresh & accept4;
@@ -981,7 +1088,6 @@ begin
   else
     direct := orderCount = 0;
   end;
-  holdRelease := holding & heldAhead = 0;
 
   -- answer
   undefine answerFull;
@@ -996,6 +1102,7 @@ begin
     fetchCount := fetchCount - 1;
     undefine fetches[fetchCount];
     if first then
+      assert !e5.unsent "vector answer for an allocation not yet sent";
       assert e5.item = i "vector answer taken by another lookup";
     else
       target := false;
@@ -1011,6 +1118,9 @@ begin
     end;
   end;
   announced := readNext;
+  if readNext then
+    readsOut := readsOut - 1;
+  end;
 
   -- result order to the result register, one a cycle
   if release then
@@ -1022,6 +1132,8 @@ begin
       if order[0].report.victim then
         protect.held := false;
       end;
+    elsif order[0].report.freed then
+      Sent(order[0].report.set);
     end;
     LeaveBank(i);
     for k: 0..ORDER_DEPTH-1 do
@@ -1038,24 +1150,16 @@ begin
   end;
 
   -- E6
+  freed := false;
   if go then
-    if e5.reloaded & holding then
-      heldAhead := heldAhead - 1;
-    end;
-    Complete(e5, answerNow ? answerFull : e5.full, direct);
+    Complete(e5, answerNow ? answerFull : e5.full, direct, freed);
     ClearStage(e5);
   elsif answerNow then
     e5.waiting := false;
     e5.full := answerFull;
-  end;
-
-  -- A held allocation goes out in the cycle after the last older parked lookup completed, behind its updates.
-  if holdRelease then
-    assert !go "allocation released beside a completing lookup";
-    holding := false;
-    SendFetch(heldItem, true);
-    undefine heldItem;
-    undefine heldAhead;
+  elsif e5.valid & e5.unsent & portClear then
+    Allocate(e5);
+    e5.unsent := false;
   end;
 
   ClearStage(parked);
@@ -1087,8 +1191,14 @@ begin
 
   if move4 then
     e5 := e4;
-    Compare(e5, placeCount);
+    Compare(e5, portClear, pending);
     ClearStage(e4);
+  end;
+
+  -- FREE behind the fetch
+  if freed then
+    assert storeUsed > 0 "vector freed twice";
+    storeUsed := storeUsed - 1;
   end;
   if move3 then
     e4 := e3;
@@ -1211,6 +1321,9 @@ begin
       if results[0].count > 0 then
         owed[results[0].line.set][results[0].line.tag] := owed[results[0].line.set][results[0].line.tag] + results[0].count;
       end;
+      if results[0].freed then
+        Sent(results[0].set);
+      end;
       for k: 0..RESULT_DEPTH-1 do
         if k + 1 < resultCount then
           results[k] := results[k + 1];
@@ -1220,6 +1333,8 @@ begin
       results[resultCount].valid := false;
       undefine results[resultCount].line;
       undefine results[resultCount].count;
+      undefine results[resultCount].freed;
+      undefine results[resultCount].set;
     end;
     topRetry := false;
   end;
@@ -1373,7 +1488,7 @@ ruleset drain: boolean; answer: boolean; readNext: boolean do
     beforeOrder: array[0..ORDER_DEPTH-1] of OrderEntry;
     beforeFetches: array[0..FETCHES-1] of Fetch;
     beforeProtect: Protect;
-    beforeCounts: array[0..9] of 0..15;
+    beforeCounts: array[0..8] of 0..15;
     beforeFlags: array[0..4] of boolean;
     beforeCandidate: Candidate;
   begin
@@ -1402,7 +1517,6 @@ ruleset drain: boolean; answer: boolean; readNext: boolean do
       beforeCounts[6] := placeCount;
       beforeCounts[7] := orderCount;
       beforeCounts[8] := fetchCount;
-      beforeCounts[9] := holding ? heldAhead + 1 : 0;
       beforeFlags[0] := e6.valid;
       beforeFlags[1] := topRetry;
       beforeFlags[2] := announced;
@@ -1420,7 +1534,6 @@ ruleset drain: boolean; answer: boolean; readNext: boolean do
              | beforeCounts[0] != requestCount | beforeCounts[1] != noticeCount | beforeCounts[2] != replayCount
              | beforeCounts[3] != queueCount | beforeCounts[4] != resultCount | beforeCounts[5] != writeCount
              | beforeCounts[6] != placeCount | beforeCounts[7] != orderCount | beforeCounts[8] != fetchCount
-             | beforeCounts[9] != (holding ? heldAhead + 1 : 0)
              | beforeFlags[0] != e6.valid | beforeFlags[1] != topRetry | beforeFlags[2] != announced
              | beforeFlags[3] != probeVoid | beforeFlags[4] != noticeStored
              | beforeCandidate != candidate
@@ -1508,6 +1621,8 @@ begin
     results[k].valid := false;
     undefine results[k].line;
     undefine results[k].count;
+    undefine results[k].freed;
+    undefine results[k].set;
   end;
   resultCount := 0;
   reserved := 0;
@@ -1549,9 +1664,7 @@ begin
 
   undefine fetches;
   fetchCount := 0;
-  holding := false;
-  undefine heldItem;
-  undefine heldAhead;
+  readsOut := 0;
   announced := false;
   storeUsed := 0;
 
@@ -1560,6 +1673,7 @@ begin
       referenceBusy[s][t] := 0;
       owed[s][t] := 0;
     end;
+    freeing[s] := 0;
   end;
 end;
 
