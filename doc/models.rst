@@ -18,15 +18,15 @@ models run outside CI.
      - ``model/message.m``
      - 3,725,347
      - 18,260,356
-     - 241 s
+     - 124 s
    * - Bank pipeline
      - ``model/pipeline.m``
-     - 2,380,104
-     - 8,948,874
-     - 168 s
+     - 2,550,434
+     - 9,599,780
+     - 190 s
 
-Run times are for a shared machine: the message model on two threads at a load average of about 6, the pipeline model
-on four threads at 11 to 18. Both runs report no error with the fixes below in place.
+Both models ran in one ``make model`` on four threads, on a shared machine at a load average of 19 to 23. Translation
+and compilation add about a minute to each. Both runs report no error with the fixes below in place.
 
 Message model
 -------------
@@ -114,17 +114,20 @@ The model contains:
 - the SRAM read (E3), read again when the lookup is held there, the merge of queued writes (E4), tag compare with the
   victim check (E5) and the protocol action into the result register or the result order (E6)
 - the same-set wait, which covers the waiting places, and the write queue draining in cycles without a read
-- the two waiting places, the result order of four entries and the allocation held behind older parked lookups
+- the two waiting places and the result order of four entries
+- the vector port's send rule. An allocation is sent at tag compare only when the port is clear, that is, no
+  allocation of the bank waits for its answer and at most one read is out (sent, its credit not yet back). A grow that
+  finds the port busy moves to E6 unsent, holds it without parking and sends its allocation in the first clear cycle.
 - the victim tag kept after a replacement, with its window of arrivals counted from the edge at which its result is
   loaded into the result register
 - the result queue with its reservation at dispatch
 
 The overflow holds one vector. An allocation or a FREE takes effect when the bank sends it, so the overflow sees them in
-port order, and answers come back in the order of the fetches at any later edge. A read's answer is announced by its
-credit one edge ahead, which is what lets a parked read go back to E6 a cycle before its answer. The output channels
-drain at any edge. DownDone and BackInvAck come only after the snoop that asks for them has left the result queue. A
-core has at most one request or PutS for a line in the slice, and at most three requests and notices are in the slice
-at once.
+port order, and answers come back in the order of the fetches at any later edge. A read or allocation leaves ahead of a
+FREE made at the same edge, as in the vector port. A read's answer is announced by its credit one edge ahead, which is
+what lets a parked read go back to E6 a cycle before its answer. The output channels drain at any edge. DownDone and
+BackInvAck come only after the snoop that asks for them has left the result queue. A core has at most one request or
+PutS for a line in the slice, and at most three requests and notices are in the slice at once.
 
 Each set has one way. A second reader of an S line grows the entry, while an X to S change keeps owner and reader as
 pointers, as the three-pointer entry does. Two start states are checked:
@@ -135,18 +138,24 @@ pointers, as the three-pointer entry does. Two start states are checked:
   its vector. Every request is a GetS, and set 1 has one request at a time. Frees come from replacing a vector victim,
   and a grow finds the vector full while the other set holds it.
 
-The model keeps an abstract directory, which takes each lookup at tag compare, where the bank keeps lookup order. It
+The model keeps an abstract directory, which takes each lookup at tag compare, where the bank keeps lookup order. A
+grow gets the vector when the directory served in lookup order has it free, with one exception that the interface
+allows. While an older lookup of another set has freed a vector and its response has not been sent, a grow may be
+served ahead of that free and find no free vector. The abstract directory then takes the outcome that the overflow gives
+when the allocation is sent (finding 7). Two grows, and a free and a grow of one set, keep lookup order. The model
 checks:
 
 - the word that a lookup acts on equals the abstract directory's entry, so no lookup sees a stale word
 - each result and new entry equals the abstract directory's, where a request for a line that the abstract directory
-  holds busy is answered Retry and a grow gets the vector exactly when the directory served in lookup order has it free
+  holds busy is answered Retry
 - no request is granted for a busy or victimised line
 - order: an item enters the bank, or is answered or applied at the top, after every earlier item of its set, except that
   a request in the replay queue may be passed by later requests for other lines and a notice may pass any request. A
   request is never answered Retry from the top, nor dispatched, while an earlier request for its line is still in the
   slice (finding 6).
 - results leave the bank in lookup order, and every vector answer reaches the lookup that fetched it
+- nothing of the bank is ahead of an allocation in the overflow except at most one read, so no unanswered allocation
+  and no second read delays its answer
 - the registered compare equals the in-flight table wherever it is not void
 - every busy count equals the DownDone and BackInvAck notices still owed, queued or in the notice buffer
 - deadlock: an edge that drains the outputs and takes every overflow answer that can come must change something while a
@@ -155,22 +164,27 @@ checks:
 Left out, to stay within five minutes:
 
 - more banks, more ways, the used bits and victim choice, PutX and Upgrade (they act like PutS and GetX here), ECC and
-  PutAck
+  PutAck. The free of a PutS counts as made from the edge after the one at which its report leaves the bank, the
+  earliest that its PutAck could follow.
 - the overflow's request queues, credits and crossbar. Requests reach the overflow at the edge at which the bank makes
-  them, so the stall at E5 for a full vector port is not modelled.
+  them, so the stall at E5 for a full vector port is not modelled. Of the send rule the model keeps the unanswered
+  allocations and the reads out. A FREE never holds an overflow place, and the credits and the port queue never keep
+  the port from being clear.
 - the request behind the head of the request buffer, and the delay of credits
 - a second busy entry for a victim line that is already busy. The model adds the count to the existing entry.
-- GetX and PutS in the two-set start state. Checked alone, that start state has 0.38 million states, 6.7 million with
-  PutS in set 0, 3.2 million with GetX in set 0 and 1.0 million with GetX for C.
+- GetX and PutS in the two-set start state. Checked alone, that start state has 396,855 states, 6.9 million with PutS
+  in set 0 (539 s), 3.4 million with GetX in set 0 and 1.0 million with GetX for C, each without error.
 
 The sizes are a table of two entries, a replay queue, request buffer and notice buffer of one each, an input queue of two
 places, a result queue of two, one kept victim, a write queue of one word for each set and a top Retry queue of one.
 With two sets at most two lookups are past tag compare, so these paths of the bank are never taken: the second waiting
 place, a lookup back from a place finding an older result ahead of its entry in the result order, the limit on result
-order entries, a second word in the write queue and the SRAM read again at E3.
+order entries, a second word in the write queue, the SRAM read again at E3, and an allocation with two older reads
+open.
 
 Each rule below was broken on purpose once, and the model fails as listed, after exploring the number of states given
-(on four threads, so it varies a little between runs). Findings 6 to 8 give the first three cases.
+(on four threads, so it varies a little between runs) and on a trace of the number of edges given. Finding 6 gives the
+case of the first row and finding 8 that of the victim window.
 
 .. list-table::
    :header-rows: 1
@@ -178,33 +192,65 @@ Each rule below was broken on purpose once, and the model fails as listed, after
    * - Rule broken
      - Check that fails
      - States
+     - Edges
    * - busy tested ahead of the pipeline and replay queue at dispatch
      - Retry ahead of an earlier request for its line
-     - 31,542
-   * - allocation sent while older lookups are parked
-     - new entry differs from the directory served in order
-     - 508,007
-   * - victim window counted from the replacement's completion
-     - result differs from the directory served in order
-     - 1,307,925
+     - 30,708
+     - 14
    * - compare not void for the request's line of a replacement
      - registered compare differs from the in-flight table
-     - 14,967
+     - 15,096
+     - 12
    * - compare not void for the victim line
      - registered compare differs from the in-flight table
-     - 11,337
+     - 11,917
+     - 12
+   * - compare not void for the set of a DownDone or BackInvAck applied at that edge
+     - registered compare differs from the in-flight table
+     - 67,894
+     - 16
+   * - allocation sent while the lookup at E6 waits for the answer to its allocation
+     - allocation sent behind an unanswered allocation
+     - 114,376
+     - 18
+   * - allocation sent while a parked allocation waits for its answer
+     - allocation sent behind an unanswered allocation
+     - 154,293
+     - 19
+   * - allocation sent at tag compare whatever the port holds
+     - allocation sent behind an unanswered allocation
+     - 97,099
+     - 18
+   * - a grow that finds the port busy never sends
+     - a request or notice stays in the slice with nothing left to move it
+     - 205,413
+     - 20
+   * - victim window counted from the replacement's completion
+     - result differs from the directory served in order
+     - 1,316,163
+     - 36
    * - same-set wait without the waiting places
      - lookup acts on an old word of its set
-     - 802,808
+     - 875,636
+     - 29
    * - answer to the lookup at E6 even when an older one is parked
+     - vector answer for an allocation not yet sent
+     - 152,876
+     - 19
+   * - the same, but never to a grow not yet sent
      - vector answer taken by another lookup
-     - 162,591
+     - 436,124
+     - 24
    * - results to the result register as they complete
      - result leaves the bank ahead of an older lookup
-     - 83,200
-   * - held allocation never released
-     - a request or notice stays in the slice with nothing left to move it
-     - 456,705
+     - 81,860
+     - 17
+
+Two parts of the send rule were broken as well without a failure, because this size never reaches the case that they
+decide. Without the read term an allocation could go behind two open reads, but a grow with two older reads open needs
+three sets. An unsent grow that is allowed to park would park only when a parked lookup is due back, and the answer that
+makes that lookup due back also clears the port, so the grow sends at that same edge. Both runs end without an error
+after about 2.55 million states.
 
 Finding 4 needs four lookups in the bank, more than this size holds. It was found by a directed run of an earlier
 version of the model with four items, four table entries and four result places, restricted to GetS, GetX and PutS with
@@ -307,20 +353,23 @@ line is the victim.
    The same fault shows when the earlier request waits in the replay queue: a request for a busy line that passes it is
    answered Retry, and the earlier one is granted after the busy state has ended. The model asserts at every Retry from
    the top that no earlier request for its line is still in the slice, and at every dispatch that none waits in the
-   request buffer or the replay queue. With the old order the first failure comes after 31,542 states.
+   request buffer or the replay queue. With the old order the model fails after 30,708 states, on a trace of 14 edges.
 
-7. An allocation overtakes the FREE of an older parked lookup (pipeline model, two sets)
+7. An allocation overtakes the FREE of an older lookup of another set (pipeline model, two sets)
 
    #. Core 1 sends GetS for A and for C, and core 0 sends GetS for A, which grows A's entry to the one vector.
-   #. GetS from core 0 for B misses and replaces A. Its lookup reads the victim's vector at E5 and waits at E6.
-   #. GetS from core 0 for C arrives at E5 while the lookup for B waits. The lookup for B parks, and the one for C grows
-      C's entry.
+   #. GetS from core 0 for B misses and replaces A. Its lookup reads the victim's vector at tag compare and waits at E6.
+   #. GetS from core 0 for C reaches tag compare at the edge at which the read's answer arrives. The port is clear, so
+      the lookup for C sends its allocation at that edge, while the lookup for B completes and sends the FREE of A's
+      vector.
 
-   At the full size the overflow must hold no free vector but A's. If the allocation is sent at once, it reaches the
-   overflow ahead of the FREE of A's vector, which the lookup for B sends when it completes, and is answered full. C's
-   entry then sends BackInv to core 1 where, served in lookup order, it would have had the vector. The vector port holds
-   the allocation until the older parked lookups have completed, and the model shows the hold is needed: without it,
-   the check against the directory served in lookup order fails after 25 edges.
+   At the full size the overflow must hold no free vector but A's. The allocation leaves ahead of the FREE made in the
+   same cycle and is answered full, so C's entry sends BackInv to core 1 where, served in lookup order, it would have
+   had the vector. An allocation sent while the lookup for B is parked with its read open overtakes the FREE in the same
+   way. The interface leaves this order free (Ordering, a request or notice that frees a vector and a later sharer add
+   for another set), and the testbench's reference model accepts both outcomes. The abstract directory accepts both as
+   well while the free's response has not been sent. Held to lookup order for this pair, the model fails after 24 edges
+   (464,265 states).
 
 8. A request for the victim line escapes the check while the replacement's result waits (pipeline model, two sets)
 
@@ -358,9 +407,13 @@ for the specification should be written into it.
 - A younger lookup to the same set reads the SRAM at the edge at which the older one queues its word, and merges the
   queued word at the next edge. This is the earliest that the plan's same-set wait allows, and it passed.
 - The bank takes one lookup a cycle, so a request and a notice for the same bank go in separate cycles.
-- The abstract directory takes a lookup at tag compare, not when it completes. Lookups of different sets complete out
-  of order once one has parked, and only the order at tag compare shows whether an allocation should find the FREE of
-  an older lookup.
+- The abstract directory takes a lookup at tag compare, not when it completes, because lookups of different sets
+  complete out of order once one has parked. A grow that may be served ahead of an older free takes the outcome of its
+  allocation when the allocation is sent. No lookup passes tag compare in between, because a grow that is not sent at
+  once holds E6.
+- The window in which a grow may pass an older free of another set ends when the free's response has been sent, as
+  the interface says. The bank makes the FREE before the lookup's result leaves it, so a grow that reaches tag compare
+  after that response has been sent always finds the freed vector.
 - The overflow applies allocations and FREEs in the order in which one bank sends them. With one bank this is exact,
   and the interface leaves the order between banks free near a full store.
 - An allocation's answer may come at the edge after its request and a read's one edge later. The real round trip is
