@@ -55,7 +55,7 @@ and late, at both corners.
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
-| Protocol models | no error, under 5 minutes each | message 103 s on 4 threads, no error (HEAD); pipeline 250 s, no error, of the bank pipeline before the waiting places (r08), not yet updated to them | `make model` |
+| Protocol models | no error, under 5 minutes each | message 124 s (3,725,347 states), pipeline 190 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
 
@@ -182,9 +182,12 @@ Open:
   the slice or the bench's cores stopped was not found.
 - The reference model takes an older vector free as made once 40 later requests of its bank have arrived. That bound
   is the model's, not the interface's.
-- The pipeline model (`model/pipeline.m`) is of the bank before the waiting places and of the top's old request
-  decision, so it checks neither the waiting places and the result order nor the wait behind an earlier request for
-  the line.
+- The pipeline model (`model/pipeline.m`) has no overflow queues or credits, so of the vector port's send rule it
+  checks only the unanswered allocations and the open reads, and at its size an allocation never has two older reads
+  open. It models one bank, so it cannot show whether a free still queued in the overflow (up to 17 cycles before its
+  grant) lets another bank's grow, accepted after the free's response was sent, be answered full, which the
+  interface's rule that a sent response has freed its vector would forbid. That case was found by reading and has not
+  been run.
 - The bank of the current RTL starts at 58.1% utilization at placement, against the plan's 53% (the floorplan check's
   window of 48 to 60% passes), since the waiting places and the result order add about 1,900 flip-flops a bank.
 - The slice's placement on the final bank's views read setup -40.4 ps after the placement repair in r25, against
