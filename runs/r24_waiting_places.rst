@@ -88,11 +88,79 @@ r24 (commit 2f1afac)
 
 r25 (commit 8f4d399)
   The same command on the final RTL, started at once after r24 was stopped. The stage keys kept the overflow
-  partition's synthesis to route, and the bank and the slice were built again from synthesis. When this record was written, 59 minutes in, the overflow
-  partition was in its ECO stage, the bank in its tree stage, and the slice in placement, where the placement
-  repair left setup at -40.4 ps and hold at -0.2 ps (r24: +26.9 ps at the same step on the bank without the grow
-  fix). Why the slice's placement lost 67 ps against r24 was not looked at: the paths were not read.
+  partition's synthesis to route, and the bank and the slice were built again from synthesis. The command was stopped
+  by the end of a working session during the bank's global route and the slice's global route, and started again in
+  the same checkout and work folders: every stage whose key held was kept, and the bank's global route, its repair
+  and the slice's route ran again from their start. The figures are the flow's reports and, for the overflow
+  partition, its sign-off run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level, stage
+       - Setup WNS (ps)
+       - Hold WNS (ps)
+       - Cells
+       - Notes
+     * - ``dir_overflow``, sign-off (after its ECO stage)
+       - +35.9 (SS)
+       - +9.7 (FF)
+       - 16,631 (synthesis)
+       - SIGNOFF PASS, 27 checks passed, drc and lvs included
+     * - ``dir_bank``, tree (after its repair)
+       - +39.4
+       - +9.9
+       - 52,332
+       - 
+     * - ``dir_bank``, global route (after its repair)
+       - +25.9
+       - +10.0
+       - 53,221
+       - repair to a 40 ps margin took 72 minutes on 1,587 endpoints; 750 hold buffers
+     * - ``dir_bank``, detailed route
+       - 
+       - 
+       - 
+       - 0 violations after 2 h 07 min, 348,800 um; M3 spacing held 1,666 of 4,320 violations after the second pass
+     * - ``dir_bank``, ECO stage, on the extracted wires of the route
+       - +8.5
+       - +1.1
+       - 53,937
+       - 700 hold buffers to the 10 ps margin, every net routed again
+     * - ``dir_slice``, placement (on the partitions' placed views)
+       - -42.6
+       - 
+       - 
+       - 
+     * - ``dir_slice``, tree (after its repair)
+       - -12.0
+       - +9.7
+       - 48,730
+       - r24: -42.5
+     * - ``dir_slice``, global route (after its repair)
+       - -35.4
+       - +3.9
+       - 
+       - 91 endpoints repaired, 33 hold buffers, no overflow
+     * - ``dir_slice``, detailed route
+       - 
+       - 
+       - 
+       - 0 violations after 2 h 03 min, 663,722 um
+
+  The slice's worst path at placement runs inside the top, from the result queue of bank 0
+  (``g_result[0].u_queue.snoop_allocated``) through 20 cells, six of them placement buffers, to
+  ``u_output.snoop_data[58]``. The tree's repair took the slice from -52.0 ps (the tree stage's report, from before
+  the repair) to -12.0 ps, so the placement figure did not carry forward. After the global route the worst endpoints
+  are the in-flight compare's ``probe_busy`` and ``probe_void``, whose void now compares the request's line and the
+  victim line, and the result queue of bank 1.
+
+  Both partitions' sign-off runs were run with ``--record`` in a checkout of the current commit, on the same work
+  folder, in place of those of the command, whose record check fails on figures that the RTL change moved (the
+  overflow partition's run of the command passed every other check). ``runs/signoff.csv`` holds their figures.
 
 Not run
-  No sign-off run, own check or flat report has been made on either run, so nothing of the layout at the current
-  RTL is judged yet.
+  At the time of this record the bank is in its ECO stage (its second detailed route, every net routed again), and
+  the slice waits for it: the slice's three ECO rounds on the views of the routed partitions, the bank's and the
+  slice's sign-off runs, the own checks and the flat reports have not run, so only the overflow partition of the
+  current RTL is judged.

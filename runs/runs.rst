@@ -719,13 +719,33 @@ outlines.
      - 46,771
      - 6,712.8
    * - r25
-     - all levels, ``make -j4 signoff`` of commit 8f4d399 (overflow kept from r24 up to its route)
-     - running: overflow ECO, bank tree, slice placement (setup -40.4 ps after the placement repair)
+     - ``dir_overflow``, four places a port (commit 8f4d399, kept from r24 up to its route), 6 threads
+     - ECO, sign-off run with ``--record``: SIGNOFF PASS, 27 checks passed
+     - +35.9 (sign-off)
+     - 0
+     - +9.7 (sign-off)
      - 
+     - 0 (sign-off)
+     - 16,631 (synthesis)
+     - 2,599.8 (sign-off)
+   * - r25
+     - ``dir_bank``, waiting places with the grow fix (commit 8f4d399), ``make -j4 signoff``, 8 threads
+     - ECO stage (running)
+     - +8.5 (route, extracted, before the ECO)
+     - 0
+     - +1.1 (route, extracted)
+     - 0 (global route)
+     - 0 (router, route)
+     - 53,937 (ECO)
      - 
+   * - r25
+     - ``dir_slice``, on the partitions' views of r25 (commit 8f4d399), 8 threads
+     - detailed route on the views of the partitions' trees; waits for the bank's ECO
+     - -35.4 (flow, global route)
      - 
-     - 
-     - 
+     - +3.9 (flow, global route)
+     - 0
+     - 0 (router)
      - 
      - 
 

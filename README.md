@@ -21,9 +21,10 @@ every later slice run uses), or r22 and r22d (`runs/r22_fitted_lane_balance.rst`
 from synthesis on the partitions of r20a, its two repair rounds and the last ECO round of commit 54b0ab0, judged by
 full sign-off runs and the own checks). Both partitions are signed off, again in r20a with the same figures.
 
-These layout figures are of the RTL of commit 4f93053. The RTL has changed since at every level (Status), and its
-layout (run r25) has not reached sign-off, so the design at this commit is not signed off. The rows marked HEAD come
-from the testbench and the protocol models on the current RTL, in `make function` and `make model` of commit 7739b94.
+Unless they name run r25, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at every
+level (Status). Of its layout (run r25, `runs/r24_waiting_places.rst`) only the overflow partition is signed off, so
+the design at this commit is not signed off. The rows marked HEAD come from the testbench on the current RTL in `make
+function` of commit 7739b94, and from the protocol models in `make model` of commit 8941936.
 
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
@@ -32,8 +33,8 @@ and late, at both corners.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9902 on full sets with replacements and shared vectors; vector window 0.9915, replacement window 1.0 (HEAD) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
@@ -55,7 +56,7 @@ and late, at both corners.
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
-| Protocol models | no error, under 5 minutes each | message 124 s (3,725,347 states), pipeline 190 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
+| Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
 
@@ -75,7 +76,17 @@ level:
 
 On this RTL the testbench meets the throughput goal on full sets with replacements and shared vectors (0.9902
 requests a cycle) and on each of its held windows, and the function checks pass at every level. The changed plan was
-reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 (`runs/r24_waiting_places.rst`), which was running when this commit was made: the overflow partition in its ECO stage, the bank in its tree stage (its placement passes the floorplan check at 58.1% utilization), and the slice in placement (setup -40.4 ps after the placement repair, against +32.9 ps in r24 on the bank without the grow fix).
+reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 (`runs/r24_waiting_places.rst`,
+`make -j4 signoff` of commit 8f4d399, whose RTL is that of this commit):
+
+- the overflow partition is signed off: SIGNOFF PASS with 27 checks passed, setup +35.9 ps and hold +9.7 ps, drc
+  and lvs included, in a run with `--record` whose figures `runs/signoff.csv` holds;
+- the bank is routed with 0 violations (348,800 um) and in its ECO stage, which on the extracted wires read setup +8.5
+  ps and hold +1.1 ps, added 700 hold buffers to the 10 ps margin and routes every net again. Its sign-off run has not
+  been made;
+- the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
+  repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its three ECO rounds on the views of the
+  routed partitions, its sign-off run and the own checks have not run.
 
 Up to that change, the slice was signed off in run r22d: its full sign-off run on commit e5b3684 gives SIGNOFF PASS, 29 checks passed (not
 applicable: frozen, antenna, rebuilt, faults, record), and `runs/signoff.csv` holds its figures. Run r22
@@ -169,8 +180,9 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r25) and its sign-off at every level, the own checks and the flat reports. Until
-  they pass, the signed-off layout r22d is of commit 4f93053's RTL, and every layout figure above is of that design.
+- The layout of the current RTL (run r25): the bank's ECO stage and sign-off, the slice's three ECO rounds and
+  sign-off, the own checks and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's
+  RTL, and every slice and bank layout figure above that does not name r25 is of that design.
 - The throughput on full sets (0.9902) and in the vector window (0.9915) is within 0.002 of the goal, so a small
   change in the traffic or the RTL can move it below.
 - The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
@@ -190,8 +202,13 @@ Open:
   been run.
 - The bank of the current RTL starts at 58.1% utilization at placement, against the plan's 53% (the floorplan check's
   window of 48 to 60% passes), since the waiting places and the result order add about 1,900 flip-flops a bank.
-- The slice's placement on the final bank's views read setup -40.4 ps after the placement repair in r25, against
-  +32.9 ps in r24; the paths have not been read.
+- The slice's placement read setup -42.6 ps in r25 (r24: +32.9 ps), on a path inside the top from the result queue of
+  bank 0 to `u_output.snoop_data[58]` through 20 cells. The tree's repair took it to -12.0 ps (r24: -42.5 ps), and
+  the global route's repair left -35.4 ps, at the in-flight compare's `probe_busy` and `probe_void` and the result
+  queue of bank 1. Whether the ECO rounds close it has not been seen.
+- The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin (r25), and its
+  detailed routes take about two hours each on a loaded machine (M3 spacing), so `make -j4 signoff` no longer fits in
+  one working session.
 - A grow that parks, or holds E5 for a busy vector port, is answered later than 13 cycles; the interface counts that
   as contention (DR-28).
 - `make -j4 signoff` with the slice's three ECO rounds has not run as one command: r22d's rounds ran by hand on r22's
