@@ -43,8 +43,8 @@ and late, at both corners.
 | Skew | 80 ps in a partition, 100 ps across the slice | flat at SS (r22d): banks 65.9 to 66.1 ps, overflow 52.9 ps, across the slice 85.1 ps; at FF 78.7 ps across the slice, insertion 403.5 ps | `make flat-clocks` |
 | Clock slew | 60 ps at TT | passes at every level | r13 sign-off |
 | Partition clock budgets | bank 320 ps inside and 275 ps to its pin, overflow 260 ps and 345 ps (bank 310 and 285 ps, overflow 355 ps up to r20) | flat at SS (r22d): bank 314.4 to 314.9 ps inside and 207.1 to 220.1 ps to its pins, overflow 230.3 ps and 280.2 ps | `make flat-clocks` |
-| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97% (r16), slice 5.19% (4,569 buffers, 54 of them from the last ECO round) (r22d) | `make final-checks` |
-| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39% (r16), slice 14.27% (r22d) | `make final-checks` |
+| Hold buffers | under 10% of cell area | bank 8.60%, overflow 3.97% (r16), slice 5.19% (4,569 buffers, 54 of them from the last ECO round) (r22d); overflow of the current RTL 4.51% (r25) | `make final-checks` |
+| SLVT | at most 35% of cells | bank 13.32%, overflow 26.39% (r16), slice 14.27% (r22d); overflow of the current RTL 24.36% (r25) | `make final-checks` |
 | Outline | about 2:1, long edge north | 511.92 x 269.19 um (1.90:1) | `make final-checks`, r17c |
 | Partition starting utilization | 53% | bank 52.9%, overflow 44.7% (width set by its pins); the bank of the current RTL 58.1% at placement (r25, not met) | r06, r04, `make bank-check` on r25 |
 | Channels | at most 12 um | 6.048 um between partitions, 0.288 to 0.528 um at the SRAMs | `make final-checks`, r13 |
