@@ -127,6 +127,11 @@ r25 (commit 8f4d399)
        - +1.1
        - 53,937
        - 700 hold buffers to the 10 ps margin, every net routed again
+     * - ``dir_bank``, after its ECO stage (the flow's final report)
+       - -0.35
+       - 
+       - 
+       - worst path ``s4_lookup[10]`` to ``u_vector_port.req_data[44]``; the new route ended with 0 violations
      * - ``dir_slice``, placement (on the partitions' placed views)
        - -42.6
        - 
@@ -147,6 +152,11 @@ r25 (commit 8f4d399)
        - 
        - 
        - 0 violations after 2 h 03 min, 663,722 um
+     * - ``dir_slice``, first ECO round, on the views of the routed partitions and its extracted wires
+       - -65.1
+       - -25.3
+       - 
+       - stopped with EST-0104 before its repair
 
   The slice's worst path at placement runs inside the top, from the result queue of bank 0
   (``g_result[0].u_queue.snoop_allocated``) through 20 cells, six of them placement buffers, to
@@ -159,8 +169,20 @@ r25 (commit 8f4d399)
   folder, in place of those of the command, whose record check fails on figures that the RTL change moved (the
   overflow partition's run of the command passed every other check). ``runs/signoff.csv`` holds their figures.
 
+The slice's first ECO round
+  The round split one clock net, ``far_clock_3_net``, whose two sinks lie more than 40 um from its buffer
+  (``FLW-0961``), and ``repair_design`` then stopped::
+
+    [INFO FLW-0961] far_clock_3_net: 2 far sinks moved behind eco_clock_1
+    [ERROR EST-0104] inconsistent parasitics state
+
+  The split edits the netlist in the database after the estimates and the extracted wires have been loaded, and the
+  estimator is not told. On a copy of the work folder, the split moved ahead of
+  the estimates stops instead with ``EST-0005`` (no global route for the estimate), since the new net has none. The
+  resizer's ``insert_buffer -load_pins`` with ``-location`` keeps the estimator's state and is the mend to try. The
+  make command ended there, so the slice's later rounds, the sign-off runs of the command and the own checks did not
+  run.
+
 Not run
-  At the time of this record the bank is in its ECO stage (its second detailed route, every net routed again), and
-  the slice waits for it: the slice's three ECO rounds on the views of the routed partitions, the bank's and the
-  slice's sign-off runs, the own checks and the flat reports have not run, so only the overflow partition of the
-  current RTL is judged.
+  The slice's ECO rounds, its sign-off run, the own checks and the flat reports have not run on the current RTL, so
+  the slice of the current RTL is not judged.

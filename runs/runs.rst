@@ -730,7 +730,7 @@ outlines.
      - 2,599.8 (sign-off)
    * - r25
      - ``dir_bank``, waiting places with the grow fix (commit 8f4d399), ``make -j4 signoff``, 8 threads
-     - ECO stage (running)
+     - ECO stage (sign-off running)
      - +8.5 (route, extracted, before the ECO)
      - 0
      - +1.1 (route, extracted)
@@ -740,7 +740,7 @@ outlines.
      - 
    * - r25
      - ``dir_slice``, on the partitions' views of r25 (commit 8f4d399), 8 threads
-     - detailed route on the views of the partitions' trees; waits for the bank's ECO
+     - first ECO round, stopped with EST-0104 before its repair (-65.1 ps setup, -25.3 ps hold on the routed partitions' views)
      - -35.4 (flow, global route)
      - 
      - +3.9 (flow, global route)
