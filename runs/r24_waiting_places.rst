@@ -132,6 +132,11 @@ r25 (commit 8f4d399)
        - 
        - 
        - worst path ``s4_lookup[10]`` to ``u_vector_port.req_data[44]``; the new route ended with 0 violations
+     * - ``dir_bank``, sign-off run with ``--record``
+       - -0.351 (SS, 1 of 17,220 endpoints)
+       - 
+       - 
+       - slack fails on the same path; 20 checks had passed at the time of this record, 6 had not ended
      * - ``dir_slice``, placement (on the partitions' placed views)
        - -42.6
        - 
@@ -164,6 +169,12 @@ r25 (commit 8f4d399)
   the repair) to -12.0 ps, so the placement figure did not carry forward. After the global route the worst endpoints
   are the in-flight compare's ``probe_busy`` and ``probe_void``, whose void now compares the request's line and the
   victim line, and the result queue of bank 1.
+
+  The bank's miss is one path of 26 cells from the lookup register through the tag match and the vector port's send
+  decision to its request register. It holds RVT cells (an ``XOR2x2_ASAP7_75t_R`` of 126 ps, ``OR4x1``, ``AND2x2``
+  and ``AO21x1``), so a threshold-voltage swap needs no new route. The ECO stage found no setup violation at +8.5 ps
+  on the extracted wires, and its route of every net again lost 8.9 ps, so the bank's ECO repair needs a setup margin
+  as the slice's has (``ECO_SETUP_MARGIN`` of 20 ps).
 
   Both partitions' sign-off runs were run with ``--record`` in a checkout of the current commit, on the same work
   folder, in place of those of the command, whose record check fails on figures that the RTL change moved (the

@@ -730,12 +730,12 @@ outlines.
      - 2,599.8 (sign-off)
    * - r25
      - ``dir_bank``, waiting places with the grow fix (commit 8f4d399), ``make -j4 signoff``, 8 threads
-     - ECO stage (sign-off running)
-     - +8.5 (route, extracted, before the ECO)
-     - 0
-     - +1.1 (route, extracted)
+     - ECO, sign-off run with ``--record``: slack failed (setup), 20 checks passed, 6 not ended at the time of this row
+     - -0.351 (sign-off, 1 endpoint)
+     - -0.351 (sign-off)
+     - +1.1 (route, extracted, before the ECO)
      - 0 (global route)
-     - 0 (router, route)
+     - 0 (router)
      - 53,937 (ECO)
      - 
    * - r25

@@ -83,8 +83,10 @@ reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 
   and lvs included, in a run with `--record` whose figures `runs/signoff.csv` holds;
 - the bank is routed with 0 violations (348,800 um). Its ECO stage, which on the extracted wires read setup +8.5 ps
   and hold +1.1 ps, added 700 hold buffers to the 10 ps margin and routed every net again to 0 violations, and the
-  flow's final report then reads setup -0.35 ps (`s4_lookup[10]` to `u_vector_port.req_data[44]`). Its sign-off run
-  with `--record` was running when this commit was made;
+  flow's final report then reads setup -0.35 ps. Its sign-off run with `--record` fails slack: setup at SS misses by
+  0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of the current
+  RTL is not signed off. Of its other checks, the 20 that had ended when this commit was made passed (drc, routing,
+  ir, bench, mutants and gatesim had not ended);
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
   repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its first ECO round, on the views of the
   routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires and then stopped before its repair
@@ -182,7 +184,7 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r25): the slice's three ECO rounds and sign-off, the own checks and the flat
+- The layout of the current RTL (run r25): the bank's setup miss, the slice's three ECO rounds and sign-off, the own checks and the flat
   reports. Until they pass, the signed-off slice r22d is of commit 4f93053's
   RTL, and every slice and bank layout figure above that does not name r25 is of that design.
 - The throughput on full sets (0.9902) and in the vector window (0.9915) is within 0.002 of the goal, so a small
@@ -208,6 +210,10 @@ Open:
   bank 0 to `u_output.snoop_data[58]` through 20 cells. The tree's repair took it to -12.0 ps (r24: -42.5 ps), and
   the global route's repair left -35.4 ps, at the in-flight compare's `probe_busy` and `probe_void` and the result
   queue of bank 1. Whether the ECO rounds close it has not been seen.
+- The bank of r25 misses setup at sign-off by 0.351 ps at one endpoint. The path holds RVT cells (an XOR2x2 of 126
+  ps among them), so a threshold-voltage swap on the routed database, which needs no new route, is the mend to try.
+  Its ECO stage read +8.5 ps on the extracted wires and found nothing to repair, and the route of every net again
+  lost 8.9 ps, so the stage's repair needs a setup margin on the bank (`ECO_SETUP_MARGIN`, not set there).
 - The slice's first ECO round stops with EST-0104 (inconsistent parasitics state) in `repair_design` whenever it
   moves far clock sinks to a buffer of their own (`eco.tcl`, FAR CLOCK SINKS): the split edits the netlist in the
   database after the estimates and the extracted wires are loaded. In r25 it split `far_clock_3_net` (2 sinks). The
