@@ -273,7 +273,8 @@ Open:
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
 - `doc/models.rst`: the two protocol models, what they leave out and what they found
 - `runs/`: the table of flow runs, a record of each run that decided something, and `signoff.csv`, the figures that
-  `signoff run --record` wrote for the routed partitions
+  `signoff run --record` wrote for each routed level (the overflow partition's of r25, the bank's of r20a and the
+  slice's of r22d)
 
 ## Building and testing
 
