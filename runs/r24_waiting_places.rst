@@ -190,7 +190,9 @@ The slice's first ECO round
   The split edits the netlist in the database after the estimates and the extracted wires have been loaded, and the
   estimator is not told. On a copy of the work folder, the split moved ahead of
   the estimates stops instead with ``EST-0005`` (no global route for the estimate), since the new net has none. The
-  resizer's ``insert_buffer -load_pins`` with ``-location`` keeps the estimator's state and is the mend to try. The
+  resizer's ``insert_buffer -load_pins`` after the estimates, tried the same way, passes the point of failure but
+  crashes with SIGFPE in ``dpl::Opendp::pointOffMacro``, called from ``insertBufferPostProcess``, with and without
+  ``-location``. The
   make command ended there, so the slice's later rounds, the sign-off runs of the command and the own checks did not
   run.
 

@@ -218,8 +218,9 @@ Open:
   moves far clock sinks to a buffer of their own (`eco.tcl`, FAR CLOCK SINKS): the split edits the netlist in the
   database after the estimates and the extracted wires are loaded. In r25 it split `far_clock_3_net` (2 sinks). The
   split moved ahead of the estimates, tried on a copy of the work folder, stops instead with EST-0005, since the new
-  net has no global route for the estimate. The mend to try is the resizer's `insert_buffer -load_pins` with
-  `-location` after the estimates, which keeps their state. An edit to `eco.tcl` re-keys every level's ECO stage.
+  net has no global route for the estimate. The resizer's `insert_buffer -load_pins` after the estimates, tried the
+  same way, passes that point but crashes (SIGFPE in the detailed placer's `pointOffMacro`, called from the buffer's
+  legalization), with and without `-location`. Not mended. An edit to `eco.tcl` re-keys every level's ECO stage.
 - On the views of the routed partitions the slice's hold reads -25.3 ps before any repair, against +3.9 ps on the
   views of the trees. The hold paths have not been read.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin (r25), and its
