@@ -134,9 +134,9 @@ r25 (commit 8f4d399)
        - worst path ``s4_lookup[10]`` to ``u_vector_port.req_data[44]``; the new route ended with 0 violations
      * - ``dir_bank``, sign-off run with ``--record``
        - -0.351 (SS, 1 of 17,220 endpoints)
-       - 
-       - 
-       - slack fails on the same path; 20 checks had passed at the time of this record, 6 had not ended
+       - +1.5 (FF)
+       - 44,516 (synthesis)
+       - SIGNOFF FAIL: slack fails on the same path, 26 checks passed, drc and lvs included
      * - ``dir_slice``, placement (on the partitions' placed views)
        - -42.6
        - 
@@ -175,6 +175,9 @@ r25 (commit 8f4d399)
   and ``AO21x1``), so a threshold-voltage swap needs no new route. The ECO stage found no setup violation at +8.5 ps
   on the extracted wires, and its route of every net again lost 8.9 ps, so the bank's ECO repair needs a setup margin
   as the slice's has (``ECO_SETUP_MARGIN`` of 20 ps).
+
+  The run with ``--record`` wrote the failing bank's figures into the checkout that it ran in. They were not
+  committed, so ``runs/signoff.csv`` keeps the signed-off bank's figures of r20a.
 
   Both partitions' sign-off runs were run with ``--record`` in a checkout of the current commit, on the same work
   folder, in place of those of the command, whose record check fails on figures that the RTL change moved (the

@@ -730,14 +730,14 @@ outlines.
      - 2,599.8 (sign-off)
    * - r25
      - ``dir_bank``, waiting places with the grow fix (commit 8f4d399), ``make -j4 signoff``, 8 threads
-     - ECO, sign-off run with ``--record``: slack failed (setup), 20 checks passed, 6 not ended at the time of this row
+     - ECO, sign-off run with ``--record``: SIGNOFF FAIL, slack failed (setup), 26 checks passed
      - -0.351 (sign-off, 1 endpoint)
      - -0.351 (sign-off)
-     - +1.1 (route, extracted, before the ECO)
+     - +1.5 (sign-off)
      - 0 (global route)
-     - 0 (router)
-     - 53,937 (ECO)
-     - 
+     - 0 (sign-off)
+     - 44,516 (synthesis)
+     - 7,684.4 (sign-off)
    * - r25
      - ``dir_slice``, on the partitions' views of r25 (commit 8f4d399), 8 threads
      - first ECO round, stopped with EST-0104 before its repair (-65.1 ps setup, -25.3 ps hold on the routed partitions' views)
