@@ -60,8 +60,9 @@ and late, at both corners.
 
 ## Status
 
-Figures below come from the runs that they name; the slice's sign-off figures from the run of commit e5b3684 on
-r22d's results, and the figures of the current RTL from commit 7739b94.
+Figures below come from the runs that they name: the slice's sign-off figures from the run of commit e5b3684 on
+r22d's results, the testbench's figures of the current RTL from commit 7739b94, and the partitions' sign-off figures
+of the current RTL from the runs with `--record` of commit b3f1d13 (overflow) and c6ddb67 (bank) on r25's results.
 
 The design at this commit is not signed off. Its RTL differs from the signed-off layout's (commit 4f93053) at every
 level:
