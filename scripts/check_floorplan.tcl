@@ -34,12 +34,11 @@ proc read_list {path} {
 }
 
 # PARTITION TARGETS
-# Starting utilization of a partition is 53%; placement may add buffers and taps, never remove cells. A
-# partition whose width is set by its north pins (two M5 tracks each, 1 um from each corner and 0.5 um from
-# core_clk) sits below the window and must then be exactly as wide as the pins need.
+# Starting utilization of a partition is 53%, held to within what one step of the outline's width gives: no
+# width a step wider or narrower may come closer to the target. A partition whose width is set by its north pins
+# (two M5 tracks each, 1 um from each corner and 0.5 um from core_clk) sits below the target and must then be
+# exactly as wide as the pins need.
 set utilization_target 53.0
-set utilization_below 5.0
-set utilization_above 7.0
 set width_step 0.432
 set pin_pitch [expr {2 * 0.048}]
 
@@ -171,7 +170,7 @@ proc wire_top_level {wire} {
 }
 
 proc partition_checks {block macros cells} {
-    global utilization_target utilization_below utilization_above width_step pin_pitch channel_limit
+    global utilization_target width_step pin_pitch channel_limit
     lassign [box [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
     lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
     set die_centre [expr {($die_x0 + $die_x1) / 2}]
@@ -181,12 +180,16 @@ proc partition_checks {block macros cells} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
-            set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+            set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         }
     }
-    set utilization [expr {100.0 * $used / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-    set low [expr {$utilization_target - $utilization_below}]
-    set high [expr {$utilization_target + $utilization_above}]
+    set core_width [microns [expr {$core_x1 - $core_x0}]]
+    set core_height [microns [expr {$core_y1 - $core_y0}]]
+    set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+    set wider [expr {100.0 * $used / (($core_width + $width_step) * $core_height)}]
+    set narrower [expr {100.0 * $used / (($core_width - $width_step) * $core_height)}]
+    set off [expr {abs($utilization - $utilization_target)}]
+    set on_target [expr {$off <= abs($wider - $utilization_target) && $off <= abs($narrower - $utilization_target)}]
 
     set west_pins 0
     set east_pins 0
@@ -207,13 +210,13 @@ proc partition_checks {block macros cells} {
     set pin_width [expr {$width_step * ceil($pin_width / $width_step - 1e-6)}]
     set width [microns [expr {$die_x1 - $die_x0}]]
     set pin_limited [expr {abs($width - $pin_width) < 1e-6}]
-    if {$pin_limited && $utilization < $low} {
+    if {$pin_limited && $utilization < $utilization_target} {
         result 1 utilization [format "%.1f%% of the core with macros and taps, width %.3f um set by %d pins a half" \
             $utilization $width [tcl::mathfunc::max $west_pins $east_pins]]
     } else {
-        result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-            [format "%.1f%% of the core with macros and taps (window %.0f to %.0f%%, pins need %.3f um)" \
-                $utilization $low $high $pin_width]
+        result $on_target utilization \
+            [format "%.2f%% of the core with macros and taps, %.2f%% a width step wider, %.2f%% narrower (target %.0f%%, pins need %.3f um)" \
+                $utilization $wider $narrower $utilization_target $pin_width]
     }
 
     # MACROS

@@ -13,15 +13,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
 # The outline is sized for 53% starting utilization (cells, taps and SRAMs over the core) at the partition
-# row's height of 201.96 um. After the scan swap the cells take 5,642 um2, the taps 69 and the four SRAMs
-# 5,618, so the core needs 21,375 um2, or 106.26 um at its 201.15 um height. Widths are multiples of 0.432 um,
-# which keeps the edges on both the site and the M5 track grid. 106.272 um would leave no room for any growth
-# of the logic, so the width is 106.704 um, which gives 52.8%. The SRAM keep-outs take another 1,138 um2, and
-# the cells fill 39% of the rows that remain.
-export DIE_AREA = 0 0 106.704 201.96
+# row's height of 201.96 um. In run r25 the cells took 6,709 um2 after the scan swap and 6,781 um2 after
+# placement, and the four SRAMs take 5,618, so with taps of about 0.64 um2 a micron of width the core needs
+# 23,530 um2, or 116.98 um at its 201.15 um height. Widths are multiples of 0.432 um, which keeps the edges on
+# both the site and the M5 track grid, so the width is 117.072 um (52.97% at placement). The SRAM keep-outs take
+# another 1,138 um2.
+export DIE_AREA = 0 0 117.072 201.96
 # The rows stop one row short of the south edge and two short of the north edge. pdngen drops the rail
 # vias that would come near the M5 pins on the north edge, which left the top rail with an eighth of them.
-export CORE_AREA = 0 0.27 106.704 201.42
+export CORE_AREA = 0 0.27 117.072 201.42
 export SRAM_COLUMN_GAP = 0.3
 export SRAM_EDGE = south
 export SRAM_EDGE_GAP = 0
@@ -51,3 +51,8 @@ export SCAN_CHAINS = 4
 export SETUP_SLACK_MARGIN = 40
 # 62 pins ended at 0.337 ns of slew against the limit of 0.32 ns after routing (run r09): repair aims 15% below it.
 export SLEW_MARGIN = 15
+
+# ECO
+# In run r25 the ECO found setup +8.5 ps on the extracted wires and had nothing to repair, and the new route of
+# every net then ended at -0.35 ps. Setup repair in the ECO therefore aims 15 ps above zero.
+export ECO_SETUP_MARGIN = 15
