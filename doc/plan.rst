@@ -581,18 +581,18 @@ all their pins on their north edges, facing the strip, so the four banks are one
 
 Sizes
   - Every partition is sized for a starting utilization of 53% (cells after the scan swap, taps and SRAMs over the core).
-    The bank needs about 23,500 um2 of core and the overflow about 9,200 um2 (its width is set by its 536 pins, two M5
+    The bank needs about 23,400 um2 of core and the overflow about 9,200 um2 (its width is set by its 536 pins, two M5
     tracks each, rather than by its cells).
   - All partitions share one height h so that the row lines up. With W = 4 x 21,300 / h + 9,800 / h + 30 um of channels
     and edges, and H = h + 48 um (strip and south margin), an outline of 2:1 needs h of about 202 um. The partitions are 201.96 um
     (748 rows). The height was set with the bank of 21,300 um2 that the first RTL needed. The bank's waiting places and
-    result order made it 23,500 um2, which widens the bank and the slice at the same height.
+    result order made it 23,400 um2, which widens the bank and the slice at the same height.
   - Channels between partitions are 6.048 um (at most 12), with half a channel at each end, so slices abut in the tile
     row. Channels hold no logic.
   - In both partitions the SRAM columns stand on the south edge with their pin edges facing the logic between them, so
     that the port logic sits under the north pins. With the overflow's SRAMs at the north edge, every port wire ran past
     them to logic in the south half, and global routing overflowed on M3 and M5.
-  - The strip is 64.26 um high (238 rows), so the outline is 553.392 x 269.19 um (2.06:1). Each cut beside
+  - The strip is 64.26 um high (238 rows), so the outline is 549.936 x 269.19 um (2.04:1). Each cut beside
     ``u_overflow`` carries the vector ports of two banks (about 270 wires) and the lookup and result buses of two banks
     to the top's logic, on the strip's east-west layers M2, M4 and M6. The top may also route east-west on M6 over
     the partitions, between their straps, but the global router keeps each net near its bounding box, so few wires
@@ -748,7 +748,7 @@ Clock latency budgets
   top's 285 ps at the freeze; the flat clock report of run r20b gave the reason for the change (Clocking).
 
 Outlines
-  The bank is 117.072 x 201.96 um, the outline that a starting utilization of 53% gives (52.97% at placement, from
-  the cell area of run r25). The overflow is 54.864 x 201.96 um, set by its 534 pins. The slice is 553.392 x 269.19 um
-  (2.06:1). It was 511.92 x 258.93 um (1.98:1) at the freeze. The strip grew in run r17 because global routing still
+  The bank is 116.208 x 201.96 um, the outline that a starting utilization of 53% gives (53.06%, from the cell area
+  of run r25 after the scan swap). The overflow is 54.864 x 201.96 um, set by its 534 pins. The slice is 549.936 x 269.19 um
+  (2.04:1). It was 511.92 x 258.93 um (1.98:1) at the freeze. The strip grew in run r17 because global routing still
   overflowed in it, and the banks grew with the RTL of the waiting places and the result order (Sizes).

@@ -176,13 +176,22 @@ proc partition_checks {block macros cells} {
     set die_centre [expr {($die_x0 + $die_x1) / 2}]
 
     # UTILIZATION
+    # Starting utilization is read from the floorplan database of the same results (cells after the scan swap, taps
+    # and SRAMs), since placement and later stages add buffers.
+    set floorplan_odb "[file dirname $::checked_odb]/2_floorplan.odb"
+    if {![file exists $floorplan_odb]} {
+        error "no floorplan database at $floorplan_odb"
+    }
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $floorplan_odb
     set used 0
-    foreach inst [$block getInsts] {
+    foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
             set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
         }
     }
+    odb::dbDatabase_destroy $floorplan_db
     set core_width [microns [expr {$core_x1 - $core_x0}]]
     set core_height [microns [expr {$core_y1 - $core_y0}]]
     set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
@@ -211,11 +220,11 @@ proc partition_checks {block macros cells} {
     set width [microns [expr {$die_x1 - $die_x0}]]
     set pin_limited [expr {abs($width - $pin_width) < 1e-6}]
     if {$pin_limited && $utilization < $utilization_target} {
-        result 1 utilization [format "%.1f%% of the core with macros and taps, width %.3f um set by %d pins a half" \
+        result 1 utilization [format "%.1f%% at the floorplan, width %.3f um set by %d pins a half" \
             $utilization $width [tcl::mathfunc::max $west_pins $east_pins]]
     } else {
         result $on_target utilization \
-            [format "%.2f%% of the core with macros and taps, %.2f%% a width step wider, %.2f%% narrower (target %.0f%%, pins need %.3f um)" \
+            [format "%.2f%% at the floorplan, %.2f%% a width step wider, %.2f%% narrower (target %.0f%%, pins need %.3f um)" \
                 $utilization $wider $narrower $utilization_target $pin_width]
     }
 
@@ -674,6 +683,7 @@ proc run_checks {} {
     if {![file exists $odb]} {
         error "no database at $odb"
     }
+    set ::checked_odb $odb
     read_db $odb
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]

@@ -12,16 +12,15 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# The outline is sized for 53% starting utilization (cells, taps and SRAMs over the core) at the partition
-# row's height of 201.96 um. In run r25 the cells took 6,709 um2 after the scan swap and 6,781 um2 after
-# placement, and the four SRAMs take 5,618, so with taps of about 0.64 um2 a micron of width the core needs
-# 23,530 um2, or 116.98 um at its 201.15 um height. Widths are multiples of 0.432 um, which keeps the edges on
-# both the site and the M5 track grid, so the width is 117.072 um (52.97% at placement). The SRAM keep-outs take
-# another 1,138 um2.
-export DIE_AREA = 0 0 117.072 201.96
+# The outline is sized for 53% starting utilization (cells after the scan swap, taps and SRAMs over the core) at
+# the partition row's height of 201.96 um. In run r25 the cells took 6,709 um2 after the scan swap and the four
+# SRAMs take 5,618, so with taps of about 0.64 um2 a micron of width the core needs 23,400 um2, or 116.33 um at
+# its 201.15 um height. Widths are multiples of 0.432 um, which keeps the edges on both the site and the M5 track
+# grid, so the width is 116.208 um (53.06%). The SRAM keep-outs take another 1,138 um2.
+export DIE_AREA = 0 0 116.208 201.96
 # The rows stop one row short of the south edge and two short of the north edge. pdngen drops the rail
 # vias that would come near the M5 pins on the north edge, which left the top rail with an eighth of them.
-export CORE_AREA = 0 0.27 117.072 201.42
+export CORE_AREA = 0 0.27 116.208 201.42
 export SRAM_COLUMN_GAP = 0.3
 export SRAM_EDGE = south
 export SRAM_EDGE_GAP = 0

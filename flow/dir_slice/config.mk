@@ -25,15 +25,15 @@ export LAYER_PARASITICS_FILE = $(SLICE)/slice_wire_rc.tcl
 export ADDITIONAL_GDS = $(foreach level,dir_bank dir_overflow,$(PARTITION_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 
 # FLOORPLAN
-# Four banks of 117.072 um and the overflow of 54.864 um, all 201.96 um high, in one row with 6.048 um channels
-# between them and half a channel at the west and east edges: 4 x 117.072 + 54.864 + 4 x 6.048 + 2 x 3.024 =
-# 553.392 um. Above them, 2.97 um off the south edge, the strip of 64.26 um (238 rows) gives 2.97 + 201.96 + 64.26 =
-# 269.19 um, an outline of 2.06:1. With a strip of 54 um the tree database of run r16 kept 549 overflow on M6 and
+# Four banks of 116.208 um and the overflow of 54.864 um, all 201.96 um high, in one row with 6.048 um channels
+# between them and half a channel at the west and east edges: 4 x 116.208 + 54.864 + 4 x 6.048 + 2 x 3.024 =
+# 549.936 um. Above them, 2.97 um off the south edge, the strip of 64.26 um (238 rows) gives 2.97 + 201.96 + 64.26 =
+# 269.19 um, an outline of 2.04:1. With a strip of 54 um the tree database of run r16 kept 549 overflow on M6 and
 # M7 after 20 congestion iterations, with the strip's M6 near 90% full from x = 160 to 320 um; with 64.8 um 10
 # iterations cleared it (r17).
-export DIE_AREA = 0 0 553.392 269.19
+export DIE_AREA = 0 0 549.936 269.19
 # The rows stop one row short of the north and south edges, where pdngen would drop the rail vias.
-export CORE_AREA = 0 0.27 553.392 268.92
+export CORE_AREA = 0 0.27 549.936 268.92
 export PARTITION_ORDER = u_bank0 u_bank1 u_overflow u_bank2 u_bank3
 export PARTITION_EDGE = 3.024
 export PARTITION_CHANNEL = 6.048
@@ -63,7 +63,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# After the scan swap the top's cells take about 5,600 um2 of the 34,970 um2 of rows outside the partitions, a sixth. A target
+# After the scan swap the top's cells take about 5,600 um2 of the 34,740 um2 of rows outside the partitions, a sixth. A target
 # density of one half leaves room for the tree, repair buffers and the buses between the partitions.
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(SLICE)/slice_scan.tcl
