@@ -1304,14 +1304,18 @@ def replacement_traffic(case, rng):
 
 
 def vector_traffic(case, rng):
-    """GetS from cores that hold nothing of their line, to 1,000 lines of all four banks whose entries hold vectors,
-    with a PutS now and then. Every lookup reads its line's vector, and a PutS may shrink an entry so that the next
-    GetS allocates a vector again."""
-    lines = spread_lines(1000, rng, first_k=200000)
+    """Vector-heavy traffic with each request's bank drawn at random. 1,000 lines, 250 in each bank and each in a set of
+    its own, are first read by four cores 12 apart, so that every entry holds a vector. Then every request comes from a
+    core and a line of the 1,000 drawn at random. A core that holds nothing of the line sends GetS. A core that holds
+    it in S sends PutS one time in three, and another pair is drawn either way. Every GetS adds a sharer to a vector,
+    and a PutS can shrink an entry so that a later GetS allocates a vector again. A core never requests a line while
+    an output for it may still be on its way, and sends PutS only after its last PutAck, so a drawn pair that breaks
+    these rules is drawn again."""
+    lines = [line for group in zip(*(lines_in_bank(bank, 250, 200000) for bank in range(BANKS))) for line in group]
     if case.model.vectors_used + len(lines) > VECTOR_ENTRIES:
         raise ValueError("the vector traffic could run the overflow full")
     case.vectors_ample = True
-    agents = Agents(case, rng, lines, spacing=16, ops=(GETS,), strangers=True)
+    agents = Agents(case, rng, lines, spacing=0, ops=(GETS,), strangers=True, puts=False)
     for position in range(4):
         for index, line in enumerate(lines):
             agents.send_request(GETS, index % 12 + 12 * position, line, [])
@@ -1320,7 +1324,11 @@ def vector_traffic(case, rng):
         raise ValueError("a line of the vector traffic holds no vector")
 
     case.window("vector_requests_per_cycle", 1000, 8000, True)
-    traffic(case, agents, 9400, notice_rate=0.05)
+    for _ in range(9400):
+        agents.step += 1
+        shared_request(agents)
+        agents.issue_notice()
+        agents.settle_puts()
     agents.drain()
     case.sync()
 
@@ -1333,6 +1341,22 @@ def vector_traffic(case, rng):
         acknowledged[outsider] = case.notice(PUTX, outsider, line, [rid, acknowledged[outsider]])[0][0]
     case.sync()
     case.vectors_ample = False
+
+
+def shared_request(agents):
+    """Draws core and line pairs until one gives a GetS, with a PutS one time in three from a pair whose core holds
+    the line in S."""
+    for _ in range(1000):
+        core = agents.rng.randrange(CORES)
+        line = agents.rng.choice(agents.lines)
+        if agents.held[core].get(line) == "S":
+            if agents.rng.randrange(3) == 0 and agents.put[core] is None and not agents.fresh(core, line):
+                del agents.held[core][line]
+                agents.send_put(PUTS, core, line, [agents.dependency(core, line)])
+        elif agents.allowed(core, line):
+            agents.send_request(GETS, core, line, [agents.dependency(core, line)])
+            return
+    raise ValueError("no core can send a GetS")
 
 
 def case_random(seed):
