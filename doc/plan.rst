@@ -475,8 +475,9 @@ and returns each credit in the cycle after its transfer. Each window is held to 
      - Traffic
      - Cycles
    * - ``vector_requests_per_cycle``
-     - GetS to 1,000 lines over the four banks whose entries hold vectors, each from a core that holds nothing of its
-       line, and a PutS from a sharer now and then, so that every lookup reads a vector
+     - 1,000 lines whose entries hold vectors, 250 in each bank. Every request comes from a random core and a random
+       line of the 1,000, GetS when the core holds nothing of the line. A core that holds the line in S sends PutS
+       one time in three, and another pair is drawn. Each request's bank is random, and every lookup reads a vector
      - 8,000
    * - ``replacement_requests_per_cycle``
      - GetS and GetX, three to one, from all 48 cores to 60,000 lines, with every set full so that every miss replaces

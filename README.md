@@ -36,7 +36,7 @@ and late, at both corners.
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
 | Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
-| Throughput | at least 0.99 requests a cycle | 0.9902 on full sets with replacements and shared vectors; vector window 0.9915, replacement window 1.0 (HEAD) | testbench, workload run |
+| Throughput | at least 0.99 requests a cycle | 0.9945 on full sets with replacements and shared vectors, replacement window 1.0; vector window 0.9829 on vector-heavy traffic with each request's bank drawn at random (not met) (workload run of commit 9f6eb5d) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
 | Grow round trip | 9 cycles | at most 7 cycles from the bank's request by the plan's count; the assertion in `dir_bank`, which counts from the request, never fired in the twelve runs (HEAD) | testbench |
 | Clock insertion | 595 ps | 558.6 ps at SS (r22, r22d) | `make flat-clocks` |
@@ -75,9 +75,12 @@ level:
   compare only for its request's line and victim line;
 - the slice's shift mode times `scan_en`, and a core that used the data of a GetS once sends PutS for the line.
 
-On this RTL the testbench meets the throughput goal on full sets with replacements and shared vectors (0.9902
-requests a cycle) and on each of its held windows, and the function checks pass at every level. The changed plan was
-reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 (`runs/r24_waiting_places.rst`,
+On this RTL the testbench meets the throughput goal on full sets with replacements and shared vectors (0.9945
+requests a cycle) and in the replacement window, but misses it in the vector window, where each request's bank is
+drawn at random (0.9829, workload run of commit 9f6eb5d). The workload run therefore fails at every level, and the
+coverage and mutant checks, which need every run to pass, cannot run. All three stand in `signoff/pending`. The
+function checks last passed at every level in `make function` of commit 7739b94, with the vector window's earlier
+traffic. The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 (`runs/r24_waiting_places.rst`,
 `make -j4 signoff` of commit 8f4d399, whose RTL is that of this commit):
 
 - the overflow partition is signed off: SIGNOFF PASS with 27 checks passed, setup +35.9 ps and hold +9.7 ps, drc
@@ -189,8 +192,13 @@ Open:
 - The layout of the current RTL (run r25): the bank's setup miss, the slice's three ECO rounds and sign-off, the own checks and the flat
   reports. Until they pass, the signed-off slice r22d is of commit 4f93053's
   RTL, and every slice and bank layout figure above that does not name r25 is of that design.
-- The throughput on full sets (0.9902) and in the vector window (0.9915) is within 0.002 of the goal, so a small
-  change in the traffic or the RTL can move it below.
+- The vector window misses the throughput goal with 0.9829 requests a cycle (workload run of commit 9f6eb5d). Its
+  traffic is 1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes from a random core and a
+  random line of the 1,000, GetS when the core holds nothing of the line, and a core that holds the line in S sends
+  PutS one time in three before the next pair is drawn. All 137 measured cycles without a request lacked a request
+  credit, so the slice limits the rate, not its outputs.
+- The throughput on full sets (0.9945) is within 0.005 of the goal, so a small change in the traffic or the RTL can
+  move it below.
 - The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
   for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
