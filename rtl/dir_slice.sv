@@ -384,7 +384,6 @@ module dir_slice (
     logic config_ready;
     logic slice_ready;
     logic request_take;
-    logic second_take;
     logic notice_take;
 
     assign slice_ready = (init_done == 4'hf) & config_ready;
@@ -393,7 +392,7 @@ module dir_slice (
         .clk          (core_clk),
         .rst          (core_rst),
         .ready        (slice_ready),
-        .request_take (request_take | second_take),
+        .request_take (request_take),
         .notice_take  (notice_take),
         .link_up      (link_up),
         .req_credit   (req_credit),
@@ -401,55 +400,48 @@ module dir_slice (
     );
 
     // INPUT BUFFERS
-    logic        request_present;
-    logic        request_valid;
-    logic [2:0]  request_opcode;
-    logic [5:0]  request_core;
-    logic [8:0]  request_transaction;
-    logic [39:0] request_key;
-    logic        arrival;
-    logic [39:0] arrival_key;
-    logic        second_present;
-    logic        second_valid;
-    logic [2:0]  second_opcode;
-    logic [5:0]  second_core;
-    logic [8:0]  second_transaction;
-    logic [39:0] second_key;
+    logic        next_replay;
+    logic        pick_valid;
+    logic [2:0]  pick_opcode;
+    logic [5:0]  pick_core;
+    logic [8:0]  pick_transaction;
+    logic [39:0] pick_key;
+    logic        pick_clear;
+    logic [7:0]  candidate_place;
+    logic        candidate_blocked;
+    logic [7:0]  next_place;
+    logic [3:0]  room;
     logic        notice_valid;
     logic [1:0]  notice_kind;
     logic [5:0]  notice_core;
     logic [39:0] notice_key;
 
     dir_slice_input u_input (
-        .clk                 (core_clk),
-        .rst                 (core_rst),
-        .scan_en             (scan_en),
-        .link_up             (link_up),
-        .req_valid           (req_valid),
-        .req_data            (req_data),
-        .evict_valid         (evict_valid),
-        .evict_data          (evict_data),
-        .request_present     (request_present),
-        .request_valid       (request_valid),
-        .request_opcode      (request_opcode),
-        .request_core        (request_core),
-        .request_transaction (request_transaction),
-        .request_key         (request_key),
-        .request_take        (request_take),
-        .arrival             (arrival),
-        .arrival_key         (arrival_key),
-        .second_present      (second_present),
-        .second_valid        (second_valid),
-        .second_opcode       (second_opcode),
-        .second_core         (second_core),
-        .second_transaction  (second_transaction),
-        .second_key          (second_key),
-        .second_take         (second_take),
-        .notice_valid        (notice_valid),
-        .notice_kind         (notice_kind),
-        .notice_core         (notice_core),
-        .notice_key          (notice_key),
-        .notice_take         (notice_take)
+        .clk               (core_clk),
+        .rst               (core_rst),
+        .scan_en           (scan_en),
+        .link_up           (link_up),
+        .req_valid         (req_valid),
+        .req_data          (req_data),
+        .evict_valid       (evict_valid),
+        .evict_data        (evict_data),
+        .replay_pick       (next_replay),
+        .pick_valid        (pick_valid),
+        .next_place        (next_place),
+        .pick_opcode       (pick_opcode),
+        .pick_core         (pick_core),
+        .pick_transaction  (pick_transaction),
+        .pick_key          (pick_key),
+        .pick_clear        (pick_clear),
+        .candidate_place   (candidate_place),
+        .candidate_blocked (candidate_blocked),
+        .request_take      (request_take),
+        .room              (room),
+        .notice_valid      (notice_valid),
+        .notice_kind       (notice_kind),
+        .notice_core       (notice_core),
+        .notice_key        (notice_key),
+        .notice_take       (notice_take)
     );
 
     // IN-FLIGHT TABLE
@@ -539,31 +531,28 @@ module dir_slice (
 
     // DISPATCH
     logic [3:0] result_space;
+    logic [3:0] result_space_next;
+    logic [3:0] result_pair_next;
     logic [3:0] result_allocate;
     logic       retry_space;
-    logic       output_moving;
     logic       retry_push;
 
     dir_slice_dispatch u_dispatch (
         .clk                   (core_clk),
         .rst                   (core_rst),
         .scan_en               (scan_en),
-        .request_present       (request_present),
-        .request_valid         (request_valid),
-        .request_opcode        (request_opcode),
-        .request_core          (request_core),
-        .request_transaction   (request_transaction),
-        .request_key           (request_key),
+        .next_replay           (next_replay),
+        .pick_valid            (pick_valid),
+        .next_place            (next_place),
+        .pick_opcode           (pick_opcode),
+        .pick_core             (pick_core),
+        .pick_transaction      (pick_transaction),
+        .pick_key              (pick_key),
+        .pick_clear            (pick_clear),
+        .candidate_place       (candidate_place),
+        .candidate_blocked     (candidate_blocked),
         .request_take          (request_take),
-        .arrival               (arrival),
-        .arrival_key           (arrival_key),
-        .second_present        (second_present),
-        .second_valid          (second_valid),
-        .second_opcode         (second_opcode),
-        .second_core           (second_core),
-        .second_transaction    (second_transaction),
-        .second_key            (second_key),
-        .second_take           (second_take),
+        .room                  (room),
         .replay_ready          (replay_ready),
         .replay_opcode         (replay_opcode),
         .replay_core           (replay_core),
@@ -587,7 +576,8 @@ module dir_slice (
         .allocate              (allocate),
         .allocate_probed       (allocate_probed),
         .result_space          (result_space),
-        .output_moving         (output_moving),
+        .result_space_next     (result_space_next),
+        .result_pair_next      (result_pair_next),
         .result_allocate       (result_allocate),
         .retry_space           (retry_space),
         .retry_push            (retry_push),
@@ -631,6 +621,8 @@ module dir_slice (
             .allocate_entry         (free_index),
             .allocate_select        (free_select),
             .space                  (result_space[b]),
+            .space_next             (result_space_next[b]),
+            .pair_next              (result_pair_next[b]),
             .result_valid           (result_valid[b]),
             .result_resp_op         (result_resp_op[b]),
             .result_acks            (result_acks[b]),
@@ -699,7 +691,6 @@ module dir_slice (
         .retry_core         (candidate_core),
         .retry_transaction  (candidate_transaction),
         .retry_space        (retry_space),
-        .output_moving      (output_moving),
         .putack_valid       (putack_valid),
         .putack_core        (putack_core),
         .putack_grant       (putack_grant),

@@ -4,25 +4,19 @@ module dir_slice_dispatch (
     input  logic             rst,
     input  logic             scan_en,
 
-    // Request buffer head
-    input  logic             request_present,
-    input  logic             request_valid,
-    input  logic [2:0]       request_opcode,
-    input  logic [5:0]       request_core,
-    input  logic [8:0]       request_transaction,
-    input  logic [39:0]      request_key,
+    // Request buffer
+    output logic             next_replay,  // the replay queue's head is compared
+    input  logic             pick_valid,
+    input  logic [7:0]       next_place,
+    input  logic [2:0]       pick_opcode,
+    input  logic [5:0]       pick_core,
+    input  logic [8:0]       pick_transaction,
+    input  logic [39:0]      pick_key,
+    input  logic             pick_clear,
+    output logic [7:0]       candidate_place,
+    output logic             candidate_blocked,
     output logic             request_take,
-    input  logic             arrival,
-    input  logic [39:0]      arrival_key,
-
-    // Oldest request behind the head
-    input  logic             second_present,
-    input  logic             second_valid,
-    input  logic [2:0]       second_opcode,
-    input  logic [5:0]       second_core,
-    input  logic [8:0]       second_transaction,
-    input  logic [39:0]      second_key,
-    output logic             second_take,
+    output logic [3:0]       room,
 
     // Replay queue
     input  logic             replay_ready,
@@ -52,7 +46,8 @@ module dir_slice_dispatch (
 
     // Result queues and top retries
     input  logic [3:0]       result_space,
-    input  logic             output_moving,  // the slice holds response and snoop credits
+    input  logic [3:0]       result_space_next,  // a place free after this edge
+    input  logic [3:0]       result_pair_next,  // two places free after this edge
     output logic [3:0]       result_allocate,
     input  logic             retry_space,
     output logic             retry_push,
@@ -77,69 +72,40 @@ module dir_slice_dispatch (
 
     // BANK CREDITS
     logic [3:0][2:0] bank_credit;
+    logic [3:0][2:0] credit_next;
     logic [3:0]      credit_ready;
     logic [3:0]      bank_send;
 
     for (genvar b = 0; b < 4; b++) begin : g_credit
         assign credit_ready[b] = (bank_credit[b] != 3'd0);
+        assign credit_next[b] = bank_credit[b] - {2'd0, bank_send[b]} + {2'd0, lookup_credit[b]};
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 bank_credit[b] <= 3'd4;
             end else begin
-                bank_credit[b] <= bank_credit[b] - {2'd0, bank_send[b]} + {2'd0, lookup_credit[b]};
+                bank_credit[b] <= credit_next[b];
             end
         end
     end
 
     // CANDIDATE
-    // The request decided in a cycle was picked and compared against the in-flight table in the cycle before,
-    // so that the table compare and the decision fall in different cycles. It is the replay queue's head, the
-    // request buffer's head or the request behind the head, and it is still there, because only a decision
-    // takes a request out. The request behind the head may pass it only when it fits (another set, no
-    // stored notice for its set, a bank credit and a result place).
+    // The request decided in a cycle was picked and compared against the in-flight table and the replay queue
+    // in the cycle before, and is held in registers, so that the decision starts from flip-flops. It is the
+    // replay queue's head or a request of the request buffer, which stays in its place until it is decided.
+    logic       candidate_present;
     logic       candidate_replay;
-    logic       candidate_head;
-    logic       candidate_second;
+    logic       candidate_clear;  // no older request or notice of its set waits
     logic       candidate_queued;  // its line waits in the replay queue
+    logic       candidate_reserved;
     logic       candidate_valid;
-    logic       head_reserved;
-    logic       head_stuck;
-    logic       head_waited;
-    logic       second_fits;
-    logic       reserved;
     logic [1:0] candidate_bank;
     logic [3:0] bank_ready;
 
     assign bank_ready = credit_ready & result_space;
-    assign head_reserved = (request_opcode > 3'd2) | (request_core > 6'd47);
-    assign second_fits = second_valid & (second_opcode <= 3'd2) & (second_core <= 6'd47)
-        & bank_ready[second_key[1:0]];
-
-    assign candidate_valid = ~probe_void
-        & (candidate_replay | (candidate_second & second_fits) | (candidate_head & request_valid));
-
-    always_comb begin
-        if (candidate_replay) begin
-            candidate_key = replay_key;
-            candidate_core = replay_core;
-            candidate_transaction = replay_transaction;
-            candidate_opcode = replay_opcode;
-        end else if (candidate_second) begin
-            candidate_key = second_key;
-            candidate_core = second_core;
-            candidate_transaction = second_transaction;
-            candidate_opcode = second_opcode[1:0];
-        end else begin
-            candidate_key = request_key;
-            candidate_core = request_core;
-            candidate_transaction = request_transaction;
-            candidate_opcode = request_opcode[1:0];
-        end
-    end
-
-    assign reserved = candidate_head & head_reserved;
     assign candidate_bank = candidate_key[1:0];
+    assign candidate_valid = candidate_present & candidate_clear & ~probe_void;
+    assign candidate_blocked = candidate_present & ~candidate_clear;
 
     // REQUEST DECISION
     // A request for a busy line is answered Retry with no table entry, result place or bank port. While an earlier
@@ -152,15 +118,14 @@ module dir_slice_dispatch (
 
     assign resources = bank_ready[candidate_bank] & free_valid;
     assign line_wait = probe_wait | (~candidate_replay & candidate_queued);
-    assign retry = candidate_valid & (reserved | (probe_busy & ~line_wait)) & retry_space;
-    assign send = candidate_valid & ~reserved & ~probe_busy & ~line_wait & resources;
+    assign retry = candidate_valid & (candidate_reserved | (probe_busy & ~line_wait)) & retry_space;
+    assign send = candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & resources;
 
     assign retry_push = retry;
-    assign replay_push = ~candidate_replay & candidate_valid & ~reserved & line_wait & ~replay_full;
+    assign replay_push = ~candidate_replay & candidate_valid & ~candidate_reserved & line_wait & ~replay_full;
     assign replay_rewait = candidate_replay & candidate_valid & probe_wait;
     assign replay_pop = candidate_replay & (retry | send);
-    assign request_take = candidate_head & (retry | send | replay_push);
-    assign second_take = candidate_second & (retry | send | replay_push);
+    assign request_take = ~candidate_replay & (retry | send | replay_push);
     assign allocate = send;
 
     for (genvar b = 0; b < 4; b++) begin : g_allocate
@@ -168,41 +133,23 @@ module dir_slice_dispatch (
     end
 
     // NEXT CANDIDATE
-    // Picked as if this cycle's candidate leaves, so after the head comes the request behind it. A ready
-    // replay head goes first. The request behind the head is tried after a cycle in which the head could not
-    // go for a bank credit, a notice for its set, or a full result queue while both output channels hold
-    // credits. A void probe is made again.
-    logic next_keep;
-    logic next_replay;
-    logic next_after_head;
-    logic next_second;
-    logic next_head;
+    // Picked as if this cycle's candidate leaves: a ready replay head first, else the request buffer's pick. A
+    // void compare of the replay head is made again at once. A void request stays in the buffer for a later pick,
+    // which keeps the candidate's own registers off the compare. The buffer picks this cycle's candidate again
+    // only when nothing else is ready, and that pick is dropped at the edge if the candidate leaves.
+    logic next_pick;
     logic next_present;
+    logic next_reserved;
+    logic repick;  // the pick is this cycle's candidate
     logic same_line;
 
-    assign head_stuck = ~request_valid
-        | (~head_reserved & ~(credit_ready[request_key[1:0]] & (result_space[request_key[1:0]] | ~output_moving)));
+    assign next_replay = (replay_ready & ~candidate_replay) | (probe_void & candidate_present & candidate_replay);
+    assign next_pick = ~next_replay & pick_valid;
+    assign next_present = next_replay | next_pick;
+    assign next_reserved = (pick_opcode > 3'd2) | (pick_core > 6'd47);
+    assign repick = next_pick & ((next_place & candidate_place) != 8'd0);
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            head_waited <= 1'b0;
-        end else begin
-            head_waited <= head_stuck;
-        end
-    end
-
-    assign next_keep = probe_void & (candidate_replay | candidate_head | candidate_second);
-    assign next_replay = next_keep ? candidate_replay : (replay_ready & ~candidate_replay);
-    assign next_after_head = ~next_keep & ~next_replay & candidate_head;
-    assign next_second = next_keep ? candidate_second
-        : (~next_replay & ~candidate_head & ~candidate_second & head_waited & second_present);
-    assign next_head = next_keep ? candidate_head : (~next_replay & ~next_after_head & ~next_second);
-    assign next_present = second_present | arrival;
-
-    assign probe_key = ({40{next_replay}} & replay_key)
-        | ({40{(next_after_head & second_present) | next_second}} & second_key)
-        | ({40{next_after_head & ~second_present}} & arrival_key)
-        | ({40{next_head}} & request_key);
+    assign probe_key = next_replay ? replay_key : pick_key;
 
     // A line sent or put in the replay queue in this cycle is seen by the next candidate of the same line.
     assign same_line = (probe_key == candidate_key);
@@ -210,16 +157,59 @@ module dir_slice_dispatch (
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            candidate_present <= 1'b0;
             candidate_replay <= 1'b0;
-            candidate_head <= 1'b0;
-            candidate_second <= 1'b0;
+            candidate_place <= 8'd0;
+            candidate_clear <= 1'b0;
+            candidate_reserved <= 1'b0;
             candidate_queued <= 1'b0;
         end else begin
+            candidate_present <= next_present & ~(repick & request_take);
             candidate_replay <= next_replay;
-            candidate_head <= (next_after_head & next_present & request_take) | (next_head & request_present);
-            candidate_second <= (next_after_head & next_present & ~request_take & head_stuck) | next_second;
+            candidate_place <= next_place;
+            candidate_clear <= next_replay | pick_clear;
+            candidate_reserved <= next_pick & next_reserved;
             candidate_queued <= replay_queued | (replay_push & same_line);
         end
+    end
+
+    logic candidate_clk;
+
+    dir_clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (next_replay | next_pick),
+        .test_enable (scan_en),
+        .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+        if (next_replay) begin
+            candidate_key <= replay_key;
+            candidate_core <= replay_core;
+            candidate_transaction <= replay_transaction;
+            candidate_opcode <= replay_opcode;
+        end else begin
+            candidate_key <= pick_key;
+            candidate_core <= pick_core;
+            candidate_transaction <= pick_transaction;
+            candidate_opcode <= pick_opcode[1:0];
+        end
+    end
+
+    // BANK ROOM
+    // Whether each bank can take a request in the cycle after next, the next candidate's taken into account.
+    // Requests of a bank without room are not picked, so that others can use the decision.
+    logic [3:0] next_bank;
+
+    for (genvar b = 0; b < 4; b++) begin : g_room
+        logic credit_one;
+        logic credit_two;
+
+        assign next_bank[b] = next_present & (probe_key[1:0] == 2'(b));
+        assign credit_one = (credit_next[b] != 3'd0);
+        assign credit_two = (credit_next[b] > 3'd1);
+        assign room[b] = (credit_two | (credit_one & ~next_bank[b]))
+            & (result_pair_next[b] | (result_space_next[b] & ~next_bank[b]));
     end
 
     // NOTICE DECISION

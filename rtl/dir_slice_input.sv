@@ -1,4 +1,4 @@
-// Request and notice input buffers, kept in the order in which the mesh delivered them.
+// Request and notice input buffers: notices kept in mesh order, requests taken in any order that their sets allow.
 module dir_slice_input (
     input  logic        clk,
     input  logic        rst,
@@ -10,24 +10,19 @@ module dir_slice_input (
     input  logic        evict_valid,
     input  logic [47:0] evict_data,
 
-    output logic        request_present,  // at the head or arriving, blocked or not
-    output logic        request_valid,
-    output logic [2:0]  request_opcode,
-    output logic [5:0]  request_core,
-    output logic [8:0]  request_transaction,
-    output logic [39:0] request_key,  // {tag, set, bank}
+    // Request for the next cycle's decision: the oldest stored one that may go, else the arrival
+    input  logic        replay_pick,  // the replay queue's head is compared instead
+    output logic        pick_valid,
+    output logic [7:0]  next_place,  // next candidate's place, one-hot, the arrival's new place included
+    output logic [2:0]  pick_opcode,
+    output logic [5:0]  pick_core,
+    output logic [8:0]  pick_transaction,
+    output logic [39:0] pick_key,  // {tag, set, bank}
+    output logic        pick_clear,  // nothing older of its set left after this edge
+    input  logic [7:0]  candidate_place,  // request decided in this cycle, one-hot
+    input  logic        candidate_blocked,  // it waits for an older request or notice of its set
     input  logic        request_take,
-    output logic        arrival,
-    output logic [39:0] arrival_key,
-
-    // Oldest stored request behind the head, offered when it may pass the head
-    output logic        second_present,  // stored, whether or not it may pass
-    output logic        second_valid,
-    output logic [2:0]  second_opcode,
-    output logic [5:0]  second_core,
-    output logic [8:0]  second_transaction,
-    output logic [39:0] second_key,
-    input  logic        second_take,
+    input  logic [3:0]  room,  // banks predicted to take a request two cycles on
 
     output logic        notice_valid,
     output logic [1:0]  notice_kind,
@@ -54,7 +49,8 @@ module dir_slice_input (
         end
     end
 
-    localparam int DEPTH = 8;
+    localparam int PLACES = 8;
+    localparam int NOTICE_PLACES = 7;
 
     typedef struct packed {
         logic [2:0]  opcode;
@@ -112,93 +108,221 @@ module dir_slice_input (
     assign evict_port.key[9:2] = evict_port_data[17:10] ^ evict_port_data[27:20];
     assign evict_port.key[1:0] = evict_port_data[9:8] ^ evict_port_data[19:18];
 
-    // BUFFER STATE
-    // Each buffer is a head register in front of seven places used in a ring. An arrival goes to the head when
-    // that is free, else to the ring, so every place is written from the port alone.
-    localparam int PLACES = DEPTH - 1;
-
-    logic       request_head_valid;
-    request_t   request_head;
-    logic [6:0] request_used;
-    request_t   request_place [PLACES];
-    logic [2:0] request_read;
-    logic [2:0] request_write;
+    // NOTICE BUFFER STATE
+    // A head register in front of seven places used in a ring. An arrival goes to the head when that is free,
+    // else to the ring, so every place is written from the port alone.
     logic       notice_head_valid;
     notice_t    notice_head;
     logic [6:0] notice_used;
-    notice_t    notice_place [PLACES];
+    notice_t    notice_place [NOTICE_PLACES];
     logic [2:0] notice_read;
     logic [2:0] notice_write;
+    logic       notice_leave;  // a stored notice leaves at this edge
 
-    function automatic logic [2:0] next_place(input logic [2:0] place);
-        return (place == 3'(PLACES - 1)) ? 3'd0 : place + 3'd1;
+    function automatic logic [2:0] next_notice_place(input logic [2:0] place);
+        return (place == 3'(NOTICE_PLACES - 1)) ? 3'd0 : place + 3'd1;
     endfunction
 
-    // REQUEST CANDIDATE
-    logic [7:0] request_blocked;
+    assign notice_leave = notice_take & notice_head_valid;
 
-    assign request_opcode = request_head_valid ? request_head.opcode : req_port.opcode;
-    assign request_core = request_head_valid ? request_head.core : req_port.core;
-    assign request_transaction = request_head_valid ? request_head.transaction : req_port.transaction;
-    assign request_key = request_head_valid ? request_head.key : req_port.key;
+    // REQUEST BUFFER STATE
+    // Eight places, each written from the port alone and read in any order. Every pair of places keeps which
+    // of the two is older and whether the two are for one set.
+    logic [7:0] request_valid;
+    request_t   request_place [PLACES];
+    logic [7:0] older [PLACES];  // older[i][j]: place i holds the older request of the two
+    logic [7:0] same_set [PLACES];
+    logic [3:0] notice_wait [PLACES];  // stored notices up to the last one of its set
+    logic       ready_any;  // a request may be decided two cycles on
+    logic       waiting_any;  // one would be, but for its bank's room or its decision in the next cycle
+    logic [7:0] oldest_ready;  // one-hot
+    logic [7:0] oldest_either;  // the oldest ready one, else the oldest waiting one
+    logic [7:0] behind_next;  // waits only for the request decided in this cycle
 
-    // A request waits while a stored notice is for its set. Every notice accepted before the request is among
-    // them, and waiting for a later one is allowed, since notices never wait for requests.
-    assign request_blocked[7] = notice_head_valid & (notice_head.key[9:0] == request_key[9:0]);
+    // ARRIVAL PLACE
+    // The mesh holds one credit for each place, so a place is free whenever a request arrives.
+    logic [7:0] free;
+    logic [7:0] write_place;
+    logic [7:0] request_write;
+    logic [7:0] request_leave;
+    logic [7:0] valid_next;
 
-    for (genvar i = 0; i < PLACES; i++) begin : g_request_order
-        assign request_blocked[i] = notice_used[i] & (notice_place[i].key[9:0] == request_key[9:0]);
+    assign free = ~request_valid;
+    assign write_place = free & (~free + 8'd1);
+    assign request_write = {8{req_arrival}} & write_place;
+    assign request_leave = {8{request_take}} & candidate_place;
+    assign valid_next = request_write | (request_valid & ~request_leave);
+
+    // ARRIVAL COMPARE
+    // Against the stored requests for the pairs, and against the stored notices for the notices that it waits
+    // for. The last notice of its set is found by its position in the notice ring, counted from the head.
+    logic [7:0] arrival_same;
+    logic       head_match;
+    logic [6:0] ring_match;
+    logic [6:0] ring_order;  // ring_match from the oldest ring place on
+    logic [3:0] arrival_wait;
+    logic [3:0] arrival_wait_next;
+
+    for (genvar i = 0; i < PLACES; i++) begin : g_arrival_same
+        assign arrival_same[i] = (request_place[i].key[9:0] == req_port.key[9:0]);
     end
 
-    assign request_present = request_head_valid | req_arrival;
-    assign request_valid = request_present & (request_blocked == 8'd0);
-    assign arrival = req_arrival;
-    assign arrival_key = req_port.key;
+    assign head_match = notice_head_valid & (notice_head.key[9:0] == req_port.key[9:0]);
 
-    // SECOND CANDIDATE
-    // The request behind the head may pass it only for another set, and only when no stored notice is for its
-    // own set.
-    request_t   second;
-    logic [7:0] second_blocked;
-
-    assign second = request_place[request_read];
-    assign second_blocked[7] = notice_head_valid & (notice_head.key[9:0] == second.key[9:0]);
-
-    for (genvar i = 0; i < PLACES; i++) begin : g_second_order
-        assign second_blocked[i] = notice_used[i] & (notice_place[i].key[9:0] == second.key[9:0]);
+    for (genvar i = 0; i < NOTICE_PLACES; i++) begin : g_ring_match
+        assign ring_match[i] = notice_used[i] & (notice_place[i].key[9:0] == req_port.key[9:0]);
     end
 
-    assign second_present = request_used[request_read];
-    assign second_valid = second_present & (request_head.key[9:0] != second.key[9:0]) & (second_blocked == 8'd0);
-    assign second_opcode = second.opcode;
-    assign second_core = second.core;
-    assign second_transaction = second.transaction;
-    assign second_key = second.key;
+    always_comb begin
+        ring_order = 7'd0;
+        for (int k = 0; k < NOTICE_PLACES; k++) begin
+            for (int i = 0; i < NOTICE_PLACES; i++) begin
+                if ((int'(notice_read) + k) % NOTICE_PLACES == i) begin
+                    ring_order[k] = ring_match[i];
+                end
+            end
+        end
+    end
 
-    // NOTICE CANDIDATE
-    assign notice_kind = notice_head_valid ? notice_head.kind : evict_port.kind;
-    assign notice_core = notice_head_valid ? notice_head.core : evict_port.core;
-    assign notice_key = notice_head_valid ? notice_head.key : evict_port.key;
-    assign notice_valid = notice_head_valid | evict_arrival;
+    always_comb begin
+        arrival_wait = {3'd0, head_match};
+        for (int k = 0; k < NOTICE_PLACES; k++) begin
+            if (ring_order[k]) begin
+                arrival_wait = 4'(k + 2);
+            end
+        end
+    end
+
+    assign arrival_wait_next = arrival_wait - {3'd0, notice_leave & (arrival_wait != 4'd0)};
+
+    // PICK
+    // The oldest ready request, else the arrival, else the oldest waiting one, which can be the request decided
+    // in this cycle. An arrival of a set that waits behind stored requests is picked to no use, so after a
+    // blocked candidate the waiting request goes before the arrival. The oldest requests were found at the last
+    // edge, so the pick, and the in-flight compare behind it, start from flip-flops.
+    logic       arrival_first;
+    logic       stored_pick;
+    logic       arrival_pick;
+    logic [7:0] stored_select;
+    logic       stored_clear;
+    logic       arrival_clear;
+    request_t   pick;
+
+    assign arrival_first = req_arrival & ~(candidate_blocked & waiting_any);
+    assign stored_pick = ready_any | (~arrival_first & waiting_any);
+    assign arrival_pick = ~ready_any & arrival_first;
+    assign stored_select = arrival_first ? oldest_ready : oldest_either;
+    assign pick_valid = stored_pick | req_arrival;
+
+    always_comb begin
+        pick = arrival_pick ? req_port : '0;
+        for (int i = 0; i < PLACES; i++) begin
+            pick = pick | ({$bits(request_t){stored_select[i]}} & request_place[i]);
+        end
+    end
+
+    assign next_place = {8{~replay_pick}} & (stored_select | ({8{arrival_pick}} & request_write));
+
+    assign pick_opcode = pick.opcode;
+    assign pick_core = pick.core;
+    assign pick_transaction = pick.transaction;
+    assign pick_key = pick.key;
+
+    // A ready pick has no older request of its set left unless the current one stays, a waiting pick none at
+    // all. The arrival waits for every stored request of its set that stays and for the notices of its set.
+    assign stored_clear = ((stored_select & behind_next) == 8'd0) | request_take;
+    assign arrival_clear = ((arrival_same & request_valid & ~request_leave) == 8'd0) & (arrival_wait_next == 4'd0);
+    assign pick_clear = stored_pick ? stored_clear : arrival_clear;
+
+    // READINESS FOR THE NEXT CYCLE
+    // A request is ready when it is stored and not decided in the next cycle, no stored notice of its set was
+    // there before it, and every older request of its set is gone or is decided in the next cycle, which then
+    // leaves it as the pick's only blocker. Its bank must be predicted to have room. A request that is ready but
+    // for its room or for its own decision in the next cycle, with no older request of its set at all, waits.
+    logic [7:0] ahead_next [PLACES];  // older requests of its set that stay after this edge
+    logic [7:0] older_next [PLACES];
+    logic [3:0] wait_next [PLACES];
+    logic [7:0] ready_next;
+    logic [7:0] waiting_next;
+
+    for (genvar i = 0; i < PLACES; i++) begin : g_ready
+        logic [1:0] bank;
+
+        for (genvar j = 0; j < PLACES; j++) begin : g_pair
+            if (i == j) begin : g_self
+                assign ahead_next[i][j] = 1'b0;
+                assign older_next[i][j] = 1'b0;
+            end else begin : g_other
+                assign ahead_next[i][j] = valid_next[j] & ~request_write[j]
+                    & (request_write[i] ? arrival_same[j] : (same_set[i][j] & older[j][i]));
+                assign older_next[i][j] = request_write[j] | (~request_write[i] & older[i][j]);
+            end
+        end
+
+        assign wait_next[i] = request_write[i] ? arrival_wait_next
+            : notice_wait[i] - {3'd0, notice_leave & (notice_wait[i] != 4'd0)};
+        assign bank = request_write[i] ? req_port.key[1:0] : request_place[i].key[1:0];
+
+        assign ready_next[i] = valid_next[i] & ~next_place[i] & (wait_next[i] == 4'd0)
+            & ((ahead_next[i] & ~next_place) == 8'd0) & room[bank];
+        assign waiting_next[i] = valid_next[i] & (wait_next[i] == 4'd0) & (ahead_next[i] == 8'd0);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                behind_next[i] <= 1'b0;
+            end else begin
+                behind_next[i] <= valid_next[i] & ((ahead_next[i] & next_place) != 8'd0);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                notice_wait[i] <= 4'd0;
+            end else begin
+                notice_wait[i] <= wait_next[i];
+            end
+        end
+    end
+
+    // Oldest of each kind, for the next cycle's pick
+    logic [7:0] oldest_ready_next;
+    logic [7:0] oldest_waiting_next;
+
+    for (genvar i = 0; i < PLACES; i++) begin : g_oldest
+        logic [7:0] ready_older;
+        logic [7:0] waiting_older;
+
+        for (genvar j = 0; j < PLACES; j++) begin : g_older
+            assign ready_older[j] = ready_next[j] & older_next[j][i];
+            assign waiting_older[j] = waiting_next[j] & older_next[j][i];
+        end
+
+        assign oldest_ready_next[i] = ready_next[i] & (ready_older == 8'd0);
+        assign oldest_waiting_next[i] = waiting_next[i] & (waiting_older == 8'd0);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ready_any <= 1'b0;
+            waiting_any <= 1'b0;
+            oldest_ready <= 8'd0;
+            oldest_either <= 8'd0;
+        end else begin
+            ready_any <= (ready_next != 8'd0);
+            waiting_any <= (waiting_next != 8'd0);
+            oldest_ready <= oldest_ready_next;
+            oldest_either <= (ready_next != 8'd0) ? oldest_ready_next : oldest_waiting_next;
+        end
+    end
 
     // REQUEST BUFFER UPDATE
-    logic request_refill;
-    logic request_head_load;
-    logic request_store;
-    logic request_advance;
-
-    assign request_refill = request_take & request_head_valid & (request_used != 7'd0);
-    assign request_advance = request_refill | second_take;
-    assign request_head_load = request_refill | (req_arrival & (~request_head_valid | request_take));
-    assign request_store = req_arrival & request_head_valid & ((request_used != 7'd0) | ~request_take);
-
     for (genvar i = 0; i < PLACES; i++) begin : g_request_place
         logic     gated_clk;
         request_t stored;
 
         dir_clock_gate u_gate (
             .clk         (clk),
-            .enable      (request_store & (request_write == 3'(i))),
+            .enable      (request_write[i]),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
         );
@@ -210,41 +334,46 @@ module dir_slice_input (
         assign request_place[i] = stored;
     end
 
-    logic request_head_clk;
+    // Pair state, one register a pair, rewritten when either place takes an arrival
+    for (genvar i = 0; i < PLACES; i++) begin : g_pair_row
+        assign older[i][i] = 1'b0;
+        assign same_set[i][i] = 1'b0;
 
-    dir_clock_gate u_request_head_gate (
-        .clk         (clk),
-        .enable      (request_head_load),
-        .test_enable (scan_en),
-        .gated_clk   (request_head_clk)
-    );
+        for (genvar j = i + 1; j < PLACES; j++) begin : g_pair_column
+            logic first_older;
+            logic pair_same;
 
-    always_ff @(posedge request_head_clk) begin
-        request_head <= request_refill ? request_place[request_read] : req_port;
+            always_ff @(posedge clk) begin
+                if (request_write[i] | request_write[j]) begin
+                    first_older <= request_write[j];
+                    pair_same <= request_write[i] ? arrival_same[j] : arrival_same[i];
+                end
+            end
+
+            assign older[i][j] = first_older;
+            assign older[j][i] = ~first_older;
+            assign same_set[i][j] = pair_same;
+            assign same_set[j][i] = pair_same;
+        end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            request_head_valid <= 1'b0;
-            request_used <= 7'd0;
-            request_read <= 3'd0;
-            request_write <= 3'd0;
+            request_valid <= 8'd0;
         end else begin
-            request_head_valid <= request_head_load | (request_head_valid & ~request_take);
-            request_used <= (request_used & ~({6'd0, request_advance} << request_read))
-                | ({6'd0, request_store} << request_write);
-            if (request_advance) begin
-                request_read <= next_place(request_read);
-            end
-            if (request_store) begin
-                request_write <= next_place(request_write);
-            end
-            assert (!checking || (!(request_store & request_used[request_write])))
+            request_valid <= valid_next;
+            assert (!checking || (!(req_arrival & (request_valid == 8'hff))))
                 else $error("request buffer overflow");
-            assert (!checking || (!(request_take & ~request_head_valid)))
-                else $error("request taken before it reached the head register");
+            assert (!checking || (!(request_take & ((candidate_place & request_valid) == 8'd0))))
+                else $error("request taken from an empty place");
         end
     end
+
+    // NOTICE CANDIDATE
+    assign notice_kind = notice_head_valid ? notice_head.kind : evict_port.kind;
+    assign notice_core = notice_head_valid ? notice_head.core : evict_port.core;
+    assign notice_key = notice_head_valid ? notice_head.key : evict_port.key;
+    assign notice_valid = notice_head_valid | evict_arrival;
 
     // NOTICE BUFFER UPDATE
     logic notice_refill;
@@ -255,7 +384,7 @@ module dir_slice_input (
     assign notice_head_load = notice_refill | (evict_arrival & (notice_head_valid ? notice_take : ~notice_take));
     assign notice_store = evict_arrival & notice_head_valid & ((notice_used != 7'd0) | ~notice_take);
 
-    for (genvar i = 0; i < PLACES; i++) begin : g_notice_place
+    for (genvar i = 0; i < NOTICE_PLACES; i++) begin : g_notice_place
         logic    gated_clk;
         notice_t stored;
 
@@ -297,10 +426,10 @@ module dir_slice_input (
             notice_used <= (notice_used & ~({6'd0, notice_refill} << notice_read))
                 | ({6'd0, notice_store} << notice_write);
             if (notice_refill) begin
-                notice_read <= next_place(notice_read);
+                notice_read <= next_notice_place(notice_read);
             end
             if (notice_store) begin
-                notice_write <= next_place(notice_write);
+                notice_write <= next_notice_place(notice_write);
             end
             assert (!checking || (!(notice_store & notice_used[notice_write])))
                 else $error("notice buffer overflow");

@@ -25,7 +25,6 @@ module dir_slice_output (
     input  logic [5:0]      retry_core,
     input  logic [8:0]      retry_transaction,
     output logic            retry_space,
-    output logic            output_moving,
 
     input  logic            putack_valid,
     input  logic [5:0]      putack_core,
@@ -71,8 +70,6 @@ module dir_slice_output (
             snoop_credits <= snoop_credits + {3'd0, snoop_return} - {3'd0, snoop_send};
         end
     end
-
-    assign output_moving = (resp_credits != 4'd0) & (snoop_credits != 4'd0);
 
     // RETRY QUEUE
     logic [14:0] retry_entry [4];  // {transaction, core}

@@ -12,6 +12,8 @@ module dir_slice_result_queue #(
     input  logic [4:0]   allocate_entry,
     input  logic [31:0]  allocate_select,  // allocate_entry, one-hot
     output logic         space,
+    output logic         space_next,  // a place free after this edge
+    output logic         pair_next,  // two places free after this edge
 
     input  logic         result_valid,
     input  logic [1:0]   result_resp_op,
@@ -197,13 +199,17 @@ module dir_slice_result_queue #(
     logic       full;
     logic       full_stay;
     logic       full_step;
+    logic       last_step;  // one place left after this edge and an allocation
 
     assign resp_following = step(resp_pointer, 1'b1);
     assign resp_allocated_stay = allocate ? (resp_pointer != alloc_following) : resp_allocated;
     assign resp_allocated_step = allocate ? (resp_following != alloc_following) : (resp_following != alloc_pointer);
     assign full_stay = (alloc_pointer == {~head_next[3], head_next[2:0]});
     assign full_step = (alloc_following == {~head_next[3], head_next[2:0]});
+    assign last_step = (step(alloc_following, 1'b1) == {~head_next[3], head_next[2:0]});
     assign space = ~full;
+    assign space_next = ~(allocate ? full_step : full_stay);
+    assign pair_next = space_next & ~(allocate ? last_step : full_step);
 
     always_ff @(posedge clk) begin
         if (rst) begin
