@@ -291,3 +291,28 @@ review.
      - minor
      - The plan says that another port's allocation can claim a freed slot first. Banks are order free.
      - overflow bench, ``fill`` (near-full store)
+
+Request passing in the request buffer
+-------------------------------------
+
+The request buffer was changed so that any stored request whose bank has room can be decided, oldest first, with the
+requests of one set kept in order. The changed plan has not yet had the outside review that the requirements ask for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - Vector-heavy traffic with each request's bank drawn at random. Every lookup adds a sharer to a vector, so a bank
+       takes at most 0.4 of them a cycle. A run of requests to one bank fills its input queue, the request buffer's head
+       waits for that bank's credit, and only the request behind the head may pass it, so the requests for every bank
+       stop and the slice takes under 0.99 requests a cycle.
+     - serious
+     - A stored request is decided when its bank is predicted to have room, the oldest such request first. A request
+       never passes an older one of its set and waits for the notices of its set stored before it.
+     - ``workload`` (vector window)

@@ -393,11 +393,14 @@ A request is accepted in the cycle in which ``req_valid`` is sampled high. Uncon
 request or notice in the slice), the response and the first snoop are each driven at most 9 cycles later, or at most 13
 cycles when the lookup reads a vector or asks the overflow for one. Other traffic can delay them: a bank's results leave
 in lookup order, so a result waits for those of earlier lookups of its bank that wait for their vectors, and each output
-channel takes one result a cycle from the four banks. The slice takes a request in every cycle, and a notice
-alongside, while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks
-and the 32-entry in-flight table has room. The table holds every request from dispatch until its result has been sent,
-and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests for
-every bank.
+channel takes one result a cycle from the four banks. The slice takes a request in every cycle, and a notice alongside,
+while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks and the
+32-entry in-flight table has room. Requests for a bank that cannot take them wait in the request buffer while later
+requests for other banks pass them, so a run of requests to one bank stops the others only once it fills the buffer. A
+request whose line is still in a bank pipeline is decided twice, into the replay queue and out of it, and each such
+request takes one request cycle from the slice. The table holds every request from dispatch until its result has been
+sent, and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests
+for every bank.
 
 One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
 dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so

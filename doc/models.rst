@@ -170,7 +170,9 @@ Left out, to stay within five minutes:
   them, so the stall at E5 for a full vector port is not modelled. Of the send rule the model keeps the unanswered
   allocations and the reads out. A FREE never holds an overflow place, and the credits and the port queue never keep
   the port from being clear.
-- the request behind the head of the request buffer, and the delay of credits
+- requests passing each other in the request buffer, which has one place here, and the delay of credits. The model
+  also keeps a void candidate for the next cycle and never picks the request buffer in two cycles in a row, where the
+  RTL leaves a void request in the buffer for a later pick and can pick the same waiting request again at once.
 - a second busy entry for a victim line that is already busy. The model adds the count to the existing entry.
 - GetX and PutS in the two-set start state. Checked alone, that start state has 396,855 states, 6.9 million with PutS
   in set 0 (539 s), 3.4 million with GetX in set 0 and 1.0 million with GetX for C, each without error.

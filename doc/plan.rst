@@ -179,25 +179,36 @@ Top (dir_slice)
 ---------------
 
 Request path
-  Requests enter the request buffer and notices the notice buffer, each a head register in front of a 7-place ring (8
-  entries). Each cycle the top dispatches at most one request and one notice. A PutS or PutX gives way only to a request
-  dispatched to the same bank in the same cycle, and never waits for a request that is waiting. A request waits while any
-  stored notice is for its set, so every earlier notice of its set is served first. A request is dispatched only when its
-  bank has an input queue credit, its bank's result queue has a free place (reserved at dispatch), and the in-flight table
-  has a free entry. The request behind the head may pass it when it is for another set, no stored notice is for its set,
-  and its bank has a credit and a result place, while the head waits for a bank credit, for a notice, or (with both
-  output channels holding credits) for a result place.
+  Requests enter the request buffer and notices the notice buffer. The notice buffer is a head register in front of a
+  7-place ring (8 entries) and keeps the mesh order. The request buffer has 8 places, each written from the port and
+  read in any order, and keeps for every pair of places which request is older and whether the two are for one set.
+  Each cycle the top dispatches at most one request and one notice. A PutS or PutX gives way only to a request
+  dispatched to the same bank in the same cycle, and never waits for a request that is waiting. A request is dispatched
+  only when its bank has an input queue credit, its bank's result queue has a free place (reserved at dispatch), and the
+  in-flight table has a free entry.
+
+  A stored request is ready when no older stored request is for its set, the notices of its set that were stored when
+  it arrived have all been dispatched, and its bank is predicted to have a credit and a result place when it is
+  decided. The prediction takes the credits and free places after the current edge and counts one of each for the
+  request decided in the next cycle. The buffer offers the oldest ready request, else the arrival, else the oldest
+  request that waits only for its bank's room, which can be the current candidate again. So a request that waits for
+  its bank is passed by the requests for other banks, a request never passes an older one of its set, and every
+  earlier notice of its set is served first. An arrival whose set still has older requests in the buffer would be
+  picked to no use, so after a candidate that had to wait for an older request or notice of its set, a waiting request
+  goes ahead of the arrival.
 
 Registered compare
   A request is compared against the in-flight table and the replay queue in the cycle before it is decided, so the
   decision reads only registers. The compare sees the table and the replay queue as the edge between the two cycles
   leaves them, with the entry allocated to a request sent in the same cycle, the results that end a pipeline state or
   make a line busy, and the replay queue's push and pop. Two changes at that edge are not in the compare, and a
-  compare that they concern is void and is made again in the next cycle. A result that makes its victim busy moves its
-  table entry from the request's line to the victim line, so a compare for either of these two lines is void. A DownDone
-  or BackInvAck applied at that edge voids a compare for any line of its set. The next request to be decided is picked as if the current one leaves: a ready replay head first, else the
-  request that follows the current one in the buffer. If the head does not leave, that request is the one behind the
-  head, and it is decided only when the head could not go for one of the reasons above.
+  compare that they concern is void. A result that makes its victim busy moves its table entry from the request's line
+  to the victim line, so a compare for either of these two lines is void. A DownDone or BackInvAck applied at that
+  edge voids a compare for any line of its set. A void replay head is compared again in the next cycle, and a void
+  request stays in the request buffer for a later pick. The next request to be decided is picked as if the current one
+  leaves: a ready replay head first, else the request buffer's pick. The buffer works out at each edge which requests
+  are ready and which of them is oldest, so the pick and the compare behind it start from flip-flops, and the picked
+  request's fields are registered for the decision.
 
 In-flight table
   32 entries. A request's line enters the table when the request is dispatched. The entry leaves the pipeline state when
@@ -211,8 +222,8 @@ In-flight table
 Replay queue
   A request whose line has a table entry in the pipeline waits in a 4-entry replay queue, recording that entry, and is
   decided, oldest first, once the line has left. Later requests for other lines pass it. A request for a line that is in
-  the replay queue joins it behind. While the replay queue is full, a request that would wait stays at the head of the
-  request buffer. A request whose line is busy is answered Retry from the top without a table entry or a
+  the replay queue joins it behind. While the replay queue is full, a request that would wait stays in the request
+  buffer. A request whose line is busy is answered Retry from the top without a table entry or a
   result place, as are requests with a reserved opcode or core number. These top responses go through a 4-entry queue of
   their own. A request that has an earlier request for its line in the pipeline or in the replay queue waits behind it in
   the replay queue even when the line is busy, and is answered Retry only if the line is still busy when it reaches the
