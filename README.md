@@ -24,8 +24,8 @@ full sign-off runs and the own checks). Both partitions are signed off, again in
 Unless they name run r25 or r26, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at
 every level (Status). Of the current RTL's layout only the overflow partition is signed off (run r25,
 `runs/r24_waiting_places.rst`), and the bank and the slice are being laid out again on a wider bank (run r26), so the
-design at this commit is not signed off. The rows marked HEAD come from the testbench on the current RTL in the bench
-run of commit 31e8139, and from the protocol models in `make model` of commit 8941936.
+design at this commit is not signed off. The rows marked HEAD come from the testbench on the current RTL in `make
+function` of commit abbeb82, and from the protocol models in `make model` of commit 8941936.
 
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
@@ -56,7 +56,7 @@ and late, at both corners.
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | slice design and bench pass (commit 31e8139); coverage and mutants last passed at every level on the RTL of commit 575137c with the earlier vector traffic | `make function` |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
 | Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
@@ -78,7 +78,7 @@ level:
 - the top's request buffer has 8 places read in any order, and any stored request whose bank has room may be decided,
   oldest first, so a request that waits for its bank no longer stops the requests for the other banks.
 
-On this RTL the testbench meets the throughput goal in each held window (bench of commit 31e8139): 0.9901 requests a
+On this RTL the testbench meets the throughput goal in each held window (`make function` of commit abbeb82): 0.9901 requests a
 cycle in the vector window, whose traffic draws each request's bank at random, 0.9995 on full sets with replacements
 and shared vectors, and 1.0 in the replacement window. The vector window's traffic fails on the RTL of commit 3b4aeb5
 (0.9829). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31); the request buffer's change
