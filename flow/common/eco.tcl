@@ -87,6 +87,81 @@ foreach name [expr {[info exists ::env(ECO_REMOVE_CLOCK_BUFFERS)] ? $::env(ECO_R
     utl::info FLW 986 "clock buffer $name removed, its loads moved to [$input_net getName]"
 }
 
+# FAR CLOCK SINKS
+# A clock sink more than ECO_CLOCK_REACH um from its leaf driver gets a buffer beside the driver, so that the long
+# wire hangs on a driver of its own and the rest of the leaf keeps a short net. A leaf with no load within reach is
+# left as it is, because a buffer beside its driver would drive the same wire one stage later. A far leaf of the tree
+# stage can be such a net, since its buffer stands at the centre of far flops that may lie far apart.
+# The split comes after the incremental route has begun and before the estimates, as the removal of delay stages
+# does. The router reads the first route's guides before the split, because it reads none while a net has no
+# guides (EST-0005).
+set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set near 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+            incr near
+        } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    if {!$near} {
+        utl::info FLW 960 "[$net getName]: [llength $far] far sinks and no load within reach, not split"
+        continue
+    }
+    lappend leaves [list $net $driver_x $driver_y $far]
+}
+if {$incremental && [llength $leaves]} {
+    grt::have_routes
+}
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set split_buffers {}
+set split_nets {}
+foreach leaf $leaves {
+    lassign $leaf net driver_x driver_y far
+    set name "eco_clock_[expr {[llength $split_buffers] + 1}]"
+    set inst [odb::dbInst_create $block $clock_buffer $name]
+    set far_net [odb::dbNet_create $block "${name}_net"]
+    $far_net setSigType CLOCK
+    $inst setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $far_net
+        }
+    }
+    foreach iterm $far {
+        $iterm connect $far_net
+    }
+    lappend split_buffers $name
+    lappend split_nets $net $far_net
+    utl::info FLW 961 "[$net getName]: [llength $far] far sinks moved behind $name"
+}
+
 # NETS WITH BROKEN GUIDES
 # After a round of the guides mode, some nets have a pin outside their guides (EST-0026 from an estimate by global
 # route, 46 nets on r18b and 73 on r19a). The third round (r19b) stopped twice with GRT-0703 in its repair, and ran
@@ -116,6 +191,11 @@ if {$by_route} {
 }
 read_spef $::env(RESULTS_DIR)/eco_start.spef
 set_propagated_clock [all_clocks]
+# The extraction still holds the far sinks on their leaf net, and the new nets have no route until the repair's
+# incremental route, so the split nets are estimated by placement.
+foreach net $split_nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -124,56 +204,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# FAR CLOCK SINKS
-# A clock sink more than ECO_CLOCK_REACH um from its leaf driver gets a buffer beside the driver, so that the long
-# wire hangs on a driver of its own and the rest of the leaf keeps a short net.
-set reach [ord::microns_to_dbu $::env(ECO_CLOCK_REACH)]
-set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-                lappend far $iterm
-            }
-        }
-    }
-    if {![llength $far]} {
-        continue
-    }
-    set name "eco_clock_[incr split]"
-    set inst [odb::dbInst_create $block $clock_buffer $name]
-    set far_net [odb::dbNet_create $block "${name}_net"]
-    $far_net setSigType CLOCK
-    $inst setLocation [expr {int($driver_x)}] [expr {int($driver_y)}]
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $net
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $far_net
-        }
-    }
-    foreach iterm $far {
-        $iterm connect $far_net
-    }
-    utl::info FLW 961 "[$net getName]: [llength $far] far sinks moved behind $name"
+# The split buffers count as new cells, so that they are legalized and their nets are routed again.
+foreach name $split_buffers {
+    dict unset before $name
 }
 
 # REPAIR
