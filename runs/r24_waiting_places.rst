@@ -199,6 +199,49 @@ The slice's first ECO round
   make command ended there, so the slice's later rounds, the sign-off runs of the command and the own checks did not
   run.
 
+  In the mended ECO script (commit b0a5ce1) a leaf keeps its far sinks when none of its loads lies within reach of its
+  driver, since a buffer beside that driver would drive the same wire one stage later. A split is made after the
+  incremental route has begun and before the estimates, the router reads the first route's guides before it, and
+  the split nets are estimated by placement once the extracted wires are read. The round was run again on a copy of
+  the work folder (``make slice-eco-steps NUM_CORES=4``, so no stage key was written)::
+
+    [INFO FLW-0960] far_clock_3_net: 2 far sinks and no load within reach, not split
+
+  The split itself was tried on a scratch copy with ``ECO_CLOCK_REACH=20``: 126 leaves split, ``repair_design`` ran,
+  and the incremental route gave every split net its guides. Without the guide read it stopped with ``EST-0005``,
+  and without the estimate of the split nets the new nets had no wire capacitance.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Point of the round
+       - Setup WNS (ps)
+       - Setup TNS (ps)
+       - Hold WNS (ps)
+       - Notes
+     * - extracted wires, before repair
+       - -65.1
+       - -703.5
+       - -25.3
+       - 
+     * - after repair, on its own timer
+       - +20.1
+       - 0
+       - +8.4
+       - 143 slew buffers; 39 setup buffers, 241 cells resized; no hold buffer (RSZ-0064)
+     * - routed, flow's final report (extracted)
+       - -1.07
+       - -1.07
+       - -15.5 (FF)
+       - 1 setup and 36 hold endpoints, 0 router violations, 663,793 um
+
+  The round took 2 h 53 min with 4 threads, 2 h 25 min of it in the detailed route (27,310 violations after the first
+  pass). The worst hold path is inside the top: ``u_input.req_port_data[10]``, clocked at 240 ps, to
+  ``u_input.g_request_place[2].stored[41]``, whose clock passes its place's clock gate and arrives at 339 ps (FF).
+  The threshold-voltage step swapped 25 drivers and left 27 input pins over 320 ps of slew, the worst 856 ps at
+  ``u_bank3/inject_position[4]``. The later rounds and the sign-off run were not run. The edit re-keys every level's
+  ECO stage, so the partitions' ECO stages of r25 are no longer current either.
+
 Not run
-  The slice's ECO rounds, its sign-off run, the own checks and the flat reports have not run on the current RTL, so
-  the slice of the current RTL is not judged.
+  The slice's later ECO rounds, its sign-off run, the own checks and the flat reports have not run on the current
+  RTL, so the slice of the current RTL is not judged.

@@ -748,6 +748,16 @@ outlines.
      - 0 (router)
      - 
      - 
+   * - r25
+     - ``dir_slice``, first ECO round again with the far-sink mend (commit b0a5ce1), by hand on a copy of the work folder
+     - first ECO round, routed (-65.1 ps setup, -25.3 ps hold on the extracted wires before its repair)
+     - -1.07 (flow, final report)
+     - -1.07 (flow, final report)
+     - -15.5 (flow, final report, 36 endpoints)
+     - 2 (incremental)
+     - 0 (router)
+     - 
+     - 
 
 Runs r01 to r05 and r07 to r25 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are

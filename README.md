@@ -91,8 +91,10 @@ reviewed again (`doc/design_review.rst`, DR-26 to DR-31). Its layout is run r25 
   bank's;
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
   repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its first ECO round, on the views of the
-  routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires and then stopped before its repair
-  with EST-0104 (Open), so its ECO rounds, its sign-off run and the own checks have not run.
+  routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires, and after its repair and a new
+  route (0 violations) the flow's final report reads setup -1.07 ps at one endpoint and hold -15.5 ps at FF at 36.
+  That round ran by hand, with 4 threads, on a copy of the work folder with the `eco.tcl` of commit b0a5ce1. The
+  slice's later ECO rounds, its sign-off run and the own checks have not run.
 
 Up to that change, the slice was signed off in run r22d: its full sign-off run on commit e5b3684 gives SIGNOFF PASS, 29 checks passed (not
 applicable: frozen, antenna, rebuilt, faults, record), and `runs/signoff.csv` holds its figures. Run r22
@@ -211,20 +213,19 @@ Open:
 - The slice's placement read setup -42.6 ps in r25 (r24: +32.9 ps), on a path inside the top from the result queue of
   bank 0 to `u_output.snoop_data[58]` through 20 cells. The tree's repair took it to -12.0 ps (r24: -42.5 ps), and
   the global route's repair left -35.4 ps, at the in-flight compare's `probe_busy` and `probe_void` and the result
-  queue of bank 1. Whether the ECO rounds close it has not been seen.
+  queue of bank 1. After the first ECO round the flow's final report reads -1.07 ps at `probe_busy`.
 - The bank of r25 misses setup at sign-off by 0.351 ps at one endpoint. The path holds RVT cells (an XOR2x2 of 126
   ps among them), so a threshold-voltage swap on the routed database, which needs no new route, is the mend to try.
   Its ECO stage read +8.5 ps on the extracted wires and found nothing to repair, and the route of every net again
   lost 8.9 ps, so the stage's repair needs a setup margin on the bank (`ECO_SETUP_MARGIN`, not set there).
-- The slice's first ECO round stops with EST-0104 (inconsistent parasitics state) in `repair_design` whenever it
-  moves far clock sinks to a buffer of their own (`eco.tcl`, FAR CLOCK SINKS): the split edits the netlist in the
-  database after the estimates and the extracted wires are loaded. In r25 it split `far_clock_3_net` (2 sinks). The
-  split moved ahead of the estimates, tried on a copy of the work folder, stops instead with EST-0005, since the new
-  net has no global route for the estimate. The resizer's `insert_buffer -load_pins` after the estimates, tried the
-  same way, passes that point but crashes (SIGFPE in the detailed placer's `pointOffMacro`, called from the buffer's
-  legalization), with and without `-location`. Not mended. An edit to `eco.tcl` re-keys every level's ECO stage.
 - On the views of the routed partitions the slice's hold reads -25.3 ps before any repair, against +3.9 ps on the
-  views of the trees. The hold paths have not been read.
+  views of the trees. The first ECO round's hold repair found 1,095 endpoints, inserted no buffer and ended with
+  RSZ-0064 (+8.4 ps on its own timer), and after the route hold misses by 15.5 ps at FF at 36 endpoints. The worst
+  is inside the top, from `u_input.req_port_data[10]` (clock at 240 ps) to `u_input.g_request_place[2].stored[41]`,
+  whose clock passes its place's clock gate and arrives at 339 ps.
+- After the first ECO round's threshold-voltage step, 27 input pins still exceed 320 ps of slew on the extracted
+  wires, partition pins among them (the worst 856 ps at `u_bank3/inject_position[4]`), while the flow's final report
+  counts no slew violation. Which limit sign-off applies to these pins has not been checked.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin (r25), and its
   detailed routes take about two hours each on a loaded machine (M3 spacing), so `make -j4 signoff` no longer fits in
   one working session.
