@@ -415,6 +415,11 @@ module dir_slice (
     logic [1:0]  notice_kind;
     logic [5:0]  notice_core;
     logic [39:0] notice_key;
+    logic [39:0] arrival_key;
+    logic        arrival_line_wait;
+    logic [4:0]  arrival_entry;
+    logic        allocate;
+    logic [4:0]  free_index;
 
     dir_slice_input u_input (
         .clk               (core_clk),
@@ -437,6 +442,13 @@ module dir_slice (
         .candidate_blocked (candidate_blocked),
         .request_take      (request_take),
         .room              (room),
+        .arrival_key       (arrival_key),
+        .arrival_line_wait (arrival_line_wait),
+        .arrival_entry     (arrival_entry),
+        .allocate          (allocate),
+        .allocate_entry    (free_index),
+        .result_valid      (result_valid),
+        .result_entry      (result_entry),
         .notice_valid      (notice_valid),
         .notice_kind       (notice_kind),
         .notice_core       (notice_core),
@@ -454,10 +466,8 @@ module dir_slice (
     logic [5:0]        candidate_core;
     logic [8:0]        candidate_transaction;
     logic [1:0]        candidate_opcode;
-    logic              allocate;
     logic              allocate_probed;
     logic              free_valid;
-    logic [4:0]        free_index;
     logic [31:0]       free_select;
     logic              notice_apply;
     logic [3:0]        queue_pop;
@@ -473,6 +483,9 @@ module dir_slice (
         .probe_wait_entry  (probe_wait_entry),
         .probe_busy        (probe_busy),
         .probe_void        (probe_void),
+        .arrival_key       (arrival_key),
+        .arrival_line_wait (arrival_line_wait),
+        .arrival_entry     (arrival_entry),
         .allocate          (allocate),
         .allocate_key      (candidate_key),
         .allocate_probed   (allocate_probed),

@@ -10,6 +10,10 @@ module dir_slice_inflight (
     output logic             probe_busy,
     output logic             probe_void,
 
+    input  logic [39:0]      arrival_key,  // request stored at this edge
+    output logic             arrival_line_wait,
+    output logic [4:0]       arrival_entry,
+
     input  logic             allocate,
     input  logic [39:0]      allocate_key,
     input  logic             allocate_probed,  // the allocated line is the probed line
@@ -133,6 +137,24 @@ module dir_slice_inflight (
 
     always_ff @(posedge clk) begin
         probe_wait_entry <= wait_entry_next;
+    end
+
+    // ARRIVAL COMPARE
+    // Against the lines that stay in a bank pipeline after this edge. Only the pipeline state is read, and the
+    // void cases of the probe do not change it.
+    logic [31:0] arrival_match;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_arrival
+        assign arrival_match[e] = (entry_key[e] == arrival_key) & pipeline[e] & ~result_here[e];
+    end
+
+    assign arrival_line_wait = (arrival_match != 32'd0);
+
+    always_comb begin
+        arrival_entry = 5'd0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            arrival_entry = arrival_entry | ({5{arrival_match[e]}} & 5'(e));
+        end
     end
 
     // ENTRY UPDATE

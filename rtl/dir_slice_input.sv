@@ -24,6 +24,15 @@ module dir_slice_input (
     input  logic        request_take,
     input  logic [3:0]  room,  // banks predicted to take a request two cycles on
 
+    // Lines in the bank pipelines
+    output logic [39:0] arrival_key,
+    input  logic        arrival_line_wait,  // the arrival's line stays in a bank pipeline
+    input  logic [4:0]  arrival_entry,
+    input  logic        allocate,  // the candidate is sent at this edge
+    input  logic [4:0]  allocate_entry,
+    input  logic [3:0]      result_valid,
+    input  logic [3:0][4:0] result_entry,
+
     output logic        notice_valid,
     output logic [1:0]  notice_kind,
     output logic [5:0]  notice_core,
@@ -132,6 +141,9 @@ module dir_slice_input (
     request_t   request_place [PLACES];
     logic [7:0] older [PLACES];  // older[i][j]: place i holds the older request of the two
     logic [7:0] same_set [PLACES];
+    logic [7:0] same_line [PLACES];
+    logic [7:0] line_wait;  // its line is in a bank pipeline
+    logic [4:0] line_entry [PLACES];  // table entry that holds the line there
     logic [3:0] notice_wait [PLACES];  // stored notices up to the last one of its set
     logic       ready_any;  // a request may be decided two cycles on
     logic       waiting_any;  // one would be, but for its bank's room or its decision in the next cycle
@@ -157,6 +169,7 @@ module dir_slice_input (
     // Against the stored requests for the pairs, and against the stored notices for the notices that it waits
     // for. The last notice of its set is found by its position in the notice ring, counted from the head.
     logic [7:0] arrival_same;
+    logic [7:0] arrival_line;
     logic       head_match;
     logic [6:0] ring_match;
     logic [6:0] ring_order;  // ring_match from the oldest ring place on
@@ -165,7 +178,10 @@ module dir_slice_input (
 
     for (genvar i = 0; i < PLACES; i++) begin : g_arrival_same
         assign arrival_same[i] = (request_place[i].key[9:0] == req_port.key[9:0]);
+        assign arrival_line[i] = arrival_same[i] & (request_place[i].key[39:10] == req_port.key[39:10]);
     end
+
+    assign arrival_key = req_port.key;
 
     assign head_match = notice_head_valid & (notice_head.key[9:0] == req_port.key[9:0]);
 
@@ -234,11 +250,62 @@ module dir_slice_input (
     assign arrival_clear = ((arrival_same & request_valid & ~request_leave) == 8'd0) & (arrival_wait_next == 4'd0);
     assign pick_clear = stored_pick ? stored_clear : arrival_clear;
 
+    // LINE WAIT
+    // A request whose line is in a bank pipeline is held back until the bank's result for that table entry,
+    // so that it is decided once. The entry is found by the arrival compare, or is the one taken by an older
+    // request for the line that is sent from the buffer. An older request for the line that is decided in this
+    // cycle or the next holds it back too, since its entry is not known yet.
+    logic       arrival_follow;  // the arrival's line is sent from the buffer at this edge
+    logic [7:0] released;
+    logic [7:0] line_hold;
+    logic [7:0] line_wait_next;
+
+    assign arrival_follow = allocate & ((arrival_line & candidate_place) != 8'd0);
+
+    for (genvar i = 0; i < PLACES; i++) begin : g_line
+        logic [3:0] result_hit;
+        logic [7:0] line_ahead;  // older requests for its line
+        logic       follow;  // an older request for its line is sent at this edge
+
+        for (genvar b = 0; b < 4; b++) begin : g_result
+            assign result_hit[b] = result_valid[b] & (result_entry[b] == line_entry[i]);
+        end
+
+        for (genvar j = 0; j < PLACES; j++) begin : g_ahead
+            assign line_ahead[j] = request_valid[j]
+                & (request_write[i] ? arrival_line[j] : (same_line[i][j] & older[j][i]));
+        end
+
+        assign released[i] = (result_hit != 4'd0);
+        assign follow = allocate & ((same_line[i] & candidate_place) != 8'd0);
+        assign line_hold[i] = (~request_write[i] & line_wait[i] & ~released[i])
+            | ((line_ahead & (next_place | candidate_place)) != 8'd0);
+        assign line_wait_next[i] = request_write[i] ? (arrival_line_wait | arrival_follow)
+            : ((line_wait[i] & ~released[i]) | follow);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                line_wait[i] <= 1'b0;
+            end else begin
+                line_wait[i] <= line_wait_next[i];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (request_write[i] & ~arrival_follow) begin
+                line_entry[i] <= arrival_entry;
+            end else if (request_write[i] | follow) begin
+                line_entry[i] <= allocate_entry;
+            end
+        end
+    end
+
     // READINESS FOR THE NEXT CYCLE
     // A request is ready when it is stored and not decided in the next cycle, no stored notice of its set was
     // there before it, and every older request of its set is gone or is decided in the next cycle, which then
-    // leaves it as the pick's only blocker. Its bank must be predicted to have room. A request that is ready but
-    // for its room or for its own decision in the next cycle, with no older request of its set at all, waits.
+    // leaves it as the pick's only blocker. Its bank must be predicted to have room, and its line must not be
+    // held. A request that is ready but for its room or for its own decision in the next cycle, with no older
+    // request of its set at all, waits.
     logic [7:0] ahead_next [PLACES];  // older requests of its set that stay after this edge
     logic [7:0] older_next [PLACES];
     logic [3:0] wait_next [PLACES];
@@ -264,8 +331,8 @@ module dir_slice_input (
         assign bank = request_write[i] ? req_port.key[1:0] : request_place[i].key[1:0];
 
         assign ready_next[i] = valid_next[i] & ~next_place[i] & (wait_next[i] == 4'd0)
-            & ((ahead_next[i] & ~next_place) == 8'd0) & room[bank];
-        assign waiting_next[i] = valid_next[i] & (wait_next[i] == 4'd0) & (ahead_next[i] == 8'd0);
+            & ((ahead_next[i] & ~next_place) == 8'd0) & ~line_hold[i] & room[bank];
+        assign waiting_next[i] = valid_next[i] & (wait_next[i] == 4'd0) & (ahead_next[i] == 8'd0) & ~line_hold[i];
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -301,6 +368,19 @@ module dir_slice_input (
         assign oldest_waiting_next[i] = waiting_next[i] & (waiting_older == 8'd0);
     end
 
+    // The arrival compare ends late in the cycle, so it is left out of the readiness above and struck out
+    // here, close to the registers. The arrival is the youngest request, so it is the oldest of a kind only
+    // when it is the only one of that kind.
+    logic [7:0] arrival_held;
+    logic       ready_kept;
+    logic       waiting_kept;
+
+    assign arrival_held = {8{arrival_line_wait}} & request_write;
+    assign ready_kept = ((ready_next & ~request_write) != 8'd0)
+        | (((ready_next & request_write) != 8'd0) & ~arrival_line_wait);
+    assign waiting_kept = ((waiting_next & ~request_write) != 8'd0)
+        | (((waiting_next & request_write) != 8'd0) & ~arrival_line_wait);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             ready_any <= 1'b0;
@@ -308,10 +388,10 @@ module dir_slice_input (
             oldest_ready <= 8'd0;
             oldest_either <= 8'd0;
         end else begin
-            ready_any <= (ready_next != 8'd0);
-            waiting_any <= (waiting_next != 8'd0);
-            oldest_ready <= oldest_ready_next;
-            oldest_either <= (ready_next != 8'd0) ? oldest_ready_next : oldest_waiting_next;
+            ready_any <= ready_kept;
+            waiting_any <= waiting_kept;
+            oldest_ready <= oldest_ready_next & ~arrival_held;
+            oldest_either <= (ready_kept ? oldest_ready_next : oldest_waiting_next) & ~arrival_held;
         end
     end
 
@@ -338,15 +418,18 @@ module dir_slice_input (
     for (genvar i = 0; i < PLACES; i++) begin : g_pair_row
         assign older[i][i] = 1'b0;
         assign same_set[i][i] = 1'b0;
+        assign same_line[i][i] = 1'b0;
 
         for (genvar j = i + 1; j < PLACES; j++) begin : g_pair_column
             logic first_older;
             logic pair_same;
+            logic pair_line;
 
             always_ff @(posedge clk) begin
                 if (request_write[i] | request_write[j]) begin
                     first_older <= request_write[j];
                     pair_same <= request_write[i] ? arrival_same[j] : arrival_same[i];
+                    pair_line <= request_write[i] ? arrival_line[j] : arrival_line[i];
                 end
             end
 
@@ -354,6 +437,8 @@ module dir_slice_input (
             assign older[j][i] = ~first_older;
             assign same_set[i][j] = pair_same;
             assign same_set[j][i] = pair_same;
+            assign same_line[i][j] = pair_line;
+            assign same_line[j][i] = pair_line;
         end
     end
 
