@@ -296,7 +296,8 @@ Request passing in the request buffer
 -------------------------------------
 
 The request buffer was changed so that any stored request whose bank has room can be decided, oldest first, with the
-requests of one set kept in order. The changed plan has not yet had the outside review that the requirements ask for.
+requests of one set kept in order, and so that a request whose line is in a bank pipeline waits there until the line
+has left the pipeline. The changed plan has not yet had the outside review that the requirements ask for.
 
 .. list-table::
    :header-rows: 1
@@ -315,4 +316,13 @@ requests of one set kept in order. The changed plan has not yet had the outside 
      - serious
      - A stored request is decided when its bank is predicted to have room, the oldest such request first. A request
        never passes an older one of its set and waits for the notices of its set stored before it.
+     - ``workload`` (vector window)
+   * - DR-33
+     - The traffic of DR-32 after its fix. About 1% of the requests find their line still in a bank pipeline, and each
+       is decided into the replay queue and again out of it. The top decides one request a cycle, so each of them
+       costs a request cycle, and the slice takes 0.987 to 0.990 requests a cycle.
+     - serious
+     - A request's line is compared against the in-flight table when the request is stored. A request whose line is in
+       a pipeline, or whose older request for the line is sent from the buffer, is held there until the bank's result
+       for that line and is then decided once. The replay queue keeps the requests that the buffer does not hold.
      - ``workload`` (vector window)

@@ -397,10 +397,12 @@ channel takes one result a cycle from the four banks. The slice takes a request 
 while the mesh stop holds credits, the responses and snoops can leave, the requests spread over the four banks and the
 32-entry in-flight table has room. Requests for a bank that cannot take them wait in the request buffer while later
 requests for other banks pass them, so a run of requests to one bank stops the others only once it fills the buffer. A
-request whose line is still in a bank pipeline is decided twice, into the replay queue and out of it, and each such
-request takes one request cycle from the slice. The table holds every request from dispatch until its result has been
-sent, and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the requests
-for every bank.
+request whose line is still in a bank pipeline waits in the request buffer until the bank's result for that line and is
+then decided once, like any other request. It is decided twice, into the replay queue and out of it, only when it is
+picked in the cycle in which it arrives, which happens only when no stored request can be decided, or when an earlier
+request for its line is served through the replay queue. The table holds every request from dispatch until its result
+has been sent, and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the
+requests for every bank.
 
 One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
 dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so

@@ -173,6 +173,9 @@ Left out, to stay within five minutes:
 - requests passing each other in the request buffer, which has one place here, and the delay of credits. The model
   also keeps a void candidate for the next cycle and never picks the request buffer in two cycles in a row, where the
   RTL leaves a void request in the buffer for a later pick and can pick the same waiting request again at once.
+- the hold of a stored request whose line is in a bank pipeline (the arrival compare and the entry of an older request
+  for the line sent from the buffer). Here every such request goes through the replay queue. The hold only keeps a
+  request from being picked, and the registered compare still decides it.
 - a second busy entry for a victim line that is already busy. The model adds the count to the existing entry.
 - GetX and PutS in the two-set start state. Checked alone, that start state has 396,855 states, 6.9 million with PutS
   in set 0 (539 s), 3.4 million with GetX in set 0 and 1.0 million with GetX for C, each without error.

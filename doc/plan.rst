@@ -181,21 +181,40 @@ Top (dir_slice)
 Request path
   Requests enter the request buffer and notices the notice buffer. The notice buffer is a head register in front of a
   7-place ring (8 entries) and keeps the mesh order. The request buffer has 8 places, each written from the port and
-  read in any order, and keeps for every pair of places which request is older and whether the two are for one set.
-  Each cycle the top dispatches at most one request and one notice. A PutS or PutX gives way only to a request
-  dispatched to the same bank in the same cycle, and never waits for a request that is waiting. A request is dispatched
-  only when its bank has an input queue credit, its bank's result queue has a free place (reserved at dispatch), and the
-  in-flight table has a free entry.
+  read in any order, and keeps for every pair of places which request is older and whether the two are for one set and
+  for one line. Each cycle the top dispatches at most one request and one notice. A PutS or PutX gives way only to a
+  request dispatched to the same bank in the same cycle, and never waits for a request that is waiting. A request is
+  dispatched only when its bank has an input queue credit, its bank's result queue has a free place (reserved at
+  dispatch), and the in-flight table has a free entry.
 
   A stored request is ready when no older stored request is for its set, the notices of its set that were stored when
-  it arrived have all been dispatched, and its bank is predicted to have a credit and a result place when it is
-  decided. The prediction takes the credits and free places after the current edge and counts one of each for the
-  request decided in the next cycle. The buffer offers the oldest ready request, else the arrival, else the oldest
-  request that waits only for its bank's room, which can be the current candidate again. So a request that waits for
-  its bank is passed by the requests for other banks, a request never passes an older one of its set, and every
-  earlier notice of its set is served first. An arrival whose set still has older requests in the buffer would be
-  picked to no use, so after a candidate that had to wait for an older request or notice of its set, a waiting request
-  goes ahead of the arrival.
+  it arrived have all been dispatched, its line is not held (below), and its bank is predicted to have a credit and a
+  result place when it is decided. The prediction takes the credits and free places after the current edge and counts
+  one of each for the request decided in the next cycle. The buffer offers the oldest ready request, else the arrival,
+  else the oldest request that waits only for its bank's room, which can be the current candidate again. So a request
+  that waits for its bank is passed by the requests for other banks, a request never passes an older one of its set,
+  and every earlier notice of its set is served first. An arrival whose set still has older requests in the buffer
+  would be picked to no use, so after a candidate that had to wait for an older request or notice of its set, a
+  waiting request goes ahead of the arrival.
+
+  A request whose line is in a bank pipeline is held in the buffer until the bank's result for that line, so that it
+  is picked and decided once rather than decided into the replay queue and out of it again. Each place records
+  whether its line is held and the table entry that holds it:
+
+  - When a request is stored, its line is compared against the in-flight table (the arrival compare). A line with an
+    entry in the pipeline after that edge is held on that entry. If an older stored request for the line is sent at
+    that edge, the line is held on the entry that the older request takes.
+  - When an older stored request for its line is sent later, a stored request is held on the entry that the older
+    request takes. In the cycles in which that request is picked and decided, the stored request is not ready either,
+    because the entry is not yet known.
+  - The hold ends at the edge at which a bank's result for the recorded entry arrives.
+
+  The arrival compare reads only the pipeline state, so it needs no void: a result that moves its entry to a victim
+  line ends the entry's pipeline state at the same edge, and a DownDone or BackInvAck changes only busy lines. The
+  hold only keeps a request from being picked, and the registered compare still decides. The arrival compare ends late
+  in the cycle, so it is left out of the arrival's own readiness, and an arrival that it holds is struck from the
+  oldest ready and oldest waiting request as they are registered. That is exact because the arrival is the youngest
+  request in the buffer.
 
 Registered compare
   A request is compared against the in-flight table and the replay queue in the cycle before it is decided, so the
@@ -220,14 +239,16 @@ In-flight table
   second line compare on the result path. DownDone and BackInvAck are applied at the top and never go to a bank.
 
 Replay queue
-  A request whose line has a table entry in the pipeline waits in a 4-entry replay queue, recording that entry, and is
-  decided, oldest first, once the line has left. Later requests for other lines pass it. A request for a line that is in
-  the replay queue joins it behind. While the replay queue is full, a request that would wait stays in the request
-  buffer. A request whose line is busy is answered Retry from the top without a table entry or a
-  result place, as are requests with a reserved opcode or core number. These top responses go through a 4-entry queue of
-  their own. A request that has an earlier request for its line in the pipeline or in the replay queue waits behind it in
-  the replay queue even when the line is busy, and is answered Retry only if the line is still busy when it reaches the
-  head, so requests for one line are served in the order of acceptance.
+  A request whose line has a table entry in the pipeline when it is decided waits in a 4-entry replay queue, recording
+  that entry, and is decided, oldest first, once the line has left. Later requests for other lines pass it. A request
+  for a line that is in the replay queue joins it behind. The request buffer holds most such requests back (Request
+  path), so the queue takes only an arrival that is picked in the cycle in which it arrives, and a request whose
+  earlier request for the line waits in the replay queue or was sent from it. While the replay queue is full, a
+  request that would wait stays in the request buffer. A request whose line is busy is answered Retry from the top
+  without a table entry or a result place, as are requests with a reserved opcode or core number. These top responses
+  go through a 4-entry queue of their own. A request that has an earlier request for its line in the pipeline or in
+  the replay queue waits behind it in the replay queue even when the line is busy, and is answered Retry only if the
+  line is still busy when it reaches the head, so requests for one line are served in the order of acceptance.
 
 Notices
   PutS and PutX are dispatched to the bank without a table entry. The bank serves them among its lookups, so they never
