@@ -24,8 +24,8 @@ full sign-off runs and the own checks). Both partitions are signed off, again in
 Unless they name run r25 or r26, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at
 every level (Status). Of the current RTL's layout only the overflow partition is signed off (run r25,
 `runs/r24_waiting_places.rst`), and the bank and the slice are being laid out again on a wider bank (run r26), so the
-design at this commit is not signed off. The rows marked HEAD come from the testbench on the current RTL in `make
-function` of commit abbeb82, and from the protocol models in `make model` of commit 8941936.
+design at this commit is not signed off. The rows marked HEAD come from the function checks of commit 9653e59, whose
+RTL and testbench are those of this commit, and from the protocol models in `make model` of commit 8941936.
 
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
@@ -37,7 +37,7 @@ and late, at both corners.
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
 | Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
-| Throughput | at least 0.99 requests a cycle | 0.9995 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9901 on vector-heavy traffic with each request's bank drawn at random (bench of commit 31e8139) | testbench, workload run |
+| Throughput | at least 0.99 requests a cycle | 0.9995 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9989 on vector-heavy traffic with each request's bank drawn at random (HEAD) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
 | Grow round trip | 9 cycles | at most 7 cycles from the bank's request by the plan's count; the assertion in `dir_bank`, which counts from the request, never fired in the twelve runs (HEAD) | testbench |
 | Clock insertion | 595 ps | 558.6 ps at SS (r22, r22d) | `make flat-clocks` |
@@ -55,7 +55,7 @@ and late, at both corners.
 | DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice passes drc and lvs (r19a, r20a, r21b, r22b, r22d) | sign-off |
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
-| Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
+| Size | about 120,000 cells | the slice's own 39,550 cells, buffers and ties aside, against its bar of 33,000 (synthesis of the current RTL, not met); 32,030 in r22d, 184,657 over all levels in r13 | `signoff run --only size` |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
 | Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
@@ -76,13 +76,15 @@ level:
   compare only for its request's line and victim line;
 - the slice's shift mode times `scan_en`, and a core that used the data of a GetS once sends PutS for the line;
 - the top's request buffer has 8 places read in any order, and any stored request whose bank has room may be decided,
-  oldest first, so a request that waits for its bank no longer stops the requests for the other banks.
+  oldest first, so a request that waits for its bank no longer stops the requests for the other banks. A request
+  whose line is in a bank pipeline when it arrives is held in the buffer until that result, and is then decided once.
 
-On this RTL the testbench meets the throughput goal in each held window (`make function` of commit abbeb82): 0.9901 requests a
-cycle in the vector window, whose traffic draws each request's bank at random, 0.9995 on full sets with replacements
-and shared vectors, and 1.0 in the replacement window. The vector window's traffic fails on the RTL of commit 3b4aeb5
-(0.9829). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31); the request buffer's change
-(DR-32) has not had that review.
+On this RTL the testbench meets the throughput goal in each held window (function checks of commit 9653e59): 0.9989
+requests a cycle in the vector window, whose traffic draws each request's bank at random, 0.9995 on full sets with
+replacements and shared vectors, and 1.0 in the replacement window. The vector window's traffic fails on the RTL of
+commit 3b4aeb5 (0.9829). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31). The request
+buffer's change (DR-32, DR-33) was reviewed against the requirements and the plan of commit 9653e59, and the review
+found a deadlock and a fault of the bank-room prediction that are not yet mended (Open).
 
 The current layout, run r26, starts from the floorplan of commit ebc45f9: the bank is 116.208 um wide, for 53.07% of
 starting utilization, and the slice 549.936 x 269.19 um. The overflow partition's RTL and flow are those of run r25,
@@ -201,13 +203,22 @@ Open:
 - The layout of the current RTL (run r26): the bank's and the slice's layout, ECO rounds and sign-off, the own checks
   and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice and bank
   layout figure above that does not name r25 or r26 is of that design.
-- The vector window passes the throughput goal by 0.0001 (0.9901, bench of commit 31e8139). Other random sequences of
-  the same traffic read 0.9869 to 0.9898, and 0.983 to 0.986 after 12,000 cycles of warm-up, so the goal is not held
-  with margin. About 1% of the requests find their line still in a bank pipeline; each is decided once into the replay
-  queue and once out of it, and the top decides one request a cycle, so each costs a request cycle. The traffic is
-  1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes from a random core and a random line
-  of the 1,000, GetS when the core holds nothing of the line, and a core that holds the line in S sends PutS one time in
-  three before the next pair is drawn.
+- The review of the changed request path (plan of commit 9653e59) found a deadlock: a request refused for want of a
+  free in-flight entry is picked again in every cycle, so requests behind it that the top would answer Retry are never
+  decided. With all 32 entries held by busy lines whose DownDone waits for a core's own open Upgrades, nothing frees.
+  The first-in first-out buffer before this change had the same fault. It also found that the bank-room prediction
+  ignores the notice that takes the bank's credit, which can lose every other decision slot. Neither is mended or
+  tested at this commit.
+- The vector window reads 0.9989 (HEAD), and other random sequences of its traffic 0.9982 to 0.9998, or 0.9931 to
+  0.9955 after 12,000 cycles of warm-up (scratch runs of the same generator, not committed). The committed window
+  does not tell the arrival hold apart from the RTL without it (0.9901 there), and the mutant that records the wrong
+  entry for a held request survives, since it only delays that request. The traffic is 1,000 lines, 250 in each bank,
+  whose entries hold vectors. Every request comes from a random core and a random line of the 1,000, GetS when the
+  core holds nothing of the line, and a core that holds the line in S sends PutS one time in three before the next pair
+  is drawn.
+- The slice's own cells, buffers and ties aside, are 39,550 against the bar of 33,000 (`signoff/pending`), from
+  32,030 in r22d: the top's result queues of eight places a bank, and the request buffer with its arrival compare,
+  added them.
 - The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
   for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
