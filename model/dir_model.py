@@ -1472,6 +1472,8 @@ def case_latency(seed):
 
 def case_races(seed):
     case = Case("races", seed)
+    upgrades_on_busy_lines(case, False)
+    upgrades_on_busy_lines(case, True)
 
     # Same-set misses in consecutive cycles, then same-set hits
     same_set = lines_in(1, 40, 6)
@@ -1774,6 +1776,42 @@ def busy_line_bursts(case, seed):
         settle_line(case, line, cores[11])
         steps(20)
     agents.drain()
+    case.sync()
+
+
+def upgrades_on_busy_lines(case, same_set):
+    """All 32 in-flight table entries hold lines in X that wait for their owner's DownDone, and a GetX for another
+    line waits for an entry. The owner holds the lines in S and sent an Upgrade for each before the FwdGetS reached
+    it, so it defers every forward until its Upgrade is answered. The slice must answer the Upgrades Retry, which
+    needs no entry, although the older GetX waits, so that the DownDones come and the GetX is served. With same_set,
+    seven of the lines share a set with the GetX's line and their Upgrades come first, so that they alone fill the
+    request buffer behind the GetX."""
+    if case.model.busy:
+        raise ValueError("the forwards must take every in-flight table entry")
+    owner, reader, writer = 5, 6, 7
+    if same_set:
+        crowded = lines_in(0, 90, WAYS, start=150000)
+        owned = crowded[:WAYS - 1] + [line for bank in range(1, BANKS) for line in lines_in_bank(bank, 9, 150000)][:25]
+        idle = crowded[WAYS - 1]
+    else:
+        owned = [line for bank in range(BANKS) for line in lines_in_bank(bank, 8, 140000)]
+        idle = lines_in_bank(0, 9, 140000)[8]
+    for line in owned:
+        case.request(GETX, owner, line)
+    case.sync()
+    forwards = []
+    for line in owned:
+        rid, response, forward = case.request(GETS, reader, line)
+        forwards.append(forward)
+    case.sync()
+    rid, response, snoops = case.request(GETX, writer, idle)
+    if response != (GRANTX, 0, 0, 0) or snoops:
+        raise ValueError("the waiting GetX must find an invalid way")
+    upgrades = [case.request(UPGRADE, owner, line) for line in owned]
+    if any(response[0] != RETRY for _, response, _ in upgrades):
+        raise ValueError("an Upgrade for a busy line is not answered Retry")
+    for forward, (rid, _, _) in zip(forwards, upgrades):
+        case.answer(forward, [rid])
     case.sync()
 
 
