@@ -1323,8 +1323,10 @@ def vector_traffic(case, rng):
     if not all(case.model.lookup(line).vector for line in lines):
         raise ValueError("a line of the vector traffic holds no vector")
 
-    case.window("vector_requests_per_cycle", 1000, 8000, True)
-    for _ in range(9400):
+    # The window opens once the drawn sharers have built up in every vector and PutS comes often. In the first
+    # thousands of cycles the traffic is lighter on the request buffer, and a hold at its arrival barely shows.
+    case.window("vector_requests_per_cycle", 12000, 4000, True)
+    for _ in range(16400):
         agents.step += 1
         shared_request(agents)
         agents.issue_notice()
