@@ -582,9 +582,12 @@ module dir_slice_tb;
     possible[order] &= mask;
     if (trace)
       $display("%0d decision %0d: worlds %b (%s)", cycle, order, possible[order], reason);
-    for (int id = 0; id <= last_id; id++)
-      if (registered[id] && !seen[id] && !cancelled[id] && other_order(records[record_of[id]]))
+    for (int id = 0; id <= last_id; id++) begin
+      if (!registered[id] || seen[id] || cancelled[id])
+        continue;
+      if (other_order(records[record_of[id]]))
         drop_output(id);
+    end
 
     // A PutAck that went out while the order was open must not have passed a snoop of the request
     if (possible[order] == 1 && early_putack[order] >= 0)
