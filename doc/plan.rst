@@ -496,32 +496,38 @@ the first stage of a synchronizer.
 Throughput workload
 -------------------
 
-The testbench's workload run measures the rate in three windows, each after 1,000 cycles of warm-up. A request is
-offered in every cycle in which the mesh stop holds a credit, and the mesh stop holds 15 response and 15 snoop buffers
-and returns each credit in the cycle after its transfer. Each window is held to 0.99 requests a cycle.
+The testbench's workload run measures the rate in three windows. Each counts the requests taken in its cycles after a
+warm-up that starts with its first request. A request is offered in every cycle in which the mesh stop holds a credit,
+and the mesh stop holds 15 response and 15 snoop buffers and returns each credit in the cycle after its transfer. Each
+window is held to 0.99 requests a cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Window (figure)
      - Traffic
+     - Warm-up
      - Cycles
    * - ``vector_requests_per_cycle``
      - 1,000 lines whose entries hold vectors, 250 in each bank. Every request comes from a random core and a random
        line of the 1,000, GetS when the core holds nothing of the line. A core that holds the line in S sends PutS
        one time in three, and another pair is drawn. Each request's bank is random, and every lookup reads a vector
-     - 8,000
+     - 12,000
+     - 4,000
    * - ``replacement_requests_per_cycle``
      - GetS and GetX, three to one, from all 48 cores to 60,000 lines, with every set full so that every miss replaces
        a victim; four lines of each set take 85% of the requests
+     - 1,000
      - 4,000
    * - ``requests_per_cycle``
      - On the full sets, a fifth of the requests are GetS to 256 lines that many cores read, so that their sharers sit
        in vectors; the rest are GetS and GetX three to one, Upgrade for lines held in S, and PutS and PutX from every
        core, with a notice at half of the requests
+     - 1,000
      - 4,000
 
-The last window gives the throughput figure of the targets.
+The vector window opens after 12,000 cycles, once the drawn sharers have built up in the vectors and PutS comes more
+often, which lowers the rate that the slice takes. The last window gives the throughput figure of the targets.
 
 Scan and reset simulations
 --------------------------

@@ -37,7 +37,7 @@ and late, at both corners.
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
 | Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
-| Throughput | at least 0.99 requests a cycle | 0.9995 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9901 on vector-heavy traffic with each request's bank drawn at random (bench of commit 31e8139) | testbench, workload run |
+| Throughput | at least 0.99 requests a cycle | 0.9998 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9962 on vector-heavy traffic with each request's bank drawn at random, after 12,000 cycles of warm-up (bench of commit 36579cf on the RTL of commit 6eaec2d) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
 | Grow round trip | 9 cycles | at most 7 cycles from the bank's request by the plan's count; the assertion in `dir_bank`, which counts from the request, never fired in the twelve runs (HEAD) | testbench |
 | Clock insertion | 595 ps | 558.6 ps at SS (r22, r22d) | `make flat-clocks` |
@@ -56,7 +56,7 @@ and late, at both corners.
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
 | Size | about 120,000 cells | 184,657 cells over all levels; the slice's own 32,030, buffers and ties aside, within its bar of 33,000 | r13 sign-off |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD) | `make function` |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level (HEAD); the slice's bench of commit 36579cf fails its races run (Status) | `make function` |
 | Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
@@ -78,10 +78,11 @@ level:
 - the top's request buffer has 8 places read in any order, and any stored request whose bank has room may be decided,
   oldest first, so a request that waits for its bank no longer stops the requests for the other banks.
 
-On this RTL the testbench meets the throughput goal in each held window (`make function` of commit abbeb82): 0.9901 requests a
-cycle in the vector window, whose traffic draws each request's bank at random, 0.9995 on full sets with replacements
-and shared vectors, and 1.0 in the replacement window. The vector window's traffic fails on the RTL of commit 3b4aeb5
-(0.9829). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31); the request buffer's change
+The workload run meets the throughput goal in each held window on the RTL of commit 6eaec2d (bench of commit
+36579cf): 0.9962 requests a cycle in the vector window, whose traffic draws each request's bank at random and is
+measured after 12,000 cycles of warm-up, 0.9998 on full sets with replacements and shared vectors, and 1.0 in the
+replacement window. The vector window fails on the RTL of commit 31e8139 (0.9858), whose request buffer decides a
+request that meets its line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31); the request buffer's change
 (DR-32) has not had that review.
 
 The current layout, run r26, starts from the floorplan of commit ebc45f9: the bank is 116.208 um wide, for 53.07% of
@@ -201,13 +202,18 @@ Open:
 - The layout of the current RTL (run r26): the bank's and the slice's layout, ECO rounds and sign-off, the own checks
   and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice and bank
   layout figure above that does not name r25 or r26 is of that design.
-- The vector window passes the throughput goal by 0.0001 (0.9901, bench of commit 31e8139). Other random sequences of
-  the same traffic read 0.9869 to 0.9898, and 0.983 to 0.986 after 12,000 cycles of warm-up, so the goal is not held
-  with margin. About 1% of the requests find their line still in a bank pipeline; each is decided once into the replay
-  queue and once out of it, and the top decides one request a cycle, so each costs a request cycle. The traffic is
-  1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes from a random core and a random line
-  of the 1,000, GetS when the core holds nothing of the line, and a core that holds the line in S sends PutS one time in
-  three before the next pair is drawn.
+- The vector window passes the throughput goal with little margin: 0.9962 (bench of commit 36579cf on the RTL of
+  commit 6eaec2d), and 0.9955, 0.9928 and 0.9965 with the generator's seeds 2 to 4, whose cases are not committed. The
+  traffic is 1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes from a random core and a
+  random line of the 1,000, GetS when the core holds nothing of the line, and a core that holds the line in S sends
+  PutS one time in three before the next pair is drawn.
+- The races run stops at its watchdog on the RTL of commit 6eaec2d and of 31e8139 (bench of commit 36579cf, listed
+  in `signoff/pending`). All 32 in-flight table entries hold lines that wait for their owner's DownDone, and a GetX
+  for a line of the set of seven of them waits for an entry. The owner's Upgrades for those seven lines fill the
+  request buffer behind the GetX. Their lines are busy, so they would be answered Retry without an entry, but a stored
+  request is never decided ahead of an older one of its set, and the owner defers each FwdGetS while its Upgrade for
+  the line is open. With the GetX in another set the Upgrades are answered Retry and the GetX is served after the
+  first DownDone.
 - The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
   for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
