@@ -70,7 +70,19 @@ Slice trials
   -12.0 ps and +9.7 ps in r25. The reports of this trial were overwritten by the second one.
 
   A second trial with the RTL of commit 6eaec2d (the arrival compare) placed at -721.2 ps on the same ``scan_en``
-  path.
+  path. After the tree it was routed globally with no overflow (699,645 um). Before the global route's repair setup
+  read -71.1 ps and hold +4.4 ps, after it -30.2 ps and +9.6 ps (r25: -35.4 ps and +3.9 ps). Its detailed route was
+  stopped, since the request path's RTL changed again and the bank's ECO needed the cores.
+
+Overflow partition (``make overflow-eco`` and ``signoff run --record`` of commit 4688306)
+  The far-sink mend splits no net of the overflow partition, so its ECO stage, run again because the script changed,
+  gave the figures of r25 to the last digit: setup +29.5 ps and hold +4.1 ps on the extracted wires, 60 hold
+  buffers, every net routed again, and at sign-off setup +35.9 ps, hold +9.7 ps and 2,599.85 um2 of cells. Sign-off
+  gives SIGNOFF PASS with 27 checks passed, drc and lvs included::
+
+    SIGNOFF PASS dir_overflow: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+  Only its bench figures moved in ``runs/signoff.csv``, to those of that commit's testbench.
 
 Not run
   The slice's layout on the final RTL, its ECO rounds and sign-off, the partitions' sign-off runs on r26 and the own

@@ -16,9 +16,9 @@ dir_bank,timed_endpoints,33872
 dir_bank,wire_length_um,330158
 dir_overflow,bench_latency_cycles,9
 dir_overflow,bench_replacement_requests_per_cycle,1
-dir_overflow,bench_requests_per_cycle,0.9902
+dir_overflow,bench_requests_per_cycle,0.9995
 dir_overflow,bench_vector_latency_cycles,13
-dir_overflow,bench_vector_requests_per_cycle,0.9915
+dir_overflow,bench_vector_requests_per_cycle,0.9901
 dir_overflow,cell_area_um2,2599.85
 dir_overflow,core_area_um2,11035.9
 dir_overflow,die_area_um2,11080.3
@@ -26,7 +26,7 @@ dir_overflow,excepted_endpoints,0
 dir_overflow,exceptions,1
 dir_overflow,hold_slack_ns,0.009669
 dir_overflow,period_ns,1.25
-dir_overflow,power_mw,15.9355
+dir_overflow,power_mw,15.9357
 dir_overflow,setup_slack_ns,0.03592
 dir_overflow,synth_cells,16631
 dir_overflow,timed_endpoints,13773
