@@ -407,10 +407,15 @@ module dir_slice (
     logic [8:0]  pick_transaction;
     logic [39:0] pick_key;
     logic        pick_clear;
+    logic        pick_pass;
     logic [7:0]  candidate_place;
     logic        candidate_blocked;
     logic [7:0]  next_place;
     logic [3:0]  room;
+    logic        entry_refused;
+    logic        replay_refused;
+    logic        free_valid;
+    logic        replay_full;
     logic        notice_valid;
     logic [1:0]  notice_kind;
     logic [5:0]  notice_core;
@@ -438,9 +443,14 @@ module dir_slice (
         .pick_transaction  (pick_transaction),
         .pick_key          (pick_key),
         .pick_clear        (pick_clear),
+        .pick_pass         (pick_pass),
         .candidate_place   (candidate_place),
         .candidate_blocked (candidate_blocked),
         .request_take      (request_take),
+        .entry_refused     (entry_refused),
+        .replay_refused    (replay_refused),
+        .entry_free        (free_valid),
+        .replay_space      (~replay_full),
         .room              (room),
         .arrival_key       (arrival_key),
         .arrival_line_wait (arrival_line_wait),
@@ -467,7 +477,6 @@ module dir_slice (
     logic [8:0]        candidate_transaction;
     logic [1:0]        candidate_opcode;
     logic              allocate_probed;
-    logic              free_valid;
     logic [31:0]       free_select;
     logic              notice_apply;
     logic [3:0]        queue_pop;
@@ -515,7 +524,6 @@ module dir_slice (
     logic [5:0]  replay_core;
     logic [8:0]  replay_transaction;
     logic [39:0] replay_key;
-    logic        replay_full;
 
     dir_slice_replay u_replay (
         .clk              (core_clk),
@@ -562,9 +570,12 @@ module dir_slice (
         .pick_transaction      (pick_transaction),
         .pick_key              (pick_key),
         .pick_clear            (pick_clear),
+        .pick_pass             (pick_pass),
         .candidate_place       (candidate_place),
         .candidate_blocked     (candidate_blocked),
         .request_take          (request_take),
+        .entry_refused         (entry_refused),
+        .replay_refused        (replay_refused),
         .room                  (room),
         .replay_ready          (replay_ready),
         .replay_opcode         (replay_opcode),

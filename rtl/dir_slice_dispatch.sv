@@ -13,9 +13,12 @@ module dir_slice_dispatch (
     input  logic [8:0]       pick_transaction,
     input  logic [39:0]      pick_key,
     input  logic             pick_clear,
+    input  logic             pick_pass,
     output logic [7:0]       candidate_place,
     output logic             candidate_blocked,
     output logic             request_take,
+    output logic             entry_refused,  // the candidate stays for want of a free table entry
+    output logic             replay_refused,  // the candidate stays for want of a replay queue place
     output logic [3:0]       room,
 
     // Replay queue
@@ -96,29 +99,35 @@ module dir_slice_dispatch (
     logic       candidate_present;
     logic       candidate_replay;
     logic       candidate_clear;  // no older request or notice of its set waits
+    logic       candidate_pass;  // it passes older requests of its set that wait for room
     logic       candidate_queued;  // its line waits in the replay queue
     logic       candidate_reserved;
     logic       candidate_valid;
+    logic       candidate_passing;
     logic [1:0] candidate_bank;
     logic [3:0] bank_ready;
 
     assign bank_ready = credit_ready & result_space;
     assign candidate_bank = candidate_key[1:0];
     assign candidate_valid = candidate_present & candidate_clear & ~probe_void;
-    assign candidate_blocked = candidate_present & ~candidate_clear;
+    assign candidate_passing = candidate_present & candidate_pass & ~probe_void;
+    assign candidate_blocked = candidate_present & ~candidate_clear & ~candidate_pass;
 
     // REQUEST DECISION
     // A request for a busy line is answered Retry with no table entry, result place or bank port. While an earlier
     // request for its line is in a bank pipeline or the replay queue, it waits behind that one even on a busy line,
-    // so that requests for one line are answered in the order of acceptance.
+    // so that requests for one line are answered in the order of acceptance. A request that passes older requests
+    // of its set is answered Retry or stays.
     logic       resources;
     logic       line_wait;
+    logic       retry_bound;
     logic       retry;
     logic       send;
 
     assign resources = bank_ready[candidate_bank] & free_valid;
     assign line_wait = probe_wait | (~candidate_replay & candidate_queued);
-    assign retry = candidate_valid & (candidate_reserved | (probe_busy & ~line_wait)) & retry_space;
+    assign retry_bound = candidate_reserved | (probe_busy & ~line_wait);
+    assign retry = (candidate_valid | candidate_passing) & retry_bound & retry_space;
     assign send = candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & resources;
 
     assign retry_push = retry;
@@ -128,22 +137,45 @@ module dir_slice_dispatch (
     assign request_take = ~candidate_replay & (retry | send | replay_push);
     assign allocate = send;
 
+    // A request that finds no free table entry or no replay queue place is not picked again until one is free,
+    // so that the requests behind it are decided meanwhile. Those bound for a Retry need neither, and their
+    // Retries are what lets the cores send the notices that free the busy entries. A request that passed and
+    // is not answered Retry waits for a table entry too.
+    logic head_refused;
+    logic head_stalled;  // the replay head waits for a free table entry
+
+    assign entry_refused = ~candidate_replay
+        & ((candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & ~free_valid)
+        | (candidate_passing & ~retry_bound));
+    assign replay_refused = ~candidate_replay & candidate_valid & ~candidate_reserved & line_wait & replay_full;
+    assign head_refused = candidate_replay & candidate_valid & ~probe_busy & ~probe_wait & ~free_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_stalled <= 1'b0;
+        end else begin
+            head_stalled <= head_refused | (head_stalled & ~free_valid);
+        end
+    end
+
     for (genvar b = 0; b < 4; b++) begin : g_allocate
         assign result_allocate[b] = send & (candidate_bank == 2'(b));
     end
 
     // NEXT CANDIDATE
-    // Picked as if this cycle's candidate leaves: a ready replay head first, else the request buffer's pick. A
-    // void compare of the replay head is made again at once. A void request stays in the buffer for a later pick,
-    // which keeps the candidate's own registers off the compare. The buffer picks this cycle's candidate again
-    // only when nothing else is ready, and that pick is dropped at the edge if the candidate leaves.
+    // Picked as if this cycle's candidate leaves: a ready replay head first, unless it waits for a table entry,
+    // else the request buffer's pick. A void compare of the replay head is made again at once. A void request
+    // stays in the buffer for a later pick, which keeps the candidate's own registers off the compare. The buffer
+    // picks this cycle's candidate again only when nothing else is ready, and that pick is dropped at the edge if
+    // the candidate leaves.
     logic next_pick;
     logic next_present;
     logic next_reserved;
     logic repick;  // the pick is this cycle's candidate
     logic same_line;
 
-    assign next_replay = (replay_ready & ~candidate_replay) | (probe_void & candidate_present & candidate_replay);
+    assign next_replay = (replay_ready & ~head_stalled & ~candidate_replay)
+        | (probe_void & candidate_present & candidate_replay);
     assign next_pick = ~next_replay & pick_valid;
     assign next_present = next_replay | next_pick;
     assign next_reserved = (pick_opcode > 3'd2) | (pick_core > 6'd47);
@@ -161,6 +193,7 @@ module dir_slice_dispatch (
             candidate_replay <= 1'b0;
             candidate_place <= 8'd0;
             candidate_clear <= 1'b0;
+            candidate_pass <= 1'b0;
             candidate_reserved <= 1'b0;
             candidate_queued <= 1'b0;
         end else begin
@@ -168,6 +201,7 @@ module dir_slice_dispatch (
             candidate_replay <= next_replay;
             candidate_place <= next_place;
             candidate_clear <= next_replay | pick_clear;
+            candidate_pass <= next_pick & pick_pass;
             candidate_reserved <= next_pick & next_reserved;
             candidate_queued <= replay_queued | (replay_push & same_line);
         end

@@ -19,9 +19,14 @@ module dir_slice_input (
     output logic [8:0]  pick_transaction,
     output logic [39:0] pick_key,  // {tag, set, bank}
     output logic        pick_clear,  // nothing older of its set left after this edge
+    output logic        pick_pass,  // only requests for other lines that wait for room are older in its set
     input  logic [7:0]  candidate_place,  // request decided in this cycle, one-hot
     input  logic        candidate_blocked,  // it waits for an older request or notice of its set
     input  logic        request_take,
+    input  logic        entry_refused,  // the candidate stays for want of a free table entry
+    input  logic        replay_refused,  // the candidate stays for want of a replay queue place
+    input  logic        entry_free,
+    input  logic        replay_space,
     input  logic [3:0]  room,  // banks predicted to take a request two cycles on
 
     // Lines in the bank pipelines
@@ -143,6 +148,8 @@ module dir_slice_input (
     logic [7:0] same_set [PLACES];
     logic [7:0] same_line [PLACES];
     logic [7:0] line_wait;  // its line is in a bank pipeline
+    logic [7:0] entry_wait;  // refused for want of a free table entry
+    logic [7:0] replay_wait;  // refused for want of a replay queue place
     logic [4:0] line_entry [PLACES];  // table entry that holds the line there
     logic [3:0] notice_wait [PLACES];  // stored notices up to the last one of its set
     logic       ready_any;  // a request may be decided two cycles on
@@ -150,6 +157,7 @@ module dir_slice_input (
     logic [7:0] oldest_ready;  // one-hot
     logic [7:0] oldest_either;  // the oldest ready one, else the oldest waiting one
     logic [7:0] behind_next;  // waits only for the request decided in this cycle
+    logic [7:0] passing;  // the older requests of its set that are left all wait for room, none for its line
 
     // ARRIVAL PLACE
     // The mesh holds one credit for each place, so a place is free whenever a request arrives.
@@ -220,6 +228,8 @@ module dir_slice_input (
     logic       stored_pick;
     logic       arrival_pick;
     logic [7:0] stored_select;
+    logic       stored_behind;
+    logic       stored_passing;
     logic       stored_clear;
     logic       arrival_clear;
     request_t   pick;
@@ -244,11 +254,15 @@ module dir_slice_input (
     assign pick_transaction = pick.transaction;
     assign pick_key = pick.key;
 
-    // A ready pick has no older request of its set left unless the current one stays, a waiting pick none at
-    // all. The arrival waits for every stored request of its set that stays and for the notices of its set.
-    assign stored_clear = ((stored_select & behind_next) == 8'd0) | request_take;
+    // A ready pick has no older request of its set left unless the current one stays or it passes requests
+    // that wait for room, a waiting pick none at all. The arrival waits for every stored request of its set
+    // that stays and for the notices of its set.
+    assign stored_behind = ((stored_select & behind_next) != 8'd0) & ~request_take;
+    assign stored_passing = ((stored_select & passing) != 8'd0);
+    assign stored_clear = ~stored_behind & ~stored_passing;
     assign arrival_clear = ((arrival_same & request_valid & ~request_leave) == 8'd0) & (arrival_wait_next == 4'd0);
     assign pick_clear = stored_pick ? stored_clear : arrival_clear;
+    assign pick_pass = stored_pick & ~stored_behind & stored_passing;
 
     // LINE WAIT
     // A request whose line is in a bank pipeline is held back until the bank's result for that table entry,
@@ -300,12 +314,42 @@ module dir_slice_input (
         end
     end
 
+    // TABLE AND REPLAY ROOM
+    // A request refused for want of a table entry or a replay queue place is left out of the pick until one is
+    // free, like a request whose bank has no room, so that the others are decided in the meantime.
+    logic [7:0] room_wait_next;
+
+    for (genvar i = 0; i < PLACES; i++) begin : g_room_wait
+        logic entry_wait_next;
+        logic replay_wait_next;
+
+        assign entry_wait_next = ~request_write[i]
+            & ((entry_wait[i] & ~entry_free) | (entry_refused & candidate_place[i]));
+        assign replay_wait_next = ~request_write[i]
+            & ((replay_wait[i] & ~replay_space) | (replay_refused & candidate_place[i]));
+        assign room_wait_next[i] = entry_wait_next | replay_wait_next;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                entry_wait[i] <= 1'b0;
+                replay_wait[i] <= 1'b0;
+            end else begin
+                entry_wait[i] <= entry_wait_next;
+                replay_wait[i] <= replay_wait_next;
+            end
+        end
+    end
+
     // READINESS FOR THE NEXT CYCLE
     // A request is ready when it is stored and not decided in the next cycle, no stored notice of its set was
-    // there before it, and every older request of its set is gone or is decided in the next cycle, which then
-    // leaves it as the pick's only blocker. Its bank must be predicted to have room, and its line must not be
-    // held. A request that is ready but for its room or for its own decision in the next cycle, with no older
-    // request of its set at all, waits.
+    // there before it, and every older request of its set is gone, is decided in the next cycle, which then
+    // leaves it as the pick's only blocker, or waits for room and is for another line. Its bank must be
+    // predicted to have room, the table and the replay queue must not have refused it since they last had
+    // room, and its line must not be held. A request that is ready but for its bank's room or for its own
+    // decision in the next cycle, with no older request of its set at all, waits.
+    //
+    // A request that passes older requests of its set may only be answered Retry. A busy line stays busy
+    // whatever the requests for other lines do, so Retry is also the answer that it would get in order.
     logic [7:0] ahead_next [PLACES];  // older requests of its set that stay after this edge
     logic [7:0] older_next [PLACES];
     logic [3:0] wait_next [PLACES];
@@ -314,15 +358,18 @@ module dir_slice_input (
 
     for (genvar i = 0; i < PLACES; i++) begin : g_ready
         logic [1:0] bank;
+        logic [7:0] passable;  // older requests of its set that it may pass
 
         for (genvar j = 0; j < PLACES; j++) begin : g_pair
             if (i == j) begin : g_self
                 assign ahead_next[i][j] = 1'b0;
                 assign older_next[i][j] = 1'b0;
+                assign passable[j] = 1'b0;
             end else begin : g_other
                 assign ahead_next[i][j] = valid_next[j] & ~request_write[j]
                     & (request_write[i] ? arrival_same[j] : (same_set[i][j] & older[j][i]));
                 assign older_next[i][j] = request_write[j] | (~request_write[i] & older[i][j]);
+                assign passable[j] = room_wait_next[j] & ~(request_write[i] ? arrival_line[j] : same_line[i][j]);
             end
         end
 
@@ -331,14 +378,17 @@ module dir_slice_input (
         assign bank = request_write[i] ? req_port.key[1:0] : request_place[i].key[1:0];
 
         assign ready_next[i] = valid_next[i] & ~next_place[i] & (wait_next[i] == 4'd0)
-            & ((ahead_next[i] & ~next_place) == 8'd0) & ~line_hold[i] & room[bank];
-        assign waiting_next[i] = valid_next[i] & (wait_next[i] == 4'd0) & (ahead_next[i] == 8'd0) & ~line_hold[i];
+            & ((ahead_next[i] & ~next_place & ~passable) == 8'd0) & ~line_hold[i] & ~room_wait_next[i] & room[bank];
+        assign waiting_next[i] = valid_next[i] & (wait_next[i] == 4'd0) & (ahead_next[i] == 8'd0) & ~line_hold[i]
+            & ~room_wait_next[i];
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 behind_next[i] <= 1'b0;
+                passing[i] <= 1'b0;
             end else begin
                 behind_next[i] <= valid_next[i] & ((ahead_next[i] & next_place) != 8'd0);
+                passing[i] <= valid_next[i] & ((ahead_next[i] & ~next_place & passable) != 8'd0);
             end
         end
 
