@@ -247,18 +247,22 @@ module dir_slice_dispatch (
     end
 
     // NOTICE DECISION
-    // Notices from cores 48 to 63 are dropped, DownDone and BackInvAck stay at the top. A PutS or PutX only
-    // gives way to a request that is dispatched to its bank in the same cycle.
+    // Notices from cores 48 to 63 are dropped, DownDone and BackInvAck stay at the top. A PutS or PutX gives way
+    // to a request that is dispatched to its bank in the same cycle, and leaves the bank's last credit to the
+    // request picked for that bank in this cycle. Otherwise a run of notices for one bank takes each credit as it
+    // comes back, and the request that the room prediction picked for it is refused every time.
     logic       notice_drop;
     logic       notice_put;
     logic [1:0] notice_bank;
+    logic       notice_yield;
     logic       notice_send;
 
     assign notice_drop = (notice_core > 6'd47);
     assign notice_put = ~notice_kind[1];
     assign notice_bank = notice_key[1:0];
+    assign notice_yield = next_bank[notice_bank] & (bank_credit[notice_bank] == 3'd1);
     assign notice_send = notice_valid & ~notice_drop & notice_put & credit_ready[notice_bank]
-        & ~result_allocate[notice_bank];
+        & ~result_allocate[notice_bank] & ~notice_yield;
     assign notice_apply = notice_valid & ~notice_drop & ~notice_put;
     assign notice_take = notice_send | notice_apply | (notice_valid & notice_drop);
 
