@@ -420,7 +420,7 @@ module dir_slice (
     logic [1:0]  notice_kind;
     logic [5:0]  notice_core;
     logic [39:0] notice_key;
-    logic [39:0] arrival_key;
+    logic [9:0]  arrival_key;
     logic        arrival_line_wait;
     logic [4:0]  arrival_entry;
     logic        allocate;

@@ -10,7 +10,7 @@ module dir_slice_inflight (
     output logic             probe_busy,
     output logic             probe_void,
 
-    input  logic [39:0]      arrival_key,  // request stored at this edge
+    input  logic [9:0]       arrival_key,  // {set, bank} of the request stored at this edge
     output logic             arrival_line_wait,
     output logic [4:0]       arrival_entry,
 
@@ -141,19 +141,23 @@ module dir_slice_inflight (
 
     // ARRIVAL COMPARE
     // Against the lines that stay in a bank pipeline after this edge. Only the pipeline state is read, and the
-    // void cases of the probe do not change it.
+    // void cases of the probe do not change it. The compare only holds a request back, and the probe decides on
+    // the whole line, so it reads the set and bank alone. Another line of the set can then match too, and the
+    // lowest matching entry is recorded so that the hold always ends with a bank result.
     logic [31:0] arrival_match;
+    logic [31:0] arrival_first;
 
     for (genvar e = 0; e < ENTRIES; e++) begin : g_arrival
-        assign arrival_match[e] = (entry_key[e] == arrival_key) & pipeline[e] & ~result_here[e];
+        assign arrival_match[e] = (entry_key[e][9:0] == arrival_key) & pipeline[e] & ~result_here[e];
     end
 
     assign arrival_line_wait = (arrival_match != 32'd0);
+    assign arrival_first = arrival_match & (~arrival_match + 32'd1);
 
     always_comb begin
         arrival_entry = 5'd0;
         for (int e = 0; e < ENTRIES; e++) begin
-            arrival_entry = arrival_entry | ({5{arrival_match[e]}} & 5'(e));
+            arrival_entry = arrival_entry | ({5{arrival_first[e]}} & 5'(e));
         end
     end
 

@@ -30,7 +30,7 @@ module dir_slice_input (
     input  logic [3:0]  room,  // banks predicted to take a request two cycles on
 
     // Lines in the bank pipelines
-    output logic [39:0] arrival_key,
+    output logic [9:0]  arrival_key,  // {set, bank}
     input  logic        arrival_line_wait,  // the arrival's line stays in a bank pipeline
     input  logic [4:0]  arrival_entry,
     input  logic        allocate,  // the candidate is sent at this edge
@@ -189,7 +189,7 @@ module dir_slice_input (
         assign arrival_line[i] = arrival_same[i] & (request_place[i].key[39:10] == req_port.key[39:10]);
     end
 
-    assign arrival_key = req_port.key;
+    assign arrival_key = req_port.key[9:0];
 
     assign head_match = notice_head_valid & (notice_head.key[9:0] == req_port.key[9:0]);
 
