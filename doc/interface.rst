@@ -344,9 +344,10 @@ The slice relies on the cores (behind the mesh stop) to follow these rules. The 
 Ordering
 --------
 
-Wherever requests and notices can meet, the outcome is as below. Notices never wait for requests, because a notice held
-behind a request that waits for output room could close a loop through the cores (a core that cannot send its BackInvAck
-stops taking snoops). So the order of a request and a later notice is free.
+Wherever requests and notices can meet, the outcome is as below. Lines of one set are lines with the same bank and set
+(Slice selection and banks). Notices never wait for a request that waits, because a notice held behind a request that
+waits for output room could close a loop through the cores (a core that cannot send its BackInvAck stops taking
+snoops). So the order of a request and a later notice is free.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,9 @@ stops taking snoops). So the order of a request and a later notice is free.
        state. A PutS or PutX may be applied before or after an earlier request for its set.
    * - Two requests for different lines of one set
      - Served in the order of acceptance, except that a request that waits for an earlier request for its own line may be
-       passed by later requests for other lines.
+       passed by later requests for other lines. A request for a busy line may also be answered Retry before an earlier
+       request for another line that waits for an in-flight table entry. Only notices end a busy state, so the outcome
+       is that of the order of acceptance.
    * - Two notices
      - Served in the order of acceptance.
    * - Requests for different sets
@@ -402,7 +405,9 @@ then decided once, like any other request. It is decided twice, into the replay 
 picked in the cycle in which it arrives, which happens only when no stored request can be decided, or when an earlier
 request for its line is served through the replay queue. The table holds every request from dispatch until its result
 has been sent, and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the
-requests for every bank.
+requests for every bank. While the table has no free entry, requests that need one wait in the request buffer, and
+the requests for busy lines behind them are still answered Retry. The eight places of the request buffer bound this:
+when all of them hold requests that need an entry, no request is taken until an entry frees.
 
 One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
 dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so

@@ -182,28 +182,47 @@ Request path
   Requests enter the request buffer and notices the notice buffer. The notice buffer is a head register in front of a
   7-place ring (8 entries) and keeps the mesh order. The request buffer has 8 places, each written from the port and
   read in any order, and keeps for every pair of places which request is older and whether the two are for one set and
-  for one line. Each cycle the top dispatches at most one request and one notice. A PutS or PutX gives way only to a
-  request dispatched to the same bank in the same cycle, and never waits for a request that is waiting. A request is
-  dispatched only when its bank has an input queue credit, its bank's result queue has a free place (reserved at
-  dispatch), and the in-flight table has a free entry.
+  for one line. Here and below, one set means one set of one bank, the 10 bits of set and bank. Each cycle the top
+  dispatches at most one request and one notice. A request is dispatched only when its bank has an input queue credit,
+  its bank's result queue has a free place (reserved at dispatch), and the in-flight table has a free entry. A PutS or
+  PutX gives way to a request dispatched to the same bank in the same cycle. It also leaves the bank's last credit to
+  the request picked for that bank in the same cycle, which is decided in the next, because the room prediction below
+  counted that credit for it. Otherwise a run of notices for one bank takes each credit as it comes back, and the
+  request picked for it is refused every time. A notice never waits for a request that is waiting.
 
   A stored request is ready when no older stored request is for its set, the notices of its set that were stored when
-  it arrived have all been dispatched, its line is not held (below), and its bank is predicted to have a credit and a
-  result place when it is decided. The prediction takes the credits and free places after the current edge and counts
-  one of each for the request decided in the next cycle. The buffer offers the oldest ready request, else the arrival,
-  else the oldest request that waits only for its bank's room, which can be the current candidate again. So a request
-  that waits for its bank is passed by the requests for other banks, a request never passes an older one of its set,
-  and every earlier notice of its set is served first. An arrival whose set still has older requests in the buffer
-  would be picked to no use, so after a candidate that had to wait for an older request or notice of its set, a
-  waiting request goes ahead of the arrival.
+  it arrived have all been dispatched, its line is not held (below), it is not marked as waiting for table or replay
+  room (below), and its bank is predicted to have a credit and a result place when it is decided. A DownDone or
+  BackInvAck counts as dispatched at the edge at which it is applied to the table. The prediction takes the credits
+  and free places after the current edge and counts one of each for the request decided in the next cycle. The buffer
+  offers the oldest ready request, else the arrival, else the oldest request that waits only for its bank's room,
+  which can be the current candidate again. The arrival is offered without the prediction, and its set is checked at
+  the decision. So a request that waits for its bank is passed by the requests for other banks, a request passes an
+  older one of its set only for a Retry (below), and every earlier notice of its set is served first. An arrival whose
+  set still has older requests in the buffer would be picked to no use, so after a candidate that had to wait for an
+  older request or notice of its set, a waiting request goes ahead of the arrival.
+
+  A request that is refused because the in-flight table has no free entry, or because it would wait in the replay
+  queue and the queue is full, is marked in its place. A marked request is not ready until the table has a free entry
+  or the replay queue a free place, whichever refused it, so the requests behind it are decided in the meantime. A
+  request may pass older requests of its set when every one of them is marked and none is for its line. It is then
+  answered Retry if its line is busy or its opcode or core is reserved, and is marked itself otherwise. Only a notice
+  ends a busy state, so the Retry is the answer that the request would get in the order of acceptance. The replay head
+  that is refused for want of a table entry does not take the pick until an entry is free. These rules matter when
+  the table is full of busy lines whose owners defer their forwards behind their own open requests: those requests
+  are answered Retry, which lets the owners answer and frees the entries.
 
   A request whose line is in a bank pipeline is held in the buffer until the bank's result for that line, so that it
   is picked and decided once rather than decided into the replay queue and out of it again. Each place records
   whether its line is held and the table entry that holds it:
 
-  - When a request is stored, its line is compared against the in-flight table (the arrival compare). A line with an
-    entry in the pipeline after that edge is held on that entry. If an older stored request for the line is sent at
-    that edge, the line is held on the entry that the older request takes.
+  - When a request is stored, its set and bank are compared against the in-flight table's pipeline entries (the
+    arrival compare). The request is held on the lowest-numbered entry of its set that is in the pipeline after that
+    edge. An entry whose result arrives at that edge has left the pipeline, so a result at the edge of the compare is
+    never missed. The entry can be for another line of the set, which only delays the request. If an older stored
+    request for the line is sent from the buffer at that edge, the line is held on the entry that the older request
+    takes. A replay head for the line sent at that edge is not seen, and the request is then not held. The registered
+    compare finds the line in the pipeline, and the request goes through the replay queue.
   - When an older stored request for its line is sent later, a stored request is held on the entry that the older
     request takes. In the cycles in which that request is picked and decided, the stored request is not ready either,
     because the entry is not yet known.
@@ -211,10 +230,10 @@ Request path
 
   The arrival compare reads only the pipeline state, so it needs no void: a result that moves its entry to a victim
   line ends the entry's pipeline state at the same edge, and a DownDone or BackInvAck changes only busy lines. The
-  hold only keeps a request from being picked, and the registered compare still decides. The arrival compare ends late
-  in the cycle, so it is left out of the arrival's own readiness, and an arrival that it holds is struck from the
-  oldest ready and oldest waiting request as they are registered. That is exact because the arrival is the youngest
-  request in the buffer.
+  hold only keeps a request from being picked, and the registered compare still decides with the whole line. The
+  arrival compare ends late in the cycle, so it is left out of the arrival's own readiness, and an arrival that it
+  holds is struck from the oldest ready and oldest waiting request as they are registered. That is exact because the
+  arrival is the youngest request in the buffer.
 
 Registered compare
   A request is compared against the in-flight table and the replay queue in the cycle before it is decided, so the
@@ -225,9 +244,12 @@ Registered compare
   to the victim line, so a compare for either of these two lines is void. A DownDone or BackInvAck applied at that
   edge voids a compare for any line of its set. A void replay head is compared again in the next cycle, and a void
   request stays in the request buffer for a later pick. The next request to be decided is picked as if the current one
-  leaves: a ready replay head first, else the request buffer's pick. The buffer works out at each edge which requests
-  are ready and which of them is oldest, so the pick and the compare behind it start from flip-flops, and the picked
-  request's fields are registered for the decision.
+  leaves: a ready replay head that is not waiting for a table entry first, else the request buffer's pick. The
+  buffer's pick is the current candidate only when nothing else is ready. If the current candidate then leaves at the
+  edge (sent, answered Retry or put in the replay queue), that pick is dropped and the next cycle has no candidate,
+  so a request is never decided twice. The buffer works out at each edge which requests are ready and which of them
+  is oldest, so the pick and the compare behind it start from flip-flops, and the picked request's fields are
+  registered for the decision.
 
 In-flight table
   32 entries. A request's line enters the table when the request is dispatched. The entry leaves the pipeline state when
@@ -244,11 +266,12 @@ Replay queue
   for a line that is in the replay queue joins it behind. The request buffer holds most such requests back (Request
   path), so the queue takes only an arrival that is picked in the cycle in which it arrives, and a request whose
   earlier request for the line waits in the replay queue or was sent from it. While the replay queue is full, a
-  request that would wait stays in the request buffer. A request whose line is busy is answered Retry from the top
-  without a table entry or a result place, as are requests with a reserved opcode or core number. These top responses
-  go through a 4-entry queue of their own. A request that has an earlier request for its line in the pipeline or in
-  the replay queue waits behind it in the replay queue even when the line is busy, and is answered Retry only if the
-  line is still busy when it reaches the head, so requests for one line are served in the order of acceptance.
+  request that would wait stays in the request buffer, marked until the queue has a free place. A request whose line
+  is busy is answered Retry from the top without a table entry or a result place, as are requests with a reserved
+  opcode or core number. These top responses go through a 4-entry queue of their own. A request that has an earlier
+  request for its line in the pipeline or in the replay queue waits behind it in the replay queue even when the line
+  is busy, and is answered Retry only if the line is still busy when it reaches the head, so requests for one line are
+  served in the order of acceptance.
 
 Notices
   PutS and PutX are dispatched to the bank without a table entry. The bank serves them among its lookups, so they never
