@@ -297,7 +297,9 @@ Request passing in the request buffer
 
 The request buffer was changed so that any stored request whose bank has room can be decided, oldest first, with the
 requests of one set kept in order, and so that a request whose line is in a bank pipeline waits there until the line
-has left the pipeline. The changed plan has not yet had the outside review that the requirements ask for.
+has left the pipeline. DR-32 and DR-33 are the throughput faults that led to the change. The changed plan was then
+reviewed against the requirements in the same way as before, by working cases through the request path, and DR-34 to
+DR-41 are its findings. DR-42 was found while DR-34 was mended, with a variant of its testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +328,68 @@ has left the pipeline. The changed plan has not yet had the outside review that 
        a pipeline, or whose older request for the line is sent from the buffer, is held there until the bank's result
        for that line and is then decided once. The replay queue keeps the requests that the buffer does not hold.
      - ``workload`` (vector window)
+   * - DR-34
+     - All 32 in-flight entries hold lines in X that wait for their owner's DownDone after a FwdGetS. The owner holds the
+       lines in S and sent an Upgrade for each before the forward reached it, so it defers every forward. A GetX for an
+       idle line needs an entry and is refused, but it stays ready and is picked again, taking every decision together
+       with a replay head that also needs an entry. With the GetX in the set of seven of the lines, their Upgrades fill
+       the buffer behind it and may never pass it. Either way the Upgrades, which the top would answer Retry without an
+       entry, are never answered, and the slice stops.
+     - serious
+     - A request refused for want of a table entry or a replay queue place is marked and is not ready until that room
+       is free. A request may pass marked requests of its set for other lines, but only to be answered Retry. The
+       replay head that waits for an entry does not take the pick. The marks alone do not mend the second case.
+     - ``races`` (Upgrades on 32 busy lines, with the GetX in another set and in the set of seven of the lines)
+   * - DR-35
+     - The notice buffer is full of PutS for bank 0, and a request for bank 0 is older than requests for banks 1 to 3.
+       A returning credit makes the request ready, the notice takes the credit in the cycle between, since a notice
+       gave way only to a request dispatched in the same cycle, and the request is refused. This repeats with every
+       credit, so the request starves and every other decision is lost.
+     - minor
+     - A PutS or PutX leaves its bank's last credit to the request picked for that bank in the same cycle.
+     - ``workload`` (vector window: 0.9962 before the fix, 0.9988 after)
+   * - DR-36
+     - The arrival compare records entry e0, and e0's result arrives at the edge of the compare. If the hold were set
+       after the release, the request and every later request of its set would wait until e0 is used again.
+     - minor
+     - None needed. The arrival compare reads the pipeline state after the edge, so an entry whose result arrives at
+       that edge does not match. The plan now says so.
+     - ``workload``, ``races``
+   * - DR-37
+     - The plan did not say whether a replay head for the arrival's line sent at the edge of the arrival compare is
+       covered.
+     - minor
+     - It is not. The arrival is not held, the registered compare finds its line in the pipeline, and it goes through
+       the replay queue. The plan says so.
+     - read in the RTL only; no run is known to reach it
+   * - DR-38
+     - The next candidate is picked as if the current one leaves, but the buffer's pick can be the current candidate
+       again, and the plan did not say what cancels the second decision when the first succeeds.
+     - minor
+     - The pick is dropped at the edge at which the current candidate leaves, so the next cycle has no candidate. The
+       plan says so.
+     - every run
+   * - DR-39
+     - The plan did not say whether the arrival is offered subject to the bank-room prediction.
+     - minor
+     - It is not. Its set is checked at the decision. The plan says so.
+     - every run
+   * - DR-40
+     - The plan did not say whether "one set" includes the bank number.
+     - minor
+     - It does: one set is the 10 bits of set and bank. The plan and the interface say so.
+     - ``races`` (same-set cases)
+   * - DR-41
+     - The plan did not say when a DownDone or BackInvAck counts as dispatched for the requests of its set that wait
+       for it.
+     - minor
+     - At the edge at which it is applied to the table. The plan says so.
+     - ``races``
+   * - DR-42
+     - As DR-34, but eight requests that need an entry (GetX from eight cores for idle lines) arrive before the owner's
+       Upgrades and fill the request buffer. None of them can be answered, no Upgrade can enter, and the slice stops.
+       Six such requests leave room for the Upgrades and pass.
+     - serious
+     - None yet. It needs an interface rule, for example that a request which needs an entry is answered Retry when
+       the table is full and the request buffer holds only such requests, or a bound on a core's open requests.
+     - none (a scratch variant of the ``races`` case stops at its watchdog)

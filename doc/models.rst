@@ -176,6 +176,11 @@ Left out, to stay within five minutes:
 - the hold of a stored request whose line is in a bank pipeline (the arrival compare and the entry of an older request
   for the line sent from the buffer). Here every such request goes through the replay queue. The hold only keeps a
   request from being picked, and the registered compare still decides it.
+- the marks of a request refused for want of a table entry or a replay queue place, the pass of marked requests of a
+  set by a Retry for a busy line, the replay head that waits for a table entry, and the notice that leaves its bank's
+  last credit to the request picked for that bank. With a request buffer of one place nothing can pass. The cores of
+  this model send every DownDone and BackInvAck without waiting for their own requests, and the message model, whose
+  cores defer forwards, has no table, so neither model can show a full table of busy lines stopping the slice.
 - a second busy entry for a victim line that is already busy. The model adds the count to the existing entry.
 - GetX and PutS in the two-set start state. Checked alone, that start state has 396,855 states, 6.9 million with PutS
   in set 0 (539 s), 3.4 million with GetX in set 0 and 1.0 million with GetX for C, each without error.
