@@ -24,8 +24,9 @@ full sign-off runs and the own checks). Both partitions are signed off, again in
 Unless they name run r25 or r26, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at
 every level (Status). Of the current RTL's layout only the overflow partition is signed off (run r25,
 `runs/r24_waiting_places.rst`), and the bank and the slice are being laid out again on a wider bank (run r26), so the
-design at this commit is not signed off. The rows marked HEAD come from the function checks of commit 9653e59, whose
-RTL and testbench are those of this commit, and from the protocol models in `make model` of commit 8941936.
+design at this commit is not signed off. The rows marked HEAD come from the function checks (`make function`) of
+commit 26a125f, whose RTL and testbench are those of this commit, and from the protocol models in `make model` of
+commit 8941936.
 
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
@@ -37,7 +38,7 @@ and late, at both corners.
 | Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
 | Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
-| Throughput | at least 0.99 requests a cycle | 0.9998 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9962 on vector-heavy traffic with each request's bank drawn at random, after 12,000 cycles of warm-up (bench of commit 36579cf on the RTL of commit 6eaec2d) | testbench, workload run |
+| Throughput | at least 0.99 requests a cycle | 0.9998 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9988 on vector-heavy traffic with each request's bank drawn at random, after 12,000 cycles of warm-up (HEAD) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
 | Grow round trip | 9 cycles | at most 7 cycles from the bank's request by the plan's count; the assertion in `dir_bank`, which counts from the request, never fired in the twelve runs (HEAD) | testbench |
 | Clock insertion | 595 ps | 558.6 ps at SS (r22, r22d) | `make flat-clocks` |
@@ -55,8 +56,8 @@ and late, at both corners.
 | DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice passes drc and lvs (r19a, r20a, r21b, r22b, r22d) | sign-off |
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
-| Size | about 120,000 cells | the slice's own 39,550 cells, buffers and ties aside, against its bar of 33,000 (synthesis of the current RTL, not met); 32,030 in r22d, 184,657 over all levels in r13 | `signoff run --only size` |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | pass at every level on the RTL of commit 9653e59 with the earlier testbench; the slice's bench of commit 36579cf fails its races run (Open) | `make function` |
+| Size | about 120,000 cells | the slice's own 38,477 cells, buffers and ties aside, against its bar of 33,000 (synthesis of commit 33e617e's RTL, not met); 32,030 in r22d, 184,657 over all levels in r13 | `signoff run --only size` |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | bench and coverage pass at every level; mutants pass for the slice (28 of 30, 16 of 20) and the overflow partition, and the bank's bench catches 25 of 30, one short (HEAD, Open) | `make function` |
 | Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
@@ -79,14 +80,18 @@ level:
   oldest first, so a request that waits for its bank no longer stops the requests for the other banks. A request
   whose line is in a bank pipeline when it arrives is held in the buffer until that result, and is then decided once.
 
-The workload run meets the throughput goal in each held window on the RTL of commit 6eaec2d (bench of commit
-36579cf): 0.9962 requests a cycle in the vector window, whose traffic draws each request's bank at random and is
-measured after 12,000 cycles of warm-up, 0.9998 on full sets with replacements and shared vectors, and 1.0 in the
-replacement window. The vector window fails on the RTL of commit 31e8139 (0.9858), whose request buffer decides a
-request that meets its line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The races run fails
-(Open). The changed plan was reviewed again (`doc/design_review.rst`, DR-26 to DR-31). The request buffer's change
-(DR-32, DR-33) was reviewed against the requirements and the plan of commit 9653e59, and the review found a deadlock
-and a fault of the bank-room prediction that are not yet mended (Open).
+A request refused for want of an in-flight table entry or a replay queue place waits in its place, marked, while the
+requests behind it are decided, and a request for a busy line may pass marked requests of its set to be answered
+Retry. A PutS or PutX leaves its bank's last credit to the request picked for that bank.
+
+The workload run meets the throughput goal in each held window (HEAD): 0.9988 requests a cycle in the vector window,
+whose traffic draws each request's bank at random and is measured after 12,000 cycles of warm-up, 0.9998 on full sets
+with replacements and shared vectors, and 1.0 in the replacement window. The vector window read 0.9962 on the RTL of
+commit 6eaec2d, and fails on that of commit 31e8139 (0.9858), whose request buffer decides a request that meets its
+line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The changed plan was reviewed again
+(`doc/design_review.rst`, DR-26 to DR-31). The request buffer's change (DR-32, DR-33) was reviewed against the
+requirements and the plan of commit 9653e59 (DR-34 to DR-41), and its deadlock and bank-room faults are mended. A
+further case of the deadlock, with a full request buffer, is open (DR-42, Open).
 
 The current layout, run r26, starts from the floorplan of commit ebc45f9: the bank is 116.208 um wide, for 53.07% of
 starting utilization, and the slice 549.936 x 269.19 um. The overflow partition's RTL and flow are those of run r25,
@@ -205,28 +210,23 @@ Open:
 - The layout of the current RTL (run r26): the bank's and the slice's layout, ECO rounds and sign-off, the own checks
   and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice and bank
   layout figure above that does not name r25 or r26 is of that design.
-- The review of the changed request path (plan of commit 9653e59) found a deadlock, with a request refused for want
-  of a free in-flight entry ahead of requests that the top would answer Retry, and the first-in first-out buffer before
-  this change had the same fault. The testbench shows it in the races run below. The review also found that the
-  bank-room prediction ignores the notice that takes the bank's credit, which can lose every other decision slot.
-  Neither is mended at this commit.
-- The vector window passes the throughput goal with little margin: 0.9962 (bench of commit 36579cf on the RTL of
-  commit 6eaec2d), and 0.9955, 0.9928 and 0.9965 with the generator's seeds 2 to 4, whose cases are not committed. The
-  traffic is 1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes from a random core and a
-  random line of the 1,000, GetS when the core holds nothing of the line, and a core that holds the line in S sends
-  PutS one time in three before the next pair is drawn.
-  The mutant that records the wrong entry for a request held by the arrival compare survives, since it only delays
-  that request.
-- The races run stops at its watchdog on the RTL of commit 6eaec2d and of 31e8139 (bench of commit 36579cf, listed
-  in `signoff/pending`). All 32 in-flight table entries hold lines that wait for their owner's DownDone, and a GetX
-  for a line of the set of seven of them waits for an entry. The owner's Upgrades for those seven lines fill the
-  request buffer behind the GetX. Their lines are busy, so they would be answered Retry without an entry, but a stored
-  request is never decided ahead of an older one of its set, and the owner defers each FwdGetS while its Upgrade for
-  the line is open. With the GetX in another set the Upgrades are answered Retry and the GetX is served after the
-  first DownDone.
-- The slice's own cells, buffers and ties aside, are 39,550 against the bar of 33,000 (`signoff/pending`), from
-  32,030 in r22d: the top's result queues of eight places a bank, and the request buffer with its arrival compare,
-  added them.
+- The request buffer still stops the slice when its eight places all hold requests that need an in-flight entry
+  while every entry is a busy line whose owner defers its forwards behind Upgrades that wait in the mesh stop
+  (DR-42). A variant of the races case with eight GetX ahead of the Upgrades stops at its watchdog, and six pass; the
+  variant is not committed. Mending it needs an interface rule, such as a Retry for a request that needs an entry
+  when the table is full and the buffer holds only such requests.
+- The vector window passes the throughput goal at 0.9988 (HEAD), and reads 0.9972, 0.9960 and 0.9980 with the
+  generator's seeds 2 to 4, whose cases are not committed (scratch runs with `+verilator+seed+1`, in which seed 1
+  also reads 0.9988). The traffic is 1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes
+  from a random core and a random line of the 1,000, GetS when the core holds nothing of the line, and a core that
+  holds the line in S sends PutS one time in three before the next pair is drawn.
+- The bank's bench catches 25 of 30 of its drawn mutants, one short of its bar (`signoff/pending`). The used-bit
+  clear of the fifth way (survivor 29) was caught by the `ecc` run until the notice rule of the request buffer moved
+  that run's timing; no other run reaches it. The slice's survivors include the notice rule's bank select
+  (survivor 8) and the void of a request that passes marked requests (survivor 90), which no run tells apart.
+- The slice's own cells, buffers and ties aside, are 38,477 against the bar of 33,000 (`signoff/pending`), from
+  32,030 in r22d: the top's result queues of eight places a bank and the request buffer read in any order added
+  them. The in-flight table holds about 36% of the top's cells and the result queues 27%.
 - The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
   for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
