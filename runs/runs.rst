@@ -759,7 +759,38 @@ outlines.
      - 
      - 
 
-Runs r01 to r05 and r07 to r25 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+   * - r26
+     - ``dir_bank``, 116.208 x 201.96 um (commit ebc45f9), 8 threads
+     - detailed route; ECO stage running (commit 4688306)
+     - +39.6 (flow, global route)
+     - 
+     - +3.0 (extracted, before the ECO)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - r26
+     - ``dir_overflow``, ECO again for the far-sink mend (commit 4688306), 6 threads
+     - ECO, sign-off run with ``--record``: SIGNOFF PASS, 27 checks passed
+     - +35.9 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 
+     - 0 (sign-off)
+     - 16,631 (synthesis)
+     - 2,599.8 (sign-off)
+   * - r26
+     - ``dir_slice`` trial, 549.936 x 269.19 um, RTL of commit 6eaec2d on r26's partition views, 8 threads
+     - global route (detailed route stopped)
+     - -30.2 (flow, global route)
+     - 
+     - +9.6 (flow, global route)
+     - 0
+     - 
+     - 
+     - 
+
+Runs r01 to r05 and r07 to r26 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

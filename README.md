@@ -63,8 +63,9 @@ and late, at both corners.
 ## Status
 
 Figures below come from the runs that they name: the slice's sign-off figures from the run of commit e5b3684 on
-r22d's results, the testbench's figures of the current RTL from commit 7739b94, and the partitions' sign-off figures
-of the current RTL from the runs with `--record` of commit b3f1d13 (overflow) and c6ddb67 (bank) on r25's results.
+r22d's results, the testbench's figures of the current RTL from the function checks of the request path mends
+(HEAD), the overflow partition's sign-off figures from the run with `--record` of commit 4688306 on r26's results,
+and the bank's of r25 from the run with `--record` of commit c6ddb67.
 
 The design at this commit is not signed off. Its RTL differs from the signed-off layout's (commit 4f93053) at every
 level:
@@ -93,21 +94,29 @@ line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The chang
 requirements and the plan of commit 9653e59 (DR-34 to DR-41), and its deadlock and bank-room faults are mended. A
 further case of the deadlock, with a full request buffer, is open (DR-42, Open).
 
-The current layout, run r26, starts from the floorplan of commit ebc45f9: the bank is 116.208 um wide, for 53.07% of
-starting utilization, and the slice 549.936 x 269.19 um. The overflow partition's RTL and flow are those of run r25,
-so its stages stay current. The bank was routing at this commit, and the slice had not passed placement. Run r25
-(`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose bank
-and overflow RTL are those of this commit, on the bank of 106.704 um:
+The current layout is run r26 (`runs/r26_wider_bank.rst`), from the floorplan of commit ebc45f9: the bank is
+116.208 um wide, for 53.07% of starting utilization, and the slice 549.936 x 269.19 um.
 
-- the overflow partition is signed off: SIGNOFF PASS with 27 checks passed, setup +35.9 ps and hold +9.7 ps, drc
-  and lvs included, in a run with `--record` whose figures `runs/signoff.csv` holds;
+- The overflow partition's RTL is that of r25. Its ECO stage ran again for the far-sink mend of the ECO script and
+  gave r25's figures to the last digit. Sign-off with `--record` (commit 4688306) gives SIGNOFF PASS with 27 checks
+  passed, setup +35.9 ps and hold +9.7 ps, drc and lvs included, and `runs/signoff.csv` holds its figures.
+- The bank is routed with 0 violations (353,098 um, 2 h 00 min). On its extracted wires setup reads +20.6 ps and
+  hold +3.0 ps, and its ECO stage (commit 4688306), which added 741 hold buffers and routes every net again, was
+  running at this commit, so the bank of the current RTL is not signed off.
+- The slice has not been laid out on the current RTL. Two trials on the RTL of commits 31e8139 and 6eaec2d were
+  placed and given their tree on the wider floorplan, and the second was routed globally with no overflow, setup
+  -30.2 ps and hold +9.6 ps after the repair.
+
+Run r25 (`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose
+bank and overflow RTL are those of this commit, on the bank of 106.704 um:
+
 - the bank is routed with 0 violations (348,800 um). Its ECO stage, which on the extracted wires read setup +8.5 ps
   and hold +1.1 ps, added 700 hold buffers to the 10 ps margin and routed every net again to 0 violations, and the
   flow's final report then reads setup -0.35 ps. Its sign-off run with `--record` fails slack: setup at SS misses by
   0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of the current
   RTL is not signed off (SIGNOFF FAIL). Its other 26 checks pass, drc and lvs included, with hold +1.5 ps at FF, 0 drc
-  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which keeps the signed-off
-  bank's;
+  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which keeps the bank's of
+  r20a;
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
   repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its first ECO round, on the views of the
   routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires, and after its repair and a new
@@ -309,7 +318,7 @@ Open:
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
 - `doc/models.rst`: the two protocol models, what they leave out and what they found
 - `runs/`: the table of flow runs, a record of each run that decided something, and `signoff.csv`, the figures that
-  `signoff run --record` wrote for each routed level (the overflow partition's of r25, the bank's of r20a and the
+  `signoff run --record` wrote for each routed level (the overflow partition's of r26, the bank's of r20a and the
   slice's of r22d)
 
 ## Building and testing
