@@ -58,6 +58,14 @@ Bank (``make bank-finish`` of commit ebc45f9, then ``make bank-eco`` of commit 4
 
   The bank's ECO now aims 15 ps above zero in setup (``ECO_SETUP_MARGIN``), since r25's route of every net lost 8.9
   ps. On the wider bank setup on the extracted wires is above that margin, so the repair had no setup path to mend.
+  Its route of every net again ended with 0 violations, and the flow's final report read setup +2.7 ps, so the new
+  route lost 17.9 ps. The threshold-voltage step left no pin over 320 ps of slew (worst 271.5 ps). Sign-off with
+  ``--record`` (commit 4688306)::
+
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+  with setup +2.7 ps at SS, hold +3.2 ps at FF, 43,201 timed endpoints, 7,792.4 um2 of cells and 351,170 um of
+  wire.
 
 Slice trials
   The slice was placed and given its tree on the views of r26's placed and tree-built bank, first with the RTL of
@@ -85,5 +93,6 @@ Overflow partition (``make overflow-eco`` and ``signoff run --record`` of commit
   Only its bench figures moved in ``runs/signoff.csv``, to those of that commit's testbench.
 
 Not run
-  The slice's layout on the final RTL, its ECO rounds and sign-off, the partitions' sign-off runs on r26 and the own
-  checks.
+  The slice's layout on the final RTL, its ECO rounds and sign-off, and the own checks. The slice of the final RTL was
+  placed and given its tree at the end of the session (setup -41.3 ps, hold +9.6 ps after the tree's repair, and -40.1
+  ps and +10.0 ps after the global route's repair), and its detailed route did not finish.

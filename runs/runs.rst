@@ -760,15 +760,15 @@ outlines.
      - 
 
    * - r26
-     - ``dir_bank``, 116.208 x 201.96 um (commit ebc45f9), 8 threads
-     - detailed route; ECO stage running (commit 4688306)
-     - +39.6 (flow, global route)
-     - 
-     - +3.0 (extracted, before the ECO)
+     - ``dir_bank``, 116.208 x 201.96 um (commit ebc45f9, ECO and sign-off of commit 4688306), 8 threads
+     - ECO, sign-off run with ``--record``: SIGNOFF PASS, 27 checks passed
+     - +2.7 (sign-off)
      - 0
-     - 0 (router)
-     - 
-     - 
+     - +3.2 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 44,516 (synthesis)
+     - 7,792.4 (sign-off)
    * - r26
      - ``dir_overflow``, ECO again for the far-sink mend (commit 4688306), 6 threads
      - ECO, sign-off run with ``--record``: SIGNOFF PASS, 27 checks passed

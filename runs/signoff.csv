@@ -1,19 +1,21 @@
 name,figure,value
 dir_bank,bench_latency_cycles,9
-dir_bank,bench_requests_per_cycle,0.9953
+dir_bank,bench_replacement_requests_per_cycle,1
+dir_bank,bench_requests_per_cycle,0.9995
 dir_bank,bench_vector_latency_cycles,13
-dir_bank,cell_area_um2,6661.4
-dir_bank,core_area_um2,21463.5
-dir_bank,die_area_um2,21549.9
+dir_bank,bench_vector_requests_per_cycle,0.9901
+dir_bank,cell_area_um2,7792.41
+dir_bank,core_area_um2,23375.2
+dir_bank,die_area_um2,23469.4
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.002458
+dir_bank,hold_slack_ns,0.003246
 dir_bank,period_ns,1.25
-dir_bank,power_mw,23.1049
-dir_bank,setup_slack_ns,0.002411
-dir_bank,synth_cells,37663
-dir_bank,timed_endpoints,33872
-dir_bank,wire_length_um,330158
+dir_bank,power_mw,22.7111
+dir_bank,setup_slack_ns,0.002729
+dir_bank,synth_cells,44516
+dir_bank,timed_endpoints,43201
+dir_bank,wire_length_um,351172
 dir_overflow,bench_latency_cycles,9
 dir_overflow,bench_replacement_requests_per_cycle,1
 dir_overflow,bench_requests_per_cycle,0.9995

@@ -22,9 +22,9 @@ from synthesis on the partitions of r20a, its two repair rounds and the last ECO
 full sign-off runs and the own checks). Both partitions are signed off, again in r20a with the same figures.
 
 Unless they name run r25 or r26, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at
-every level (Status). Of the current RTL's layout only the overflow partition is signed off (run r25,
-`runs/r24_waiting_places.rst`), and the bank and the slice are being laid out again on a wider bank (run r26), so the
-design at this commit is not signed off. The rows marked HEAD come from the function checks (`make function`) of
+every level (Status). Of the current RTL's layout both partitions are signed off (run r26,
+`runs/r26_wider_bank.rst`), and the slice has not been laid out on it, so the design at this commit is not signed
+off. The rows marked HEAD come from the function checks (`make function`) of
 commit 26a125f, whose RTL and testbench are those of this commit, and from the protocol models in `make model` of
 commit 8941936.
 
@@ -35,8 +35,8 @@ and late, at both corners.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); overflow of the current RTL +35.9 ps (r25); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); overflow of the current RTL +9.7 ps (r25); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); bank of the current RTL +2.7 ps (r26), overflow of the current RTL +35.9 ps (r25, r26); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); bank of the current RTL +3.2 ps (r26), overflow of the current RTL +9.7 ps (r25, r26); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9998 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9988 on vector-heavy traffic with each request's bank drawn at random, after 12,000 cycles of warm-up (HEAD) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
@@ -64,8 +64,7 @@ and late, at both corners.
 
 Figures below come from the runs that they name: the slice's sign-off figures from the run of commit e5b3684 on
 r22d's results, the testbench's figures of the current RTL from the function checks of the request path mends
-(HEAD), the overflow partition's sign-off figures from the run with `--record` of commit 4688306 on r26's results,
-and the bank's of r25 from the run with `--record` of commit c6ddb67.
+(HEAD), and the partitions' sign-off figures from the runs with `--record` of commit 4688306 on r26's results.
 
 The design at this commit is not signed off. Its RTL differs from the signed-off layout's (commit 4f93053) at every
 level:
@@ -101,8 +100,10 @@ The current layout is run r26 (`runs/r26_wider_bank.rst`), from the floorplan of
   gave r25's figures to the last digit. Sign-off with `--record` (commit 4688306) gives SIGNOFF PASS with 27 checks
   passed, setup +35.9 ps and hold +9.7 ps, drc and lvs included, and `runs/signoff.csv` holds its figures.
 - The bank is routed with 0 violations (353,098 um, 2 h 00 min). On its extracted wires setup reads +20.6 ps and
-  hold +3.0 ps, and its ECO stage (commit 4688306), which added 741 hold buffers and routes every net again, was
-  running at this commit, so the bank of the current RTL is not signed off.
+  hold +3.0 ps. Its ECO stage (commit 4688306) added 5 slew and 741 hold buffers and routed every net again to 0
+  violations, and the flow's final report then reads setup +2.7 ps. Sign-off with `--record` gives SIGNOFF PASS with
+  27 checks passed, setup +2.7 ps and hold +3.2 ps, drc and lvs included, 7,792.4 um2 of cells and 44,516 cells from
+  synthesis, and `runs/signoff.csv` holds its figures. Its bench figures are those of that commit's testbench.
 - The slice has not been laid out on the current RTL. Two trials on the RTL of commits 31e8139 and 6eaec2d were
   placed and given their tree on the wider floorplan, and the second was routed globally with no overflow, setup
   -30.2 ps and hold +9.6 ps after the repair.
@@ -216,8 +217,8 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r26): the bank's and the slice's layout, ECO rounds and sign-off, the own checks
-  and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice and bank
+- The layout of the current RTL (run r26): the slice's layout from synthesis, its ECO rounds and sign-off, the own
+  checks and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice
   layout figure above that does not name r25 or r26 is of that design.
 - The request buffer still stops the slice when its eight places all hold requests that need an in-flight entry
   while every entry is a busy line whose owner defers its forwards behind Upgrades that wait in the mesh stop
@@ -255,10 +256,6 @@ Open:
   bank 0 to `u_output.snoop_data[58]` through 20 cells. The tree's repair took it to -12.0 ps (r24: -42.5 ps), and
   the global route's repair left -35.4 ps, at the in-flight compare's `probe_busy` and `probe_void` and the result
   queue of bank 1. After the first ECO round the flow's final report reads -1.07 ps at `probe_busy`.
-- The bank of r25 misses setup at sign-off by 0.351 ps at one endpoint. The path holds RVT cells (an XOR2x2 of 126
-  ps among them), so a threshold-voltage swap on the routed database, which needs no new route, is the mend to try.
-  Its ECO stage read +8.5 ps on the extracted wires and found nothing to repair, and the route of every net again
-  lost 8.9 ps, so the bank's ECO repair now aims 15 ps above zero (`ECO_SETUP_MARGIN`, from run r26).
 - On the views of the routed partitions the slice's hold reads -25.3 ps before any repair, against +3.9 ps on the
   views of the trees. The first ECO round's hold repair found 1,095 endpoints, inserted no buffer and ended with
   RSZ-0064 (+8.4 ps on its own timer), and after the route hold misses by 15.5 ps at FF at 36 endpoints. The worst
@@ -318,7 +315,7 @@ Open:
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
 - `doc/models.rst`: the two protocol models, what they leave out and what they found
 - `runs/`: the table of flow runs, a record of each run that decided something, and `signoff.csv`, the figures that
-  `signoff run --record` wrote for each routed level (the overflow partition's of r26, the bank's of r20a and the
+  `signoff run --record` wrote for each routed level (the partitions' of r26 and the
   slice's of r22d)
 
 ## Building and testing
