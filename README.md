@@ -114,8 +114,8 @@ bank and overflow RTL are those of this commit, on the bank of 106.704 um:
 - the bank is routed with 0 violations (348,800 um). Its ECO stage, which on the extracted wires read setup +8.5 ps
   and hold +1.1 ps, added 700 hold buffers to the 10 ps margin and routed every net again to 0 violations, and the
   flow's final report then reads setup -0.35 ps. Its sign-off run with `--record` fails slack: setup at SS misses by
-  0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of the current
-  RTL is not signed off (SIGNOFF FAIL). Its other 26 checks pass, drc and lvs included, with hold +1.5 ps at FF, 0 drc
+  0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of that
+  layout is not signed off (SIGNOFF FAIL). Its other 26 checks pass, drc and lvs included, with hold +1.5 ps at FF, 0 drc
   violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which keeps the bank's of
   r20a;
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
