@@ -116,8 +116,7 @@ bank and overflow RTL are those of this commit, on the bank of 106.704 um:
   flow's final report then reads setup -0.35 ps. Its sign-off run with `--record` fails slack: setup at SS misses by
   0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of that
   layout is not signed off (SIGNOFF FAIL). Its other 26 checks pass, drc and lvs included, with hold +1.5 ps at FF, 0 drc
-  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which keeps the bank's of
-  r20a;
+  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which holds r26's;
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
   repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its first ECO round, on the views of the
   routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires, and after its repair and a new
