@@ -414,6 +414,7 @@ module dir_slice (
     logic [3:0]  room;
     logic        entry_refused;
     logic        replay_refused;
+    logic        buffer_full;
     logic        free_valid;
     logic        replay_full;
     logic        notice_valid;
@@ -451,6 +452,7 @@ module dir_slice (
         .replay_refused    (replay_refused),
         .entry_free        (free_valid),
         .replay_space      (~replay_full),
+        .buffer_full       (buffer_full),
         .room              (room),
         .arrival_key       (arrival_key),
         .arrival_line_wait (arrival_line_wait),
@@ -576,6 +578,7 @@ module dir_slice (
         .request_take          (request_take),
         .entry_refused         (entry_refused),
         .replay_refused        (replay_refused),
+        .buffer_full           (buffer_full),
         .room                  (room),
         .replay_ready          (replay_ready),
         .replay_opcode         (replay_opcode),

@@ -19,6 +19,7 @@ module dir_slice_dispatch (
     output logic             request_take,
     output logic             entry_refused,  // the candidate stays for want of a free table entry
     output logic             replay_refused,  // the candidate stays for want of a replay queue place
+    input  logic             buffer_full,
     output logic [3:0]       room,
 
     // Replay queue
@@ -118,16 +119,32 @@ module dir_slice_dispatch (
     // request for its line is in a bank pipeline or the replay queue, it waits behind that one even on a busy line,
     // so that requests for one line are answered in the order of acceptance. A request that passes older requests
     // of its set is answered Retry or stays.
+    //
+    // A request that finds no free table entry or no replay queue place stays and is not picked again until one is
+    // free, so that the requests behind it are decided meanwhile. Those bound for a Retry need neither, and their
+    // Retries are what lets the cores send the notices that free the busy entries. A request that passed and is not
+    // answered Retry waits for a table entry too. While the table has no free entry and every buffer place is
+    // taken, a request that would stay is answered Retry instead, because waiting requests in all eight places would
+    // keep out the requests whose Retries the cores wait for.
     logic       resources;
     logic       line_wait;
     logic       retry_bound;
+    logic       entry_stay;  // it would wait for a table entry
+    logic       replay_stay;  // it would wait for a replay queue place
+    logic       no_room;
     logic       retry;
     logic       send;
 
     assign resources = bank_ready[candidate_bank] & free_valid;
     assign line_wait = probe_wait | (~candidate_replay & candidate_queued);
     assign retry_bound = candidate_reserved | (probe_busy & ~line_wait);
-    assign retry = (candidate_valid | candidate_passing) & retry_bound & retry_space;
+    assign entry_stay = ~candidate_replay
+        & ((candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & ~free_valid)
+        | (candidate_passing & ~retry_bound));
+    assign replay_stay = ~candidate_replay & candidate_valid & ~candidate_reserved & line_wait & replay_full;
+    assign no_room = buffer_full & ~free_valid;
+    assign retry = (((candidate_valid | candidate_passing) & retry_bound) | (no_room & (entry_stay | replay_stay)))
+        & retry_space;
     assign send = candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & resources;
 
     assign retry_push = retry;
@@ -137,17 +154,12 @@ module dir_slice_dispatch (
     assign request_take = ~candidate_replay & (retry | send | replay_push);
     assign allocate = send;
 
-    // A request that finds no free table entry or no replay queue place is not picked again until one is free,
-    // so that the requests behind it are decided meanwhile. Those bound for a Retry need neither, and their
-    // Retries are what lets the cores send the notices that free the busy entries. A request that passed and
-    // is not answered Retry waits for a table entry too.
+    // The replay head that finds no free table entry does not take the pick until one is free.
     logic head_refused;
     logic head_stalled;  // the replay head waits for a free table entry
 
-    assign entry_refused = ~candidate_replay
-        & ((candidate_valid & ~candidate_reserved & ~probe_busy & ~line_wait & ~free_valid)
-        | (candidate_passing & ~retry_bound));
-    assign replay_refused = ~candidate_replay & candidate_valid & ~candidate_reserved & line_wait & replay_full;
+    assign entry_refused = entry_stay & ~no_room;
+    assign replay_refused = replay_stay & ~no_room;
     assign head_refused = candidate_replay & candidate_valid & ~probe_busy & ~probe_wait & ~free_valid;
 
     always_ff @(posedge clk) begin

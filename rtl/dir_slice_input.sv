@@ -27,6 +27,7 @@ module dir_slice_input (
     input  logic        replay_refused,  // the candidate stays for want of a replay queue place
     input  logic        entry_free,
     input  logic        replay_space,
+    output logic        buffer_full,  // every place holds a request
     input  logic [3:0]  room,  // banks predicted to take a request two cycles on
 
     // Lines in the bank pipelines
@@ -317,16 +318,24 @@ module dir_slice_input (
     // TABLE AND REPLAY ROOM
     // A request refused for want of a table entry or a replay queue place is left out of the pick until one is
     // free, like a request whose bank has no room, so that the others are decided in the meantime.
+    //
+    // The requests behind a marked one for its own line are never ready either, so with the marked ones they can
+    // take every place. A full buffer in which nothing can be picked therefore drops the marks, and the marked
+    // requests are decided again, which answers them Retry while the table is still full.
+    logic       buffer_stalled;
     logic [7:0] room_wait_next;
+
+    assign buffer_full = (request_valid == 8'hff);
+    assign buffer_stalled = buffer_full & ~ready_any & ~waiting_any & (candidate_place == 8'd0);
 
     for (genvar i = 0; i < PLACES; i++) begin : g_room_wait
         logic entry_wait_next;
         logic replay_wait_next;
 
         assign entry_wait_next = ~request_write[i]
-            & ((entry_wait[i] & ~entry_free) | (entry_refused & candidate_place[i]));
+            & ((entry_wait[i] & ~entry_free & ~buffer_stalled) | (entry_refused & candidate_place[i]));
         assign replay_wait_next = ~request_write[i]
-            & ((replay_wait[i] & ~replay_space) | (replay_refused & candidate_place[i]));
+            & ((replay_wait[i] & ~replay_space & ~buffer_stalled) | (replay_refused & candidate_place[i]));
         assign room_wait_next[i] = entry_wait_next | replay_wait_next;
 
         always_ff @(posedge clk) begin
