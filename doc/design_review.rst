@@ -388,8 +388,14 @@ DR-41 are its findings. DR-42 was found while DR-34 was mended, with a variant o
    * - DR-42
      - As DR-34, but eight requests that need an entry (GetX from eight cores for idle lines) arrive before the owner's
        Upgrades and fill the request buffer. None of them can be answered, no Upgrade can enter, and the slice stops.
-       Six such requests leave room for the Upgrades and pass.
+       Seven such requests leave one place, through which the Upgrades pass. The buffer stops in the same way with one
+       GetX marked for an entry and seven GetX for its line behind it, which are never ready, and with a full replay
+       queue whose head waits for an entry while a request marked for a replay place and the requests for its line
+       behind it fill the buffer.
      - serious
-     - None yet. It needs an interface rule, for example that a request which needs an entry is answered Retry when
-       the table is full and the request buffer holds only such requests, or a bound on a core's open requests.
-     - none (a scratch variant of the ``races`` case stops at its watchdog)
+     - While the table has no free entry and all eight places of the request buffer hold requests, a request that
+       would be marked for want of a table entry or a replay queue place is answered Retry from the top. A full buffer
+       in which no request can be picked drops every mark, so that the marked requests are decided again and answered
+       Retry by the same rule. *Dubno-DIR slice interface* (Latency and throughput) gives this Retry for want of room,
+       which has no effect, so it is an answer in any order.
+     - ``buffer_full`` (eight GetX for idle lines); the other two cases by scratch stimulus only, not committed

@@ -221,6 +221,10 @@ Requests
        - the requester is listed as a sharer or owner (except Upgrade from a listed sharer)
        - none
        - Retry
+     * - any
+       - any, while the slice has no room for the request (Latency and throughput)
+       - none
+       - Retry
      * - GetS
        - I or no entry
        - allocate, S with the requester
@@ -356,7 +360,8 @@ snoops). So the order of a request and a later notice is free.
      - Outcome
    * - Two requests for one line
      - Served in the order of acceptance. The second sees the first's effect, or is answered Retry if the first made the
-       line busy.
+       line busy. A Retry for want of room has no effect, and either of the two may get one, the second also before the
+       first is served.
    * - A notice, and a request accepted after it, for lines of one set
      - The notice is served first. A DownDone or BackInvAck is applied before the request is checked against the busy
        lines.
@@ -366,8 +371,9 @@ snoops). So the order of a request and a later notice is free.
    * - Two requests for different lines of one set
      - Served in the order of acceptance, except that a request that waits for an earlier request for its own line may be
        passed by later requests for other lines. A request for a busy line may also be answered Retry before an earlier
-       request for another line that waits for an in-flight table entry. Only notices end a busy state, so the outcome
-       is that of the order of acceptance.
+       request for another line that waits for an in-flight table entry, and a Retry for want of room can come ahead
+       of any earlier request of the set. Only notices end a busy state, and a Retry for want of room has no effect, so
+       the outcome is that of the order of acceptance.
    * - Two notices
      - Served in the order of acceptance.
    * - Requests for different sets
@@ -387,7 +393,7 @@ snoops). So the order of a request and a later notice is free.
        an earlier slice action made.
    * - Results waiting for one output channel
      - Order free between banks; in order within a bank. The Retries that the top gives without a lookup (busy line,
-       reserved opcode or core) keep no order with bank results.
+       reserved opcode or core, want of room) keep no order with bank results.
 
 Latency and throughput
 ----------------------
@@ -406,8 +412,15 @@ picked in the cycle in which it arrives, which happens only when no stored reque
 request for its line is served through the replay queue. The table holds every request from dispatch until its result
 has been sent, and every busy line until its last DownDone or BackInvAck, so slow answers from a few cores can stop the
 requests for every bank. While the table has no free entry, requests that need one wait in the request buffer, and
-the requests for busy lines behind them are still answered Retry. The eight places of the request buffer bound this:
-when all of them hold requests that need an entry, no request is taken until an entry frees.
+the requests for busy lines behind them are still answered Retry.
+
+The request buffer must not fill up with waiting requests, because a place frees only when its request leaves, and a
+core may hold back the DownDone or BackInvAck that ends a busy state until its own request for the line, which can
+still be in the mesh stop, has been answered (The core's side). So a request that would wait for a table entry, or for
+a place in the replay queue, is answered Retry for want of room instead, without any other effect, when at its
+decision the table has no free entry and all eight places of the request buffer hold requests. A waiting request is
+decided again once an entry or a replay queue place frees, and also when the buffer is full and none of its requests
+can go ahead, so the rule then reaches the waiting requests too.
 
 One bank takes at most one request a cycle. Its eight result places keep up with that, because each is reserved at
 dispatch and can be reserved again 8 cycles later. Its SRAMs are single-ported and every lookup reads all four, so

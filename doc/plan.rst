@@ -212,6 +212,24 @@ Request path
   the table is full of busy lines whose owners defer their forwards behind their own open requests: those requests
   are answered Retry, which lets the owners answer and frees the entries.
 
+  Marked requests must never hold the whole buffer, because a place frees only when its request leaves and the mesh
+  stop holds one credit a place, so the requests that the owners wait for could not arrive. Marked requests are not
+  the only ones held: a request behind a marked one for its own line is never ready, nor are the later requests of
+  its set behind that one. Two rules keep a place moving:
+
+  - While the table has no free entry and all eight places hold requests, a request that would be marked is answered
+    Retry instead, from the top and without an entry, like a request for a busy line.
+  - When all eight places hold requests and none of them is ready, waiting or being decided, every mark is dropped.
+    The marked requests are then decided again, and the first rule answers them Retry while the table and the
+    buffer are still full.
+
+  This Retry for want of room has no effect and does not depend on the line, so the request could get it in the
+  order of acceptance wherever it is given, also ahead of an earlier request for its line in a bank pipeline or the
+  replay queue. The replay head that waits for an entry needs no rule of its own. Once the buffer keeps taking
+  requests, a line stays busy for good only if the request that its core defers its answer behind is held for good
+  in the buffer or the replay queue. Those hold at most 12 requests, which keep at most 24 entries busy (a line has
+  two at most), so at least 8 entries of a full table free in time.
+
   A request whose line is in a bank pipeline is held in the buffer until the bank's result for that line, so that it
   is picked and decided once rather than decided into the replay queue and out of it again. Each place records
   whether its line is held and the table entry that holds it:
@@ -266,7 +284,7 @@ Replay queue
   for a line that is in the replay queue joins it behind. The request buffer holds most such requests back (Request
   path), so the queue takes only an arrival that is picked in the cycle in which it arrives, and a request whose
   earlier request for the line waits in the replay queue or was sent from it. While the replay queue is full, a
-  request that would wait stays in the request buffer, marked until the queue has a free place. A request whose line
+  request that would wait stays in the request buffer, marked as described under Request path. A request whose line
   is busy is answered Retry from the top without a table entry or a result place, as are requests with a reserved
   opcode or core number. These top responses go through a 4-entry queue of their own. A request that has an earlier
   request for its line in the pipeline or in the replay queue waits behind it in the replay queue even when the line
