@@ -80,6 +80,7 @@
       "+test=workload",
       "+test=latency",
       "+test=races",
+      "+test=buffer_full",
       "+test=replacement",
       "+test=putack",
       "+test=overflow",
@@ -87,8 +88,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=starvation",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

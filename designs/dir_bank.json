@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=latency",
       "+test=races",
+      "+test=buffer_full",
       "+test=replacement",
       "+test=putack",
       "+test=overflow",
@@ -76,8 +77,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=starvation",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

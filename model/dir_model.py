@@ -514,6 +514,7 @@ class Case:
         self.set_log = {}           # (bank, set) -> [(request id or None, line)] of its requests and Puts
         self.vector_events = []     # recent lookups that freed or grew into a vector, see pending_vectors()
         self.bank_requests = [0] * BANKS
+        self.retried_sets = set()   # (bank, set) of requests that may be answered Retry and sent again
 
     def new_id(self):
         self.next_id += 1
@@ -550,13 +551,19 @@ class Case:
     def log(self, line, rid):
         self.set_log.setdefault((bank_of(line), set_of(line)), []).append((rid, line))
 
-    def request(self, op, core, line, deps=(), measure=False, race=False):
+    def request(self, op, core, line, deps=(), measure=False, race=False, retry=False):
         """Adds a request; returns (response id, response, [(snoop id, snoop)]).
 
         With race set, a grow that may be served ahead of an older vector free of another set starts a fork, which
-        join() ends. World 1 serves the grow with no free vector."""
+        join() ends. World 1 serves the grow with no free vector.
+
+        With retry set, the slice may answer the request Retry, and the testbench then sends it again until it gets
+        the response that the model gives. No other record may reach its set before the next sync, so that the
+        request has the same outcome whenever it is served."""
         self.keep_order()
         key = (bank_of(line), set_of(line))
+        if key in self.retried_sets:
+            raise ValueError("a request for line %010x meets a request of its set that may be sent again" % line)
         before = self.model.capture(*key) if self.fork is None else None
         pending = self.pending_vectors(key, deps)
         if race:
@@ -601,6 +608,12 @@ class Case:
         self.note_vectors(key, outcome.lookup, used, [(world, outcome.grow) for world, outcome in outcomes],
                           {rid} | {sid for sid, _ in snoops})
         self.open_requests.pop(key, None)
+        if retry:
+            if self.fork is not None or outcome.response[0] == RETRY or snoops:
+                raise ValueError("a request that may be sent again needs one directory, a grant and no snoops")
+            self.records.append("K %d" % rid)
+            self.retried_sets.add(key)
+            return rid, outcome.response, snoops
         if self.fork is None and op <= UPGRADE and core < CORES:
             opened = OpenRequest(rid, op, core, line, before, self.model.capture(*key), outcome)
             opened.snoop_records = list(range(len(self.records) - len(snoops), len(self.records)))
@@ -708,6 +721,8 @@ class Case:
         With race set, a notice that may pass the set's latest request while the two orders leave different states
         starts a fork, which join() ends."""
         key = (bank_of(line), set_of(line))
+        if key in self.retried_sets:
+            raise ValueError("a notice for line %010x meets a request of its set that may be sent again" % line)
         pending = self.pending_vectors(key, deps)
         used = {world: model.vectors_used for world, model in self.models()}
         snoops = self.place_notice(kind, core, line, deps, race)
@@ -800,6 +815,8 @@ class Case:
         key = (bank_of(line), set_of(line))
         if self.fork is not None or self.model.armed is not None:
             raise ValueError("a cut needs a single directory and no armed injection")
+        if key in self.retried_sets:
+            raise ValueError("a notice for line %010x meets a request of its set that may be sent again" % line)
         if [rid for rid, _ in self.set_log.get(key, [])[-len(passed):]] != list(passed):
             raise ValueError("the requests that a cut passes must be the latest records of their set")
         history = [self.history[rid] for rid in passed]
@@ -905,6 +922,7 @@ class Case:
         self.records.append("Y %d" % idle)
         self.open_requests = {}
         self.vector_events = []
+        self.retried_sets = set()
 
     def wait(self, cycles):
         self.records.append("W %d" % cycles)
@@ -919,6 +937,10 @@ class Case:
     def exact(self, rid, cycles):
         """The next request is sampled exactly this many cycles after request rid, or the testbench fails."""
         self.records.append("E %d %d" % (rid, cycles))
+
+    def not_before(self, rid, cycles):
+        """The records that follow wait until this many cycles after request rid was sampled."""
+        self.records.append("G %d %d" % (rid, cycles))
 
     def allow_passing(self, on):
         """While on, the testbench sends a request although an earlier request of its set may wait for its own line, so
@@ -964,6 +986,7 @@ class Case:
         self.model.reset()
         self.open_requests = {}
         self.vector_events = []
+        self.retried_sets = set()
         self.transaction = [0] * 64
 
     def ring_reset(self, low_cycles=6, cut_frame=True):
@@ -1362,19 +1385,24 @@ def shared_request(agents):
 
 
 def case_random(seed):
-    rng = random.Random(seed)
+    """Two rounds of traffic, from generator seeds seed and seed + 1, with a core reset between them."""
     case = Case("random_%d" % seed, seed, "model/dir_model.py --case random --seed %d" % seed)
+    for round_seed in (seed, seed + 1):
+        if round_seed != seed:
+            case.core_reset()
+            case.core_release()
+        rng = random.Random(round_seed)
 
-    # A few crowded sets force replacement, and a small line pool lets sharer lists grow into vectors
-    crowded = []
-    for bank in range(BANKS):
-        crowded += lines_in(bank, rng.randrange(SETS), 12, start=rng.randrange(1000))
-    lines = crowded + spread_lines(40, rng, first_k=5000)
-    agents = Agents(case, rng, lines, gap=rng.choice((12, 16, 24)), spacing=rng.choice((0, 2)))
-    traffic(case, agents, 2500, notice_rate=0.6)
-    agents.drain()
-    case.sync()
-    case.counters()
+        # A few crowded sets force replacement, and a small line pool lets sharer lists grow into vectors
+        crowded = []
+        for bank in range(BANKS):
+            crowded += lines_in(bank, rng.randrange(SETS), 12, start=rng.randrange(1000))
+        lines = crowded + spread_lines(40, rng, first_k=5000)
+        agents = Agents(case, rng, lines, gap=rng.choice((12, 16, 24)), spacing=rng.choice((0, 2)))
+        traffic(case, agents, 2500, notice_rate=0.6)
+        agents.drain()
+        case.sync()
+        case.counters()
     return case
 
 
@@ -1812,6 +1840,58 @@ def upgrades_on_busy_lines(case, same_set):
     upgrades = [case.request(UPGRADE, owner, line) for line in owned]
     if any(response[0] != RETRY for _, response, _ in upgrades):
         raise ValueError("an Upgrade for a busy line is not answered Retry")
+    for forward, (rid, _, _) in zip(forwards, upgrades):
+        case.answer(forward, [rid])
+    case.sync()
+
+
+def case_buffer_full(seed):
+    """Seven GetX leave the Upgrades one place of the request buffer, and eight fill it."""
+    case = Case("buffer_full", seed)
+    lines = [lines_in_bank(bank, 2 * WAYS + 4, 170000) for bank in range(BANKS)]
+    for phase, writers in enumerate((7, 8)):
+        owned = [line for group in lines for line in group[phase * WAYS:(phase + 1) * WAYS]]
+        idle = [lines[index % BANKS][2 * WAYS + 2 * phase + index // BANKS] for index in range(writers)]
+        full_buffer(case, owned, idle)
+    return case
+
+
+def full_buffer(case, owned, idle):
+    """All 32 in-flight entries hold lines that wait for the owner's DownDone, and GetX for idle lines of other sets
+    wait in the request buffer. The owner has silently dropped each line to S and sent an Upgrade for it, which stays
+    in the mesh stop while the buffer is full, and it defers every FwdGetS until that Upgrade is answered. Cycles count
+    from the first GetS: the snoop credits are held until cycle 300, and the forwards reach the owner then. With seven
+    GetX the Upgrades pass through the last place of the buffer. With eight, only a Retry of some GetX lets them in.
+    The GetX may be answered Retry and are sent again until they are granted."""
+    owner, reader = 5, 6
+    if case.model.busy or len(owned) != 32:
+        raise ValueError("the forwards must take every in-flight table entry")
+    for line in owned:
+        case.request(GETX, owner, line)
+    case.sync()
+
+    case.hold_credits(False, True, 300)
+    forwards = []
+    for line in owned:
+        rid, response, forward = case.request(GETS, reader, line)
+        if response != (GRANTS, 0, 1, owner) or [snoop[0] for _, snoop in forward] != [FWDGETS]:
+            raise ValueError("each GetS must be forwarded to the owner")
+        if not forwards:
+            first = rid
+        forwards.append(forward)
+
+    case.not_before(first, 120)
+    for core, line in enumerate(idle, 8):
+        rid, response, snoops = case.request(GETX, core, line, retry=True)
+        if response != (GRANTX, 0, 0, 0):
+            raise ValueError("the waiting GetX must find an invalid way")
+
+    case.not_before(first, 160)
+    upgrades = [case.request(UPGRADE, owner, line) for line in owned]
+    if any(response[0] != RETRY for _, response, _ in upgrades):
+        raise ValueError("an Upgrade for a busy line is not answered Retry")
+
+    case.not_before(first, 300)
     for forward, (rid, _, _) in zip(forwards, upgrades):
         case.answer(forward, [rid])
     case.sync()
@@ -3166,6 +3246,7 @@ CASES = {
     "workload": case_workload,
     "latency": case_latency,
     "races": case_races,
+    "buffer_full": case_buffer_full,
     "replacement": case_replacement,
     "putack": case_putack,
     "overflow": case_overflow,
@@ -3180,13 +3261,13 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases of the directory slice.")
     parser.add_argument("--case", choices=sorted(CASES), action="append", help="case to write (default: every case)")
-    parser.add_argument("--seed", type=int, action="append", help="seed of the random case (default: 1 and 2)")
+    parser.add_argument("--seed", type=int, action="append", help="seed of the random case (default: 1)")
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     for name in args.case or sorted(CASES):
-        seeds = args.seed or ([1, 2] if name == "random" else [1])
+        seeds = args.seed or [1]
         for seed in seeds:
             case = CASES[name](seed)
             path = os.path.join(args.out, case.name + ".txt")

@@ -14,6 +14,7 @@ module dir_slice_tb;
   localparam int        AHEAD_LIMIT    = 256;
   localparam real       THROUGHPUT_GOAL = 0.99;
   localparam int        WORLD_LIMIT    = 32;
+  localparam int        RETRY_DELAY    = 16;
 
   // CLOCKS
   real  core_period = 1.25;
@@ -140,7 +141,7 @@ module dir_slice_tb;
 
   // CASE RECORDS
   typedef struct {
-    byte         code;            // Q N S P A D Y W E H O L R X Z M T
+    byte         code;            // Q N S P A D Y W E G H O L R X Z M T
     int          id;
     int          op;
     int          core;
@@ -166,6 +167,7 @@ module dir_slice_tb;
     int          alternative_order; // decision under which a request's response can differ, else -1
     int          passed;          // latest request that a notice may pass, and the decision that settles it
     int          passed_order;
+    bit          retry;           // a request that the slice may answer Retry, sent again until granted
   } record_t;
 
   // A measured window opens its warm-up at the first request after its M record and counts the requests sampled
@@ -216,6 +218,7 @@ module dir_slice_tb;
     r.alternative_order = -1;
     r.passed = -1;
     r.passed_order = -1;
+    r.retry = 1'b0;
     return r;
   endfunction
 
@@ -370,7 +373,12 @@ module dir_slice_tb;
           r.arg1 = b;
           r.arg2 = count == 4 ? c : -1;
         end
-        "Z", "E": begin
+        "K": begin
+          count = $sscanf(text, "%s %d", code, a);
+          records[index_of[a]].retry = 1'b1;
+          continue;
+        end
+        "Z", "E", "G": begin
           count = $sscanf(text, "%s %d %d", code, a, b);
           r.code = code.getc(0);
           r.arg0 = a;
@@ -415,6 +423,9 @@ module dir_slice_tb;
   int     open_outputs = 0;
   int     responses_seen = 0;
   int     snoops_seen = 0;
+  int     retries_seen = 0;
+  int     resend_queue[$];        // records of requests answered Retry, to be sent again
+  int     resend_due[$];
 
   int     set_open[int];          // requests of a set not yet served
   int     line_open[longint];     // the same for a line
@@ -620,6 +631,8 @@ module dir_slice_tb;
     set_waiters.delete();
     set_open.delete();
     line_open.delete();
+    resend_queue.delete();
+    resend_due.delete();
   endfunction
 
   // CHECKER
@@ -648,6 +661,11 @@ module dir_slice_tb;
     id = pending_response[key];
     r = records[record_of[id]];
     expected = {1'b0, 1'(r.owner), 6'(r.source), 6'(r.acks), 9'(r.transaction), 6'(r.core), 3'(r.expect_op)};
+    if (r.retry && data === {14'd0, 9'(r.transaction), 6'(r.core), 3'd3}) begin
+      pending_response.delete(key);
+      retry_request(id);
+      return;
+    end
     if (r.alternative_order >= 0) begin
       order = r.alternative_order;
       allowed = reachable_worlds(order, id);
@@ -685,6 +703,28 @@ module dir_slice_tb;
       line_waiters[line]--;
       set_waiters[bank_set(r.line)]--;
     end
+  endfunction
+
+  // The attempt closes and the request goes back to its core, whose outputs stay expected. Neither counts as
+  // progress, so that a slice that answers Retry forever still meets the watchdog.
+  function automatic void retry_request(int id);
+    record_t r;
+    longint  line;
+    int      key;
+    r = records[record_of[id]];
+    line = longint'(r.line);
+    key = bank_set(r.line);
+    set_open[key]--;
+    line_open[line]--;
+    line_requests[line]--;
+    if (waiter[id]) begin
+      line_waiters[line]--;
+      set_waiters[key]--;
+      waiter[id] = 1'b0;
+    end
+    retries_seen++;
+    resend_queue.push_back(record_of[id]);
+    resend_due.push_back(cycle + RETRY_DELAY);
   endfunction
 
   function automatic void check_putack(logic [99:0] data);
@@ -1057,7 +1097,7 @@ module dir_slice_tb;
     return 1'b1;
   endfunction
 
-  function automatic void send_request(int index);
+  function automatic void send_request(int index, bit again = 1'b0);
     record_t r;
     longint  line;
     int      key;
@@ -1074,9 +1114,9 @@ module dir_slice_tb;
     drive_req_data = {r.line, 9'(r.transaction), 6'(r.core), 3'(r.op)};
     request_credits--;
     if (trace)
-      $display("%0d request %0d: op %0d core %0d transaction %0d line %010h", cycle + 1, r.id, r.op, r.core,
-               r.transaction, r.line);
-    if (exact_cycle >= 0) begin
+      $display("%0d request %0d: op %0d core %0d transaction %0d line %010h%s", cycle + 1, r.id, r.op, r.core,
+               r.transaction, r.line, again ? " again" : "");
+    if (exact_cycle >= 0 && !again) begin
       if (cycle + 1 != exact_cycle)
         fail($sformatf("request %0d sampled %0d cycles after request %0d, the case asks for %0d", r.id,
                        cycle + 1 - sent_cycle[exact_after], exact_after, exact_cycle - sent_cycle[exact_after]));
@@ -1084,10 +1124,12 @@ module dir_slice_tb;
     end
     accepted++;
 
-    registered[r.id] = 1'b1;
-    record_of[r.id] = index;
+    if (!again) begin
+      registered[r.id] = 1'b1;
+      record_of[r.id] = index;
+      open_outputs++;
+    end
     sent_cycle[r.id] = cycle + 1;
-    open_outputs++;
     key = r.core * 512 + r.transaction;
     if (pending_response.exists(key))
       fail($sformatf("case reuses transaction %0d of core %0d while it is open", r.transaction, r.core));
@@ -1104,7 +1146,8 @@ module dir_slice_tb;
       set_waiters[bank_set(r.line)]++;
     end
     line_requests[line]++;
-    expect_following(index);
+    if (!again)
+      expect_following(index);
 
     if (window >= 0) begin
       if (windows[window].open < 0)
@@ -1168,6 +1211,16 @@ module dir_slice_tb;
     return 1'b0;
   endfunction
 
+  // A request answered Retry goes again with its transaction number once RETRY_DELAY cycles have passed, in a
+  // cycle in which the case's own stream sends no request
+  function automatic bit send_again();
+    if (resend_queue.size() == 0 || request_credits == 0 || cycle < resend_due[0] || core_in_reset)
+      return 1'b0;
+    send_request(resend_queue.pop_front(), 1'b1);
+    void'(resend_due.pop_front());
+    return 1'b1;
+  endfunction
+
   function automatic void play();
     bit      sent_request;
     bit      sent_notice;
@@ -1179,8 +1232,10 @@ module dir_slice_tb;
     drive_req_data = '0;
     drive_evict_valid = 1'b0;
     drive_evict_data = '0;
-    if (cycle < wait_until || finishing)
+    if (cycle < wait_until || finishing) begin
+      void'(send_again());
       return;
+    end
 
     sent_request = 1'b0;
     sent_notice = 1'b0;
@@ -1251,6 +1306,11 @@ module dir_slice_tb;
         end
         if (sent_request || sent_notice)
           break;
+      end else if (r.code == "G") begin
+        if (!registered[r.arg0] || cycle + 1 < sent_cycle[r.arg0] + r.arg1)
+          break;
+        last_progress = cycle;
+        position++;
       end else if (r.code == "E") begin
         if (!registered[r.arg0] || cycle + 1 < sent_cycle[r.arg0] + r.arg1)
           break;
@@ -1318,6 +1378,8 @@ module dir_slice_tb;
 
     if (stuck && !sent_notice && !overtaking && overtake(1'b1))
       last_progress = cycle;
+    if (!sent_request)
+      void'(send_again());
 
   endfunction
 
@@ -1611,16 +1673,16 @@ module dir_slice_tb;
       if (windows[index].held && rate < THROUGHPUT_GOAL)
         fail($sformatf("%s is %0.4f, below the goal of %0.2f", windows[index].name, rate, THROUGHPUT_GOAL));
     end
-    $display("%s: %0d requests, %0d responses and %0d snoops checked, %0d cycles", case_name, accepted, responses_seen,
-             snoops_seen, cycle);
+    $display("%s: %0d requests, %0d responses and %0d snoops checked, %0d Retries sent again, %0d cycles", case_name,
+             accepted, responses_seen, snoops_seen, retries_seen, cycle);
   endfunction
 
   function automatic void stall_report();
     int shown;
     shown = 0;
-    fail($sformatf("no progress for %0d cycles at record %0d (code %s), %0d outputs open, credits req %0d evict %0d resp %0d snoop %0d",
-                   STALL_LIMIT, position, records[position].code, open_outputs, request_credits, notice_credits,
-                   response_held, snoop_held));
+    fail($sformatf("no progress for %0d cycles at record %0d (code %s), %0d outputs open, %0d requests to send again, credits req %0d evict %0d resp %0d snoop %0d",
+                   STALL_LIMIT, position, records[position].code, open_outputs, resend_queue.size(), request_credits,
+                   notice_credits, response_held, snoop_held));
     for (int index = position; index < records.size(); index++)
       if (records[index].code == "N" && !taken[index]) begin
         $display("  first waiting notice: record %0d kind %0d core %0d line %010h, dependencies %0d %0d %0d%s",
