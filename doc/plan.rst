@@ -313,7 +313,8 @@ Register ring node and configuration
   ``INJECT`` are copied into the core domain by a toggle handshake: the ring side holds the data stable, toggles a request
   flag that crosses through a two-stage synchronizer, and the core side loads the data and returns the toggle. Error counters
   are kept in the core domain as 16-bit Gray counts that step by at most one a cycle (further increments wait in a carry
-  count) and each bit crosses through a two-stage synchronizer.
+  count) and each bit crosses through a two-stage synchronizer. The errors that the partitions report in a cycle are
+  summed into a register, and the counters take the sum one cycle later.
 
 Bank partition (dir_bank)
 -------------------------

@@ -757,15 +757,23 @@ module dir_slice (
     );
 
     // ERROR COUNTERS
+    // The partitions' error counts are summed into a register first, because the sum and the counter's carry add
+    // behind a partition pin missed the cycle by 40 ps at global route (run r27a).
     logic [3:0][15:0] error_gray;
     logic [3:0][5:0]  error_found;
 
-    assign error_found[0] = {2'd0, bank_err_corrected[0]} + {2'd0, bank_err_corrected[1]}
-        + {2'd0, bank_err_corrected[2]} + {2'd0, bank_err_corrected[3]};
-    assign error_found[1] = {2'd0, bank_err_uncorrectable[0]} + {2'd0, bank_err_uncorrectable[1]}
-        + {2'd0, bank_err_uncorrectable[2]} + {2'd0, bank_err_uncorrectable[3]};
-    assign error_found[2] = {3'd0, vector_err_corrected};
-    assign error_found[3] = {3'd0, vector_err_uncorrectable};
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            error_found <= '0;
+        end else begin
+            error_found[0] <= {2'd0, bank_err_corrected[0]} + {2'd0, bank_err_corrected[1]}
+                + {2'd0, bank_err_corrected[2]} + {2'd0, bank_err_corrected[3]};
+            error_found[1] <= {2'd0, bank_err_uncorrectable[0]} + {2'd0, bank_err_uncorrectable[1]}
+                + {2'd0, bank_err_uncorrectable[2]} + {2'd0, bank_err_uncorrectable[3]};
+            error_found[2] <= {3'd0, vector_err_corrected};
+            error_found[3] <= {3'd0, vector_err_uncorrectable};
+        end
+    end
 
     for (genvar n = 0; n < 4; n++) begin : g_error
         dir_slice_error_counter u_counter (
