@@ -299,7 +299,9 @@ The request buffer was changed so that any stored request whose bank has room ca
 requests of one set kept in order, and so that a request whose line is in a bank pipeline waits there until the line
 has left the pipeline. DR-32 and DR-33 are the throughput faults that led to the change. The changed plan was then
 reviewed against the requirements in the same way as before, by working cases through the request path, and DR-34 to
-DR-41 are its findings. DR-42 was found while DR-34 was mended, with a variant of its testbench case.
+DR-41 are its findings. DR-42 was found while DR-34 was mended, with a variant of its testbench case. The mend of
+DR-42 was reviewed in the same way, against the requirements and the changed plan only, and DR-43 to DR-47 are its
+findings. It found no deadlock and no break of the order rules.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +401,44 @@ DR-41 are its findings. DR-42 was found while DR-34 was mended, with a variant o
        Retry by the same rule. *Dubno-DIR slice interface* (Latency and throughput) gives this Retry for want of room,
        which has no effect, so it is an answer in any order.
      - ``buffer_full`` (eight GetX for idle lines); the other two cases by scratch stimulus only, not committed
+   * - DR-43
+     - The marks are dropped in a full buffer in which nothing can be picked, also while the table has free entries.
+       With the replay queue full of requests for one hot line, one request for that line marked for a replay place
+       and seven requests of another set held on their set's pipeline entry, the marked request is decided again every
+       few cycles, marked again, and takes the pick ahead of a request whose hold has just ended.
+     - minor
+     - The marks are dropped only while the table has no free entry. With a free entry the marks for an entry end by
+       themselves and the replay queue drains without any notice, so no stop needs the drop then.
+     - ``buffer_full``; the case itself is reached by no run
+   * - DR-44
+     - A request that passes marked older requests of its set and is not answered Retry is marked as waiting for an
+       entry. If the table has a free entry and the older request waits for a replay place, the mark ends at once, and
+       the request passes and is marked again in every pick until the older request leaves.
+     - minor
+     - None in this layout. It costs decisions only while the replay queue is full and the table is not, and the
+       throughput windows do not reach that state. A mark that ends only when an older request of the set leaves would
+       remove it.
+     - none (open)
+   * - DR-45
+     - The rules need the mesh stop to let every waiting request enter in time. A mesh stop that gives each freed credit
+       to a core whose request was answered Retry for want of room and that sends it again at once keeps out the
+       requests whose answers let the owners send their notices, and the slice answers Retry for ever.
+     - minor as a plan gap, serious if the mesh stop lacked it
+     - *Dubno-DIR slice interface* (Mesh channels) requires the mesh stop to send its waiting requests in a fair
+       order. The testbench's mesh stop sends a request that was answered Retry again after 16 cycles, and only in a
+       cycle in which its own stream sends none.
+     - ``buffer_full``
+   * - DR-46
+     - An entry that frees goes to the request that is being decided at that edge, which may be an arrival, and a
+       marked request that becomes ready a cycle later finds the table full again and is marked again. Nothing bounds
+       how often this repeats for one request or for the replay head that waits for an entry.
+     - minor
+     - None in this layout. No case was found in which it repeats for good, and the other requests keep moving. A
+       table that counts as full for unmarked requests while any request waits for an entry would give a freed entry
+       to the oldest waiter.
+     - none (open)
+   * - DR-47
+     - The plan did not say what a decision does when the Retry for want of room meets a full queue of top responses.
+     - minor
+     - The request stays in its place unmarked and is decided again, as after a void compare. The plan says so.
+     - read in the RTL only

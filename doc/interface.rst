@@ -98,7 +98,8 @@ out of reset, its SRAMs are cleared and its configuration has been loaded: 8 pul
 ``ring_clk`` running). While the ring is in reset, its reset values count as loaded, so the credits come within the
 same 600 cycles. After that, the slice returns one credit for each transfer that it takes out of a buffer. The mesh stop
 sends only while it holds a credit. A transfer without a credit is a protocol error of the mesh stop, and its outcome is not
-defined.
+defined. The mesh stop sends the requests that wait in it in a fair order (oldest first, for example), so that a request
+that is answered Retry and sent again never keeps the requests of other cores out for good (Latency and throughput).
 
 The slice starts with no response or snoop credits. The mesh stop may hold up to 15 buffer entries of each channel for the
 slice. It sends its first ``resp_credit`` and ``snoop_credit`` pulses only after it has seen the slice's first ``req_credit``

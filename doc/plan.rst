@@ -219,9 +219,13 @@ Request path
 
   - While the table has no free entry and all eight places hold requests, a request that would be marked is answered
     Retry instead, from the top and without an entry, like a request for a busy line.
-  - When all eight places hold requests and none of them is ready, waiting or being decided, every mark is dropped.
-    The marked requests are then decided again, and the first rule answers them Retry while the table and the
-    buffer are still full.
+  - When the table has no free entry, all eight places hold requests and none of them is ready, waiting or being
+    decided, every mark is dropped. The marked requests are then decided again, and the first rule answers them
+    Retry while the table and the buffer are still full. With a free entry no drop is needed, since the marks for an
+    entry then end and the replay queue drains without any notice.
+
+  A request that would be answered Retry for want of room while the queue of top responses is full stays in its
+  place unmarked and is decided again, as after a void compare.
 
   This Retry for want of room has no effect and does not depend on the line, so the request could get it in the
   order of acceptance wherever it is given, also ahead of an earlier request for its line in a bank pipeline or the

@@ -320,13 +320,13 @@ module dir_slice_input (
     // free, like a request whose bank has no room, so that the others are decided in the meantime.
     //
     // The requests behind a marked one for its own line are never ready either, so with the marked ones they can
-    // take every place. A full buffer in which nothing can be picked therefore drops the marks, and the marked
-    // requests are decided again, which answers them Retry while the table is still full.
+    // take every place. A full buffer in which nothing can be picked while the table is full therefore drops the
+    // marks, and the marked requests are decided again, which answers them Retry.
     logic       buffer_stalled;
     logic [7:0] room_wait_next;
 
     assign buffer_full = (request_valid == 8'hff);
-    assign buffer_stalled = buffer_full & ~ready_any & ~waiting_any & (candidate_place == 8'd0);
+    assign buffer_stalled = buffer_full & ~entry_free & ~ready_any & ~waiting_any & (candidate_place == 8'd0);
 
     for (genvar i = 0; i < PLACES; i++) begin : g_room_wait
         logic entry_wait_next;
