@@ -65,13 +65,11 @@ module dir_slice_result_queue #(
 
     typedef struct packed {
         logic [1:0]  resp_op;
-        logic [5:0]  acks;
         logic        owner_valid;
-        logic [5:0]  owner;
+        logic [5:0]  owner_or_acks;
         logic        snoop_valid;
         logic [2:0]  snoop_op;
         logic [47:0] snoop_targets;
-        logic [5:0]  snoop_requester;
     } result_t;
 
     // Positions are {wrap, place}; the place counts modulo DEPTH
@@ -135,6 +133,12 @@ module dir_slice_result_queue #(
     end
 
     // ENTRY WRITES
+    // A response with an owner has no acks, because the bank counts acks only for a line in S, so one field holds
+    // either.
+    logic [5:0] result_owner_or_acks;
+
+    assign result_owner_or_acks = result_owner_valid ? result_owner : result_acks;
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic allocate_here;
         logic fill_here;
@@ -172,13 +176,11 @@ module dir_slice_result_queue #(
         always_ff @(posedge result_clk) begin
             result <= '{
                 result_resp_op,
-                result_acks,
                 result_owner_valid,
-                result_owner,
+                result_owner_or_acks,
                 result_snoop_valid,
                 result_snoop_op,
-                result_snoop_targets,
-                result_snoop_requester
+                result_snoop_targets
             };
         end
 
@@ -237,15 +239,17 @@ module dir_slice_result_queue #(
     logic [5:0] resp_acks;
     logic       resp_owner_valid;
     logic [5:0] resp_owner;
+    result_t    resp_entry;
 
     assign resp_valid = resp_allocated & (resp_stored | result_valid);
+    assign resp_entry = entry_result[resp_pointer[2:0]];
 
     always_comb begin
         if (resp_stored) begin
-            resp_op = entry_result[resp_pointer[2:0]].resp_op;
-            resp_acks = entry_result[resp_pointer[2:0]].acks;
-            resp_owner_valid = entry_result[resp_pointer[2:0]].owner_valid;
-            resp_owner = entry_result[resp_pointer[2:0]].owner;
+            resp_op = resp_entry.resp_op;
+            resp_acks = resp_entry.owner_valid ? 6'd0 : resp_entry.owner_or_acks;
+            resp_owner_valid = resp_entry.owner_valid;
+            resp_owner = resp_entry.owner_valid ? resp_entry.owner_or_acks : 6'd0;
         end else begin
             resp_op = result_resp_op;
             resp_acks = result_acks;
@@ -254,10 +258,11 @@ module dir_slice_result_queue #(
         end
     end
 
+    // The bank drives a zero owner without owner_valid.
     assign resp_message = {
         1'b0,
         resp_owner_valid,
-        resp_owner_valid ? resp_owner : 6'd0,
+        resp_owner,
         resp_acks,
         entry_transaction[resp_pointer[2:0]],
         entry_core[resp_pointer[2:0]],
@@ -274,15 +279,22 @@ module dir_slice_result_queue #(
     logic        snoop_stored_wanted;
     logic        snoop_present;
     logic        snoop_wanted;
+    logic [2:0]  stored_op;
+    logic [5:0]  stored_requester;
 
     assign snoop_present = snoop_allocated & (snoop_stored | result_valid);
+
+    // The bank's requester is the request's core for Inv and the forwards and zero for BackInv and Recall, so a
+    // place does not store it.
+    assign stored_op = entry_result[snoop_pointer[2:0]].snoop_op;
+    assign stored_requester = (stored_op == 3'd1) | (stored_op == 3'd2) ? 6'd0 : entry_core[snoop_pointer[2:0]];
 
     always_comb begin
         if (snoop_stored) begin
             snoop_wanted = snoop_stored_wanted;
-            snoop_op = entry_result[snoop_pointer[2:0]].snoop_op;
+            snoop_op = stored_op;
             snoop_targets = entry_result[snoop_pointer[2:0]].snoop_targets;
-            snoop_requester = entry_result[snoop_pointer[2:0]].snoop_requester;
+            snoop_requester = stored_requester;
             snoop_victim = 1'b0;
         end else begin
             snoop_wanted = result_snoop_valid;
