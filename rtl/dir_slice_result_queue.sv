@@ -72,6 +72,13 @@ module dir_slice_result_queue #(
         logic [47:0] snoop_targets;
     } result_t;
 
+    typedef struct packed {
+        logic [5:0] core;
+        logic [8:0] transaction;
+        logic [4:0] table_entry;
+        result_t    result;
+    } place_t;
+
     // Positions are {wrap, place}; the place counts modulo DEPTH
     function automatic logic [3:0] step(input logic [3:0] position, input logic advance);
         logic [3:0] next;
@@ -86,11 +93,23 @@ module dir_slice_result_queue #(
         return next;
     endfunction
 
+    function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] select, input logic advance);
+        return advance ? {select[DEPTH-2:0], select[DEPTH-1]} : select;
+    endfunction
+
+    // Places are read by an AND-OR of one-hot selects taken from flip-flops. A mux tree on the pointer maps to
+    // about three cells a level, because the flip-flops have only an inverted output.
+    function automatic place_t read_place(input place_t [DEPTH-1:0] places, input logic [DEPTH-1:0] select);
+        place_t value;
+        value = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            value = value | (places[i] & {$bits(place_t){select[i]}});
+        end
+        return value;
+    endfunction
+
     // STORAGE
-    logic [5:0]  entry_core [DEPTH];
-    logic [8:0]  entry_transaction [DEPTH];
-    logic [4:0]  entry_table [DEPTH];
-    result_t     entry_result [DEPTH];
+    place_t [DEPTH-1:0] entry;
 
     // POINTERS
     // Responses and snoops leave in order, and the head pops once both have passed it.
@@ -99,6 +118,10 @@ module dir_slice_result_queue #(
     logic [3:0] resp_pointer;
     logic [3:0] snoop_pointer;
     logic [3:0] head_pointer;
+    logic [DEPTH-1:0] resp_place;  // resp_pointer, one-hot
+    logic [DEPTH-1:0] snoop_place;  // snoop_pointer, one-hot
+    logic [DEPTH-1:0] head_place;  // head_pointer, one-hot
+    place_t     head_entry;
     logic       snoop_skip;
     logic       snoop_advance;
     logic [3:0] alloc_following;
@@ -106,7 +129,8 @@ module dir_slice_result_queue #(
     logic [3:0] head_next;
 
     assign pop = (head_pointer != resp_pointer) & (head_pointer != snoop_pointer);
-    assign pop_entry = entry_table[head_pointer[2:0]];
+    assign head_entry = read_place(entry, head_place);
+    assign pop_entry = head_entry.table_entry;
     assign head = head_pointer;
     assign fill_mark = step(fill_pointer, result_valid);
     assign snoop_advance = snoop_grant | snoop_skip;
@@ -121,14 +145,26 @@ module dir_slice_result_queue #(
             resp_pointer <= 4'd0;
             snoop_pointer <= 4'd0;
             head_pointer <= 4'd0;
+            resp_place <= DEPTH'(1);
+            snoop_place <= DEPTH'(1);
+            head_place <= DEPTH'(1);
         end else begin
             alloc_pointer <= step(alloc_pointer, allocate);
             fill_pointer <= step(fill_pointer, result_valid);
             resp_pointer <= step(resp_pointer, resp_grant);
             snoop_pointer <= step(snoop_pointer, snoop_advance);
             head_pointer <= step(head_pointer, pop);
+            resp_place <= rotate(resp_place, resp_grant);
+            snoop_place <= rotate(snoop_place, snoop_advance);
+            head_place <= rotate(head_place, pop);
             assert (!checking || (!(result_valid & (fill_pointer == alloc_pointer))))
                 else $error("bank result without a reserved place");
+            assert (!checking || (resp_place == DEPTH'(1) << resp_pointer[2:0]))
+                else $error("response place out of step");
+            assert (!checking || (snoop_place == DEPTH'(1) << snoop_pointer[2:0]))
+                else $error("snoop place out of step");
+            assert (!checking || (head_place == DEPTH'(1) << head_pointer[2:0]))
+                else $error("head place out of step");
         end
     end
 
@@ -184,10 +220,7 @@ module dir_slice_result_queue #(
             };
         end
 
-        assign entry_core[i] = core;
-        assign entry_transaction[i] = transaction;
-        assign entry_table[i] = table_entry;
-        assign entry_result[i] = result;
+        assign entry[i] = {core, transaction, table_entry, result};
     end
 
     // RESPONSE CANDIDATE STATE AND SPACE
@@ -239,17 +272,17 @@ module dir_slice_result_queue #(
     logic [5:0] resp_acks;
     logic       resp_owner_valid;
     logic [5:0] resp_owner;
-    result_t    resp_entry;
+    place_t     resp_entry;
 
     assign resp_valid = resp_allocated & (resp_stored | result_valid);
-    assign resp_entry = entry_result[resp_pointer[2:0]];
+    assign resp_entry = read_place(entry, resp_place);
 
     always_comb begin
         if (resp_stored) begin
-            resp_op = resp_entry.resp_op;
-            resp_acks = resp_entry.owner_valid ? 6'd0 : resp_entry.owner_or_acks;
-            resp_owner_valid = resp_entry.owner_valid;
-            resp_owner = resp_entry.owner_valid ? resp_entry.owner_or_acks : 6'd0;
+            resp_op = resp_entry.result.resp_op;
+            resp_acks = resp_entry.result.owner_valid ? 6'd0 : resp_entry.result.owner_or_acks;
+            resp_owner_valid = resp_entry.result.owner_valid;
+            resp_owner = resp_entry.result.owner_valid ? resp_entry.result.owner_or_acks : 6'd0;
         end else begin
             resp_op = result_resp_op;
             resp_acks = result_acks;
@@ -264,8 +297,8 @@ module dir_slice_result_queue #(
         resp_owner_valid,
         resp_owner,
         resp_acks,
-        entry_transaction[resp_pointer[2:0]],
-        entry_core[resp_pointer[2:0]],
+        resp_entry.transaction,
+        resp_entry.core,
         1'b0,
         resp_op
     };
@@ -279,21 +312,22 @@ module dir_slice_result_queue #(
     logic        snoop_stored_wanted;
     logic        snoop_present;
     logic        snoop_wanted;
-    logic [2:0]  stored_op;
+    place_t      snoop_entry;
     logic [5:0]  stored_requester;
 
     assign snoop_present = snoop_allocated & (snoop_stored | result_valid);
 
     // The bank's requester is the request's core for Inv and the forwards and zero for BackInv and Recall, so a
     // place does not store it.
-    assign stored_op = entry_result[snoop_pointer[2:0]].snoop_op;
-    assign stored_requester = (stored_op == 3'd1) | (stored_op == 3'd2) ? 6'd0 : entry_core[snoop_pointer[2:0]];
+    assign snoop_entry = read_place(entry, snoop_place);
+    assign stored_requester = (snoop_entry.result.snoop_op == 3'd1) | (snoop_entry.result.snoop_op == 3'd2) ? 6'd0
+        : snoop_entry.core;
 
     always_comb begin
         if (snoop_stored) begin
             snoop_wanted = snoop_stored_wanted;
-            snoop_op = stored_op;
-            snoop_targets = entry_result[snoop_pointer[2:0]].snoop_targets;
+            snoop_op = snoop_entry.result.snoop_op;
+            snoop_targets = snoop_entry.result.snoop_targets;
             snoop_requester = stored_requester;
             snoop_victim = 1'b0;
         end else begin
@@ -312,31 +346,34 @@ module dir_slice_result_queue #(
     // Both outcomes of the arbitration and of the dispatch are prepared, so that the grant and the allocation
     // only pick one at the register.
     logic [3:0]  snoop_following;
-    logic [2:0]  following_place;
+    place_t      following_entry;
     logic [31:0] following_select;
     logic        stay_allocated;
     logic        stay_stored;
     logic        stay_wanted;
-    logic [31:0] stay_select;
     logic        step_allocated;
     logic        step_stored;
     logic        step_wanted;
-    logic [31:0] step_select;
+    logic        stay_allocate;  // the stay outcome takes the allocated entry
+    logic        step_allocate;  // the step outcome takes the allocated entry
+    logic        take_allocate;
+    logic        take_following;
+    logic        keep_select;
 
     assign snoop_following = step(snoop_pointer, 1'b1);
-    assign following_place = snoop_following[2:0];
-    assign following_select = 32'd1 << entry_table[following_place];
+    assign following_entry = read_place(entry, rotate(snoop_place, 1'b1));
+    assign following_select = 32'd1 << following_entry.table_entry;
 
     assign stay_allocated = allocate ? (snoop_pointer != alloc_following) : snoop_allocated;
     assign stay_stored = (snoop_pointer != fill_next);
     assign stay_wanted = snoop_stored ? snoop_stored_wanted : result_snoop_valid;
-    assign stay_select = (allocate & ~snoop_allocated) ? allocate_select : snoop_select;
+    assign stay_allocate = allocate & ~snoop_allocated;
 
     assign step_allocated = allocate ? (snoop_following != alloc_following) : (snoop_following != alloc_pointer);
     assign step_stored = (snoop_following != fill_next);
     assign step_wanted = (result_valid & (fill_pointer == snoop_following)) ? result_snoop_valid
-        : entry_result[following_place].snoop_valid;
-    assign step_select = (allocate & (alloc_pointer == snoop_following)) ? allocate_select : following_select;
+        : following_entry.result.snoop_valid;
+    assign step_allocate = allocate & (alloc_pointer == snoop_following);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -360,8 +397,14 @@ module dir_slice_result_queue #(
         end
     end
 
+    // One of three sources, as an AND-OR
+    assign take_allocate = snoop_advance ? step_allocate : stay_allocate;
+    assign take_following = snoop_advance & ~step_allocate;
+    assign keep_select = ~snoop_advance & ~stay_allocate;
+
     always_ff @(posedge clk) begin
-        snoop_select <= snoop_advance ? step_select : stay_select;
+        snoop_select <= ({32{take_allocate}} & allocate_select) | ({32{take_following}} & following_select)
+            | ({32{keep_select}} & snoop_select);
     end
 
 endmodule
