@@ -276,10 +276,11 @@ Replay queue
 Notices
   PutS and PutX are dispatched to the bank without a table entry. The bank serves them among its lookups, so they never
   wait for a busy line. They need no result queue place either: when the bank has served one, it reports the core,
-  and the top sets that core's PutAck pending bit. A PutAck must follow every earlier snoop for its line, so each bank
-  keeps two epochs. A PutAck joins the open epoch, whose mark follows the last result filled into that bank's queue. When
-  the closed epoch's mark has been sent, its PutAcks become eligible and the open epoch closes. A core has at most one
-  PutAck pending (interface rule), so 48 pending bits suffice.
+  and the top sets that core's PutAck pending bit. A PutAck must follow every earlier snoop for its line, so the banks
+  share two epochs. A PutAck joins the open epoch, and in that epoch its bank's mark follows the last result filled into
+  the bank's queue. When every mark of the closed epoch has been sent, its PutAcks become eligible and the open epoch
+  closes. A PutAck can then wait for the results of other banks as well, and in return no core needs to record its bank
+  and epoch. A core has at most one PutAck pending (interface rule), so 48 pending bits suffice.
 
 Output
   Each bank has an 8-entry result queue. A place holds the core, transaction and table entry of its request, the response

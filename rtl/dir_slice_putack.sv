@@ -16,55 +16,59 @@ module dir_slice_putack (
     localparam int CORES = 48;
 
     // QUEUE EPOCHS
-    // Each bank has two epochs. PutAcks join the open epoch, whose mark follows the bank's last filled result.
-    // The closed epoch's PutAcks become eligible when the head reaches its mark, and then the open epoch
-    // closes. The head steps one place at a time, so a mark that it reaches is seen.
-    logic [3:0]      open;  // epoch that takes new PutAcks
-    logic [3:0][1:0] used;
-    logic [3:0][1:0] reached;
+    // The banks share two epochs. PutAcks join the open epoch, whose mark in each bank follows that bank's last
+    // filled result. The closed epoch's PutAcks become eligible when the head of every bank that has a mark in it
+    // has reached that mark, and then the open epoch closes. The head steps one place at a time, so a mark that
+    // it reaches is seen.
+    logic                 open;  // epoch that takes new PutAcks
+    logic [1:0][3:0]      used;
+    logic [1:0][3:0]      reached;
+    logic [1:0][3:0]      waiting;
     logic [3:0][1:0][3:0] mark;
-    logic [3:0][1:0] complete;
+    logic [1:0]           complete;
+    logic                 flip;
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-        logic [1:0] at_mark;
-        logic [1:0] closed;
-        logic       flip;
-
         for (genvar k = 0; k < 2; k++) begin : g_epoch
-            assign at_mark[k] = (queue_head[b] == mark[b][k]);
-            assign closed[k] = (open[b] != 1'(k));
-            assign complete[b][k] = used[b][k] & closed[k] & (reached[b][k] | at_mark[k]);
-        end
+            logic at_mark;
 
-        assign flip = (used[b][open[b]] | notice_done[b]) & ~(used[b][~open[b]] & ~complete[b][~open[b]]);
+            assign at_mark = (queue_head[b] == mark[b][k]);
+            assign waiting[k][b] = used[k][b] & ~reached[k][b] & ~at_mark;
 
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                open[b] <= 1'b0;
-                used[b] <= 2'd0;
-                reached[b] <= 2'd0;
-            end else begin
-                for (int k = 0; k < 2; k++) begin
-                    if (notice_done[b] & ~closed[k]) begin
-                        used[b][k] <= 1'b1;
-                        reached[b][k] <= 1'b0;
-                    end else if (complete[b][k]) begin
-                        used[b][k] <= 1'b0;
-                        reached[b][k] <= 1'b0;
-                    end else begin
-                        reached[b][k] <= reached[b][k] | at_mark[k];
-                    end
-                end
-                if (flip) begin
-                    open[b] <= ~open[b];
+            always_ff @(posedge clk) begin
+                if (rst) begin
+                    used[k][b] <= 1'b0;
+                    reached[k][b] <= 1'b0;
+                end else if (notice_done[b] & (open == 1'(k))) begin
+                    used[k][b] <= 1'b1;
+                    reached[k][b] <= 1'b0;
+                end else if (complete[k]) begin
+                    used[k][b] <= 1'b0;
+                    reached[k][b] <= 1'b0;
+                end else begin
+                    reached[k][b] <= reached[k][b] | at_mark;
                 end
             end
         end
 
         always_ff @(posedge clk) begin
             if (notice_done[b]) begin
-                mark[b][open[b]] <= queue_fill_mark[b];
+                mark[b][open] <= queue_fill_mark[b];
             end
+        end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_complete
+        assign complete[k] = (open != 1'(k)) & (used[k] != 4'd0) & (waiting[k] == 4'd0);
+    end
+
+    assign flip = ((used[open] != 4'd0) | (notice_done != 4'd0)) & ~((used[~open] != 4'd0) & ~complete[~open]);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            open <= 1'b0;
+        end else if (flip) begin
+            open <= ~open;
         end
     end
 
@@ -82,31 +86,24 @@ module dir_slice_putack (
 
     for (genvar c = 0; c < CORES; c++) begin : g_core
         logic [3:0] done_here;
-        logic [1:0] done_bank;
-        logic [1:0] bank;
         logic       epoch;
 
         assign done_here = {done_decode[3][c], done_decode[2][c], done_decode[1][c], done_decode[0][c]};
-
-        // A core has at most one PutS or PutX open, so at most one bank reports it
-        assign done_bank = {done_here[3] | done_here[2], done_here[3] | done_here[1]};
 
         always_ff @(posedge clk) begin
             if (rst) begin
                 pending[c] <= 1'b0;
                 eligible[c] <= 1'b0;
-                bank <= 2'd0;
                 epoch <= 1'b0;
             end else if (done_here != 4'd0) begin
                 pending[c] <= 1'b1;
                 eligible[c] <= 1'b0;
-                bank <= done_bank;
-                epoch <= open[done_bank];
+                epoch <= open;
             end else begin
                 if (sent[c]) begin
                     pending[c] <= 1'b0;
                 end
-                eligible[c] <= eligible[c] | (pending[c] & complete[bank][epoch]);
+                eligible[c] <= eligible[c] | (pending[c] & complete[epoch]);
             end
         end
     end
