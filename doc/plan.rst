@@ -283,13 +283,18 @@ Notices
   and epoch. A core has at most one PutAck pending (interface rule), so 48 pending bits suffice.
 
 Output
-  Each bank has an 8-entry result queue. A place holds the core, transaction and table entry of its request, the response
-  fields and the snoop fields, but no line. Each queue keeps the table entry of its next snoop as a registered one-hot
-  select, so the line is read from the table by an AND-OR after the snoop arbiter's four-way bank select. The state of
-  its next response and its full flag are registers too, so the response arbiter and the dispatch decision start from
-  flip-flops. The response arbiter and the snoop arbiter each take the oldest part of one queue in round-robin order,
-  and PutAcks share the snoop arbiter. The response arbiter serves full result queues, and a full retry queue, first. A
-  result whose queue is empty and whose channel is free goes straight to the output register.
+  Each bank has an 8-entry result queue. A place holds the core, transaction and table entry of its request, the
+  response fields and the snoop fields, but no line. It holds no snoop requester either, because the bank gives the
+  request's core for Inv and the forwards and zero for BackInv and Recall, and the owner and the acks share one field,
+  because a response with an owner has no acks. The response, snoop and head pointers each have a one-hot copy in
+  flip-flops, and the places are read by an AND-OR of it. A mux tree on a binary pointer maps to about three cells a
+  level in this library, whose flip-flops have only an inverted output. Each queue keeps the table entry of its next
+  snoop as a registered one-hot select, so the line is read from the table by an AND-OR after the snoop arbiter's
+  four-way bank select. The state of its next response and its full flag are registers too, so the response arbiter and
+  the dispatch decision start from flip-flops. The response arbiter and the snoop arbiter each take the oldest part of
+  one queue in round-robin order, and PutAcks share the snoop arbiter. The response arbiter serves full result queues,
+  and a full retry queue, first. A result whose queue is empty and whose channel is free goes straight to the output
+  register.
 
 Register ring node and configuration
   The node, its registers and the ring side of the configuration update are in the ``ring_clk`` domain. ``CONTROL`` and
