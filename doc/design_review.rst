@@ -442,3 +442,45 @@ findings. It found no deadlock and no break of the order rules.
      - minor
      - The request stays in its place unmarked and is decided again, as after a void compare. The plan says so.
      - read in the RTL only
+
+PutAck epochs shared by the banks
+---------------------------------
+
+To bring the top within its cell bar, the PutAck tracking keeps two epochs shared by the four banks instead of two a
+bank, and a result queue place keeps no snoop requester and one field for the owner or the acks. The changed plan was
+reviewed against the requirements and the plan only, by working cases through the Notices and Output sections. It
+found the order of one bank's snoops and its PutAcks kept, no wait that lasts for ever, and the combined field sound
+with its owner-valid bit. DR-48 to DR-50 are its findings, all in the plan's wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-48
+     - The plan said that no core records its epoch. With one pending bit a core, core 5's PutAck in the closed epoch
+       and core 9's in the open one look alike, so when the closed epoch's marks are met both become eligible, and core
+       9's PutAck can pass an Inv to core 9 for its line that bank 2 still holds.
+     - serious as written
+     - Each core records the epoch that its PutAck joined (one bit), as the RTL does. The plan says so.
+     - ``putack``
+   * - DR-49
+     - The plan did not say which epoch takes a report at the edge at which the open epoch closes, nor when a mark is
+       met. A report whose pending bit joins the closing epoch while its mark goes into the new one would release its
+       PutAck ahead of a snoop still in its bank's queue.
+     - minor
+     - The report joins the closing epoch with its mark, and a mark is met when the bank's head reaches it. The plan
+       says so, and that a response waiting for response credits then holds back the PutAcks of every bank.
+     - ``putack``
+   * - DR-50
+     - The plan did not say how PutAcks take the snoop channel. If they went only when no queue has a snoop, a stream of
+       results with snoops would hold a PutAck back for ever, and a fixed pick over the cores would let low-numbered
+       cores pass core 47 at every close.
+     - minor
+     - The eligible PutAcks are picked round-robin over the cores, and the pick is the snoop arbiter's fifth
+       round-robin requester. The plan says so.
+     - ``putack``, ``workload``

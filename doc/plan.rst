@@ -299,10 +299,14 @@ Notices
   PutS and PutX are dispatched to the bank without a table entry. The bank serves them among its lookups, so they never
   wait for a busy line. They need no result queue place either: when the bank has served one, it reports the core,
   and the top sets that core's PutAck pending bit. A PutAck must follow every earlier snoop for its line, so the banks
-  share two epochs. A PutAck joins the open epoch, and in that epoch its bank's mark follows the last result filled into
-  the bank's queue. When every mark of the closed epoch has been sent, its PutAcks become eligible and the open epoch
-  closes. A PutAck can then wait for the results of other banks as well, and in return no core needs to record its bank
-  and epoch. A core has at most one PutAck pending (interface rule), so 48 pending bits suffice.
+  share two epochs. A PutAck joins the open epoch, and the core records which of the two that is. In that epoch its
+  bank's mark is set to the bank's fill position after the report, and a report at the edge at which the open epoch
+  closes joins the closing epoch with its mark. A mark is met when the bank's head, the place that pops once its
+  response and its snoop have both left, reaches it, so a mark set on an empty queue is met at once. When every mark
+  of the closed epoch is met, its PutAcks become eligible and the open epoch closes. A PutAck can then wait for the
+  results of other banks as well, including a response that waits for response credits, and in return no core needs
+  to record its bank. A core has at most one PutAck pending (interface rule), so 48 pending bits suffice. The eligible
+  PutAcks are picked round-robin over the cores, and the pick is the snoop arbiter's fifth round-robin requester.
 
 Output
   Each bank has an 8-entry result queue. A place holds the core, transaction and table entry of its request, the
