@@ -457,8 +457,8 @@ module dir_slice_tb;
   bit     notice_sent[];          // the notice has been sent
   int     alternative_mask[int][$];
   logic [31:0] alternative_response[int][$];
-  longint early_putack[];         // line of a PutAck that went out while the decision was open, else -1
-  int     decision_request[int];  // request that the decision orders against its notice
+  int     early_snoop[$];         // snoop, open at a PutAck to one of its targets, whose order to it is not yet known
+  int     early_putack[$];        // that PutAck
 
   function automatic bit done(int id);
     return id < 0 || seen[id] || cancelled[id];
@@ -542,8 +542,10 @@ module dir_slice_tb;
     open_outputs++;
     if (r.code == "S")
       line_snoops[longint'(r.line)].push_back(r.id);
-    else if (r.code == "P")
+    else if (r.code == "P") begin
       putack_queue[r.core].push_back(r.id);
+      sent_cycle[r.id] = cycle + 1;
+    end
   endfunction
 
   function automatic void mark_seen(int id);
@@ -582,7 +584,6 @@ module dir_slice_tb;
   endfunction
 
   function automatic void decide(int order, int mask, string reason);
-    record_t r;
     if ((possible[order] & ~mask) == 0)
       return;
     if ((possible[order] & mask) == 0) begin
@@ -599,22 +600,7 @@ module dir_slice_tb;
       if (other_order(records[record_of[id]]))
         drop_output(id);
     end
-
-    // A PutAck that went out while the order was open must not have passed a snoop of the request
-    if (possible[order] == 1 && early_putack[order] >= 0)
-      for (int id = 0; id <= last_id; id++) begin
-        if (!registered[id] || seen[id] || cancelled[id])
-          continue;
-        r = records[record_of[id]];
-        if (r.code == "S" && longint'(r.line) == early_putack[order] && records[record_of[id]].origin >= 0 &&
-            decided_by(records[record_of[id]].origin, order))
-          fail($sformatf("PutAck for line %010h went out ahead of snoop %0d (%s) of the request that was served first",
-                         r.line, id, describe_snoop(make_snoop(r))));
-      end
-  endfunction
-
-  function automatic bit decided_by(int request_id, int order);
-    return decision_request.exists(order) && decision_request[order] == request_id;
+    settle_putacks();
   endfunction
 
   function automatic void cancel_outputs();
@@ -624,6 +610,8 @@ module dir_slice_tb;
     open_outputs = 0;
     pending_response.delete();
     line_snoops.delete();
+    early_snoop.delete();
+    early_putack.delete();
     for (int core = 0; core < 64; core++)
       putack_queue[core].delete();
     line_requests.delete();
@@ -727,12 +715,70 @@ module dir_slice_tb;
     resend_due.push_back(cycle + RETRY_DELAY);
   endfunction
 
+  // PUTACK ORDER
+  // A PutAck must follow every snoop to its core for its line that an earlier slice action made. A request sampled
+  // after the PutS or PutX is served after it. One sampled before it, or in the same cycle, counts as served first,
+  // unless it is the request that the notice's decision may pass. Only that request's outputs then show the order,
+  // and the snoop stays open until they do. A victim's snoops belong to the request that chose the victim. A snoop of
+  // one world of a decision counts once that world is known.
+  localparam int NOT_OWED = 0;
+  localparam int OWED     = 1;
+  localparam int OPEN     = 2;
+
+  function automatic int putack_owes(int snoop, int putack);
+    record_t s;
+    record_t p;
+    int      ahead;
+    int      status;
+    s = records[record_of[snoop]];
+    p = records[record_of[putack]];
+    if (cancelled[snoop] || !s.targets[p.core] || s.origin < 0 || sent_cycle[s.origin] > sent_cycle[putack])
+      return NOT_OWED;
+    status = OWED;
+    if (s.order >= 0) begin
+      if ((possible[s.order] & s.order_mask) == 0)
+        return NOT_OWED;
+      if ((possible[s.order] & ~s.order_mask) != 0)
+        status = OPEN;
+    end
+    if (p.passed_order >= 0 && s.origin == p.passed) begin
+      ahead = possible[p.passed_order] & ~passing_worlds(p.passed_order, s.origin);
+      if (ahead == 0)
+        return NOT_OWED;
+      if ((possible[p.passed_order] & ~ahead) != 0)
+        status = OPEN;
+    end
+    return status;
+  endfunction
+
+  function automatic void putack_overtook(int snoop, int putack);
+    record_t s;
+    s = records[record_of[snoop]];
+    fail($sformatf("PutAck to core %0d for line %010h ahead of snoop %0d (%s) made by request %0d, accepted %0d cycles before the notice",
+                   records[record_of[putack]].core, s.line, snoop, describe_snoop(make_snoop(s)), s.origin,
+                   sent_cycle[putack] - sent_cycle[s.origin]));
+  endfunction
+
+  // A snoop that was open at a PutAck and then proves owed came after it, whether or not it has been seen since
+  function automatic void settle_putacks();
+    int status;
+    for (int i = early_snoop.size() - 1; i >= 0; i--) begin
+      status = putack_owes(early_snoop[i], early_putack[i]);
+      if (status == OPEN)
+        continue;
+      if (status == OWED)
+        putack_overtook(early_snoop[i], early_putack[i]);
+      early_snoop.delete(i);
+      early_putack.delete(i);
+    end
+  endfunction
+
   function automatic void check_putack(logic [99:0] data);
     int      core;
     int      id;
     record_t r;
     longint  line;
-    int      earlier[$];
+    int      status;
 
     if (data[56:51] != 0 || data[96:57] != 0 || $countones(data[50:3]) != 1) begin
       fail($sformatf("PutAck with requester, line or several targets: %s", describe_snoop(data)));
@@ -749,20 +795,16 @@ module dir_slice_tb;
     id = putack_queue[core].pop_front();
     r = records[record_of[id]];
     line = longint'(r.line);
-    if (line_snoops.exists(line)) begin
-      earlier = line_snoops[line];
-      foreach (earlier[i]) begin
-        if (earlier[i] > id)
-          continue;
-        if (r.passed_order >= 0 && records[record_of[earlier[i]]].origin == r.passed &&
-            possible[r.passed_order] != 1) begin
-          early_putack[r.passed_order] = line;
-          continue;
+    if (line_snoops.exists(line))
+      foreach (line_snoops[line][i]) begin
+        status = putack_owes(line_snoops[line][i], id);
+        if (status == OWED)
+          putack_overtook(line_snoops[line][i], id);
+        if (status == OPEN) begin
+          early_snoop.push_back(line_snoops[line][i]);
+          early_putack.push_back(id);
         end
-        fail($sformatf("PutAck to core %0d for line %010h ahead of an earlier snoop for the line (%s)", core, r.line,
-                       describe_snoop(make_snoop(records[record_of[earlier[i]]]))));
       end
-    end
     mark_seen(id);
   endfunction
 
@@ -1168,7 +1210,6 @@ module dir_slice_tb;
     if (trace)
       $display("%0d notice: kind %0d core %0d line %010h", cycle + 1, r.op, r.core, r.line);
     if (r.passed_order >= 0) begin
-      decision_request[r.passed_order] = r.passed;
       notice_sent[r.passed_order] = 1'b1;
       for (int world = 1; world < WORLD_LIMIT; world++) begin
         if (!world_request.exists(r.passed_order * WORLD_LIMIT + world))
@@ -1724,11 +1765,8 @@ module dir_slice_tb;
       first_output[id] = -1;
     possible = new[last_order + 1];
     notice_sent = new[last_order + 1];
-    early_putack = new[last_order + 1];
-    foreach (possible[order]) begin
+    foreach (possible[order])
       possible[order] = all_worlds(order);
-      early_putack[order] = -1;
-    end
 
     // Both resets start together, and the core reset is released after the ring's first reset. Outputs are judged only
     // from cycle 9, so that a gate-level run from a random start has seen the reset through its synchronizer.
