@@ -2392,7 +2392,95 @@ def case_putack(seed):
     case.notice(DOWNDONE, 63, line)
     case.request(GETS, 7, line)
     case.sync()
+
+    # PutAcks served while the snoops of earlier requests for their lines wait in the output
+    putacks_behind_queued_snoops(case)
     return case
+
+
+def share_quietly(case, line, cores):
+    """GetS for a line that no other record holds; a victim's snoops would change the traffic that follows."""
+    for rid, response, snoops in fill_sharers(case, line, cores):
+        if snoops or response != (GRANTS, 0, 0, 0):
+            raise ValueError("line %010x must be shared from memory without a victim" % line)
+
+
+def queued_snoops(case, banks, count, start, hold, responses=False):
+    """Holds the snoop credits, and the response credits too if asked, for `hold` cycles and requests `count` GetX in
+    each of `banks`, in turn across them, for lines that one other core shares. Each makes an Inv, which waits in its
+    bank's result queue once the slice has spent its credits. Returns the first GetX."""
+    lines = {bank: lines_in_bank(bank, count, start) for bank in banks}
+    for index, bank in enumerate(banks):
+        for position, line in enumerate(lines[bank]):
+            share_quietly(case, line, [20 + (index * count + position) % 28])
+    case.sync()
+
+    case.hold_credits(responses, True, hold)
+    first = None
+    for position in range(count):
+        for index, bank in enumerate(banks):
+            rid, response, snoops = case.request(GETX, 10 + (index * count + position) % 10, lines[bank][position])
+            if [snoop[0] for _, snoop in snoops] != [INV]:
+                raise ValueError("each queued request must make one Inv")
+            if first is None:
+                first = rid
+    return first
+
+
+def putacks_behind_queued_snoops(case):
+    """The mesh stop holds its snoop credits, and the slice spends the 15 that it holds on the first Inv of other lines.
+    A request then makes a snoop for its line to a core, the core's PutS or PutX for the line is sent once the
+    request's response has come, and the bank serves it while the snoop still waits. The PutAck must not leave before
+    it. In the first part the snoops wait behind results of their own banks, one snoop kind in each bank. In the
+    second each snoop is first in its bank's queue, with results of the other three banks waiting. In the third the
+    PutS follows the GetX by 8 cycles without waiting for its response, so either may be served first, and the
+    responses are held past the snoops. The PutAck can then leave while only the GetX's outputs can tell whether its
+    Inv to the core came from an earlier action."""
+    targets = [lines_in_bank(bank, 1, 72000)[0] for bank in range(BANKS)]
+    share_quietly(case, targets[0], [0, 1])
+    share_quietly(case, targets[1], [3, 4])
+    case.request(GETX, 6, targets[2])
+    case.request(GETX, 8, targets[3])
+    case.sync()
+
+    # Own bank ahead
+    first = queued_snoops(case, range(BANKS), 6, 70000, 400)
+    case.not_before(first, 80)
+    served = [
+        case.request(GETX, 2, targets[0]),
+        case.request(UPGRADE, 4, targets[1]),
+        case.request(GETS, 7, targets[2]),
+        case.request(GETX, 9, targets[3]),
+    ]
+    notices = [(PUTS, 0, INV), (PUTS, 3, INV), (PUTX, 6, FWDGETS), (PUTX, 8, FWDGETX)]
+    for target, (rid, _, snoops), (kind, core, opcode) in zip(targets, served, notices):
+        if [(snoop[0], snoop[1] >> core & 1) for _, snoop in snoops] != [(opcode, 1)]:
+            raise ValueError("the request for line %010x must snoop core %d" % (target, core))
+        case.notice(kind, core, target, [rid])
+    case.answer(served[2][2])
+    case.sync()
+
+    # Other banks ahead
+    for bank in range(BANKS):
+        target = lines_in_bank(bank, 1, 74000 + 1000 * bank)[0]
+        share_quietly(case, target, [bank, bank + 4])
+        first = queued_snoops(case, [other for other in range(BANKS) if other != bank], 7, 80000 + 2000 * bank, 300)
+        case.not_before(first, 80)
+        rid, response, snoops = case.request(GETX, 8, target)
+        case.notice(PUTS, bank, target, [rid])
+        case.sync()
+
+    # Order open
+    target = lines_in_bank(1, 1, 78000)[0]
+    share_quietly(case, target, [40, 41])
+    first = queued_snoops(case, range(BANKS), 6, 90000, 400, responses=True)
+    case.not_before(first, 80)
+    case.request(GETX, 42, target)
+    case.wait(8)
+    case.notice(PUTS, 40, target)
+    case.not_before(first, 120)
+    case.hold_credits(True, False, 200)
+    case.sync()
 
 
 def vector_storm(case, rng):
