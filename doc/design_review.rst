@@ -114,7 +114,8 @@ Second review
      - serious
      - Every PutS and PutX is answered with a PutAck snoop, sent after every earlier snoop for the line. A core has at
        most one Put without its PutAck and does not request that line before it arrives.
-     - message model; ``putack``
+     - message model; ``putack`` (PutS and PutX served while the earlier snoops for their lines wait in the result
+       queues)
    * - DR-15
      - A Recall-type BackInv answered at once by a core whose GetX is granted but not yet complete leaves two owners.
      - serious
