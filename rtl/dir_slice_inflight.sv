@@ -42,6 +42,7 @@ module dir_slice_inflight (
     // ENTRY STATE
     // An entry is held from dispatch until its result queue place pops, so that the snoop can read the line.
     logic [31:0] pipeline;
+    logic [3:0]  pipeline_bank [ENTRIES];  // bank that holds the entry in its pipeline, one-hot
     logic [31:0] busy;
     logic [31:0] hold;
     logic [5:0]  count [ENTRIES];  // notices still awaited
@@ -96,6 +97,7 @@ module dir_slice_inflight (
     logic [31:0] result_here;
     logic [31:0] renamed;  // moves to its victim line at this edge
     logic [3:0]  victim_busy;
+    logic [3:0]  bank_busy;  // the result makes its line busy
     logic [3:0]  victim_probed;  // the probe is for the victim line of this bank's result
     logic [4:0]  wait_entry_next;
     logic        void_next;
@@ -108,6 +110,7 @@ module dir_slice_inflight (
 
     // A victim has the set and bank of its request's line, so the entry gives the place and the result the tag
     for (genvar b = 0; b < 4; b++) begin : g_victim
+        assign bank_busy[b] = result_busy_valid[b] & (result_busy_count[b] != 6'd0);
         assign victim_busy[b] = result_valid[b] & result_victim[b] & result_busy_valid[b];
         assign victim_probed[b] = victim_busy[b] & (result_victim_tag[b] == probe_key[39:10])
             & ((result_hit[b] & place_match) != 32'd0);
@@ -181,22 +184,24 @@ module dir_slice_inflight (
         assign renamed[e] = pipeline[e] & ((hit_bank & victim_busy) != 4'd0);
         assign release_here = (pop_hit[0][e] | pop_hit[1][e] | pop_hit[2][e] | pop_hit[3][e]);
 
-        // One bank at most reports an entry, so its fields are picked by AND-OR
+        // Only the bank whose pipeline holds the entry can report it, so the registered bank bit picks the
+        // fields. Selects straight from flip-flops keep the decode of result_entry out of every data bit.
         always_comb begin
             busy_here = 1'b0;
             count_here = 6'd0;
             victim_here = 1'b0;
             victim_tag = 30'd0;
             for (int b = 0; b < 4; b++) begin
-                busy_here = busy_here | (hit_bank[b] & result_busy_valid[b] & (result_busy_count[b] != 6'd0));
-                count_here = count_here | ({6{hit_bank[b]}} & result_busy_count[b]);
-                victim_here = victim_here | (hit_bank[b] & result_victim[b]);
-                victim_tag = victim_tag | ({30{hit_bank[b]}} & result_victim_tag[b]);
+                busy_here = busy_here | (pipeline_bank[e][b] & bank_busy[b]);
+                count_here = count_here | ({6{pipeline_bank[e][b]}} & result_busy_count[b]);
+                victim_here = victim_here | (pipeline_bank[e][b] & result_victim[b]);
+                victim_tag = victim_tag | ({30{pipeline_bank[e][b]}} & result_victim_tag[b]);
             end
         end
 
         // Key storage; the tag is rewritten with the victim's when a replacement makes the victim busy. A free
-        // entry has no result, so the free bit picks the data and the table check reaches only the gate.
+        // entry has no hold and no pipeline bank, so the five sources are simply ORed and the table check
+        // reaches only the gate. An OR of one-hot terms maps to about half the cells of a two-way select.
         dir_clock_gate u_tag_gate (
             .clk         (clk),
             .enable      (allocate_here | (result_here[e] & victim_here)),
@@ -212,7 +217,7 @@ module dir_slice_inflight (
         );
 
         always_ff @(posedge tag_clk) begin
-            tag <= free_first[e] ? allocate_key[39:10] : victim_tag;
+            tag <= victim_tag | ({30{~hold[e]}} & allocate_key[39:10]);
         end
 
         always_ff @(posedge place_clk) begin
@@ -225,13 +230,18 @@ module dir_slice_inflight (
         // A free entry has no result, release or notice, so an allocation needs no priority over them.
         always_ff @(posedge clk) begin
             if (rst) begin
-                pipeline[e] <= 1'b0;
+                pipeline_bank[e] <= 4'd0;
                 hold[e] <= 1'b0;
             end else begin
-                pipeline[e] <= allocate_here | (pipeline[e] & ~result_here[e]);
+                for (int b = 0; b < 4; b++) begin
+                    pipeline_bank[e][b] <= (allocate_here & (allocate_key[1:0] == 2'(b)))
+                        | (pipeline_bank[e][b] & ~result_here[e]);
+                end
                 hold[e] <= allocate_here | (hold[e] & ~release_here);
             end
         end
+
+        assign pipeline[e] = (pipeline_bank[e] != 4'd0);
 
         // A result and a notice never meet in one entry, since one needs it in the pipeline and the other busy
         assign busy_result[e] = result_here[e] ? busy_here : busy[e];
