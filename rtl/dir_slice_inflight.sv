@@ -45,7 +45,7 @@ module dir_slice_inflight (
     logic [3:0]  pipeline_bank [ENTRIES];  // bank that holds the entry in its pipeline, one-hot
     logic [31:0] busy;
     logic [31:0] hold;
-    logic [5:0]  count [ENTRIES];  // notices still awaited
+    logic [31:0][5:0] count;  // notices still awaited
 
     // FREE ENTRY
     logic [31:0] free;
@@ -175,6 +175,7 @@ module dir_slice_inflight (
         logic        release_here;
         logic        tag_clk;
         logic        place_clk;
+        logic        count_clk;
         logic [29:0] tag;
         logic [9:0]  place;
 
@@ -254,14 +255,17 @@ module dir_slice_inflight (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (rst) begin
-                count[e] <= 6'd0;
-            end else if (result_here[e]) begin
-                count[e] <= count_here;
-            end else if (notice_first[e]) begin
-                count[e] <= count[e] - 6'd1;
-            end
+        // The count is read only while the entry is busy, so it has no reset. A busy entry is out of the
+        // pipeline, so the busy bit and the bank bits select the data as one OR.
+        dir_clock_gate u_count_gate (
+            .clk         (clk),
+            .enable      (result_here[e] | notice_first[e]),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk) begin
+            count[e] <= count_here | ({6{busy[e]}} & (count[e] - 6'd1));
         end
     end
 
