@@ -156,14 +156,16 @@ module dir_slice_output (
     // SNOOP LINE
     // The granted bank's table entry gives the line, read by AND-OR through the bank's one-hot select. A
     // victim result that goes out from the bank's pins has not yet rewritten its entry, so its tag comes from
-    // the pins.
+    // the pins. The entries of a bank hold lines of that bank only, so the bank bits come from the grant.
     logic [2:0]  pick_op;
     logic [47:0] pick_targets;
     logic [5:0]  pick_requester;
     logic [31:0] pick_select;
     logic        pick_victim;
     logic [29:0] pick_victim_tag;
-    logic [39:0] pick_key;
+    logic [31:0] tag_select;
+    logic [1:0]  pick_bank;
+    logic [7:0]  pick_set;
     logic [29:0] snoop_tag;
     logic [39:0] snoop_line;
 
@@ -180,19 +182,23 @@ module dir_slice_output (
             pick_requester = pick_requester | ({6{snoop_grant[b]}} & bank_snoop_requester[b]);
             pick_select = pick_select | ({32{snoop_grant[b]}} & bank_snoop_select[b]);
             pick_victim = pick_victim | (snoop_grant[b] & bank_snoop_victim[b]);
-            pick_victim_tag = pick_victim_tag | ({30{snoop_grant[b]}} & bank_victim_tag[b]);
+            pick_victim_tag = pick_victim_tag | ({30{snoop_grant[b] & bank_snoop_victim[b]}} & bank_victim_tag[b]);
         end
     end
+
+    assign tag_select = pick_victim ? 32'd0 : pick_select;
+    assign pick_bank = {snoop_grant[3] | snoop_grant[2], snoop_grant[3] | snoop_grant[1]};
 
     always_comb begin
-        pick_key = 40'd0;
+        pick_set = 8'd0;
+        snoop_tag = pick_victim_tag;
         for (int e = 0; e < 32; e++) begin
-            pick_key = pick_key | ({40{pick_select[e]}} & entry_key[e]);
+            pick_set = pick_set | ({8{pick_select[e]}} & entry_key[e][9:2]);
+            snoop_tag = snoop_tag | ({30{tag_select[e]}} & entry_key[e][39:10]);
         end
     end
 
-    assign snoop_tag = pick_victim ? pick_victim_tag : pick_key[39:10];
-    assign snoop_line = {snoop_tag, pick_key[9:2] ^ snoop_tag[9:2], pick_key[1:0] ^ snoop_tag[1:0]};
+    assign snoop_line = {snoop_tag, pick_set ^ snoop_tag[9:2], pick_bank ^ snoop_tag[1:0]};
 
     // Every picked field is zero without its grant, so the two sources are simply ORed
     logic [99:0] putack_message;
