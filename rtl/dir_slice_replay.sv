@@ -57,11 +57,11 @@ module dir_slice_replay (
     } replay_t;
 
     replay_t     entry [DEPTH];
-    logic [4:0]  wait_entry [DEPTH];
+    logic [3:0][4:0] wait_entry;
     logic [3:0]  waiting;
     logic [3:0]  valid;
-    logic [1:0]  head;
-    logic [1:0]  tail;
+    logic [3:0]  head;  // one-hot
+    logic [3:0]  tail;  // one-hot
 
     assign full = (valid == 4'hf);
 
@@ -77,17 +77,27 @@ module dir_slice_replay (
     endfunction
 
     // HEAD
-    assign head_ready = valid[head] & ~waiting[head];
-    assign head_opcode = entry[head].opcode;
-    assign head_core = entry[head].core;
-    assign head_transaction = entry[head].transaction;
-    assign head_key = entry[head].key;
+    // Read by AND-OR through the one-hot head pointer
+    replay_t head_entry;
+
+    always_comb begin
+        head_entry = '0;
+        for (int i = 0; i < DEPTH; i++) begin
+            head_entry = head_entry | ({$bits(replay_t){head[i]}} & entry[i]);
+        end
+    end
+
+    assign head_ready = ((head & valid & ~waiting) != 4'd0);
+    assign head_opcode = head_entry.opcode;
+    assign head_core = head_entry.core;
+    assign head_transaction = head_entry.transaction;
+    assign head_key = head_entry.key;
 
     // LINE CHECK
     logic [3:0] queued;
 
     for (genvar i = 0; i < DEPTH; i++) begin : g_check
-        assign queued[i] = valid[i] & (entry[i].key == probe_key) & ~(pop & (head == 2'(i)));
+        assign queued[i] = valid[i] & (entry[i].key == probe_key) & ~(pop & head[i]);
     end
 
     assign probe_queued = (queued != 4'd0);
@@ -95,18 +105,21 @@ module dir_slice_replay (
     // QUEUE UPDATE
     // The places are used in a ring. Only one of push, pop and rewait happens in a cycle, because one request
     // is decided a cycle.
+    logic push_released;  // the pushed request's line leaves the pipeline at this edge
+
+    assign push_released = released(push_entry);
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic       here;
         logic       leave;
         logic       recheck;
         logic       gated_clk;
-        logic [4:0] next_entry;
-        logic       next_waiting;
+        logic       wait_clk;
         replay_t    stored;
 
-        assign here = push & (tail == 2'(i));
-        assign leave = pop & (head == 2'(i));
-        assign recheck = rewait & (head == 2'(i));
+        assign here = push & tail[i];
+        assign leave = pop & head[i];
+        assign recheck = rewait & head[i];
 
         dir_clock_gate u_gate (
             .clk         (clk),
@@ -121,17 +134,28 @@ module dir_slice_replay (
 
         assign entry[i] = stored;
 
-        assign next_entry = (here | recheck) ? push_entry : wait_entry[i];
-        assign next_waiting = (here | recheck) ? push_waiting : waiting[i];
+        // The table entry is read only while the place waits, so it has no reset
+        dir_clock_gate u_wait_gate (
+            .clk         (clk),
+            .enable      (here | recheck),
+            .test_enable (scan_en),
+            .gated_clk   (wait_clk)
+        );
+
+        always_ff @(posedge wait_clk) begin
+            wait_entry[i] <= push_entry;
+        end
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                wait_entry[i] <= 5'd0;
                 waiting[i] <= 1'b0;
                 valid[i] <= 1'b0;
             end else begin
-                wait_entry[i] <= next_entry;
-                waiting[i] <= next_waiting & ~released(next_entry);
+                if (here | recheck) begin
+                    waiting[i] <= push_waiting & ~push_released;
+                end else begin
+                    waiting[i] <= waiting[i] & ~released(wait_entry[i]);
+                end
                 valid[i] <= here | (valid[i] & ~leave);
             end
         end
@@ -139,11 +163,15 @@ module dir_slice_replay (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            head <= 2'd0;
-            tail <= 2'd0;
+            head <= 4'b0001;
+            tail <= 4'b0001;
         end else begin
-            head <= head + {1'b0, pop};
-            tail <= tail + {1'b0, push};
+            if (pop) begin
+                head <= {head[2:0], head[3]};
+            end
+            if (push) begin
+                tail <= {tail[2:0], tail[3]};
+            end
         end
     end
 
