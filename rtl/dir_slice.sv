@@ -695,6 +695,7 @@ module dir_slice (
     dir_slice_output u_output (
         .clk                (core_clk),
         .rst                (core_rst),
+        .scan_en            (scan_en),
         .link_up            (link_up),
         .resp_credit        (resp_credit),
         .snoop_credit       (snoop_credit),

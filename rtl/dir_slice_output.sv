@@ -2,6 +2,7 @@
 module dir_slice_output (
     input  logic            clk,
     input  logic            rst,
+    input  logic            scan_en,
     input  logic            link_up,
 
     input  logic            resp_credit,
@@ -72,34 +73,59 @@ module dir_slice_output (
     end
 
     // RETRY QUEUE
-    logic [14:0] retry_entry [4];  // {transaction, core}
-    logic [2:0]  retry_count;
-    logic [1:0]  retry_head;
-    logic [1:0]  retry_tail;
-    logic        retry_pop;
-    logic [31:0] retry_message;
+    // The head and tail are one-hot rings, so the head is read by AND-OR
+    logic [3:0][14:0] retry_entry;  // {transaction, core}
+    logic [2:0]       retry_count;
+    logic [3:0]       retry_head;
+    logic [3:0]       retry_tail;
+    logic             retry_pop;
+    logic [14:0]      retry_first;
+    logic [31:0]      retry_message;
 
     assign retry_space = (retry_count != 3'd4);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             retry_count <= 3'd0;
-            retry_head <= 2'd0;
-            retry_tail <= 2'd0;
+            retry_head <= 4'b0001;
+            retry_tail <= 4'b0001;
         end else begin
             retry_count <= retry_count + {2'd0, retry_push} - {2'd0, retry_pop};
-            retry_head <= retry_head + {1'b0, retry_pop};
-            retry_tail <= retry_tail + {1'b0, retry_push};
+            if (retry_pop) begin
+                retry_head <= {retry_head[2:0], retry_head[3]};
+            end
+            if (retry_push) begin
+                retry_tail <= {retry_tail[2:0], retry_tail[3]};
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (retry_push) begin
-            retry_entry[retry_tail] <= {retry_transaction, retry_core};
+    for (genvar i = 0; i < 4; i++) begin : g_retry
+        logic        gated_clk;
+        logic [14:0] stored;
+
+        dir_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (retry_push & retry_tail[i]),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            stored <= {retry_transaction, retry_core};
+        end
+
+        assign retry_entry[i] = stored;
+    end
+
+    always_comb begin
+        retry_first = 15'd0;
+        for (int i = 0; i < 4; i++) begin
+            retry_first = retry_first | ({15{retry_head[i]}} & retry_entry[i]);
         end
     end
 
-    assign retry_message = {14'd0, retry_entry[retry_head], 3'd3};
+    assign retry_message = {14'd0, retry_first, 3'd3};
 
     // RESPONSE ARBITER
     logic [4:0]  resp_request;
