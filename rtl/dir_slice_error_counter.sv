@@ -13,9 +13,10 @@ module dir_slice_error_counter (
     logic [15:0] count_next;
     logic [8:0]  carry_next;
 
-    // Errors beyond one a cycle wait in the carry, which saturates far above any real error rate
+    // Errors beyond one a cycle wait in the carry, which saturates far above any real error rate. The step is
+    // taken from the carry and the input rather than from their sum, which keeps it off the adder.
     assign total = {1'b0, carry} + {3'd0, found};
-    assign step = (total != 9'd0);
+    assign step = (carry != 8'd0) | (found != 6'd0);
     assign count_next = count + {15'd0, step};
     assign carry_next = total - {8'd0, step};
 
@@ -26,7 +27,7 @@ module dir_slice_error_counter (
             gray <= 16'd0;
         end else begin
             count <= count_next;
-            carry <= carry_next[8] ? 8'hff : carry_next[7:0];
+            carry <= carry_next[7:0] | {8{carry_next[8]}};
             gray <= count_next ^ {1'b0, count_next[15:1]};
         end
     end
