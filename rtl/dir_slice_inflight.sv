@@ -43,6 +43,7 @@ module dir_slice_inflight (
     // An entry is held from dispatch until its result queue place pops, so that the snoop can read the line.
     logic [31:0] pipeline;
     logic [3:0]  pipeline_bank [ENTRIES];  // bank that holds the entry in its pipeline, one-hot
+    logic [3:0]  pipeline_bank_n [ENTRIES];  // stored inverted
     logic [31:0] busy;
     logic [31:0] hold;
     logic [31:0][5:0] count;  // notices still awaited
@@ -231,17 +232,20 @@ module dir_slice_inflight (
         // A free entry has no result, release or notice, so an allocation needs no priority over them.
         always_ff @(posedge clk) begin
             if (rst) begin
-                pipeline_bank[e] <= 4'd0;
+                pipeline_bank_n[e] <= 4'hf;
                 hold[e] <= 1'b0;
             end else begin
                 for (int b = 0; b < 4; b++) begin
-                    pipeline_bank[e][b] <= (allocate_here & (allocate_key[1:0] == 2'(b)))
-                        | (pipeline_bank[e][b] & ~result_here[e]);
+                    pipeline_bank_n[e][b] <= ~((allocate_here & (allocate_key[1:0] == 2'(b)))
+                        | (pipeline_bank[e][b] & ~result_here[e]));
                 end
                 hold[e] <= allocate_here | (hold[e] & ~release_here);
             end
         end
 
+        // The bank bits are kept inverted, so that the selects above take the flip-flops' inverted outputs
+        // without an inverter each.
+        assign pipeline_bank[e] = ~pipeline_bank_n[e];
         assign pipeline[e] = (pipeline_bank[e] != 4'd0);
 
         // A result and a notice never meet in one entry, since one needs it in the pipeline and the other busy
