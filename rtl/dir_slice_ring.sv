@@ -107,18 +107,19 @@ module dir_slice_ring (
     // READ VALUE
     // A core reset clears every Gray bit at once, and the bits' synchronizers can resolve a cycle apart. The bits
     // wait one more cycle, so that the synchronized reset always comes first, and the counters read 0 while it is
-    // seen.
+    // seen. The delayed bits are stored inverted, so that each takes its synchronizer's inverted output without
+    // an inverter, and the parity below absorbs the inversion.
     logic [31:0]      read_value;
-    logic [3:0][15:0] error_held;
+    logic [3:0][15:0] error_held_n;
     logic [3:0][15:0] error_count;
 
     always_ff @(posedge ring_clk) begin
-        error_held <= error_seen;
+        error_held_n <= ~error_seen;
     end
 
     for (genvar n = 0; n < 4; n++) begin : g_gray
         for (genvar i = 0; i < 16; i++) begin : g_bit
-            assign error_count[n][i] = ~core_rst_seen & (^error_held[n][15:i]);
+            assign error_count[n][i] = ~core_rst_seen & (^(~error_held_n[n][15:i]));
         end
     end
 
