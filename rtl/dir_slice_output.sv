@@ -2,6 +2,7 @@
 module dir_slice_output (
     input  logic            clk,
     input  logic            rst,
+    input  logic            scan_en,
     input  logic            link_up,
 
     input  logic            resp_credit,
@@ -72,34 +73,59 @@ module dir_slice_output (
     end
 
     // RETRY QUEUE
-    logic [14:0] retry_entry [4];  // {transaction, core}
-    logic [2:0]  retry_count;
-    logic [1:0]  retry_head;
-    logic [1:0]  retry_tail;
-    logic        retry_pop;
-    logic [31:0] retry_message;
+    // The head and tail are one-hot rings, so the head is read by AND-OR
+    logic [3:0][14:0] retry_entry;  // {transaction, core}
+    logic [2:0]       retry_count;
+    logic [3:0]       retry_head;
+    logic [3:0]       retry_tail;
+    logic             retry_pop;
+    logic [14:0]      retry_first;
+    logic [31:0]      retry_message;
 
     assign retry_space = (retry_count != 3'd4);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             retry_count <= 3'd0;
-            retry_head <= 2'd0;
-            retry_tail <= 2'd0;
+            retry_head <= 4'b0001;
+            retry_tail <= 4'b0001;
         end else begin
             retry_count <= retry_count + {2'd0, retry_push} - {2'd0, retry_pop};
-            retry_head <= retry_head + {1'b0, retry_pop};
-            retry_tail <= retry_tail + {1'b0, retry_push};
+            if (retry_pop) begin
+                retry_head <= {retry_head[2:0], retry_head[3]};
+            end
+            if (retry_push) begin
+                retry_tail <= {retry_tail[2:0], retry_tail[3]};
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (retry_push) begin
-            retry_entry[retry_tail] <= {retry_transaction, retry_core};
+    for (genvar i = 0; i < 4; i++) begin : g_retry
+        logic        gated_clk;
+        logic [14:0] stored;
+
+        dir_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (retry_push & retry_tail[i]),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            stored <= {retry_transaction, retry_core};
+        end
+
+        assign retry_entry[i] = stored;
+    end
+
+    always_comb begin
+        retry_first = 15'd0;
+        for (int i = 0; i < 4; i++) begin
+            retry_first = retry_first | ({15{retry_head[i]}} & retry_entry[i]);
         end
     end
 
-    assign retry_message = {14'd0, retry_entry[retry_head], 3'd3};
+    assign retry_message = {14'd0, retry_first, 3'd3};
 
     // RESPONSE ARBITER
     logic [4:0]  resp_request;
@@ -156,14 +182,16 @@ module dir_slice_output (
     // SNOOP LINE
     // The granted bank's table entry gives the line, read by AND-OR through the bank's one-hot select. A
     // victim result that goes out from the bank's pins has not yet rewritten its entry, so its tag comes from
-    // the pins.
+    // the pins. The entries of a bank hold lines of that bank only, so the bank bits come from the grant.
     logic [2:0]  pick_op;
     logic [47:0] pick_targets;
     logic [5:0]  pick_requester;
     logic [31:0] pick_select;
     logic        pick_victim;
     logic [29:0] pick_victim_tag;
-    logic [39:0] pick_key;
+    logic [31:0] tag_select;
+    logic [1:0]  pick_bank;
+    logic [7:0]  pick_set;
     logic [29:0] snoop_tag;
     logic [39:0] snoop_line;
 
@@ -180,19 +208,23 @@ module dir_slice_output (
             pick_requester = pick_requester | ({6{snoop_grant[b]}} & bank_snoop_requester[b]);
             pick_select = pick_select | ({32{snoop_grant[b]}} & bank_snoop_select[b]);
             pick_victim = pick_victim | (snoop_grant[b] & bank_snoop_victim[b]);
-            pick_victim_tag = pick_victim_tag | ({30{snoop_grant[b]}} & bank_victim_tag[b]);
+            pick_victim_tag = pick_victim_tag | ({30{snoop_grant[b] & bank_snoop_victim[b]}} & bank_victim_tag[b]);
         end
     end
+
+    assign tag_select = pick_victim ? 32'd0 : pick_select;
+    assign pick_bank = {snoop_grant[3] | snoop_grant[2], snoop_grant[3] | snoop_grant[1]};
 
     always_comb begin
-        pick_key = 40'd0;
+        pick_set = 8'd0;
+        snoop_tag = pick_victim_tag;
         for (int e = 0; e < 32; e++) begin
-            pick_key = pick_key | ({40{pick_select[e]}} & entry_key[e]);
+            pick_set = pick_set | ({8{pick_select[e]}} & entry_key[e][9:2]);
+            snoop_tag = snoop_tag | ({30{tag_select[e]}} & entry_key[e][39:10]);
         end
     end
 
-    assign snoop_tag = pick_victim ? pick_victim_tag : pick_key[39:10];
-    assign snoop_line = {snoop_tag, pick_key[9:2] ^ snoop_tag[9:2], pick_key[1:0] ^ snoop_tag[1:0]};
+    assign snoop_line = {snoop_tag, pick_set ^ snoop_tag[9:2], pick_bank ^ snoop_tag[1:0]};
 
     // Every picked field is zero without its grant, so the two sources are simply ORed
     logic [99:0] putack_message;
