@@ -2063,6 +2063,7 @@ def case_replacement(seed):
     traffic(case, agents, 1500, notice_rate=0.4)
     agents.drain()
     case.sync()
+    full_write_queue(case)
     return case
 
 
@@ -2087,6 +2088,53 @@ def write_queues(case):
         for way, line in enumerate(lines):
             case.request(GETX, 30 + way, line)
     case.sync()
+
+
+def full_write_queue(case):
+    """A write queue that is full of words of other sets cannot drain while another queue's head carries an injection,
+    which drains alone. An armed injection goes into a miss that allocates way 0 of an empty set, and six to nine
+    lookups one a cycle behind it allocate way 6 (SRAM 3) in sets of their own. The next lookup is a miss that writes
+    SRAM 0 alone, and misses in empty sets follow. A second round fills SRAM 1 with way 2 instead, and its next lookup
+    allocates way 7 into the last invalid way of its set, which clears the other used bits and so rewrites all four
+    words. No lookup may lose a queued word, which the GetX that follow read back, and the miss at the end of the second
+    round must replace way 0, whose used bit was cleared."""
+    bank = 0
+    for clearing in (False, True):
+        full = 1 if clearing else 3
+        for writers in range(6, 10):
+            empty = [index for index in range(SETS)
+                     if all(entry.state == "I" for entry in case.model.banks[bank][index])]
+            if len(empty) < writers + 7:
+                raise ValueError("too few empty sets in bank %d" % bank)
+            sets = [lines_in(bank, index, WAYS + 1, start=62000) for index in empty[:writers + 7]]
+            queued, injected, crowded, followers = sets[:writers], sets[writers], sets[writers + 1], sets[writers + 2:]
+            for group in queued:
+                for way, line in enumerate(group[:2 * full]):
+                    case.request(GETS, way, line)
+            if clearing:
+                for way, line in enumerate(crowded[:WAYS - 1]):
+                    case.request(GETS, way, line)
+            case.sync()
+
+            case.ring_write(REG_INJECT, 1 | bank << 3)
+            case.ring_poll(REG_STATUS, 3, 3)
+            case.wait(100)
+            burst = [injected[0]] + [group[2 * full] for group in queued]
+            burst += [crowded[WAYS - 1] if clearing else crowded[0]] + [group[0] for group in followers]
+            for line in burst:
+                case.request(GETS, 20, line)
+            case.sync()
+            case.ring_poll(REG_STATUS, 1, 3)
+
+            for line in burst:
+                case.request(GETX, 30, line)
+            case.sync()
+            if clearing:
+                rid, response, snoops = case.request(GETS, 31, crowded[WAYS])
+                case.sync()
+                case.answer(snoops)
+                case.sync()
+    case.counters()
 
 
 def victim_release(case):
