@@ -789,8 +789,38 @@ outlines.
      - 
      - 
      - 
+   * - r27
+     - ``dir_bank`` and ``dir_overflow``, r26's layouts, sign-off runs of commit eae64cd
+     - sign-off runs with ``--record``: SIGNOFF PASS, 27 checks passed each
+     - +2.7 and +35.9 (sign-off)
+     - 0
+     - +3.2 and +9.7 (sign-off)
+     - 
+     - 0 (sign-off)
+     - 44,516 and 16,631 (synthesis)
+     - 7,792.4 and 2,599.8 (sign-off)
+   * - r27a
+     - ``dir_slice`` trial, 549.936 x 269.19 um, RTL of commit 7a7dfe5 on r26's partition views, 8 threads
+     - first ECO round
+     - -2.75 (flow, final report)
+     - -4.0
+     - +4.1 (flow, final report)
+     - 0
+     - 0 (router)
+     - 38,477 (synthesis)
+     - 
+   * - r27
+     - ``dir_slice``, 549.936 x 269.19 um, RTL of commit eae64cd on r26's partitions, 8 threads
+     - detailed route (ECO rounds running)
+     - -10.8 (flow, global route)
+     - -18.8
+     - +9.7 (flow, global route)
+     - 0
+     - 0 (router)
+     - 30,564 (synthesis)
+     - 
 
-Runs r01 to r05 and r07 to r26 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r27 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -21,12 +21,12 @@ every later slice run uses), or r22 and r22d (`runs/r22_fitted_lane_balance.rst`
 from synthesis on the partitions of r20a, its two repair rounds and the last ECO round of commit 54b0ab0, judged by
 full sign-off runs and the own checks). Both partitions are signed off, again in r20a with the same figures.
 
-Unless they name run r25 or r26, these layout figures are of the RTL of commit 4f93053. The RTL has changed since at
-every level (Status). Of the current RTL's layout both partitions are signed off (run r26,
-`runs/r26_wider_bank.rst`), and the slice has not been laid out on it, so the design at this commit is not signed
-off. The rows marked HEAD come from the function checks (`make function`) of
-commit 26a125f, whose RTL and testbench are those of this commit, and from the protocol models in `make model` of
-commit 8941936.
+Unless they name run r25, r26 or r27, these layout figures are of the RTL of commit 4f93053. The RTL has changed since
+at every level (Status). Of the current RTL's layout both partitions are signed off (the layouts of run r26,
+`runs/r26_wider_bank.rst`, with sign-off runs of commit eae64cd in run r27, `runs/r27_full_buffer_and_cell_bar.rst`),
+and the slice's layout (r27) has not reached sign-off, so the design at this commit is not signed off. The rows
+marked HEAD come from those sign-off runs and the slice's function checks of commit eae64cd, whose RTL and testbench
+are those of this commit, and from the protocol models in `make model` of commit 8941936.
 
 For every path that starts or ends at an SRAM, the setup figures at SS and the hold figures at FF of every level, and the
 sign-off of every level that rests on them, are estimates. The kit's SRAM models (`fakeram_256x128`, `fakeram_256x64`)
@@ -35,8 +35,8 @@ and late, at both corners.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); bank of the current RTL +2.7 ps (r26), overflow of the current RTL +35.9 ps (r25, r26); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
-| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); bank of the current RTL +3.2 ps (r26), overflow of the current RTL +9.7 ps (r25, r26); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
+| Setup at SS | 1.25 ns, with extracted parasitics | bank +2.4 ps (r16b, r20a), overflow +92.9 ps (r16a, r20a); bank of the current RTL +2.7 ps (r26, r27), overflow of the current RTL +35.9 ps (r25, r26, r27); slice +2.15 ps at sign-off in func and shift (r22d), flat -1.9 ps at 1 endpoint (`u_bank0/result_valid` to `u_output.snoop_data[66]`, r22d, not met) | sign-off, `make flat-timing` |
+| Hold at FF | 8 ps uncertainty | bank +2.5 ps (r16b, r20a), overflow +8.4 ps (r16a, r20a); bank of the current RTL +3.2 ps (r26, r27), overflow of the current RTL +9.7 ps (r25, r26, r27); slice +6.01 ps at sign-off in func and shift (r22d), flat +2.5 ps (r22d) | sign-off, `make flat-timing` |
 | Ring clock, asynchronous | 10 ns, 5 ns port delays | constrained, crossings pass at every level | r13 sign-off |
 | Throughput | at least 0.99 requests a cycle | 0.9998 on full sets with replacements and shared vectors, replacement window 1.0, vector window 0.9988 on vector-heavy traffic with each request's bank drawn at random, after 12,000 cycles of warm-up (HEAD) | testbench, workload run |
 | Uncontended latency | 9 cycles, 13 with a vector | 9 and 13 (HEAD) | testbench, latency run |
@@ -56,15 +56,16 @@ and late, at both corners.
 | DRC and LVS | no class of error beyond a stock block's | 0 violations and LVS pass at every level (r13); the slice passes drc and lvs (r19a, r20a, r21b, r22b, r22d) | sign-off |
 | Scan | every chain shifts | all 22 chains of the slice and 4 of each partition, flat, on the levels of r22d | `make scan-sim` |
 | Reset | no control output unknown after reset | 0 unknown bits in 800 samples, gate level, on the netlists of r22d | `make reset-sim`, r22d |
-| Size | about 120,000 cells | the slice's own 38,477 cells, buffers and ties aside, against its bar of 33,000 (synthesis of commit 33e617e's RTL, not met); 32,030 in r22d, 184,657 over all levels in r13 | `signoff run --only size` |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | bench and coverage pass at every level; mutants pass for the slice (28 of 30, 16 of 20) and the overflow partition, and the bank's bench catches 25 of 30, one short (HEAD, Open) | `make function` |
+| Size | about 120,000 cells | the slice's own 30,564 cells, buffers and ties aside, against its bar of 33,000 (synthesis of commit eae64cd, r27; 38,477 at commit 7a7dfe5); 32,030 in r22d, 184,657 over all levels in r13 | `signoff run --only size` |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | bench, coverage and mutants pass at every level (HEAD): bank 26 of 30 and 20 of 20 mutants, overflow 29 of 30 and 20 of 20 (r27 sign-off runs), slice 27 of 30 and 16 of 20 (function checks of commit eae64cd); coverage of lines 99.9% and of branches 99.5% at the slice | `signoff run`, `make function` |
 | Protocol models | no error, under 5 minutes each | message 118 s (3,725,347 states), pipeline 184 s (2,550,434 states, with the waiting places, the result order and the vector port's send rule), both on 4 threads, no error (HEAD) | `make model` |
 
 ## Status
 
 Figures below come from the runs that they name: the slice's sign-off figures from the run of commit e5b3684 on
-r22d's results, the testbench's figures of the current RTL from the function checks of the request path mends
-(HEAD), and the partitions' sign-off figures from the runs with `--record` of commit 4688306 on r26's results.
+r22d's results, the testbench's figures of the current RTL from the partitions' sign-off runs and the slice's
+function checks of commit eae64cd (HEAD), and the partitions' sign-off figures from the runs with `--record` of
+commit eae64cd on r26's layouts (run r27).
 
 The design at this commit is not signed off. Its RTL differs from the signed-off layout's (commit 4f93053) at every
 level:
@@ -78,35 +79,45 @@ level:
 - the slice's shift mode times `scan_en`, and a core that used the data of a GetS once sends PutS for the line;
 - the top's request buffer has 8 places read in any order, and any stored request whose bank has room may be decided,
   oldest first, so a request that waits for its bank no longer stops the requests for the other banks. A request
-  whose line is in a bank pipeline when it arrives is held in the buffer until that result, and is then decided once.
+  whose line is in a bank pipeline when it arrives is held in the buffer until that result, and is then decided once;
+- while the in-flight table has no free entry and all eight places of the request buffer hold requests, a request
+  that would wait for an entry or a replay queue place is answered Retry for want of room, so the buffer never stays
+  full of waiting requests (DR-42);
+- the four banks share two PutAck epochs, and the partitions' error reports are summed into a register ahead of the
+  error counters.
 
-A request refused for want of an in-flight table entry or a replay queue place waits in its place, marked, while the
-requests behind it are decided, and a request for a busy line may pass marked requests of its set to be answered
-Retry. A PutS or PutX leaves its bank's last credit to the request picked for that bank.
+A request refused for want of an in-flight table entry or a replay queue place otherwise waits in its place, marked,
+while the requests behind it are decided, and a request for a busy line may pass marked requests of its set to be
+answered Retry. A PutS or PutX leaves its bank's last credit to the request picked for that bank.
 
 The workload run meets the throughput goal in each held window (HEAD): 0.9988 requests a cycle in the vector window,
 whose traffic draws each request's bank at random and is measured after 12,000 cycles of warm-up, 0.9998 on full sets
 with replacements and shared vectors, and 1.0 in the replacement window. The vector window read 0.9962 on the RTL of
 commit 6eaec2d, and fails on that of commit 31e8139 (0.9858), whose request buffer decides a request that meets its
-line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The changed plan was reviewed again
-(`doc/design_review.rst`, DR-26 to DR-31). The request buffer's change (DR-32, DR-33) was reviewed against the
-requirements and the plan of commit 9653e59 (DR-34 to DR-41), and its deadlock and bank-room faults are mended. A
-further case of the deadlock, with a full request buffer, is open (DR-42, Open).
+line in a bank pipeline twice, and on that of commit 3b4aeb5 (0.9732). The `buffer_full` run, eight GetX that need an
+entry ahead of the owner's Upgrades while every entry is a busy line, stops at its watchdog on the RTL of commit
+7a7dfe5 and passes at HEAD. The changed plan was reviewed again each time (`doc/design_review.rst`): DR-26 to DR-31,
+the request buffer's change (DR-34 to DR-41), the mend of DR-42 (DR-43 to DR-47: no deadlock or order fault found,
+DR-44 and DR-46 open as costs) and the shared PutAck epochs (DR-48 to DR-50, faults of the plan's wording).
 
-The current layout is run r26 (`runs/r26_wider_bank.rst`), from the floorplan of commit ebc45f9: the bank is
-116.208 um wide, for 53.07% of starting utilization, and the slice 549.936 x 269.19 um.
+The top's own cells are 30,564, buffers and ties aside, within the bar of 33,000 (synthesis of commit eae64cd, run
+r27; 38,477 at commit 7a7dfe5). The result queue places are read through one-hot pointer copies held in flip-flops
+and store no snoop requester, the banks share their PutAck epochs, and the in-flight table writes a victim tag as an
+OR of its five sources. Every bench figure is the same as before.
 
-- The overflow partition's RTL is that of r25. Its ECO stage ran again for the far-sink mend of the ECO script and
-  gave r25's figures to the last digit. Sign-off with `--record` (commit 4688306) gives SIGNOFF PASS with 27 checks
-  passed, setup +35.9 ps and hold +9.7 ps, drc and lvs included, and `runs/signoff.csv` holds its figures.
-- The bank is routed with 0 violations (353,098 um, 2 h 00 min). On its extracted wires setup reads +20.6 ps and
-  hold +3.0 ps. Its ECO stage (commit 4688306) added 5 slew and 741 hold buffers and routed every net again to 0
-  violations, and the flow's final report then reads setup +2.7 ps. Sign-off with `--record` gives SIGNOFF PASS with
-  27 checks passed, setup +2.7 ps and hold +3.2 ps, drc and lvs included, 7,792.4 um2 of cells and 44,516 cells from
-  synthesis, and `runs/signoff.csv` holds its figures. Its bench figures are those of that commit's testbench.
-- The slice has not been laid out on the current RTL. Two trials on the RTL of commits 31e8139 and 6eaec2d were
-  placed and given their tree on the wider floorplan, and the second was routed globally with no overflow, setup
-  -30.2 ps and hold +9.6 ps after the repair.
+The current layout is run r27 (`runs/r27_full_buffer_and_cell_bar.rst`), from the floorplan of commit ebc45f9: the
+bank is 116.208 um wide, for 53.07% of starting utilization, and the slice 549.936 x 269.19 um.
+
+- The partitions keep their layouts of r26, whose RTL is that of this commit. Their sign-off runs with `--record` of
+  commit eae64cd give SIGNOFF PASS with 27 checks passed each, drc and lvs included: the bank with setup +2.7 ps and
+  hold +3.2 ps, 7,792.4 um2 of cells and 44,516 cells from synthesis, the overflow partition with setup +35.9 ps and
+  hold +9.7 ps. `runs/signoff.csv` holds their figures.
+- The slice of commit eae64cd is routed with 0 violations (553,558 um, 1 h 10 min, no global route overflow). After
+  its tree setup missed at one endpoint, `scan_out[3]` at -41.7 ps, with hold +9.95 ps, and after the global route's
+  repair setup read -10.8 ps and hold +9.7 ps (flow's estimate). Its three ECO rounds on the views of the routed
+  partitions, its sign-off run, the own checks and the flat reports have not finished at this commit. A trial with
+  the RTL of commit 7a7dfe5 (r27a) read setup -2.75 ps and hold +4.1 ps in the flow's final report after its first
+  ECO round, with no slew or capacitance violation counted.
 
 Run r25 (`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose
 bank and overflow RTL are those of this commit, on the bank of 106.704 um:
@@ -116,7 +127,7 @@ bank and overflow RTL are those of this commit, on the bank of 106.704 um:
   flow's final report then reads setup -0.35 ps. Its sign-off run with `--record` fails slack: setup at SS misses by
   0.351 ps at 1 of 17,220 endpoints, from `s4_lookup[10]` to `u_vector_port.req_data[44]`, so the bank of that
   layout is not signed off (SIGNOFF FAIL). Its other 26 checks pass, drc and lvs included, with hold +1.5 ps at FF, 0 drc
-  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which holds r26's;
+  violations and 44,516 cells from synthesis. These figures are not in `runs/signoff.csv`, which holds r27's;
 - the slice is routed on the views of the partitions' trees with 0 violations (663,722 um), after the global route's
   repair left setup at -35.4 ps and hold at +3.9 ps in the flow's estimate. Its first ECO round, on the views of the
   routed partitions, read setup -65.1 ps and hold -25.3 ps on the extracted wires, and after its repair and a new
@@ -189,6 +200,13 @@ Closed:
   the message model extended to the BackInv to all cores; `scan_en` timed in the slice's shift mode. Each has a
   testbench case or model check that fails on commit 4f93053 (`races`, the workload run's three windows, `ecc`, the
   message model's invariant), and all pass at commit 7739b94
+- the request buffer never stays full of requests that wait for room (DR-42): the `buffer_full` run fails on commit
+  7a7dfe5 and passes at HEAD, and the mend's review (DR-43 to DR-47) found no deadlock or order fault; DR-43, DR-45
+  and DR-47 are mended
+- the top's own cells within their bar: 30,564 against 33,000 (commit eae64cd, r27), with every bench figure the same
+- a PutAck checked against the earlier snoops to its core for its line: the `putack` run has a phase in which the
+  snoops wait behind results of their own and of other banks, and it fails on a scratch top that sends each PutAck at
+  once
 - the project's own checks, each seen to fail on a bad input: scan shift simulation (`make scan-sim`), four-state reset
   simulation (`make reset-sim`), the error counters' crossing simulation (`make cdc-sim`, also in CI), floorplan,
   scan, hold-buffer and SLVT checks (`make final-checks`), flat timing and the flat clock report (`make
@@ -216,28 +234,35 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r26): the slice's layout from synthesis, its ECO rounds and sign-off, the own
-  checks and the flat reports. Until they pass, the signed-off slice r22d is of commit 4f93053's RTL, and every slice
-  layout figure above that does not name r25 or r26 is of that design.
-- The request buffer still stops the slice when its eight places all hold requests that need an in-flight entry
-  while every entry is a busy line whose owner defers its forwards behind Upgrades that wait in the mesh stop
-  (DR-42). A variant of the races case with eight GetX ahead of the Upgrades stops at its watchdog, and six pass; the
-  variant is not committed. Mending it needs an interface rule, such as a Retry for a request that needs an entry
-  when the table is full and the buffer holds only such requests.
+- The layout of the current RTL (run r27): the slice is routed, and its ECO rounds are still to run. Until they,
+  the slice's sign-off, the own checks and the flat reports pass, the signed-off slice r22d is of commit 4f93053's
+  RTL, and every slice layout figure above that does not name r25, r26 or r27 is of that design.
+- Of the full-buffer mend (DR-42), only the case of eight GetX for idle lines is a committed run (`buffer_full`). The
+  same stop with one GetX marked for an entry and seven for its line behind it, and with a full replay queue whose
+  head waits for an entry, were run only as scratch stimulus that checks that nothing stops, not the responses. The
+  review's DR-44 (a request that passes marked ones is decided in every pick while the replay queue is full and the
+  table is not) and DR-46 (nothing bounds how often a marked request loses a freed entry to the request being
+  decided) are open as costs. The Murphi pipeline model does not have the rule.
 - The vector window passes the throughput goal at 0.9988 (HEAD), and reads 0.9972, 0.9960 and 0.9980 with the
   generator's seeds 2 to 4, whose cases are not committed (scratch runs with `+verilator+seed+1`, in which seed 1
   also reads 0.9988). The traffic is 1,000 lines, 250 in each bank, whose entries hold vectors. Every request comes
   from a random core and a random line of the 1,000, GetS when the core holds nothing of the line, and a core that
   holds the line in S sends PutS one time in three before the next pair is drawn.
-- The bank's bench catches 25 of 30 of its drawn mutants, one short of its bar (`signoff/pending`). The used-bit
-  clear of the fifth way (survivor 29) was caught by the `ecc` run until the notice rule of the request buffer moved
-  that run's timing; no other run reaches it. The slice's survivors include the notice rule's bank select
-  (survivor 8) and the void of a request that passes marked requests (survivor 90), which no run tells apart.
-- The slice's own cells, buffers and ties aside, are 38,477 against the bar of 33,000 (`signoff/pending`), from
-  32,030 in r22d: the top's result queues of eight places a bank and the request buffer read in any order added
-  them. The in-flight table holds about 36% of the top's cells and the result queues 27%.
-- The bench's twelve runs take 40 to 55 s together on a loaded machine, over the 40 s that the sign-off command asks
-  for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not depend on its rate).
+- The bank's bench catches 26 of 30 of its drawn mutants, the bar exactly (r27). Survivors 29 (the used-bit clear of
+  the fifth way) and 95 (SRAM 3's write queue insert) are caught only by the replacement case's last phase, whose
+  full write queue depends on the bank's exact timing (one lookup a cycle, queues of 8 words), so a timing change in
+  the bank or the top can lose them without a failing run.The slice's survivors (function checks of commit eae64cd) are the notice rule's
+  bank select (survivor 9), the tag write of a victim list entry (16), the replay queue's recheck of entry 3 (30), the
+  void of a request that passes marked requests (90), the arrival follow of the line hold (94), the vector port's
+  clear (96) and the result order's victim release (97); no run tells them apart.
+- The bench has the twelve runs that the sign-off command allows, so the random run plays the generator's seeds 1 and
+  2 with a core reset between them. Its runs take about 35 s of simulation together, against the 40 s that the
+  sign-off command asks for; the `ecc` run uses a ring clock of 1.75 ns for that reason (the ring's function does not
+  depend on its rate).
+- The `putack` run's phase in which the order of a GetX and a PutS is open exercises its check only if the slice
+  serves the GetX first, which the interface leaves free; the current RTL does. Since the banks share their PutAck
+  epochs, every PutAck waits for all banks' earlier results, so the check's narrowing to the PutAck's own core and
+  line was never seen to change a verdict; a top that sends each PutAck at once fails the run (a scratch copy).
 - At a release the slice's bench alone must catch 85% of the overflow's mutants; it catches 73.3% and 80%. The
   overflow's own bench catches 96.7% and 100%, but counts only as an extra bench.
 - Replacement traffic spread evenly over 60,000 lines, where nearly every request evicts, stopped the testbench's
@@ -251,18 +276,18 @@ Open:
   grant) lets another bank's grow, accepted after the free's response was sent, be answered full, which the
   interface's rule that a sent response has freed its vector would forbid. That case was found by reading and has not
   been run.
-- The slice's placement read setup -42.6 ps in r25 (r24: +32.9 ps), on a path inside the top from the result queue of
-  bank 0 to `u_output.snoop_data[58]` through 20 cells. The tree's repair took it to -12.0 ps (r24: -42.5 ps), and
-  the global route's repair left -35.4 ps, at the in-flight compare's `probe_busy` and `probe_void` and the result
-  queue of bank 1. After the first ECO round the flow's final report reads -1.07 ps at `probe_busy`.
-- On the views of the routed partitions the slice's hold reads -25.3 ps before any repair, against +3.9 ps on the
-  views of the trees. The first ECO round's hold repair found 1,095 endpoints, inserted no buffer and ended with
-  RSZ-0064 (+8.4 ps on its own timer), and after the route hold misses by 15.5 ps at FF at 36 endpoints. The worst
-  is inside the top, from `u_input.req_port_data[10]` (clock at 240 ps) to `u_input.g_request_place[2].stored[41]`,
-  whose clock passes its place's clock gate and arrives at 339 ps.
-- After the first ECO round's threshold-voltage step, 27 input pins still exceed 320 ps of slew on the extracted
-  wires, partition pins among them (the worst 856 ps at `u_bank3/inject_position[4]`), while the flow's final report
-  counts no slew violation. Which limit sign-off applies to these pins has not been checked.
+- The slice's placement reads setup -245.95 ps in r27 (r26's trials: -744.5 and -721.2 ps) on `scan_en` to
+  `u_bank3/scan_en` in the merged capture and shift constraints, through the placer's chain of BUFx16f stages across
+  the strip; the tree's repair clears it. After the tree one endpoint misses, `scan_out[3]` at -41.7 ps: bank 0's
+  chain end drives a port on the east edge, 611 ps after the clock on the bank's view, against the 500 ps output
+  delay that the capture constraints give every scan output. After the global route's repair r27 reads -10.8 ps.
+- In trial r27a (the slice of commit 7a7dfe5's RTL) the first ECO round, on the views of the routed partitions,
+  read setup -47.9 ps and hold -2.3 ps on the extracted wires before its repair, which inserted 19 hold buffers at
+  433 endpoints (r25: -25.3 ps of hold, 1,095 endpoints, no buffer and RSZ-0064). After its route (0 violations)
+  the flow's final report reads setup -2.75 ps and hold +4.1 ps with no slew or capacitance violation. After its
+  threshold-voltage step 24 input pins still exceed 320 ps of slew on the extracted wires, partition pins among
+  them (the worst 992.9 ps at `u_bank3/inject_position[0]`). Which limit sign-off applies to these pins has not been
+  checked.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin in r25 (10 minutes
   on the wider bank of r26), and its detailed routes take about two hours each on a loaded machine (M3 spacing), so
   `make -j4 signoff` no longer fits in one working session.
@@ -314,8 +339,8 @@ Open:
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them
 - `doc/models.rst`: the two protocol models, what they leave out and what they found
 - `runs/`: the table of flow runs, a record of each run that decided something, and `signoff.csv`, the figures that
-  `signoff run --record` wrote for each routed level (the partitions' of r26 and the
-  slice's of r22d)
+  `signoff run --record` wrote for each routed level (the partitions' of r27, on r26's layouts, and
+  the slice's of r22d)
 
 ## Building and testing
 
