@@ -104,7 +104,7 @@ Trial r27a: the slice of commit 7a7dfe5
   After the first ECO round's threshold-voltage step, 24 input pins still exceed 320 ps of slew on the extracted
   wires, partition pins among them (the worst 992.9 ps at ``u_bank3/inject_position[0]``, a configuration bus that
   reaches all five partitions). The hold repair inserted buffers, where r25's first round had ended with RSZ-0064 and
-  none.
+  none. Its second ECO round was stopped in its detailed route, to leave the cores to the slice of commit eae64cd.
 
 Slice of commit eae64cd (``make slice-place-staged``, ``make slice-route-staged``)
   .. list-table::
@@ -147,6 +147,11 @@ Slice of commit eae64cd (``make slice-place-staged``, ``make slice-route-staged`
   ``scan_out[3]`` on the east edge 611 ps after the clock on the bank's view, against the 500 ps output delay that
   the capture constraints give every scan output. Its ECO rounds follow on the views of the routed partitions
   (``make slice-parts``, ``make slice-eco``, ``make slice-eco ECO_INPUT=6_1_fill``, ``make slice-eco-fix``).
+
+  The first ECO round read setup -34.57 ps (TNS -320.7 ps) and hold -7.93 ps on the extracted wires. Its setup repair
+  started at -57.4 ps on ``u_bank3/scan_en`` in the merged constraints and ended at +20.0 ps on its own estimate with
+  10 buffers and 113 resized cells, and its hold repair took 546 endpoints, most of them scan inputs, from -7.9 to
+  +10.0 ps with 5 buffers. Its route of every net was still running when this record was written.
 
 Partitions (``signoff run --record`` of commit eae64cd on r26's layouts)
   Both give SIGNOFF PASS with the figures of r26, and only their bench figures and power move in
