@@ -151,7 +151,13 @@ Slice of commit eae64cd (``make slice-place-staged``, ``make slice-route-staged`
   The first ECO round read setup -34.57 ps (TNS -320.7 ps) and hold -7.93 ps on the extracted wires. Its setup repair
   started at -57.4 ps on ``u_bank3/scan_en`` in the merged constraints and ended at +20.0 ps on its own estimate with
   10 buffers and 113 resized cells, and its hold repair took 546 endpoints, most of them scan inputs, from -7.9 to
-  +10.0 ps with 5 buffers. Its route of every net was still running when this record was written.
+  +10.0 ps with 5 buffers. Its route of every net ended with 0 violations (553,778 um), and the flow's final report
+  then reads setup +0.96 ps (TNS 0) and hold -0.88 ps at FF, with one slew violation (375 ps at ``_50167_/A``,
+  limit 320 ps) and no capacitance violation. The worst hold is again inside the top, from
+  ``u_input.req_port_data[4]`` to ``u_input.g_request_place[0].stored[50]``, whose clock passes its place's clock
+  gate. After the threshold-voltage step 25 input pins exceed 320 ps of slew on the extracted wires (the worst
+  1,009.5 ps at ``u_bank3/inject_position[3]``). The second round (``make slice-eco ECO_INPUT=6_1_fill``) was running
+  when this record was written, and the last round, the sign-off run and the own checks follow.
 
 Partitions (``signoff run --record`` of commit eae64cd on r26's layouts)
   Both give SIGNOFF PASS with the figures of r26, and only their bench figures and power move in

@@ -114,10 +114,11 @@ bank is 116.208 um wide, for 53.07% of starting utilization, and the slice 549.9
   hold +9.7 ps. `runs/signoff.csv` holds their figures.
 - The slice of commit eae64cd is routed with 0 violations (553,558 um, 1 h 10 min, no global route overflow). After
   its tree setup missed at one endpoint, `scan_out[3]` at -41.7 ps, with hold +9.95 ps, and after the global route's
-  repair setup read -10.8 ps and hold +9.7 ps (flow's estimate). Its three ECO rounds on the views of the routed
-  partitions, its sign-off run, the own checks and the flat reports have not finished at this commit. A trial with
-  the RTL of commit 7a7dfe5 (r27a) read setup -2.75 ps and hold +4.1 ps in the flow's final report after its first
-  ECO round, with no slew or capacitance violation counted.
+  repair setup read -10.8 ps and hold +9.7 ps (flow's estimate). Its first ECO round, on the views of the routed
+  partitions, read -34.6 ps and -7.9 ps on the extracted wires, and after its repair and a new route of every net
+  (0 violations) the flow's final report reads setup +0.96 ps and hold -0.88 ps at FF, with one slew violation.
+  Its second and last ECO rounds, its sign-off run, the own checks and the flat reports have not finished at this
+  commit.
 
 Run r25 (`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose
 bank and overflow RTL are those of this commit, on the bank of 106.704 um:
@@ -234,9 +235,10 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r27): the slice is routed, and its ECO rounds are still to run. Until they,
-  the slice's sign-off, the own checks and the flat reports pass, the signed-off slice r22d is of commit 4f93053's
-  RTL, and every slice layout figure above that does not name r25, r26 or r27 is of that design.
+- The layout of the current RTL (run r27): the slice is routed and through its first ECO round, and its second and
+  last rounds are still to run. Until they, the slice's sign-off, the own checks and the flat reports pass, the
+  signed-off slice r22d is of commit 4f93053's RTL, and every slice layout figure above that does not name r25, r26
+  or r27 is of that design.
 - Of the full-buffer mend (DR-42), only the case of eight GetX for idle lines is a committed run (`buffer_full`). The
   same stop with one GetX marked for an entry and seven for its line behind it, and with a full replay queue whose
   head waits for an entry, were run only as scratch stimulus that checks that nothing stops, not the responses. The
@@ -281,13 +283,13 @@ Open:
   the strip; the tree's repair clears it. After the tree one endpoint misses, `scan_out[3]` at -41.7 ps: bank 0's
   chain end drives a port on the east edge, 611 ps after the clock on the bank's view, against the 500 ps output
   delay that the capture constraints give every scan output. After the global route's repair r27 reads -10.8 ps.
-- In trial r27a (the slice of commit 7a7dfe5's RTL) the first ECO round, on the views of the routed partitions,
-  read setup -47.9 ps and hold -2.3 ps on the extracted wires before its repair, which inserted 19 hold buffers at
-  433 endpoints (r25: -25.3 ps of hold, 1,095 endpoints, no buffer and RSZ-0064). After its route (0 violations)
-  the flow's final report reads setup -2.75 ps and hold +4.1 ps with no slew or capacitance violation. After its
-  threshold-voltage step 24 input pins still exceed 320 ps of slew on the extracted wires, partition pins among
-  them (the worst 992.9 ps at `u_bank3/inject_position[0]`). Which limit sign-off applies to these pins has not been
-  checked.
+- The slice's first ECO round in r27 leaves hold at -0.88 ps at FF inside the top, from `u_input.req_port_data[4]`
+  to `u_input.g_request_place[0].stored[50]`, whose clock passes its place's clock gate (r25's worst hold was on the
+  same kind of path). Its hold repair took 546 endpoints to +10.0 ps on its own timer with 5 buffers, where r25's
+  first round ended with RSZ-0064 and none. After its threshold-voltage step 25 input pins exceed 320 ps of slew on
+  the extracted wires, partition pins among them (the worst 1,009.5 ps at `u_bank3/inject_position[3]`, a
+  configuration bus to all five partitions; 992.9 ps in trial r27a), while the flow's final report counts one slew
+  violation (375 ps). Which limit sign-off applies to these pins has not been checked.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin in r25 (10 minutes
   on the wider bank of r26), and its detailed routes take about two hours each on a loaded machine (M3 spacing), so
   `make -j4 signoff` no longer fits in one working session.
