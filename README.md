@@ -289,7 +289,10 @@ Open:
   first round ended with RSZ-0064 and none. After its threshold-voltage step 25 input pins exceed 320 ps of slew on
   the extracted wires, partition pins among them (the worst 1,009.5 ps at `u_bank3/inject_position[3]`, a
   configuration bus to all five partitions; 992.9 ps in trial r27a), while the flow's final report counts one slew
-  violation (375 ps). Which limit sign-off applies to these pins has not been checked.
+  violation (375 ps). The partitions' timing views carry no slew limit (no `max_transition` in their Liberty), so
+  neither the flow's repair nor sign-off's electrical check, which reads the Liberty and SDC limits, judges these
+  pins; only the flat timing report sees their effect inside the partitions. A limit on the partition pins in the
+  last ECO round's repair would let it buffer these nets; not tried.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin in r25 (10 minutes
   on the wider bank of r26), and its detailed routes take about two hours each on a loaded machine (M3 spacing), so
   `make -j4 signoff` no longer fits in one working session.
