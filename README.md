@@ -291,8 +291,11 @@ Open:
   configuration bus to all five partitions; 992.9 ps in trial r27a), while the flow's final report counts one slew
   violation (375 ps). The partitions' timing views carry no slew limit (no `max_transition` in their Liberty), so
   neither the flow's repair nor sign-off's electrical check, which reads the Liberty and SDC limits, judges these
-  pins; only the flat timing report sees their effect inside the partitions. A limit on the partition pins in the
-  last ECO round's repair would let it buffer these nets; not tried.
+  pins; only the flat timing report sees their effect inside the partitions. With `set_max_transition 320
+  [current_design]` ahead of the last ECO round's repair, a scratch run of that round on the first round's result
+  found 16 slew violations and inserted 23 buffers in 16 nets, but its detailed route then stopped with DRT-1231 (no
+  access point at a flip-flop's SE pin, on a neighbour's net that the round routes again), so the change is not
+  committed. The last round has no answer to DRT-1231 yet.
 - The bank's global route spent 72 minutes repairing 1,587 endpoints toward its 40 ps setup margin in r25 (10 minutes
   on the wider bank of r26), and its detailed routes take about two hours each on a loaded machine (M3 spacing), so
   `make -j4 signoff` no longer fits in one working session.
