@@ -156,8 +156,21 @@ Slice of commit eae64cd (``make slice-place-staged``, ``make slice-route-staged`
   limit 320 ps) and no capacitance violation. The worst hold is again inside the top, from
   ``u_input.req_port_data[4]`` to ``u_input.g_request_place[0].stored[50]``, whose clock passes its place's clock
   gate. After the threshold-voltage step 25 input pins exceed 320 ps of slew on the extracted wires (the worst
-  1,009.5 ps at ``u_bank3/inject_position[3]``). The second round (``make slice-eco ECO_INPUT=6_1_fill``) was running
-  when this record was written, and the last round, the sign-off run and the own checks follow.
+  1,009.5 ps at ``u_bank3/inject_position[3]``).
+
+  The second round (``make slice-eco ECO_INPUT=6_1_fill``) started from setup +0.96 ps and hold -0.88 ps on the
+  extracted wires, resized 14 cells and added 13 hold buffers (148 endpoints), and routed every net again to 0
+  violations (553,993 um). The flow's final report then reads setup +16.60 ps (TNS 0) and hold -1.91 ps at one
+  endpoint, the same request place as before, with no slew or capacitance violation; after its threshold-voltage
+  step 24 input pins still exceed 320 ps of slew (worst 1,030.3 ps at ``u_bank3/inject_position[3]``). The last
+  round (``make slice-eco-fix``), which mends such hold misses cell by cell, was running when this record was
+  written; the sign-off run and the own checks follow.
+
+  A scratch run of the last round on the first round's result, with ``set_max_transition 320 [current_design]``
+  ahead of its repair so that the partitions' input pins have a limit, found 16 slew violations and inserted 23
+  buffers in 16 nets, but its detailed route stopped with DRT-1231 (no access point at
+  ``g_result[1].u_queue.entry[595]/SE``, on a net that the round routes again as a neighbour's). The change is not
+  committed.
 
 Partitions (``signoff run --record`` of commit eae64cd on r26's layouts)
   Both give SIGNOFF PASS with the figures of r26, and only their bench figures and power move in

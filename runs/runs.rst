@@ -811,10 +811,10 @@ outlines.
      - 
    * - r27
      - ``dir_slice``, 549.936 x 269.19 um, RTL of commit eae64cd on r26's partitions, 8 threads
-     - first ECO round (second running)
-     - +0.96 (flow, final report)
+     - second ECO round (last round running)
+     - +16.60 (flow, final report)
      - 0
-     - -0.88 (flow, final report)
+     - -1.91 (flow, final report, 1 endpoint)
      - 0
      - 0 (router)
      - 30,564 (synthesis)

@@ -116,9 +116,10 @@ bank is 116.208 um wide, for 53.07% of starting utilization, and the slice 549.9
   its tree setup missed at one endpoint, `scan_out[3]` at -41.7 ps, with hold +9.95 ps, and after the global route's
   repair setup read -10.8 ps and hold +9.7 ps (flow's estimate). Its first ECO round, on the views of the routed
   partitions, read -34.6 ps and -7.9 ps on the extracted wires, and after its repair and a new route of every net
-  (0 violations) the flow's final report reads setup +0.96 ps and hold -0.88 ps at FF, with one slew violation.
-  Its second and last ECO rounds, its sign-off run, the own checks and the flat reports have not finished at this
-  commit.
+  (0 violations) the flow's final report read setup +0.96 ps and hold -0.88 ps at FF, with one slew violation.
+  After the second round (0 violations, 553,993 um) it reads setup +16.60 ps and hold -1.91 ps at one endpoint, with
+  no slew or capacitance violation. Its last ECO round, which mends such hold misses cell by cell, its sign-off run,
+  the own checks and the flat reports have not finished at this commit.
 
 Run r25 (`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose
 bank and overflow RTL are those of this commit, on the bank of 106.704 um:
@@ -235,8 +236,8 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r27): the slice is routed and through its first ECO round, and its second and
-  last rounds are still to run. Until they, the slice's sign-off, the own checks and the flat reports pass, the
+- The layout of the current RTL (run r27): the slice is routed and through its two repair rounds, and its last ECO
+  round is still to run. Until it, the slice's sign-off, the own checks and the flat reports pass, the
   signed-off slice r22d is of commit 4f93053's RTL, and every slice layout figure above that does not name r25, r26
   or r27 is of that design.
 - Of the full-buffer mend (DR-42), only the case of eight GetX for idle lines is a committed run (`buffer_full`). The
@@ -283,9 +284,9 @@ Open:
   the strip; the tree's repair clears it. After the tree one endpoint misses, `scan_out[3]` at -41.7 ps: bank 0's
   chain end drives a port on the east edge, 611 ps after the clock on the bank's view, against the 500 ps output
   delay that the capture constraints give every scan output. After the global route's repair r27 reads -10.8 ps.
-- The slice's first ECO round in r27 leaves hold at -0.88 ps at FF inside the top, from `u_input.req_port_data[4]`
-  to `u_input.g_request_place[0].stored[50]`, whose clock passes its place's clock gate (r25's worst hold was on the
-  same kind of path). Its hold repair took 546 endpoints to +10.0 ps on its own timer with 5 buffers, where r25's
+- The slice's first and second ECO rounds in r27 leave hold at -0.88 and -1.91 ps at FF inside the top, from
+  `u_input.req_port_data[4]` to `u_input.g_request_place[0].stored[50]`, whose clock passes its place's clock gate
+  (r25's worst hold was on the same kind of path). Its hold repair took 546 endpoints to +10.0 ps on its own timer with 5 buffers, where r25's
   first round ended with RSZ-0064 and none. After its threshold-voltage step 25 input pins exceed 320 ps of slew on
   the extracted wires, partition pins among them (the worst 1,009.5 ps at `u_bank3/inject_position[3]`, a
   configuration bus to all five partitions; 992.9 ps in trial r27a), while the flow's final report counts one slew
