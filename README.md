@@ -237,7 +237,7 @@ Closed:
 Open:
 
 - The layout of the current RTL (run r27): the slice is routed and through its two repair rounds, and its last ECO
-  round is still to run. Until it, the slice's sign-off, the own checks and the flat reports pass, the
+  round is still to run. Until that round, the slice's sign-off, the own checks and the flat reports pass, the
   signed-off slice r22d is of commit 4f93053's RTL, and every slice layout figure above that does not name r25, r26
   or r27 is of that design.
 - Of the full-buffer mend (DR-42), only the case of eight GetX for idle lines is a committed run (`buffer_full`). The
