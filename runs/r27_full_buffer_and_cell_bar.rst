@@ -163,8 +163,9 @@ Slice of commit eae64cd (``make slice-place-staged``, ``make slice-route-staged`
   violations (553,993 um). The flow's final report then reads setup +16.60 ps (TNS 0) and hold -1.91 ps at one
   endpoint, the same request place as before, with no slew or capacitance violation; after its threshold-voltage
   step 24 input pins still exceed 320 ps of slew (worst 1,030.3 ps at ``u_bank3/inject_position[3]``). The last
-  round (``make slice-eco-fix``), which mends such hold misses cell by cell, was running when this record was
-  written; the sign-off run and the own checks follow.
+  round (``make slice-eco-fix``) added 10 hold buffers and 1 slew buffer and routed 180 nets again to 0
+  violations, and the flow's final report then reads setup +16.54 ps and hold +6.14 ps, with no setup, hold, slew or
+  capacitance violation. The sign-off run with ``--record``, the own checks and the flat reports have not run.
 
   A scratch run of the last round on the first round's result, with ``set_max_transition 320 [current_design]``
   ahead of its repair so that the partitions' input pins have a limit, found 16 slew violations and inserted 23

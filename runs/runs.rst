@@ -811,10 +811,10 @@ outlines.
      - 
    * - r27
      - ``dir_slice``, 549.936 x 269.19 um, RTL of commit eae64cd on r26's partitions, 8 threads
-     - second ECO round (last round running)
-     - +16.60 (flow, final report)
+     - last ECO round (sign-off not run)
+     - +16.54 (flow, final report)
      - 0
-     - -1.91 (flow, final report, 1 endpoint)
+     - +6.14 (flow, final report)
      - 0
      - 0 (router)
      - 30,564 (synthesis)

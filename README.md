@@ -118,8 +118,9 @@ bank is 116.208 um wide, for 53.07% of starting utilization, and the slice 549.9
   partitions, read -34.6 ps and -7.9 ps on the extracted wires, and after its repair and a new route of every net
   (0 violations) the flow's final report read setup +0.96 ps and hold -0.88 ps at FF, with one slew violation.
   After the second round (0 violations, 553,993 um) it reads setup +16.60 ps and hold -1.91 ps at one endpoint, with
-  no slew or capacitance violation. Its last ECO round, which mends such hold misses cell by cell, its sign-off run,
-  the own checks and the flat reports have not finished at this commit.
+  no slew or capacitance violation. After the last round (`make slice-eco-fix`: 10 hold buffers, 1 slew buffer, 180
+  nets routed again to 0 violations) the flow's final report reads setup +16.54 ps and hold +6.14 ps with no setup,
+  hold, slew or capacitance violation. Its sign-off run, the own checks and the flat reports have not run.
 
 Run r25 (`runs/r24_waiting_places.rst`, `make -j4 signoff` of commit 8f4d399) laid out the RTL of commit 3b4aeb5, whose
 bank and overflow RTL are those of this commit, on the bank of 106.704 um:
@@ -236,8 +237,8 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (run r27): the slice is routed and through its two repair rounds, and its last ECO
-  round is still to run. Until that round, the slice's sign-off, the own checks and the flat reports pass, the
+- The layout of the current RTL (run r27): the slice is through its three ECO rounds, and its sign-off run with
+  `--record`, the own checks and the flat reports are still to run. Until they pass, the
   signed-off slice r22d is of commit 4f93053's RTL, and every slice layout figure above that does not name r25, r26
   or r27 is of that design.
 - Of the full-buffer mend (DR-42), only the case of eight GetX for idle lines is a committed run (`buffer_full`). The
