@@ -14,6 +14,7 @@ include flow/checks.mk
 include flow/checks_cells.mk
 include flow/checks_flat.mk
 include flow/checks_cdc.mk
+include flow/handoff.mk
 -include model/model.mk
 
 # FUNCTION
@@ -56,7 +57,7 @@ ci:
 # ECO stage on the views of the routed partitions after their own ECO stage; each ECO round ends with the final
 # report and the assembled layout. The sign-off command runs at every level, a partition's as soon as its ECO stage
 # has ended and the slice's after both (its levels check reads their runs under build/signoff), and the project's
-# own checks follow on the final databases. The steps are prerequisites of each other, so that under make -j the
+# own checks and the hand-off views (flow/handoff.mk) follow on the final databases. The steps are prerequisites of each other, so that under make -j the
 # partitions route while the slice does: `make -j4 signoff`. Each level keeps its own thread count, which its stage
 # keys hold, so that a rebuild repeats: 8 for the bank, 6 for the overflow partition and 8 for the slice. Every
 # sign-off run and own check runs even when an earlier one fails, and the target fails at the end if any did.
@@ -68,7 +69,7 @@ overflow-% slice-part-overflow: NUM_CORES = 6
 slice-%: NUM_CORES = 8
 
 SIGNOFF_STEPS = bank-place overflow-place slice-place bank-cts overflow-cts slice-route bank-eco overflow-eco \
-    slice-eco run-dir_bank run-dir_overflow run-dir_slice own-checks
+    slice-eco run-dir_bank run-dir_overflow run-dir_slice own-checks handoff
 
 signoff-start:
 	rm -rf $(SIGNOFF_FAILED)
@@ -123,7 +124,10 @@ signoff-own-checks: signoff-slice-eco
 	    $(MAKE) $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
 
-signoff: signoff-run-dir_slice signoff-own-checks
+signoff-handoff: signoff-slice-eco
+	$(MAKE) handoff || touch $(SIGNOFF_FAILED)/handoff
+
+signoff: signoff-run-dir_slice signoff-own-checks signoff-handoff
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
 	echo "make signoff: every sign-off run and own check passed"
