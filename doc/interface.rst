@@ -600,5 +600,6 @@ Test
      - Scan chain outputs
 
 Both are 0 in functional operation. There are 22 chains: 4 in each bank partition, 4 in the overflow partition, one for the
-top's ``core_clk`` registers and one for its ``ring_clk`` registers. Chains are stitched in layout, and their order is
-listed in the integration notes.
+top's ``core_clk`` registers and one for its ``ring_clk`` registers. Chains are stitched in layout, so the order of the
+flip-flops on each is that of the final netlist; the lengths and inversions are listed in the integration notes
+(*Dubno-DIR integration notes*, Scan chains).

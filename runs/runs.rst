@@ -819,8 +819,28 @@ outlines.
      - 0 (router)
      - 30,564 (synthesis)
      - 
+   * - r28
+     - ``dir_bank`` and ``dir_overflow`` from empty work folders, commit 44d0220, 8 and 6 threads
+     - ECO, sign-off runs with ``--record``: SIGNOFF PASS, 27 checks passed each
+     - +2.7 and +35.9 (sign-off)
+     - 0
+     - +3.2 and +9.7 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 44,516 and 16,631 (synthesis)
+     - 7,792.4 and 2,599.8 (sign-off)
+   * - r28
+     - ``dir_slice`` from empty work folders, commit 44d0220, 549.936 x 269.19 um, 8 threads
+     - last ECO round; sign-off run not ended
+     - +16.54 (flow, final report)
+     - 0
+     - +6.14 (flow, final report)
+     - 0
+     - 0 (router)
+     - 30,564 (synthesis)
+     - 6,616.2 (``make final-checks``)
 
-Runs r01 to r05 and r07 to r27 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
+Runs r01 to r05 and r07 to r28 each have a record (r24 and r25 share one) beside this table; r06 repeats the bank of r05c from the committed flow and gave the
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's

@@ -1,0 +1,123 @@
+Run r28: every level rebuilt from empty work folders
+====================================================
+
+The machine's build folder was empty at the start of this run, so the databases of runs r26 and r27 were gone. Every
+level was built again from a clean checkout of commit 44d0220, whose RTL, testbench, constraints and flow are those of
+commit eae64cd (r27), with the steps of ``make signoff``, each level at its pinned thread count (bank 8, overflow 6,
+slice 8). A script started the steps in the order of the Makefile's sign-off steps: both partitions through
+placement, the slice placed on their placed views, both partitions' trees, the slice's tree and route on the views of
+their trees, the partitions' route, fill, final report and ECO stage, the views of the routed partitions (``make
+slice-parts``), the slice's three ECO rounds, then ``signoff run --record`` at every level and the own checks. The
+bank's steps ran at nice 0 and the others at nice 10, so that the bank, whose two detailed routes are the longest
+steps, kept its eight cores.
+
+Times (UTC, from 22:21 on 2026-12-26)
+  .. list-table::
+     :header-rows: 1
+
+     * - Step
+       - Ended
+       - Took
+     * - ``dir_overflow`` through placement, tree, route and fill
+       - 23:00
+       - 39 min
+     * - ``dir_bank`` through placement
+       - 22:34
+       - 12 min
+     * - ``dir_slice`` through placement (on the placed views)
+       - 22:49
+       - 15 min
+     * - ``dir_bank`` tree
+       - 22:47
+       - 13 min
+     * - ``dir_overflow`` ECO stage
+       - 23:56
+       - 56 min
+     * - ``dir_slice`` tree, global route and detailed route (57 min, 16.3 GB at its peak)
+       - 23:59
+       - 71 min
+     * - ``dir_overflow`` sign-off run (``-j 3``)
+       - 00:15
+       - 19 min
+     * - ``dir_bank`` route and fill, second start (detailed route 55 min, 21.6 GB at its peak)
+       - 01:16
+       - 69 min
+     * - ``dir_bank`` ECO stage
+       - 02:14
+       - 59 min
+     * - views of the routed partitions (``make slice-parts``)
+       - 02:17
+       - 2 min
+     * - ``dir_bank`` sign-off run (``-j 4``)
+       - 02:40
+       - 26 min
+     * - ``dir_slice`` first ECO round
+       - 02:58
+       - 41 min
+     * - ``dir_slice`` second ECO round
+       - 03:35
+       - 37 min
+     * - ``dir_slice`` last ECO round (``make slice-eco-fix``)
+       - 03:55
+       - 21 min
+
+The bank's first route stage was killed by the kernel's out-of-memory handler at 23:52, 55 minutes into its detailed
+route, at 80% of the route's fourth iteration (21.4 GB), while the slice's detailed route and the overflow partition's ECO route
+ran beside it on the machine's 47 GB. Its route stage was started again alone at 00:07 (``make bank-finish``), from
+the same tree. ``make -j4 signoff`` runs these three steps side by side too, so on this machine it can meet the same
+limit; not mended.
+
+Repeat of r26 and r27
+  Every figure that both runs report is the same:
+
+  - ``dir_overflow``: sign-off with ``--record`` (``signoff run signoff/dir_overflow.toml -j 3 --record``) gives
+    SIGNOFF PASS, 27 checks passed, with setup +35.9 ps, hold +9.7 ps, 2,599.8 um2 of cells and 171,341 um of wire,
+    and writes the figures that ``runs/signoff.csv`` held from r27 unchanged. Static drop 0.121% on VDD and 0.123% on
+    VSS.
+  - ``dir_bank``: tree +42.42 ps and +9.57 ps; on the extracted wires before its ECO stage +20.60 ps and +2.97 ps;
+    the ECO added 5 buffers in 4 nets for slew and 741 hold buffers, as in r26, and after its route of every net the
+    final report reads setup +2.73 ps with 351,171 um of wire (r27's sign-off: +2.7 ps, 351,172 um). Its detailed
+    route ends at 350,368 um; r26's record gives 353,098 um there, a figure that no step of this run's logs shows.
+  - ``dir_slice``: placement -245.95 ps (``scan_en`` in the merged constraints), tree -41.66 ps and +9.95 ps, global
+    route after its repair -10.82 ps and +9.67 ps with 637,651 um, detailed route 0 violations and 553,558 um.
+  - ``dir_bank`` sign-off with ``--record`` (``-j 4``): SIGNOFF PASS, 27 checks passed, setup +2.7 ps, hold +3.2 ps,
+    7,792.4 um2 of cells, 351,172 um of wire, static drop 0.106% on VDD and 0.084% on VSS; ``runs/signoff.csv``
+    unchanged.
+  - ``dir_slice`` ECO rounds: the first read setup -34.57 ps and hold -7.93 ps on the extracted wires, inserted 35
+    buffers in 25 nets for slew, 10 buffers for setup and 5 hold buffers (546 endpoints), and its route of every net
+    ended with the flow's final report at setup +0.96 ps; the second at +16.60 ps (553,993 um); the last changed 11
+    cells (10 hold buffers and 1 slew buffer) and routed 180 nets again, and the flow's final report reads setup
+    +16.54 ps and hold +6.14 ps with no setup, hold, slew or capacitance violation.
+
+Own checks
+  ``make final-checks`` on the final databases: floorplan and scan checks pass at every level (bank 26 items, overflow
+  26, slice 23: chain 20 of 6,990 flip-flops on ``core_clk``, chain 21 of 282 on ``ring_clk``, every scan flip-flop on a
+  chain, no wire above M7), and the cell checks:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level
+       - Cells
+       - Area (um2)
+       - Hold buffers
+       - SLVT
+     * - ``dir_bank``
+       - 54,283
+       - 7,792.4
+       - 7,432, 6.95% of the area
+       - 12.77%
+     * - ``dir_overflow``
+       - 18,933
+       - 2,599.8
+       - 1,608, 4.51%
+       - 24.36%
+     * - ``dir_slice`` (top)
+       - 40,619
+       - 6,616.2
+       - 4,370, 4.82%
+       - 16.11%
+
+Not ended when this record was written
+  The slice's sign-off run (``signoff run signoff/dir_slice.toml -j 12 --record``, started 03:55), the scan, reset,
+  crossing, flat timing and flat clock checks, and the hand-off views (``make handoff``).
