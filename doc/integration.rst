@@ -84,6 +84,29 @@ There are 22 chains (plan, Scan chains), each from ``scan_in[i]`` to ``scan_out[
 ``scan_en`` at 1 and both clocks at 10 ns. Every scan flip-flop (SDFH) has only an inverting output, so a chain's
 output is its input delayed by its length and inverted once for each flip-flop and inverter on it. The lengths are
 set by stitching after global placement; ``make scan-sim`` traces each chain in the final databases and shifts it, and
-writes each chain's length and polarity to ``build/checks/scan_sim``. In run r28 the floorplan and scan check
-(``make final-checks``) counts 6,990 flip-flops on chain 20 (``core_clk``) and 282 on chain 21 (``ring_clk``), and
-every scan flip-flop of the top on one of them.
+writes each chain's length and polarity to ``build/checks/scan_sim``. Run r28's final databases (22 of 22 chains
+shift, flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops on each
+     - Output against input
+   * - 4b to 4b+3 (``u_bank0`` to ``u_bank3``, b = 0 to 3)
+     - ``core_clk``
+     - 2,077, 2,078, 2,078, 2,078
+     - inverted, true, true, true
+   * - 16 to 19 (``u_overflow``)
+     - ``core_clk``
+     - 628, 629, 629, 629
+     - true, inverted, inverted, inverted
+   * - 20 (top)
+     - ``core_clk``
+     - 6,990
+     - true
+   * - 21 (top)
+     - ``ring_clk``
+     - 282
+     - true

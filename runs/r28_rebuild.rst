@@ -60,12 +60,18 @@ Times (UTC, from 22:21 on 2026-12-26)
      * - ``dir_slice`` last ECO round (``make slice-eco-fix``)
        - 03:55
        - 21 min
+     * - own checks (beside the slice's sign-off run)
+       - 04:19
+       - 24 min
+     * - ``dir_slice`` sign-off run (``-j 12``)
+       - 04:33
+       - 38 min
 
 The bank's first route stage was killed by the kernel's out-of-memory handler at 23:52, 55 minutes into its detailed
-route, at 80% of the route's fourth iteration (21.4 GB), while the slice's detailed route and the overflow partition's ECO route
-ran beside it on the machine's 47 GB. Its route stage was started again alone at 00:07 (``make bank-finish``), from
-the same tree. ``make -j4 signoff`` runs these three steps side by side too, so on this machine it can meet the same
-limit; not mended.
+route, at 80% of the route's fourth iteration (21.4 GB), while the slice's detailed route and the overflow partition's
+ECO route ran beside it on the machine's 47 GB. Its route stage was started again alone at 00:07 (``make bank-finish``),
+from the same tree. ``make -j4 signoff`` runs these three steps side by side too, so on this machine it can meet the
+same limit; not mended.
 
 Repeat of r26 and r27
   Every figure that both runs report is the same:
@@ -118,6 +124,47 @@ Own checks
        - 4,370, 4.82%
        - 16.11%
 
-Not ended when this record was written
-  The slice's sign-off run (``signoff run signoff/dir_slice.toml -j 12 --record``, started 03:55), the scan, reset,
-  crossing, flat timing and flat clock checks, and the hand-off views (``make handoff``).
+  ``make scan-sim``: all 22 chains of the slice and the four of each partition shift at their stitched lengths and
+  polarities (bank chains of 2,077 and 2,078 flip-flops, overflow 628 and 629, top 6,990 and 282). ``make reset-sim``:
+  0 unknown bits in 800 samples. ``make cdc-sim``: 1,053 reads over 4 seeds, 0 failures.
+
+  ``make flat-timing`` passes with 0 failing endpoints: setup +5.0 ps at SS inside bank 0 (``match_frame[397]`` to
+  ``u_vector_port.req_data[34]``, +2.7 ps in the bank's own sign-off), hold +1.2 ps at FF from
+  ``u_config.bank_inject_double[1]`` to ``u_bank1/inject_double_q``. r22d's miss of 1.9 ps is gone, and its row leaves
+  ``signoff/pending``.
+
+  ``make flat-clocks`` fails one check of 17 at each corner, the skew across the slice: 122.5 ps at SS and 107.1 ps
+  at FF against 100 ps. At SS (mid of early and late arrival) the top's 6,990 registers arrive at 398.1 to 467.1 ps,
+  the banks' sinks at 442.3 to 520.7 ps and the overflow's at 446.7 to 520.5 ps, so the top is about 45 ps early
+  against the partitions, where r22d's balance put it 20 ps late by the views. Insertion 558.5 ps (595), bank pins
+  219.0 to 226.7 ps (275), inside the banks 302.3 to 303.2 ps (320), overflow 247.9 ps inside (260) and 273.7 ps to
+  its pin (345), skew in each level 69.0 to 73.7 ps (80). Why the top comes out early was not measured; the slice's
+  tree is balanced at its tree stage on the views of the partitions' trees, and r22's on those of routed partitions.
+
+Slice sign-off (``signoff run signoff/dir_slice.toml -j 12 --record``, 03:55 to 04:33)
+  ::
+
+    SIGNOFF FAIL dir_slice (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    fail setup/shift/SS: -0.20416 ns (at least 0), scan_en to u_bank3/scan_en; 1 of 22996 endpoints miss, by 0.2042 ns in all
+
+  Every other check passes: drc (38 min) and lvs, electrical, clocks, crossings, equiv, rtl, gatesim, levels (both
+  partitions' runs PASS), goals, bench, coverage, mutants (27 of 30 and 16 of 20; survivors 9, 16, 30, 90, 94, 96,
+  97), ir (0.42% on VDD, 0.41% on VSS). Worst slack of the other modes and corners: setup +16.5 ps in func at SS,
+  hold +5.1 ps in func and +4.9 ps in shift at FF. The run wrote its figures to ``runs/signoff.csv`` (power 116.84
+  mW, 6,616.2 um2 of the top's cells, 554,022 um of wire, 33,830 cells from synthesis).
+
+  The failing path starts at the port with the shift mode's 5 ns input delay after ``core_clk``'s mean arrival
+  (464.0 ps), runs through 55 buffers in series across the strip (BUFx16f and BUFx24 stages, each driving 5 to 54
+  scan enables, 2.98 ns in all) and reaches ``u_bank3/scan_en`` at 8,442.7 ps, against 8,238.5 ps required by the
+  10 ns bound, the bank pin's clock and its 1,919.6 ps setup in the bank's view. A scratch timing of the same database
+  in the flow's own constraints (``scratch_scanen``, not committed) launches that delay from ``ring_clk``'s mean
+  arrival (141.7 ps) and reads +118.1 ps: the merged capture and shift constraints
+  (``flow/constraints/dir_slice.func.sdc`` with ``FLOW_MERGED_MODES``) give ``scan_en`` 5 ns against ``ring_clk``
+  and only 450 ps against ``core_clk`` with an 8-cycle multicycle, so no repair saw the shift-mode budget.
+
+What it decided The build repeats from empty work folders to the last reported digit at the pinned thread counts, and
+the layout of the current RTL is now judged: it is not signed off, on two items, both listed in ``signoff/pending``. The
+``scan_en`` miss needs the flow's merged constraints to launch the shift delay from ``core_clk``'s arrival too, which
+keys the slice's synthesis, and a distribution of ``scan_en`` that reaches the partition pins in time; the skew across
+the slice needs the top's tree balanced against the routed partitions. Both mean a new slice build. The hand-off views
+were written from these databases (``make handoff``, 1.5 min) and the layout picture from the slice's GDS.

@@ -831,12 +831,12 @@ outlines.
      - 7,792.4 and 2,599.8 (sign-off)
    * - r28
      - ``dir_slice`` from empty work folders, commit 44d0220, 549.936 x 269.19 um, 8 threads
-     - last ECO round; sign-off run not ended
-     - +16.54 (flow, final report)
+     - GDS, sign-off run with ``--record``: SIGNOFF FAIL, 28 checks passed, slack failed (``scan_en`` in shift)
+     - -204.2 (sign-off, shift); +16.5 in func
+     - -204.2
+     - +4.9 (sign-off)
      - 0
-     - +6.14 (flow, final report)
-     - 0
-     - 0 (router)
+     - 0 (sign-off)
      - 30,564 (synthesis)
      - 6,616.2 (``make final-checks``)
 
@@ -844,5 +844,5 @@ Runs r01 to r05 and r07 to r28 each have a record (r24 and r25 share one) beside
 same slack, 52.9% utilization and a clean floorplan check (25 items). The pictures ``dir_bank_place.png``, ``dir_overflow_place.png`` and ``dir_slice_place.png`` are
 drawn by ``scripts/layout_picture.tcl`` from the final databases of the bank of r16b, the overflow of r16a and the
 routed slice of r19a after its second ECO round (``LAYOUT_ODB`` set to each ``6_final.odb``, the slice at ``LAYOUT_WIDTH=2400``) and scaled by ``scripts/runs_pictures.sh``, which also draws the partitions into the slice's
-picture. ``dir_slice_route.png`` is drawn from the assembled GDS of run r22's slice by ``make slice-route-picture``
+picture. ``dir_slice_route.png`` is drawn from the assembled GDS of run r28's slice by ``make slice-route-picture``
 (``scripts/layout_picture_gds.py``, layers M3 to M7).

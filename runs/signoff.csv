@@ -34,18 +34,20 @@ dir_overflow,synth_cells,16631
 dir_overflow,timed_endpoints,13773
 dir_overflow,wire_length_um,171341
 dir_slice,bench_latency_cycles,9
-dir_slice,bench_requests_per_cycle,0.9953
+dir_slice,bench_replacement_requests_per_cycle,1
+dir_slice,bench_requests_per_cycle,0.9998
 dir_slice,bench_vector_latency_cycles,13
-dir_slice,cell_area_um2,6416.67
-dir_slice,core_area_um2,137527
-dir_slice,die_area_um2,137804
-dir_slice,excepted_endpoints,458
+dir_slice,bench_vector_requests_per_cycle,0.9988
+dir_slice,cell_area_um2,6616.21
+dir_slice,core_area_um2,147740
+dir_slice,die_area_um2,148037
+dir_slice,excepted_endpoints,22868
 dir_slice,exceptions,16
-dir_slice,hold_slack_ns,0.006006
-dir_slice,max_delays_ns,1.25
+dir_slice,hold_slack_ns,0.004867
+dir_slice,max_delays_ns,11.25
 dir_slice,period_ns,1.25
-dir_slice,power_mw,116.905
-dir_slice,setup_slack_ns,0.002153
-dir_slice,synth_cells,36054
-dir_slice,timed_endpoints,28234
-dir_slice,wire_length_um,608035
+dir_slice,power_mw,116.843
+dir_slice,setup_slack_ns,-0.204164
+dir_slice,synth_cells,33830
+dir_slice,timed_endpoints,38834
+dir_slice,wire_length_um,554022
