@@ -138,8 +138,12 @@ Own checks
   the banks' sinks at 442.3 to 520.7 ps and the overflow's at 446.7 to 520.5 ps, so the top is about 45 ps early
   against the partitions, where r22d's balance put it 20 ps late by the views. Insertion 558.5 ps (595), bank pins
   219.0 to 226.7 ps (275), inside the banks 302.3 to 303.2 ps (320), overflow 247.9 ps inside (260) and 273.7 ps to
-  its pin (345), skew in each level 69.0 to 73.7 ps (80). Why the top comes out early was not measured; the slice's
-  tree is balanced at its tree stage on the views of the partitions' trees, and r22's on those of routed partitions.
+  its pin (345), skew in each level 69.0 to 73.7 ps (80). The tree stage put the top's register tree behind 4
+  delay stages at a mean late arrival of 514.4 ps once trimmed, for a target of 518.4 ps (the partitions' registers
+  by their views plus 20 ps); routed, the top's registers arrive at a mean of 465.1 ps late, 49 ps earlier than that
+  estimate, and the partitions' at 493.0 to 511.7 ps. The partitions' views are not the cause: the bank's view
+  written from its tree database (a scratch run, not committed) gives clock tree paths of 229.7 to 299.5 ps, the
+  routed bank's 227.2 to 302.7 ps. The top's own tree is estimated 49 ps slow at the tree stage; why was not found.
 
 Slice sign-off (``signoff run signoff/dir_slice.toml -j 12 --record``, 03:55 to 04:33)
   ::

@@ -94,10 +94,10 @@ figure that runs r26 and r27 report came out the same.
   arrive at 398.1 to 467.1 ps and the partitions' at 442.3 to 520.7 ps (mid of early and late, SS); insertion
   (558.5 ps), the partitions' budgets and the skew in each level pass.
 - So the slice of the current RTL is not signed off, and each of the five behaviours above is not in a signed-off
-  layout. The two misses are listed in `signoff/pending`. Both need the slice built again from synthesis: the
-  `scan_en` constraint in the flow's merged constraints keys the slice's synthesis, and the top's tree is balanced
-  at its tree stage, on the views of the partitions' trees; why the top's registers come out about 45 ps early
-  against the routed partitions has not been measured.
+  layout. The two misses are listed in `signoff/pending`. Both need the slice built again from synthesis: the `scan_en`
+  constraint in the flow's merged constraints keys the slice's synthesis, and the top's tree is balanced at its tree
+  stage, where its estimate put the top's registers at a mean of 514.4 ps; routed they arrive at 465.1 ps, 49 ps earlier
+  (the partitions' tree views agree with the routed partitions to 3 ps). Why the estimate is slow was not found.
 - The hand-off views (`make handoff`) are written from r28's final databases.
 
 Closed:
