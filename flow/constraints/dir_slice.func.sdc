@@ -64,15 +64,17 @@ set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 if {[info exists ::env(FLOW_MERGED_MODES)]} {
-    set_input_delay {*}$core_outside -max 450 [get_ports scan_en]
+    # the tester's 5 ns of the shift mode, after core_clk's arrival, as the shift constraints give it; scan_en is
+    # held at 0 in functional mode, so the capture budget of 450 ps never applies to it
+    set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
     # the ring_clk scan flops take scan_en against their own clock, as in shift, so that their hold is repaired too
     set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
     # scan_en also reaches the ring_clk flops, where the crossing bound below would override its multicycle
     set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
-    # the ring_clk launch reaches the core_clk side too, where the crossing bound would count its 5 ns input delay,
-    # so that side is bounded to the shift cycle, the same setup edge as the core_clk launch's multicycle
+    # both launches reach the core_clk side, where the crossing bound would count the ring_clk launch's 5 ns, so that
+    # side is bounded to the shift cycle, as in the shift constraints
     set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks core_clk]
 }
 
