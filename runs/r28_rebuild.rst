@@ -166,6 +166,11 @@ Slice sign-off (``signoff run signoff/dir_slice.toml -j 12 --record``, 03:55 to 
   (``flow/constraints/dir_slice.func.sdc`` with ``FLOW_MERGED_MODES``) give ``scan_en`` 5 ns against ``ring_clk``
   and only 450 ps against ``core_clk`` with an 8-cycle multicycle, so no repair saw the shift-mode budget.
 
+After the run
+  Commit 7bf2048 gives ``scan_en`` the shift mode's 5 ns after ``core_clk``'s arrival in the flow's merged
+  constraints. A scratch timing of r28's final database with those constraints, read after the clocks were propagated
+  (not committed), reads -204.0 ps at ``u_bank3/scan_en``, where the constraints of commit 44d0220 read +118.1 ps.
+
 What it decided The build repeats from empty work folders to the last reported digit at the pinned thread counts, and
 the layout of the current RTL is now judged: it is not signed off, on two items, both listed in ``signoff/pending``. The
 ``scan_en`` miss needs the flow's merged constraints to launch the shift delay from ``core_clk``'s arrival too, which

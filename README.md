@@ -18,8 +18,9 @@ The design at this commit is not signed off. The last signed-off slice is run r2
 4f93053; the RTL has changed since at every level. Of the current RTL, both partitions are signed off (sign-off runs
 with `--record` of commits eae64cd and 44d0220 on the layouts of runs r26 and r28). The slice's layout (r27, built
 again in r28) fails sign-off on one path, `scan_en` to `u_bank3/scan_en` in shift mode, and the flat clock report's
-skew across the slice; every other check and own check passes on it. The column of the current RTL gives r28's
-figures, and the last column those of the design of commit 4f93053.
+skew across the slice; every other check and own check passes on it. The column of the current RTL gives the
+figures of run r28, built from commit 44d0220 (the flow of this commit differs only in the slice's merged `scan_en`
+constraint, below), and the last column those of the design of commit 4f93053.
 
 Run records are in `runs/`: r22 (`runs/r22_fitted_lane_balance.rst`), r26 (`runs/r26_wider_bank.rst`), r27
 (`runs/r27_full_buffer_and_cell_bar.rst`) and r28 (`runs/r28_rebuild.rst`). Figures of the testbench and the models
@@ -94,8 +95,10 @@ figure that runs r26 and r27 report came out the same.
   arrive at 398.1 to 467.1 ps and the partitions' at 442.3 to 520.7 ps (mid of early and late, SS); insertion
   (558.5 ps), the partitions' budgets and the skew in each level pass.
 - So the slice of the current RTL is not signed off, and each of the five behaviours above is not in a signed-off
-  layout. The two misses are listed in `signoff/pending`. Both need the slice built again from synthesis: the `scan_en`
-  constraint in the flow's merged constraints keys the slice's synthesis, and the top's tree is balanced at its tree
+  layout. The two misses are listed in `signoff/pending`. Since r28 the flow's merged constraints give `scan_en` the
+  shift mode's 5 ns after `core_clk`'s arrival (commit 7bf2048); on r28's database they read -204.0 ps on the failing
+  path, as sign-off does. That change keys the slice's synthesis, so the slice of this commit's flow has not been built;
+  the partitions' stages are unchanged. Both misses need that new slice build: the top's tree is balanced at its tree
   stage, where its estimate put the top's registers at a mean of 514.4 ps; routed they arrive at 465.1 ps, 49 ps earlier
   (the partitions' tree views agree with the routed partitions to 3 ps). Why the estimate is slow was not found.
 - The hand-off views (`make handoff`) are written from r28's final databases.
