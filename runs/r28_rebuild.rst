@@ -173,9 +173,9 @@ After the run
 
   A slice build of commit bbe7416 (run r29) was started at 04:36 on r28's partitions, in a build folder of its own.
   Its placement read -245.95 ps and its tree stage -41.66 ps and +9.95 ps after repair, r28's figures to the digit:
-  before the tree the port delays are counted from ideal clocks, whose mean arrival is 0 for both clocks, so the
-  change can act only from the stages that read the constraints with the built tree (reasoned from the figures, not
-  traced). Its route had not ended when this record was written.
+  so the change acted neither in placement, where both clocks are ideal and their mean arrival is 0, nor in the tree
+  stage's repair. Which step first reads the constraints with propagated clocks, as the scratch timing above did, was
+  not traced. Its route had not ended when this record was written.
 
 What it decided The build repeats from empty work folders to the last reported digit at the pinned thread counts, and
 the layout of the current RTL is now judged: it is not signed off, on two items, both listed in ``signoff/pending``. The
