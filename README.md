@@ -85,9 +85,9 @@ figure that runs r26 and r27 report came out the same.
   fails on one endpoint, setup in shift mode at SS -204.2 ps from `scan_en` to `u_bank3/scan_en`, and every other check
   passes (func setup +16.5 ps at SS, hold +4.9 ps at FF, lvs, electrical, clocks, crossings, bench, coverage, mutants 27
   of 30 and 16 of 20, ir 0.42%, drc). The path runs through 55 buffers in series across the strip, which the placer's
-  repair built on the `scan_en` net. The flow never saw the miss: its merged capture and shift constraints launch the
-  port's 5 ns shift delay from `ring_clk`'s mean arrival (141.7 ps) where the shift mode launches it from `core_clk`'s
-  (464.0 ps), so the flow read +118.1 ps on the same path.
+  repair built on the `scan_en` net. The flow never saw the miss: the merged capture and shift constraints of commit 44d0220
+  launched the port's 5 ns shift delay from `ring_clk`'s mean arrival (141.7 ps) where the shift mode launches it
+  from `core_clk`'s (464.0 ps), so the flow read +118.1 ps on the same path.
 - The own checks on r28's final databases: flat timing passes (setup +5.0 ps at SS, hold +1.2 ps at FF, across both
   levels with each level's extracted wires), and so do the floorplan, scan and cell checks, the scan shift of all 22
   chains, the reset simulation and the crossing simulation. The flat clock report fails one of its 17 checks at each
